@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it. Each fault
+below was shown with a failing case, the plan was then fixed, and the test or run named in the last
+column covers it. A second round of cases on the fixed plan follows in the same table (rows 11 to
+13).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - 1
+     - Two 1920x1080 frames back to back: the new frame's rows 0 and 1 reuse the slots of the old
+       rows 266 and 267, which still have about 2,300 outputs each to issue, so the input falls to
+       about 91% in its first eight lines (48% for a quarter-size frame after a full one).
+     - high
+     - Full input rate is claimed only for a frame offered after the previous frame's ``ch_eof``.
+       The gap the DMA must leave is a rule in the interface note.
+     - Bench ``workload`` prints ``FIGURE input_rate_pct`` on paced frames; bench ``back_to_back``
+       checks data, order and that ``pix_ready`` falls only where the interface note allows.
+   * - 2
+     - Scale 0 has step 1, so a frame's last output row lies on its last source row and would wait
+       for the next frame's first row. A single frame never delivers its last 480 locations or
+       ``ch_eof``, and the Sobel window's last row waits the same way.
+     - high
+     - Flush lines after ``pix_eof``; the batch of the frame's last row also issues every output
+       row whose upper source row is that row, clamped.
+     - Bench ``single_frame`` checks every location and ``ch_eof``; the workload's last frame.
+   * - 3
+     - Gains are read at I7, so the old frame's last 7 to 14 locations took gains loaded at the new
+       frame start, and a table load of 26 us over the ring across a frame start gave a whole frame
+       of mixed gains.
+     - high
+     - Staged table, commit armed by a write and taken at the next frame start, a table-select bit
+       with each footprint, status shows the commit armed and dropped writes.
+     - Bench ``gains``: writes and a commit during a frame followed back to back by the next frame;
+       writes with no commit keep the old gains.
+   * - 4
+     - Dual issue in cycles 0 to 2 gives footprint 5 an output in cycle 16, 14 cycles after its
+       issue, while the lane's own latency stays 11.
+     - high
+     - Issue-to-output bound held by the scheduler (see row 13); an assertion in ``output_merge``
+       checks every footprint from a stamp that travels with it.
+     - Assertion active in every bench run; bench ``back_to_back`` has port conflicts at every
+       bank, ``workload`` has none.
+   * - 5
+     - The first-cut die was sized from the 0.2 mm2 macro estimate; the LEF macro is 0.2845 mm2, so
+       13 take 3.70 mm2 and a 3,480 x 2,480 um die could not hold the floorplan.
+     - high
+     - First-cut core of 3,650 x 2,600 um; at RTL freeze the core is recomputed from the measured
+       area at 58% and 1.4:1; the corrected estimate of 5.0 to 5.7 mm2 is in the specification.
+     - First placement's area report and ``make check-floorplan``.
+   * - 6
+     - An N strip of 100 um holds about 15,500 instances and 168 long nets against 147 met3
+       tracks; an F strip of 150 um needs 298 against 220.
+     - medium
+     - N strip about 190 um, F strip about 270 um, Sobel and bins east of the front-end macros,
+       long nets counted per strip in the floorplan note.
+     - Global-route congestion of the first placed design, in ``runs/``.
+   * - 7
+     - The size check allows 1.5 times the locked ``cells`` of 186,000, far above what sign-off on
+       this machine fits.
+     - medium
+     - No change to the limit, which is a ceiling at twice the estimate. The first synthesis is
+       held to the machine's capacity and ``LANES`` is set from its count.
+     - Cell count of the first synthesis in ``runs/``; instances as placed in the README.
+   * - 8
+     - The limits have no bound on clock skew or insertion delay; a tree with 0.8 ns of skew passes
+       sign-off, whose figures count only registers.
+     - medium
+     - No change to the limits. The project's own script measures skew and insertion delay over
+       every register and macro clock pin at each corner.
+     - The clock-tree script on the routed design (not yet run: the design is not routed).
+   * - 9
+     - An output goal of 95% allows one location in twenty to be lost, while a queue model of the
+       output-bound frame gives 100%.
+     - medium
+     - Goal raised to 98%.
+     - Bench ``workload`` prints ``FIGURE output_rate_pct``.
+   * - 10
+     - The load of the lower octaves was misstated.
+     - low
+     - Corrected: one quarter-size octave gives 86% of the core cycles, all lower octaves 92%.
+     - None needed.
+   * - 11
+     - Port budgets and insertion delay: a ``ch_data`` flop clocked 4.5 ns after the pin edge puts
+       data at the port at about 5.5 ns, against 4.03 ns if the detector's clock is not delayed
+       alike; on the inputs the DMA's data changes about 4.5 ns before the flop samples.
+     - high
+     - Already handled: budgets count from the mean clock arrival at the registers (the SDC's
+       reference pin follows the tree at every corner), and the integration note states that the
+       DMA and detector clocks must be balanced to that arrival, which the timing model carries.
+     - Sign-off ``clocks`` and ``sdc`` checks; integration note, section Clocks.
+   * - 12
+     - Gain set A written and committed, set B begun before the frame start: the copy would take
+       32 gains from each.
+     - high
+     - Any gain write after a commit cancels it; only a later commit arms the copy again. Stated
+       in the interface note and in the model.
+     - Bench ``gains``: a frame start between two sets.
+   * - 13
+     - From an empty pipeline two lanes issue 13 footprints in cycles 0 to 6; the thirteenth
+       leaves in cycle 23, 17 cycles after its issue.
+     - high
+     - The scheduler keeps the output slot of its last footprint and issues only when the new
+       slot is at most 13 cycles after the issue; 16 credits only protect the merge FIFO.
+     - Assertion in ``output_merge`` in every run; bench ``workload`` starts each frame from an
+       empty pipeline.

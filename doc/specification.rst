@@ -1,0 +1,256 @@
+channel_pyramid specification
+=============================
+
+``channel_pyramid`` is the fast channel-pyramid resampler of the pedestrian-detection camera SoC.
+It takes two frame-interleaved 1080p60 camera streams from the frame-buffer DMA at four pixels a
+cycle, computes eight feature channels per pixel, aggregates them over 4x4 blocks into one octave
+map and resamples that map to eight scales per octave for the detector. It is one flat level in
+sky130hd, clocked at 106 MHz, with 13 macros of ``sky130_sram_2kbyte_1rw1r_32x512_8`` (port 0
+read/write, port 1 read only).
+
+What is seen at the ports and registers, including every conflict outcome, reset and malformed
+frame, is in the interface note (``doc/interface.rst``). This note gives the function, the
+architecture and the budgets that the implementation is held to. The targets themselves stand in
+``signoff/channel_pyramid.limits.toml``.
+
+Function
+--------
+
+The function is bit-exact. The reference model in ``model/`` implements it and the testbench
+compares against it.
+
+Per-pixel channels
+~~~~~~~~~~~~~~~~~~
+
+A frame is ``W`` pixels wide and ``H`` lines high. It is padded at the bottom to ``Hp = 4*ceil(H/4)``
+lines by repeating its last line. Luma ``L(x, y)`` is read at clamped coordinates: ``x`` clamps to
+``[0, W-1]``, ``y < 0`` clamps to 0, and rows from ``H`` on are copies of row ``H-1``.
+
+- ``gx = [L(x+1,y-1) + 2 L(x+1,y) + L(x+1,y+1)] - [L(x-1,y-1) + 2 L(x-1,y) + L(x-1,y+1)]``
+- ``gy = [L(x-1,y+1) + 2 L(x,y+1) + L(x+1,y+1)] - [L(x-1,y-1) + 2 L(x,y-1) + L(x+1,y-1)]``
+- ``mag = min(255, isqrt((gx*gx + gy*gy) >> 4))``, where ``isqrt`` is the floor of the square root.
+- Orientation: if ``gy < 0``, or ``gy = 0`` and ``gx < 0``, both are negated. With ``ax = |gx|``,
+  ``k = 0`` if ``256*gy < 148*ax``, else ``k = 1`` if ``256*gy < 443*ax``, else ``k = 2``. The bin is
+  ``k`` for ``gx >= 0`` and ``5 - k`` otherwise. The constants 148/256 and 443/256 stand for tan 30
+  and tan 60 degrees.
+
+The eight channels of a pixel are luma (c0), magnitude (c1) and six orientation channels (c2 to c7).
+The orientation channel ``2 + bin`` carries the magnitude and the other five are 0.
+
+Aggregation
+~~~~~~~~~~~
+
+Each input beat is one aggregated column ``j`` (pixels ``4j`` to ``4j+3``). The horizontal sum of
+each channel over the four pixels is 10 bits. Four pixel rows ``4R`` to ``4R+3`` add up to the
+12-bit block sum ``S``, which is quantized to ``M = (S + 8) >> 4``. ``M`` is the aggregated octave
+map, ``Wa = W/4`` columns by ``Ha = Hp/4`` rows of eight 8-bit channels.
+
+Scales
+~~~~~~
+
+Scale ``s`` (0 to 7) steps by ``step_s = round(4096 * 2^(s/8))`` in Q.12:
+
+====== ===== ===== ===== ===== ===== ===== ===== =====
+scale  0     1     2     3     4     5     6     7
+step   4096  4467  4871  5312  5793  6317  6889  7512
+====== ===== ===== ===== ===== ===== ===== ===== =====
+
+Scale ``s`` has ``Wo_s = floor((Wa-1)*4096/step_s) + 1`` columns and ``Ho_s`` rows, defined alike
+from ``Ha``. Output location ``(xo, yo)`` samples the map at ``xs = xo*step_s`` and
+``ys = yo*step_s``:
+
+- ``x0 = xs >> 12``, ``fx = (xs >> 6) & 63``, ``x1 = min(x0+1, Wa-1)``, and the same for ``y``.
+- Weights: ``w00 = (64-fx)(64-fy)``, ``w01 = fx(64-fy)``, ``w10 = (64-fx)fy``, ``w11 = fx*fy``.
+  They add up to 4096.
+- ``acc = w00*M(x0,y0) + w01*M(x1,y0) + w10*M(x0,y1) + w11*M(x1,y1)`` (20 bits).
+- ``t = (acc + 128) >> 8`` (12 bits, four fraction bits).
+- ``out = min(255, (t * gain[s][c] + 8192) >> 14)``, with the 12-bit gain in Q2.10 (0x400 is 1.0).
+
+Because ``xs`` never passes ``(Wa-1)*4096``, ``x1`` equals ``x0`` only when ``fx`` is 0, so a
+clamped sample always has zero weight. The same holds for rows.
+
+A 1920x1080 frame gives a 480 x 270 map and 610,009 output locations over the eight scales, 4.71
+times the map.
+
+Output order
+~~~~~~~~~~~~
+
+Output follows the completion of map rows. When row ``r`` of a frame is complete (``r >= 1``), its
+batch issues, for scale 0 to 7, the output row of that scale whose upper source row ``y0`` is
+``r-1``, left to right. A scale has at most one such row, and a scale with none is skipped. The
+batch of the frame's last row then also issues, for scale 0 to 7, each output row with
+``y0 = Ha-1``, so a frame never waits for the next one. Frames follow in input order. The order does
+not depend on stalls, so the testbench compares in order.
+
+Architecture
+------------
+
+Units
+~~~~~
+
+======================= =================================================================================
+unit                    job
+======================= =================================================================================
+``channel_pyramid``     top: ports, reset synchronizers, clock gates, test control
+``pixel_front_end``     input slice, frame and line rules, padding and flush, Sobel, square root, bins, 4:1 sum
+``line_buffer``         two line macros, line ``n`` written over line ``n-2`` behind the read of its column
+``vertical_aggregate``  three partial-sum macros, read-modify-write per column, quantize, fill locations
+``tile_store``          eight macros as four banks of two, fill writes, read address and capture flops
+``gather_scheduler``    scale steppers, window tracking, batch order, dual issue, port grants, credits
+``resample_lane``       per lane: bank addresses, weight steering, 32 multipliers, bank sum, gain, round
+``output_merge``        in-order merge of the lanes, 16-entry FIFO, output register slice
+``gain_table``          staged table, two active banks, commit at frame start
+``config_crossing``     request/acknowledge crossings of register writes, status and core readiness
+``ring_interface``      ring packet decode, forward and register reads (ring domain)
+wrappers                ``sram_512x32``, ``clock_gate``, ``bit_synchronizer``, ``reset_synchronizer``
+======================= =================================================================================
+
+``LANES`` is the size parameter, 1 or 2. Two lanes hold one location per cycle through port
+conflicts and scheduler bubbles; one lane serves a single-stream product.
+
+Memories
+~~~~~~~~
+
+- Line buffer: two macros of 512 x 32 bits hold two lines of luma (up to 2,048 pixels). Both are read
+  on port 1 at the incoming column; the new line is written on port 0 into the macro that held line
+  ``n-2``, a few cycles after that read.
+- Partial sums: three macros hold 8 channels x 12 bits = 96 bits per column. Port 1 reads the
+  column, port 0 writes the updated sum a few cycles later. The fourth line of a block row quantizes
+  and emits one fill location (64 bits) per beat.
+- Tile store: a rolling window of four map rows in four banks. Bank ``b = 2*(row bit 0) + (column
+  bit 0)`` holds a ``lo`` macro (channels 0 to 3) and a ``hi`` macro (channels 4 to 7). The address is
+  ``{row bit 1, column[8:1]}``, so any 2x2 footprint reads each bank once and a row holds up to 512
+  columns. Rows are counted globally from reset, across frames.
+
+Read pipeline and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===== =================================================================
+stage work
+===== =================================================================
+I0    issue and grant; bank addresses registered next to each macro
+I1    address at the macro pins
+I2    read; data after the falling edge, captured at the macro's pins
+I3    weight steering
+I4-I5 8 x 13-bit multiplies
+I6    sum over the four banks
+I7-I8 gain multiply
+I9    round and saturate
+I10   merge register
+I11   ``ch_valid``
+===== =================================================================
+
+Lane 0 reads every bank on port 1 and never meets a fill write. Lane 1 reads on port 0 and yields to
+the fill write of any bank it needs in that cycle. The grant is decided in the request's own cycle.
+Lane 1 only takes the footprint that follows lane 0's in sequence, so both lanes have one latency
+and the merge keeps the issue order.
+
+The limit is 13 cycles from issue to ``ch_valid``. A queue bound alone does not give it: two lanes
+issuing 13 footprints from an empty pipeline would deliver the last one 17 cycles after its issue.
+The scheduler therefore keeps the output slot of its last footprint and gives each new one the slot
+``max(issue + 11, last slot + 1)``. It issues only when that slot is at most 13 cycles away. The slot
+count does not advance while the output is stalled, and a service-time stamp that stops in the same
+cycles travels with each footprint, so the assertion in ``output_merge`` checks every location
+against 13. Sixteen credits protect the merge FIFO during output stalls.
+
+Window and fill admission
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A footprint is issued only when both of its rows are complete. Row ``G`` is refilled into the slot of
+row ``G-4``, so the input line that fills it starts only when row ``G-4`` is released, that is, when
+the last batch that reads it has issued and the macros have sampled the address. The check is made
+at the start of the fill line, and a started line never stalls. The fill write is at least two
+cycles after that start, so the release is always sampled first. A new frame continues the global
+row count, and the same rule covers frame changes.
+
+Throughput budget
+~~~~~~~~~~~~~~~~~
+
+- A 1920 x 1080 frame is 518,400 input beats and 610,009 output locations, so the block is output
+  bound at 1.18 locations per input beat.
+- At one location a cycle, 120 frames a second take 73.2 M of the 106 M cycles (69%). A lower octave
+  fed by the DMA as a quarter-size frame raises that to 86%, and all lower octaves to 92%.
+- Over a frame the input is held to about 85% by the output and runs about three map rows ahead of
+  it. A frame offered after the previous frame's ``ch_eof`` is taken at a beat every cycle through
+  its first eight lines. One offered earlier waits, at its first fill line, for the previous frame's
+  last rows to drain, up to about 11,600 cycles at 1,920 pixels.
+
+Clocks, resets and modes
+------------------------
+
+============ ==================== ===================== =======
+clock        source               func                  shift
+============ ==================== ===================== =======
+``core_clk`` chip clock generator 9.433 ns (106 MHz)    40 ns
+``ring_clk`` configuration ring   40 ns, asynchronous   40 ns
+============ ==================== ===================== =======
+
+- Modes: ``func``, and ``shift`` with ``scan_en = 1``, ``scan_mode = 1`` and every clock at 25 MHz.
+  Each mode has one constraint file in ``constraints/``.
+- ``core_rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and released through a
+  reset synchronizer in their own domain. In test mode the synchronizer passes the port straight
+  through.
+- Every ring-to-core signal passes a two-flop ``bit_synchronizer``. Multi-bit values cross held
+  stable under a four-phase request/acknowledge handshake and are bounded by a maximum delay of one
+  core period, with clock latency ignored and hold cut, never cut outright. The references followed
+  are the forum threads "min/max delays & false paths on clock domains crossing logic" (its answer
+  on point-to-point min/max exceptions) and "max delay and max skew on a synchronized bus".
+- Full scan uses muxed scan flops and clock gates with a test enable (``scan_en``). Eight chains are
+  split by clock domain: chains 0 to 6 on ``core_clk`` and chain 7 on ``ring_clk``. They are stitched
+  by placement after the first global placement, and no chain ends on a synchronizer's first stage.
+  The scan ports stand in the RTL with their outputs tied low.
+- Clock gates: each resample lane runs on a gated clock that is enabled while a footprint is issued
+  or in flight, and the staged gain table on one enabled by a gain write.
+
+Floorplan and clock tree
+------------------------
+
+The floorplan is derived in ``doc/floorplan.rst``. In short, the macros sit in four rows with the
+lanes in the strips between them, so every 256-bit footprint is read within one strip and never
+crosses a macro row.
+
+- The macro is 683.1 x 416.54 um (0.2845 mm2), so the 13 macros take 3.70 mm2, not the 2.6 mm2 of
+  the first estimate of 0.2 mm2 each. The block is about 5.0 to 5.7 mm2 as placed rather than 4.6.
+- The first-cut core is 3,650 x 2,600 um (1.4:1). At RTL freeze the core becomes (macros + cells +
+  taps) / 0.58 at 1.4:1 from the measured area, and the outline is frozen.
+- Signals route on met1 to met4, and met5 carries power only. Every fourth met4 track outside the
+  macros and their halos is kept free for the chip's camera and DRAM buses by routing blockages made
+  from the kit's track definition at build time.
+- The clock root sits at the die centre, fed from the south-centre pin. Trunk nets down to the last
+  buffer stage route on met3 and met4 only. Macro clock pins are balanced with the registers. The
+  limits are 0.6 ns of skew and 4.5 ns of insertion delay at each corner, over every register and
+  macro clock pin.
+- Power: met1 rails, met4 straps between the reserved tracks, met5 straps over the whole die. The
+  supply pins are met5 strap ends on the west and east edges, where the chip grid meets the block.
+  The static drop limit is 3% per rail with 8 mW per macro.
+- Scan flops and cells with four or more inputs get one site of padding on each side, from a list
+  built from the kit's Liberty at build time.
+
+Timing budgets
+--------------
+
+- A stage at ss_100C_1v60 has 9.433 ns less 0.3 ns of uncertainty, 5% derate, clock-to-output and
+  setup, about 7.9 ns. A full adder or a mux4 costs about 1.2 ns there, so a stage holds about six
+  adder levels.
+- The macro Liberty is typical only. A 10% derate applies to it and every figure through a macro is
+  an estimate. Read data leaves about 3.6 ns for the wire from ``dout`` to its capture flop.
+- Port budgets count from the mean clock arrival at the block's registers. The pixel interface leaves
+  about 5.7 ns inside the block and the channel interface about 4.0 ns. This assumes that the DMA's
+  and the detector's clocks arrive as late as the block's registers, which integration must provide
+  (``doc/integration.rst``).
+- Crossings and asynchronous reset inputs are bounded by one core period. Scan ports take half a core
+  period in ``func`` and 16 ns in ``shift``.
+
+Verification
+------------
+
+- The reference model (``model/``) implements this note and the interface note bit for bit, and
+  ``tests/make_cases.py`` writes the testbench's inputs and expected outputs into ``tests/cases/``.
+- The self-checking testbench (``tb/``) is written from the specification. Its workload run prints
+  ``FIGURE output_rate_pct`` and ``FIGURE input_rate_pct``, which the sign-off goals bound, and gives
+  the activity for power.
+- Assertions check the 13-cycle latency in ``output_merge`` and the single-cycle grants in
+  ``gather_scheduler``.
+- The project's own scripts cover the floorplan and scan targets, the routed-database check, clock
+  skew and insertion delay, the scan shift through every chain and the four-state reset simulation.
+  With one level, flat timing across a hierarchy is not needed.
