@@ -59,6 +59,9 @@ The input takes a beat every cycle except in these cases, where ``pix_ready`` is
 - during the flush lines after a frame's last line,
 - in reset, and for up to three cycles after the core reset synchronizer releases.
 
+The input register slice holds two beats, so ``pix_ready`` falls up to two beats after the block
+stops taking them, and those beats are kept.
+
 The fill line of a map row is the input line that completes its block row: frame-relative input
 line ``4R+4`` for block row ``R``, or the last flush line. Counting map rows globally from reset,
 the fill line of row ``G`` starts only once row ``G-4`` has been read for the last time. A frame
@@ -92,6 +95,7 @@ pix_sof inside a frame         ignored, ``sof_in_frame``
 pix_eof                        ends the line and the frame, also on a dropped beat
 2,048 lines without pix_eof    frame ends after line 2,047 as though ``pix_eof`` were set,
                                ``missing_eof``; beats without ``pix_sof`` after it are dropped
+                               as outside a frame (with ``long_line`` too if line 2,047 was cut)
 height not a multiple of 4     padded by repeating the last line
 ============================== ====================================================================
 
@@ -189,6 +193,8 @@ one core cycle                       then the write lands; the commit is not can
 gain write after a commit            cancels the commit
 commit and frame start               the copy is made at the frame's first batch; earlier
                                      locations keep the old table
+commit in the cycle of a frame start the commit arms the copy for the next frame start
+commit in the cycle of the copy      the copy is made, and the new commit arms the next one
 new frame while the previous drains  the new frame's fill lines wait for the window; output order
                                      is by frame, then batch
 ==================================== ===========================================================
@@ -205,15 +211,21 @@ Core reset (``core_rst_n``) alone:
   ``pix_ready`` rises within three cycles after that. The input is then idle, so the DMA must restart
   with a ``pix_sof`` beat.
 - The ring keeps forwarding packets. Crossing writes that complete while the ring side sees the core
-  in reset are dropped and counted. A crossing write whose request was already up when the reset
-  began is applied once the core leaves reset, to the reset table. Within three ``ring_clk`` plus
-  three ``core_clk`` cycles of either reset edge a write may be applied or dropped, and DROPPED shows
-  which.
+  in reset are dropped and counted. A crossing write whose last byte arrived up to 8 ``ring_clk``
+  cycles before the assertion, or up to 2 after it, may be applied once the core leaves reset (to
+  the reset tables), possibly more than once, which has the same effect as once. Such a write is
+  not counted in DROPPED. Near the release edge, a write whose last byte arrives within three
+  ``ring_clk`` plus three ``core_clk`` cycles may be applied or dropped, and DROPPED shows which.
 
 Ring reset (``ring_rst_n``) alone:
 
 - The ring-domain registers reset: the byte count, the forward path (packets in flight are lost and
   ``ring_out_valid`` is 0), DROPPED and the status copy.
+- The ring domain leaves reset at the second ``ring_clk`` rising edge after ``ring_rst_n`` rises.
+  The first byte that is forwarded and decoded is the one sampled at the third edge, so the ring
+  must send nothing to this block before that edge.
+- A STATUS read returns 0 until the first status handshake after the release, about 6 ``ring_clk``
+  cycles later.
 - The core keeps processing frames with no effect on the ``pix_*`` and ``ch_*`` ports.
 - A crossing write in flight is applied whole or not at all, because the held address and data flops
   have no reset. After the release the ring side waits for any handshake in progress to finish before

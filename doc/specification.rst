@@ -129,15 +129,16 @@ Read pipeline and latency
 stage work
 ===== =================================================================
 I0    issue and grant; bank addresses registered next to each macro
-I1    address at the macro pins
-I2    read; data after the falling edge, captured at the macro's pins
-I3    weight steering
+I1    address at the macro pins; weights selected by bank parity
+I2    read, data after the falling edge and captured at the macro's
+      pins; weight products
+I3    data of unread banks masked to 0
 I4-I5 8 x 13-bit multiplies
-I6    sum over the four banks
-I7-I8 gain multiply
-I9    round and saturate
-I10   merge register
-I11   ``ch_valid``
+I6    sum over the four banks and rounding to 12 bits
+I7    gain lookup by scale and table select
+I8-I9 gain multiply, round and saturate
+I10   lane result register
+I11   ``ch_valid`` from the merge's output register
 ===== =================================================================
 
 Lane 0 reads every bank on port 1 and never meets a fill write. Lane 1 reads on port 0 and yields to

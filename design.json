@@ -1,0 +1,57 @@
+{
+  "top": "channel_pyramid",
+  "files": [
+    "rtl/sram_512x32.sv",
+    "rtl/clock_gate.sv",
+    "rtl/bit_synchronizer.sv",
+    "rtl/reset_synchronizer.sv",
+    "rtl/pixel_input_slice.sv",
+    "rtl/integer_sqrt.sv",
+    "rtl/pixel_gradient.sv",
+    "rtl/pixel_front_end.sv",
+    "rtl/line_buffer.sv",
+    "rtl/vertical_aggregate.sv",
+    "rtl/tile_store.sv",
+    "rtl/gather_scheduler.sv",
+    "rtl/resample_half.sv",
+    "rtl/resample_lane.sv",
+    "rtl/output_merge.sv",
+    "rtl/gain_table.sv",
+    "rtl/config_crossing.sv",
+    "rtl/ring_interface.sv",
+    "rtl/channel_pyramid.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 9.433, "target_ns": 9.433},
+    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "channel_pyramid_tb",
+    "files": ["tb/channel_pyramid_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=back_to_back",
+      "+test=geometry",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring_registers",
+      "+test=gains +seed=3",
+      "+test=malformed +seed=5",
+      "+test=backpressure +seed=11"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/pyramid_model.py",
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
