@@ -12,8 +12,18 @@ set_case_analysis 0 [get_ports scan_mode]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
-set_load 0.010 [remove_from_collection [all_outputs] [get_ports ch_*]]
+set_load 0.010 [get_ports {pix_ready ring_out_valid ring_out_data[*] scan_out[*]}]
 set_load 0.020 [get_ports ch_*]
+
+# DERATES
+# 5% on cells and nets; the SRAM view is typical only, so its arcs and checks take 10%
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set sram_cells [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+set_timing_derate -early 0.90 -cell_check $sram_cells
+set_timing_derate -late 1.10 -cell_check $sram_cells
 
 # PORT BUDGETS
 # Budgets count from the mean clock arrival at the block's registers, so the DMA's and the
@@ -44,11 +54,18 @@ set_input_delay {*}$ring_outside -min 0.0 $ring_inputs
 set_output_delay {*}$ring_outside -max 16.0 $ring_outputs
 set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 
-# Scan ports, idle in this mode; half a core period keeps them constrained
-set_input_delay {*}$core_outside -max 4.7 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 4.7 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
+# Scan ports, idle in this mode; half a core period keeps them constrained.
+# Chain 7 holds the ring registers, so its ports take the ring clock.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_outside -max 4.7 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 4.7 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
+set_input_delay {*}$ring_outside -max 4.7 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_outside -max 4.7 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # CROSSINGS
 # Every ring-to-core and core-to-ring path is a synchronizer input or a value held stable under

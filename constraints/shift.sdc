@@ -17,8 +17,18 @@ set_case_analysis 1 [get_ports ring_rst_n]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
-set_load 0.010 [remove_from_collection [all_outputs] [get_ports ch_*]]
+set_load 0.010 [get_ports {pix_ready ring_out_valid ring_out_data[*] scan_out[*]}]
 set_load 0.020 [get_ports ch_*]
+
+# DERATES
+# 5% on cells and nets; the SRAM view is typical only, so its arcs and checks take 10%
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set sram_cells [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+set_timing_derate -early 0.90 -cell_check $sram_cells
+set_timing_derate -late 1.10 -cell_check $sram_cells
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl

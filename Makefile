@@ -1,0 +1,157 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
+
+NUM_THREADS ?= 8
+DESIGN_JSON ?= design.json
+SDC_FILE ?= constraints/func.sdc
+SDC_DIR ?= /opt/signoff
+CORE_OUTLINE ?= measured
+ENFORCE_UTILIZATION ?= $(if $(filter first_cut,$(CORE_OUTLINE)),0,1)
+
+include tools/tools.mk
+
+# KIT
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+LIB_SLOW := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_NAME := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
+SRAM_KIT_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM_NAME).lef
+
+# Scan flops are kept out of synthesis so that every SCD and SCE pin is free for the chains.
+DONT_USE_CELLS := *__probe* *__lpflow* *__sdf* *__sedf*
+
+# BUILD FOLDERS
+LIST_DIR := build/lib
+FLOW_DIR := build/flow
+REPORT_DIR := $(FLOW_DIR)/reports
+STAMP_DIR := build/stamps
+LOG_DIR := $(FLOW_DIR)/logs
+CHECK_DIR := build/check
+
+SRAM_LIB := $(LIST_DIR)/$(SRAM_NAME)_TT_1p8V_25C.lib
+SRAM_LEF := $(LIST_DIR)/$(SRAM_NAME).lef
+LISTS := $(LIST_DIR)/padded_masters.txt $(LIST_DIR)/scan_equivalents.txt $(LIST_DIR)/met4_tracks.tcl \
+    $(SRAM_LIB) $(SRAM_LEF)
+NETLIST := $(FLOW_DIR)/1_synth.v
+SYNTH_STAGES := $(FLOW_DIR)/synth_stages
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+    $(DESIGN_JSON) 2>/dev/null)
+SDC_INPUTS = $(SDC_FILE) $(wildcard constraints/*) $(wildcard $(SDC_DIR)/sdc.tcl)
+
+export PLATFORM_DIR TECH_LEF CELL_LEF LIB_SLOW SRAM_LIB SRAM_LEF LIST_DIR FLOW_DIR REPORT_DIR SYNTH_STAGES
+export NETLIST DESIGN_JSON SDC_FILE SDC_DIR NUM_THREADS CORE_OUTLINE ENFORCE_UTILIZATION DONT_USE_CELLS
+export LIB_FILES := $(LIB_SLOW) $(SRAM_LIB)
+export LEF_FILES := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+
+# CONTENT STAMPS
+# A stamp holds the checksum of a stage's inputs and settings, and is rewritten only when that
+# changes. Stages depend on stamps, so they are redone on new content and never on new dates.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); printf '%s\n' '$(2)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(@F)"; fi
+endef
+
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/timing.tcl $(PLATFORM_DIR)/setRC.tcl \
+    $(LIB_SLOW) $(SRAM_LIB) $(LISTS) tools/tools.mk
+
+.PHONY: FORCE lists synth floorplan scan_swap global_place scan_stitch detail_place place \
+    check-floorplan check-floorplan-selftest clean
+FORCE:
+
+# KIT LISTS AND VIEWS
+lists: $(LISTS)
+
+$(STAMP_DIR)/lists.sha: FORCE
+	$(call stamp,scripts/sram_views.tcl scripts/liberty_lists.tcl scripts/met4_tracks.tcl \
+	    $(LIB_SLOW) $(SRAM_KIT_LIB) $(SRAM_KIT_LEF) $(PLATFORM_DIR)/make_tracks.tcl)
+
+$(LISTS) &: $(STAMP_DIR)/lists.sha
+	tclsh scripts/sram_views.tcl $(SRAM_KIT_LIB) $(SRAM_KIT_LEF) $(LIST_DIR)
+	tclsh scripts/liberty_lists.tcl $(LIB_SLOW) $(LIST_DIR)
+	tclsh scripts/met4_tracks.tcl $(PLATFORM_DIR)/make_tracks.tcl $(LIST_DIR)/met4_tracks.tcl
+
+# SYNTHESIS
+synth: $(NETLIST)
+
+$(STAMP_DIR)/synth.sha: $(SRAM_LIB) $(SRAM_LEF) FORCE
+	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_INPUTS) $(LIB_FILES) \
+	    $(LEF_FILES),$(NUM_THREADS) $(DONT_USE_CELLS) $(tool_versions))
+
+$(NETLIST): $(STAMP_DIR)/synth.sha
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	$(run_synthesis) 2>&1 | tee $(LOG_DIR)/1_synth.log
+
+# FLOORPLAN
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+
+$(STAMP_DIR)/floorplan.sha: $(NETLIST) $(LISTS) FORCE
+	$(call stamp,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/outline.tcl flow/pdn.tcl \
+	    flow/reserved_tracks.tcl $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(PLATFORM_DIR)/make_tracks.tcl \
+	    $(SDC_INPUTS),$(NUM_THREADS) $(CORE_OUTLINE) $(DONT_USE_CELLS) $(tool_versions))
+
+$(FLOW_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	OUTPUT_DB=$@ $(call run_layout,flow/floorplan.tcl) 2>&1 | tee $(LOG_DIR)/2_floorplan.log
+
+# LAYOUT STAGES
+# Each stage starts from the database of the one before and writes its own. Its stamp takes in the
+# stamp of the stage before, so new content anywhere upstream redoes it.
+define layout_stage
+$(1): $(FLOW_DIR)/$(2).odb
+
+$(STAMP_DIR)/$(1).sha: $(STAMP_DIR)/$(4).sha FORCE
+	$$(call stamp,$(STAMP_DIR)/$(4).sha $(FLOW_COMMON) flow/$(1).tcl $(5),$(NUM_THREADS) $(tool_versions))
+
+$(FLOW_DIR)/$(2).odb: $(STAMP_DIR)/$(1).sha | $(FLOW_DIR)/$(3).odb
+	INPUT_DB=$(FLOW_DIR)/$(3).odb OUTPUT_DB=$$@ OUTPUT_DEF=$(FLOW_DIR)/$(2).def \
+	    $$(call run_layout,flow/$(1).tcl) 2>&1 | tee $(LOG_DIR)/$(2).log
+endef
+
+$(eval $(call layout_stage,scan_swap,3_scan_swap,2_floorplan,floorplan,))
+$(eval $(call layout_stage,global_place,4_global_place,3_scan_swap,scan_swap,flow/padding.tcl))
+$(eval $(call layout_stage,scan_stitch,5_scan_stitch,4_global_place,global_place,))
+$(eval $(call layout_stage,detail_place,6_detail_place,5_scan_stitch,scan_stitch,flow/padding.tcl))
+
+# PLACED DESIGN
+place: $(FLOW_DIR)/placed.odb $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.png
+	@grep -E '^(worst slack|tns)' $(REPORT_DIR)/placed_timing.rpt
+	@grep -E '^core outline' $(LOG_DIR)/2_floorplan.log
+
+$(FLOW_DIR)/placed.odb: $(FLOW_DIR)/6_detail_place.odb
+	cp $< $@
+
+$(FLOW_DIR)/placed.def: $(FLOW_DIR)/6_detail_place.odb
+	cp $(FLOW_DIR)/6_detail_place.def $@
+
+$(STAMP_DIR)/picture.sha: $(STAMP_DIR)/detail_place.sha FORCE
+	$(call stamp,$(STAMP_DIR)/detail_place.sha flow/picture.tcl tools/tools.mk,$(tool_versions))
+
+$(FLOW_DIR)/placed.png: $(STAMP_DIR)/picture.sha | $(FLOW_DIR)/placed.def
+	INPUT_DEF=$(FLOW_DIR)/placed.def OUTPUT_IMAGE=$@ $(call run_picture,flow/picture.tcl) 2>&1 | \
+	    tee $(LOG_DIR)/picture.log
+
+# FLOORPLAN AND SCAN CHECK
+check-floorplan: $(FLOW_DIR)/placed.odb
+	INPUT_DB=$< CHECK_REPORT=$(REPORT_DIR)/check_floorplan.rpt \
+	    $(call run_layout,scripts/check_floorplan.tcl) 2>&1 | tee $(LOG_DIR)/check_floorplan.log
+
+# The check must fail on a copy of the placed design with one macro turned and one pin moved.
+check-floorplan-selftest: $(FLOW_DIR)/placed.odb
+	@mkdir -p $(CHECK_DIR)
+	INPUT_DB=$< OUTPUT_DB=$(CHECK_DIR)/faulty.odb \
+	    $(call run_layout,scripts/floorplan_faults.tcl) 2>&1 | tee $(CHECK_DIR)/faults.log
+	if INPUT_DB=$(CHECK_DIR)/faulty.odb CHECK_REPORT=$(CHECK_DIR)/check_floorplan.rpt \
+	    $(call run_layout,scripts/check_floorplan.tcl) > $(CHECK_DIR)/check.log 2>&1; then \
+	    echo "selftest: the check passed a faulty floorplan"; exit 1; fi
+	grep -q '^FAIL .*orientation' $(CHECK_DIR)/check_floorplan.rpt
+	grep -q '^FAIL .*pin' $(CHECK_DIR)/check_floorplan.rpt
+	@grep '^FAIL' $(CHECK_DIR)/check_floorplan.rpt
+	@echo "selftest: the check failed the faulty floorplan as it should"
+
+clean:
+	rm -rf $(LIST_DIR) $(FLOW_DIR) $(STAMP_DIR) $(CHECK_DIR)

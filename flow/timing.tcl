@@ -1,0 +1,2 @@
+# WIRE PARASITICS
+source $::env(PLATFORM_DIR)/setRC.tcl

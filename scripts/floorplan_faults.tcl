@@ -1,0 +1,34 @@
+source flow/load.tcl
+
+# TURNED MACRO
+set turned ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $macro_master && [string match "*u_bank2_hi*" [$inst getName]]} {
+        set turned $inst
+    }
+}
+if {$turned eq ""} {
+    error "no u_bank2_hi macro to turn"
+}
+$turned setPlacementStatus PLACED
+$turned setOrient R0
+$turned setPlacementStatus FIRM
+puts "fault: [$turned getName] turned to R0"
+
+# MOVED PIN
+set bterm [$block findBTerm pix_valid]
+set die [$block getDieArea]
+foreach bpin [$bterm getBPins] {
+    set box [lindex [$bpin getBoxes] 0]
+    set layer [$box getTechLayer]
+    set width [$box dx]
+    set height [$box dy]
+    set bottom [$box yMin]
+    odb::dbBPin_destroy $bpin
+    set moved [odb::dbBPin_create $bterm]
+    odb::dbBox_create $moved $layer [expr {[$die xMax] - $width}] $bottom [$die xMax] [expr {$bottom + $height}]
+    $moved setPlacementStatus PLACED
+}
+puts "fault: pix_valid moved to the east edge"
+
+write_db $::env(OUTPUT_DB)
