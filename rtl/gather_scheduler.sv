@@ -419,6 +419,8 @@ module gather_scheduler #(
   logic [1:0] lead;
   logic [4:0] in_flight;
   logic [2:0] lead_sum;
+  logic [1:0] lead_advanced;
+  logic       taken_late;
 
   assign lane1_clear = (queue[1].banks & fill_port_busy) == 4'd0;
   assign lane0_issue_valid = queue_count != 3'd0 && lead <= 2'd2 && in_flight <= 5'd15;
@@ -426,18 +428,19 @@ module gather_scheduler #(
                            && lane1_clear;
   assign issue_count = 2'(lane0_issue_valid) + 2'(lane1_issue_valid);
   assign lead_sum = 3'(lead) + 3'(issue_count);
+  assign lead_advanced = lead_sum == 3'd0 ? 2'd0 : 2'(lead_sum - 3'd1);
 
+  // The stall comes from ch_ready late in the cycle, so it only picks between two ready values.
+  // Credits come back a cycle late, which can only hold an issue back.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       lead <= 2'd0;
       in_flight <= 5'd0;
+      taken_late <= 1'b0;
     end else begin
-      if (output_stalled || lead_sum == 3'd0) begin
-        lead <= 2'(lead_sum);
-      end else begin
-        lead <= 2'(lead_sum - 3'd1);
-      end
-      in_flight <= in_flight + 5'(issue_count) - 5'(output_taken);
+      lead <= output_stalled ? 2'(lead_sum) : lead_advanced;
+      taken_late <= output_taken;
+      in_flight <= in_flight + 5'(issue_count) - 5'(taken_late);
     end
   end
 

@@ -55,6 +55,13 @@ module output_merge #(
   logic            load;
   logic            available;
   logic            pop;
+  logic            pop_if_ready;
+  logic            pop_if_not_ready;
+  logic [4:0]      count_kept;
+  logic [4:0]      count_popped;
+  logic [3:0]      read_pointer_next;
+  logic [7:0]      service_time_next;
+  logic [7:0]      frames_completed_next;
 
   // ARRIVALS
   always_comb begin
@@ -103,9 +110,15 @@ module output_merge #(
     end
   end
 
+  // ch_ready arrives late from the detector, so every register it steers has both outcomes ready
   assign load = !ch_valid || ch_ready;
   assign available = count != 5'd0 || first_valid;
-  assign pop = load && available;
+  assign pop_if_ready = available;
+  assign pop_if_not_ready = available && !ch_valid;
+  assign pop = ch_ready ? pop_if_ready : pop_if_not_ready;
+  assign count_kept = count + {3'b000, arrivals};
+  assign count_popped = count_kept - 5'd1;
+  assign read_pointer_next = read_pointer + 4'd1;
   assign head = count != 5'd0 ? queue[read_pointer] : incoming[0];
   assign head_frame_end = count != 5'd0 ? frame_end_flags[read_pointer] : result_frame_end[0];
 
@@ -116,8 +129,8 @@ module output_merge #(
       count <= 5'd0;
     end else begin
       write_pointer <= write_pointer + {2'b00, arrivals};
-      read_pointer <= read_pointer + {3'b000, pop};
-      count <= count + {3'b000, arrivals} - {4'b0000, pop};
+      read_pointer <= pop ? read_pointer_next : read_pointer;
+      count <= pop ? count_popped : count_kept;
     end
   end
 
@@ -148,17 +161,16 @@ module output_merge #(
   assign output_stalled = ch_valid && !ch_ready;
   assign output_taken = ch_valid && ch_ready;
 
+  assign service_time_next = service_time + 8'd1;
+  assign frames_completed_next = ch_eof ? frames_completed + 8'd1 : frames_completed;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       service_time <= 8'd0;
       frames_completed <= 8'd0;
     end else begin
-      if (!output_stalled) begin
-        service_time <= service_time + 8'd1;
-      end
-      if (output_taken && ch_eof) begin
-        frames_completed <= frames_completed + 8'd1;
-      end
+      service_time <= output_stalled ? service_time : service_time_next;
+      frames_completed <= output_taken ? frames_completed_next : frames_completed;
     end
   end
 
