@@ -155,3 +155,5 @@ check-floorplan-selftest: $(FLOW_DIR)/placed.odb
 
 clean:
 	rm -rf $(LIST_DIR) $(FLOW_DIR) $(STAMP_DIR) $(CHECK_DIR)
+
+include ci.mk
