@@ -15,6 +15,8 @@ run_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(NUM
 # The stamps of the stages take these in, so a new tool version redoes the build.
 tool_versions := $(shell gatesyn --version 2>&1 | head -n 1; laypnr -version 2>&1 | head -n 1; openroad -version 2>&1 | head -n 1)
 
+include tools/simulation.mk
+
 # EQUIVALENCE
 # eqcheck proves a layout netlist against a reference that gatesyn writes from the RTL.
 run_equivalence = tools/equivalence.sh $(1) $(2)
