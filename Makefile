@@ -157,3 +157,4 @@ clean:
 	rm -rf $(LIST_DIR) $(FLOW_DIR) $(STAMP_DIR) $(CHECK_DIR)
 
 include ci.mk
+include checks.mk

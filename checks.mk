@@ -1,0 +1,169 @@
+# PROJECT CHECKS
+CHECK_DB ?= $(FLOW_DIR)/final.odb
+CHECK_TIMEOUT ?= 1800
+SELFTEST_DIR = $(CHECK_DIR)/selftest
+CLOCK_PORTS = $(shell python3 -c 'import json, sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' \
+    $(DESIGN_JSON) 2>/dev/null)
+KIT_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+CELL_MODELS = $(KIT_CELLS)/verilog/primitives.v $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v
+SRAM_MODEL = tb/models/$(SRAM_NAME).v
+
+# TARGETS
+# Clock limits are in ns from the clock port to each register or macro clock pin. The instance
+# count is an estimate, so it is reported and not enforced. Latency is in core cycles from
+# scheduler issue to channel output.
+CLOCK_INSERTION_LIMIT := 4.5
+CLOCK_SKEW_LIMIT := 0.6
+CLOCK_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
+PLANNED_INSTANCES := 93000
+PLANNED_MACROS := 13
+LATENCY_LIMIT := 13
+SCAN_CHAINS := 8
+
+.PHONY: check-routed check-routed-selftest check-clock-tree check-clock-tree-selftest scan-shift \
+    scan-shift-selftest reset-sim reset-sim-netlist reset-sim-selftest targets targets-selftest checks-selftest
+
+check_routed = INPUT_DB=$(1) CHECK_REPORT=$(2) CLOCK_PORTS="$(CLOCK_PORTS)" \
+    timeout $(CHECK_TIMEOUT) $(call run_layout,scripts/check_routed.tcl)
+clock_skew = INPUT_DB=$(1) CHECK_REPORT=$(2) CORNER=$(3) CORNER_LIB=$(KIT_CELLS)/lib/sky130_fd_sc_hd__$(3).lib \
+    INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+    timeout $(CHECK_TIMEOUT) $(call run_layout,scripts/clock_skew.tcl)
+scan_netlist = INPUT_DB=$(1) OUTPUT_NETLIST=$(2) timeout $(CHECK_TIMEOUT) $(call run_layout,scripts/scan_shift.tcl)
+scan_files = python3 scripts/scan_shift.py files --report $(1) --netlist $(2) --sram-model $(SRAM_MODEL) \
+    --testbench tb/scan_shift_tb.sv --output $(3) $(CELL_MODELS)
+
+# ROUTED DATABASE
+check-routed: $(LISTS)
+	@mkdir -p $(CHECK_DIR)/routed
+	$(call check_routed,$(CHECK_DB),$(CHECK_DIR)/routed/check_routed.rpt) 2>&1 | tee $(CHECK_DIR)/routed/check_routed.log
+
+check-routed-selftest: $(LISTS)
+	@mkdir -p $(SELFTEST_DIR)
+	INPUT_DB=$(CHECK_DB) OUTPUT_DB=$(SELFTEST_DIR)/routed_faults.odb timeout $(CHECK_TIMEOUT) \
+	    $(call run_layout,scripts/routed_faults.tcl) 2>&1 | tee $(SELFTEST_DIR)/routed_faults.log
+	if $(call check_routed,$(SELFTEST_DIR)/routed_faults.odb,$(SELFTEST_DIR)/check_routed.rpt) \
+	    > $(SELFTEST_DIR)/check_routed.log 2>&1; then \
+	    echo "selftest: the routed-database check passed a damaged database"; exit 1; fi
+	grep -q '^routed-database check: [0-9]* failures' $(SELFTEST_DIR)/check_routed.rpt
+	grep -q '^FAIL reserved tracks: .*(wires [1-9][0-9]*, vias [1-9][0-9]*, special wires [1-9][0-9]*, pins [1-9][0-9]*, fill [1-9][0-9]*)' \
+	    $(SELFTEST_DIR)/check_routed.rpt
+	grep -q '^FAIL clock trunks: [1-9]' $(SELFTEST_DIR)/check_routed.rpt
+	grep -q '^FAIL padding: [1-9]' $(SELFTEST_DIR)/check_routed.rpt
+	@grep '^FAIL' $(SELFTEST_DIR)/check_routed.rpt
+	@echo "selftest: the routed-database check failed the damaged database as it should"
+
+# CLOCK TREE
+# Every corner runs even when an earlier one fails, so the report covers all three.
+check-clock-tree:
+	@mkdir -p $(CHECK_DIR)/clock_tree
+	status=0; for corner in $(CLOCK_CORNERS); do \
+	    $(call clock_skew,$(CHECK_DB),$(CHECK_DIR)/clock_tree/$$corner.rpt,$$corner) 2>&1 | \
+	        tee $(CHECK_DIR)/clock_tree/$$corner.log || status=1; \
+	done; exit $$status
+
+# A database from before the tree must fail as having none, and a tree with one slow leaf on skew.
+check-clock-tree-selftest:
+	@mkdir -p $(SELFTEST_DIR)
+	if $(call clock_skew,$(FLOW_DIR)/placed.odb,$(SELFTEST_DIR)/clock_placed.rpt,ss_100C_1v60) \
+	    > $(SELFTEST_DIR)/clock_placed.log 2>&1; then \
+	    echo "selftest: the clock tree check passed a design without a tree"; exit 1; fi
+	grep -q '^FAIL no clock tree' $(SELFTEST_DIR)/clock_placed.rpt
+	INPUT_DB=$(CHECK_DB) OUTPUT_DB=$(SELFTEST_DIR)/clock_faults.odb timeout $(CHECK_TIMEOUT) \
+	    $(call run_layout,scripts/clock_tree_faults.tcl) 2>&1 | tee $(SELFTEST_DIR)/clock_faults.log
+	if $(call clock_skew,$(SELFTEST_DIR)/clock_faults.odb,$(SELFTEST_DIR)/clock_faults.rpt,ss_100C_1v60) \
+	    > $(SELFTEST_DIR)/clock_check.log 2>&1; then \
+	    echo "selftest: the clock tree check passed a tree with a slow leaf"; exit 1; fi
+	grep -q '^clock tree check at ss_100C_1v60: [0-9]* failures' $(SELFTEST_DIR)/clock_faults.rpt
+	grep -q '^FAIL core_clk skew' $(SELFTEST_DIR)/clock_faults.rpt
+	@grep '^FAIL' $(SELFTEST_DIR)/clock_placed.rpt $(SELFTEST_DIR)/clock_faults.rpt
+	@echo "selftest: the clock tree check failed both damaged designs as it should"
+
+# SCAN SHIFT
+scan-shift:
+	@mkdir -p $(CHECK_DIR)/scan_shift
+	$(call scan_netlist,$(CHECK_DB),$(CHECK_DIR)/scan_shift/netlist.v) > $(CHECK_DIR)/scan_shift/netlist.log 2>&1
+	$(call scan_files,$(REPORT_DIR)/scan_chains.rpt,$(CHECK_DIR)/scan_shift/netlist.v,$(CHECK_DIR)/scan_shift/scan_shift.f)
+	timeout $(CHECK_TIMEOUT) $(call run_scan_simulation,$(CHECK_DIR)/scan_shift/scan_shift.f,scan_shift_tb) \
+	    > $(CHECK_DIR)/scan_shift/scan_shift.log 2>&1 || { tail -n 20 $(CHECK_DIR)/scan_shift/scan_shift.log; exit 1; }
+	@grep -E '^(chain [0-9]|ERROR chain)' $(CHECK_DIR)/scan_shift/scan_shift.log
+	grep -qx 'SCAN SHIFT PASS' $(CHECK_DIR)/scan_shift/scan_shift.log
+
+# One scan input tied low must break its chain, and a chain listed one flop long must fail on length.
+scan-shift-selftest:
+	@mkdir -p $(SELFTEST_DIR)
+	$(call scan_netlist,$(CHECK_DB),$(SELFTEST_DIR)/netlist.v) > $(SELFTEST_DIR)/netlist.log 2>&1
+	python3 scripts/scan_shift.py tie-scan-input $(SELFTEST_DIR)/netlist.v $(SELFTEST_DIR)/netlist_tied.v
+	python3 scripts/scan_shift.py lengthen-chain $(REPORT_DIR)/scan_chains.rpt $(SELFTEST_DIR)/scan_chains_long.rpt
+	$(call scan_files,$(REPORT_DIR)/scan_chains.rpt,$(SELFTEST_DIR)/netlist_tied.v,$(SELFTEST_DIR)/scan_tied.f)
+	$(call scan_files,$(SELFTEST_DIR)/scan_chains_long.rpt,$(SELFTEST_DIR)/netlist.v,$(SELFTEST_DIR)/scan_long.f)
+	for run in tied long; do \
+	    if timeout $(CHECK_TIMEOUT) $(call run_scan_simulation,$(SELFTEST_DIR)/scan_$$run.f,scan_shift_tb) \
+	        > $(SELFTEST_DIR)/scan_$$run.log 2>&1; then \
+	        echo "selftest: the scan shift simulation passed the $$run chain"; exit 1; fi; \
+	    grep -qx 'SCAN SHIFT FAIL' $(SELFTEST_DIR)/scan_$$run.log; \
+	done
+	grep -q '^chain 7: .* [1-9][0-9]* wrong' $(SELFTEST_DIR)/scan_long.log
+	@grep -h '^chain .* [1-9][0-9]* wrong' $(SELFTEST_DIR)/scan_tied.log $(SELFTEST_DIR)/scan_long.log
+	@echo "selftest: the scan shift simulation failed both damaged chains as it should"
+
+# RESET SIMULATION
+reset_files = { printf '%s\n' $(1) tb/models/*.v tb/reset_sim_tb.sv; } > $(2)
+reset_run = timeout $(CHECK_TIMEOUT) $(call $(1),$(2),reset_sim_tb) > $(3) 2>&1 || { grep -v warning $(3) | tail -n 30; exit 1; }
+
+reset-sim:
+	@mkdir -p $(CHECK_DIR)/reset_sim
+	$(call reset_files,$(RTL_FILES),$(CHECK_DIR)/reset_sim/rtl.f)
+	$(call reset_run,run_simulation,$(CHECK_DIR)/reset_sim/rtl.f,$(CHECK_DIR)/reset_sim/rtl.log)
+	grep -qx 'RESET SIM PASS' $(CHECK_DIR)/reset_sim/rtl.log
+
+reset-sim-netlist:
+	@mkdir -p $(CHECK_DIR)/reset_sim
+	$(call scan_netlist,$(CHECK_DB),$(CHECK_DIR)/reset_sim/netlist.v) > $(CHECK_DIR)/reset_sim/netlist_write.log 2>&1
+	printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(CELL_MODELS) $(SRAM_MODEL) $(CHECK_DIR)/reset_sim/netlist.v \
+	    tb/reset_sim_tb.sv > $(CHECK_DIR)/reset_sim/netlist.f
+	$(call reset_run,run_netlist_simulation,$(CHECK_DIR)/reset_sim/netlist.f,$(CHECK_DIR)/reset_sim/netlist.log)
+	grep -qx 'RESET SIM PASS' $(CHECK_DIR)/reset_sim/netlist.log
+
+# A copy of the RTL whose ring output register has lost its reset must fail.
+reset-sim-selftest:
+	@mkdir -p $(SELFTEST_DIR)/rtl
+	cp $(RTL_FILES) $(SELFTEST_DIR)/rtl/
+	sed -i '/ring_out_valid <= 1.b0;/d' $(SELFTEST_DIR)/rtl/ring_interface.sv
+	! cmp -s rtl/ring_interface.sv $(SELFTEST_DIR)/rtl/ring_interface.sv
+	$(call reset_files,$(addprefix $(SELFTEST_DIR)/rtl/,$(notdir $(RTL_FILES))),$(SELFTEST_DIR)/reset_rtl.f)
+	if timeout $(CHECK_TIMEOUT) $(call run_simulation,$(SELFTEST_DIR)/reset_rtl.f,reset_sim_tb) \
+	    > $(SELFTEST_DIR)/reset_rtl.log 2>&1; then \
+	    echo "selftest: the reset simulation passed a ring register without reset"; exit 1; fi
+	grep -qx 'RESET SIM FAIL' $(SELFTEST_DIR)/reset_rtl.log
+	grep -q '^  ring reset: [1-9]' $(SELFTEST_DIR)/reset_rtl.log
+	@grep -E '^  [a-z_ ]+: [0-9]+ errors' $(SELFTEST_DIR)/reset_rtl.log
+	@echo "selftest: the reset simulation failed the damaged RTL as it should"
+
+# TARGETS REPORT
+BENCH_LOG ?= build/bench/test=workload.log
+targets_report = python3 scripts/targets.py --floorplan $(1) --routed $(2) --bench $(3) \
+    --clock $(addprefix $(CHECK_DIR)/clock_tree/,$(addsuffix .rpt,$(CLOCK_CORNERS))) \
+    --limits signoff/channel_pyramid.limits.toml --insertion-limit $(CLOCK_INSERTION_LIMIT) \
+    --skew-limit $(CLOCK_SKEW_LIMIT) --latency-limit $(LATENCY_LIMIT) \
+    --planned-instances $(PLANNED_INSTANCES) --planned-macros $(PLANNED_MACROS) --scan-chains $(SCAN_CHAINS)
+
+targets:
+	$(call targets_report,$(REPORT_DIR)/check_floorplan.rpt,$(CHECK_DIR)/routed/check_routed.rpt,$(BENCH_LOG)) \
+	    | tee $(CHECK_DIR)/targets.rpt
+
+# A floorplan report without its utilization line and a bench log with a low output rate must fail.
+targets-selftest:
+	@mkdir -p $(SELFTEST_DIR)
+	grep -v '^[A-Z]* utilization' $(REPORT_DIR)/check_floorplan.rpt > $(SELFTEST_DIR)/check_floorplan.rpt
+	sed 's/^FIGURE output_rate_pct .*/FIGURE output_rate_pct 90.00/' $(BENCH_LOG) > $(SELFTEST_DIR)/workload.log
+	if $(call targets_report,$(SELFTEST_DIR)/check_floorplan.rpt,$(CHECK_DIR)/routed/check_routed.rpt,$(BENCH_LOG)) \
+	    > $(SELFTEST_DIR)/targets_missing.rpt 2>&1; then \
+	    echo "selftest: the targets report passed without a utilization figure"; exit 1; fi
+	grep -q '^core utilization .* missing' $(SELFTEST_DIR)/targets_missing.rpt
+	if $(call targets_report,$(REPORT_DIR)/check_floorplan.rpt,$(CHECK_DIR)/routed/check_routed.rpt,$(SELFTEST_DIR)/workload.log) \
+	    > $(SELFTEST_DIR)/targets_rate.rpt 2>&1; then \
+	    echo "selftest: the targets report passed an output rate of 90%"; exit 1; fi
+	grep -q '^output rate .* missed' $(SELFTEST_DIR)/targets_rate.rpt
+	@echo "selftest: the targets report failed both damaged inputs as it should"
+
+checks-selftest: check-routed-selftest check-clock-tree-selftest scan-shift-selftest reset-sim-selftest targets-selftest

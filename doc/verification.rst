@@ -1,0 +1,130 @@
+Verification
+============
+
+Project checks
+--------------
+
+Sign-off covers most of what the block must meet. A few targets it does not measure, and we check
+those with scripts of our own on the layout database, the scan netlist, the RTL and the reports of
+the build. Each check fails on a violation, and it also fails when it cannot run, for example on a
+missing database or report, a line it cannot read, a tool that stops with an error, or a run longer
+than ``CHECK_TIMEOUT`` (1,800 s).
+
+The layout checks read the database named by ``CHECK_DB``, which is ``build/flow/final.odb`` unless
+another one is given. A missing database fails the check. Reports are written under ``build/check``.
+
+=========================== ======================================================= ====================================
+make target                 checks                                                  damaged copy in the self-test
+=========================== ======================================================= ====================================
+``check-routed``            reserved tracks, clock trunk layers and cell padding    met4 wire, via, pin, strap and fill
+                            on the routed database                                  on a reserved track, a met2 segment
+                                                                                    on the clock port net, a padded cell
+                                                                                    moved against its neighbour
+``check-clock-tree``        insertion delay and skew of every clock at three        a database without a tree, and a
+                            corners                                                 tree whose busiest leaf buffer is a
+                                                                                    delay cell
+``scan-shift``              every scan chain shifts a pattern back out after        one scan input tied low, and chain 7
+                            exactly its length                                      listed one flop longer
+``reset-sim``               control outputs are known after each reset and stay     RTL whose ring output register has
+                            known while idle                                        lost its reset
+``targets``                 every target that sign-off does not measure, as a       a floorplan report without its
+                            table against its limit                                 utilization line, and a workload log
+                                                                                    with a 90% output rate
+=========================== ======================================================= ====================================
+
+Each check has a target of the same name with ``-selftest`` appended, and ``checks-selftest`` runs
+them all. A self-test passes only when the check fails on its damaged copy for the damage made,
+which it finds in the check's report. ``reset-sim-netlist`` runs the reset simulation on the scan
+netlist as well.
+
+Routed database
+~~~~~~~~~~~~~~~
+
+We count three kinds of fault, and each count must be zero.
+
+- Shapes on reserved tracks. The reserved tracks are every fourth met4 track of the track grid in
+  the platform's track script, starting with the first. A track is reserved over its whole height
+  except where its wire would cross a macro or the 10 um halo around it. A met4 shape counts when it
+  comes within one met4 spacing of the reserved wire, because no wire of the chip's buses could
+  then be drawn there. Wires, the met4 layers of vias, supply wires, pins and fill are all examined.
+  The check also compares its tracks with the reserved-track map that the floorplan writes, and
+  the database's met4 track grid with the kit's.
+- Clock trunk segments below met3. The clock network is traced from each clock port through
+  buffers, inverters and clock gates. A net of that network is a trunk when any of its loads is one
+  of these cells. Only nets that drive register and macro clock pins alone are leaves, and they are
+  not checked. On a trunk, every wire segment on li1, met1 or met2 is a fault, with one exception.
+  A pin is reached from met3 through a via stack, and the router may step off the pin on met1 or
+  met2 to reach a free via site. Such a pin-access stub is not counted when it lies within two rows
+  (5.44 um) of a cell or port pin on its own net. Vias are never counted, because every trunk must
+  drop through them to its pins.
+- Cells without padding. The padding list holds the scan flops and the cells with four or more
+  inputs, taken from the kit's Liberty at build time. Each listed cell needs one free site on each
+  side. Fill, decap and tap cells count as free, and a row end or a cut in the row at a macro halo
+  has no neighbour to keep away from.
+
+The report also gives the instance count without fill, decap and tap cells, and fails when a net
+with two or more pins carries no wire, since the counts mean little on a partly routed design.
+
+Clock tree
+~~~~~~~~~~
+
+The sinks of a clock are its register clock pins and the ``clk0`` and ``clk1`` pins of the SRAM
+macros. A sink's latency is the arrival of the rising edge at the pin, less the time of the edge at
+the clock port. Skew is the latest late latency less the earliest early latency over the sinks of
+one clock. Both are measured with propagated clocks at ss_100C_1v60, ff_n40C_1v95 and tt_025C_1v80,
+with parasitics extracted from the routed wires, or estimated from placement on a database that
+has none. The OCV derates of the constraints are taken off, because sign-off applies them to the
+same tree in its slack checks.
+
+============================== ==========
+limit                          value
+============================== ==========
+insertion delay, every sink    4.5 ns
+skew, every clock              0.6 ns
+============================== ==========
+
+The SRAM view is typical only, so the latency at macro clock pins rests on the typical macro view
+at every corner and is an estimate. A clock whose network holds no buffer or inverter fails as
+having no clock tree, so ideal clocks never pass.
+
+Scan shift
+~~~~~~~~~~
+
+The netlist is written from the layout database without fill, decap and tap cells, and simulated
+from X with the kit's functional cell models, without timing, and the SRAM model of the testbench.
+``scan_mode`` and ``scan_en`` are held at 1 and both resets at 1. Both clocks run at 25 MHz in phase,
+and the eight chains shift at once, each with its own pseudo-random pattern of 256 bits. The chain
+lengths come from the stitching report of the flow. A chain passes when all 256 bits come back in
+order, starting exactly its length of edges after they went in. The first bit checked follows the
+unknown start state, so a chain one flop longer fails on X, and one flop shorter fails on order.
+
+The SRAM ports follow the shifting flops, so the SRAM model may report read and write collisions
+during the run. These are not faults of the chains, and only the testbench's own verdict ends the
+run with an error.
+
+Reset simulation
+~~~~~~~~~~~~~~~~
+
+The RTL is simulated in four states from X, with the inputs idle (``ch_ready`` at 1, every other
+input at 0) and the resets unknown until 1 ns. Both resets are then asserted together and released
+apart, the core reset is asserted alone, and the ring reset alone. After the first two core cycles
+of reset, ``pix_ready``, ``ch_valid``, ``ch_eof`` and ``scan_out[6:0]`` are sampled at every falling
+edge of ``core_clk``, and ``ring_out_valid`` and ``scan_out[7]`` at every falling edge of
+``ring_clk``. None may be X or Z at any sample, and while a domain is in reset its valid outputs
+must be 0. Each phase ends with 400 idle core cycles.
+
+After every reset an ID register read (block 3, address 0x00) is sent on the ring and must come
+back with 0x5059. After the ring reset alone, its first byte is sampled at the third ``ring_clk``
+edge after the release, the first one that the ring decodes.
+
+Targets report
+~~~~~~~~~~~~~~
+
+``make targets`` collects the figures of the checks above and of the build into one table. It
+reads the floorplan check (utilization, aspect ratio and scan chains), the routed-database check
+(routing, instances, macros and the three counts), the clock tree reports of all three corners,
+and the workload run of the testbench (output and input rates against the sign-off goals, and the
+issue-to-output latency). The latency bound is checked by an assertion in the output merge on
+every location, so the report gives the number of locations over which it held. A row is met,
+missed, an estimate (the instance count), or missing when its report or line is absent, and any
+missed or missing row fails the report.

@@ -1,0 +1,40 @@
+Runs
+====
+
+One row per run that decided something. Slack is at ss_100C_1v60 with placement parasitics
+unless the stage says otherwise; area is the standard-cell and macro area from the layout
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - P1
+     - 70a5f86
+     - detailed placement
+     - -1.515
+     - -55.6
+     - not timed
+     - not routed
+     - not routed
+     - 4,563,025
+     - ``p1_first_placement.rst``
+   * - P2
+     - 0ffda2c
+     - detailed placement
+     - +0.005
+     - 0.0
+     - not timed
+     - not routed
+     - not routed
+     - 4,562,847
+     - ``p1_first_placement.rst``
