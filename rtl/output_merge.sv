@@ -141,7 +141,7 @@ module output_merge #(
       ch_eof <= 1'b0;
     end else if (load) begin
       ch_valid <= available;
-      ch_eof <= head_frame_end;
+      ch_eof <= available && head_frame_end;
     end
   end
 
