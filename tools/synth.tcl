@@ -36,6 +36,10 @@ read_rtl -top $top {*}$rtl_files
 # CONSTRAINTS
 read_sdc -read_dir $::env(SDC_DIR) $::env(SDC_FILE)
 
+# Placement adds about 0.7 ns of wire and fan-out delay that the estimate here does not see, so
+# the core clock is built with that much more setup margin. Sign-off keeps the SDC's 0.3 ns.
+set_clock_uncertainty -setup [expr {0.3 + $::env(SYNTH_WIRE_MARGIN)}] [get_clocks core_clk]
+
 # BUILD
 synthesize -stages $::env(SYNTH_STAGES)
 
