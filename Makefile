@@ -76,11 +76,15 @@ $(LISTS) &: $(STAMP_DIR)/lists.sha
 	tclsh scripts/met4_tracks.tcl $(PLATFORM_DIR)/make_tracks.tcl $(LIST_DIR)/met4_tracks.tcl
 
 # SYNTHESIS
+# Setup margin in ns that synthesis adds to the core clock for the wires it cannot see
+SYNTH_WIRE_MARGIN ?= 0.7
+export SYNTH_WIRE_MARGIN
+
 synth: $(NETLIST)
 
 $(STAMP_DIR)/synth.sha: $(SRAM_LIB) $(SRAM_LEF) FORCE
 	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_INPUTS) $(LIB_FILES) \
-	    $(LEF_FILES),$(NUM_THREADS) $(DONT_USE_CELLS) $(tool_versions))
+	    $(LEF_FILES),$(NUM_THREADS) $(DONT_USE_CELLS) $(SYNTH_WIRE_MARGIN) $(tool_versions))
 
 $(NETLIST): $(STAMP_DIR)/synth.sha
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)

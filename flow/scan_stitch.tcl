@@ -106,6 +106,10 @@ dict for {inst clock} $domain_of {
     }
 }
 
+proc has_reset {inst} {
+    expr {[$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL"}
+}
+
 # STITCHING ORDER
 # Flops are ordered along a serpentine of horizontal bands from the south edge, and each domain's
 # order is cut into its chains of equal length.
@@ -182,6 +186,17 @@ foreach {clock chains} $scan_domains {
             incr next
             lappend flops {*}$unit
             incr placed [llength $unit]
+        }
+
+        # A chain ends on a flop with a reset, so that scan_out is known in functional mode.
+        set end [expr {[llength $flops] - 1}]
+        for {set position $end} {$position >= 0} {incr position -1} {
+            set candidate [lindex $flops $position]
+            if {[has_reset $candidate] && ![dict exists $first_stage $candidate]
+                    && ![dict exists $second_stage $candidate] && ![dict exists $followers $candidate]} {
+                set flops [concat [lreplace $flops $position $position] [list $candidate]]
+                break
+            }
         }
         dict set chain_flops $chain $flops
     }

@@ -62,6 +62,7 @@ module output_merge #(
   logic [3:0]      read_pointer_next;
   logic [7:0]      service_time_next;
   logic [7:0]      frames_completed_next;
+  logic            frame_taken;          // counted a cycle late, away from ch_ready
 
   // ARRIVALS
   always_comb begin
@@ -162,15 +163,17 @@ module output_merge #(
   assign output_taken = ch_valid && ch_ready;
 
   assign service_time_next = service_time + 8'd1;
-  assign frames_completed_next = ch_eof ? frames_completed + 8'd1 : frames_completed;
+  assign frames_completed_next = frames_completed + 8'd1;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       service_time <= 8'd0;
+      frame_taken <= 1'b0;
       frames_completed <= 8'd0;
     end else begin
       service_time <= output_stalled ? service_time : service_time_next;
-      frames_completed <= output_taken ? frames_completed_next : frames_completed;
+      frame_taken <= output_taken && ch_eof;
+      frames_completed <= frame_taken ? frames_completed_next : frames_completed;
     end
   end
 

@@ -55,18 +55,18 @@ module resample_half (
   end
 
   // GAIN (I7, I8)
-  // The 12 x 12 product is split on the gain into two 12 x 6 halves, which I9 joins.
+  // The 12 x 12 product is split on the gain into three 12 x 4 parts, which I9 joins.
   logic [3:0][11:0] level;
   logic [3:0][11:0] gain;
-  logic [3:0][17:0] gain_low;
-  logic [3:0][17:0] gain_high;
+  logic [3:0][2:0][15:0] gain_part;
 
   always_ff @(posedge clock) begin
     for (int channel = 0; channel < 4; channel++) begin
       level[channel] <= interpolated[channel];
       gain[channel] <= gains[12 * channel +: 12];
-      gain_low[channel] <= 18'(level[channel]) * 18'(gain[channel][5:0]);
-      gain_high[channel] <= 18'(level[channel]) * 18'(gain[channel][11:6]);
+      for (int part = 0; part < 3; part++) begin
+        gain_part[channel][part] <= 16'(level[channel]) * 16'(gain[channel][4 * part +: 4]);
+      end
     end
   end
 
@@ -75,7 +75,8 @@ module resample_half (
 
   always_comb begin
     for (int channel = 0; channel < 4; channel++) begin
-      scaled[channel] = 24'(gain_low[channel]) + {gain_high[channel], 6'd0} + 24'd8192;
+      scaled[channel] = 24'(gain_part[channel][0]) + {4'd0, gain_part[channel][1], 4'd0}
+                      + {gain_part[channel][2], 8'd0} + 24'd8192;
     end
   end
 
