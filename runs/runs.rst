@@ -38,3 +38,13 @@ database.
      - not routed
      - 4,562,847
      - ``p1_first_placement.rst``
+   * - P3
+     - df808fc
+     - detailed placement
+     - -0.209
+     - -0.98
+     - not timed
+     - not routed
+     - not routed
+     - 4,572,784
+     - ``p3_synthesis_margin.rst``
