@@ -78,7 +78,7 @@ Frames and lines
 
 A line of ``Wb`` beats is ``W = 4*Wb`` pixels, and ``Wb`` is measured on the frame's first line.
 Frames of 64 to 2,048 pixels by 8 to 2,048 lines (heights a multiple of 4) are supported. The rules
-below define every other input.
+below define every other input, and frames of 1 to 7 lines follow them too.
 
 ============================== ====================================================================
 input                          outcome
@@ -146,7 +146,7 @@ bit  STATUS
 3    sof_in_frame (sticky)
 4    missing_eof (sticky)
 5    beat_outside_frame (sticky)
-6    active gain bank
+6    active gain bank (0 after a core reset, toggled by each copy)
 7    0
 15:8 frames completed at the output (``ch_eof`` transfers), modulo 256
 ==== =================================================================
@@ -207,8 +207,10 @@ Core reset (``core_rst_n``) alone:
 - Every core-domain register returns to its reset value. The input and output slices are emptied,
   frames in progress and locations in flight are lost, the global row count is 0, every gain is
   0x400, no commit is armed, the status bits and the frame count are 0.
-- ``pix_ready`` and ``ch_valid`` are 0 from the assertion until the synchronizer releases, and
-  ``pix_ready`` rises within three cycles after that. The input is then idle, so the DMA must restart
+- ``pix_ready`` and ``ch_valid`` are 0 from the assertion until the synchronizer releases at the
+  second ``core_clk`` rising edge after ``core_rst_n`` rises, and ``pix_ready`` rises within three
+  cycles after that. A beat offered in the first cycle after the release waits for it and is taken
+  once. The input is then idle, so the DMA must restart
   with a ``pix_sof`` beat.
 - The ring keeps forwarding packets. Crossing writes that complete while the ring side sees the core
   in reset are dropped and counted. A crossing write whose last byte arrived up to 8 ``ring_clk``

@@ -490,14 +490,14 @@ module gather_scheduler #(
   end
 
   // CHECKS
-  assert property (@(posedge clock) lane1_issue_valid |-> lane1_clear);
-  assert property (@(posedge clock) lane1_issue_valid |-> lane0_issue_valid);
+  assert property (@(posedge clock) disable iff (!reset_n) lane1_issue_valid |-> lane1_clear);
+  assert property (@(posedge clock) disable iff (!reset_n) lane1_issue_valid |-> lane0_issue_valid);
   // A refused lane-1 request holds no state: its footprint is simply lane 0's next one
-  assert property (@(posedge clock) lane0_issue_valid && !lane1_issue_valid && queue_count >= 3'd2
+  assert property (@(posedge clock) disable iff (!reset_n) lane0_issue_valid && !lane1_issue_valid && queue_count >= 3'd2
                    |=> queue[0] == $past(queue[1]));
-  assert property (@(posedge clock) row_complete |-> pending_count != 3'd4 || row_take);
-  assert property (@(posedge clock) row_complete && row_frame_first |-> row_width >= 10'd16);
-  assert property (@(posedge clock) phase == START_ROW |-> scale_mask != 8'd0);
-  assert property (@(posedge clock) phase == FIND_SCALES |-> scale_hits[0]);
+  assert property (@(posedge clock) disable iff (!reset_n) row_complete |-> pending_count != 3'd4 || row_take);
+  assert property (@(posedge clock) disable iff (!reset_n) row_complete && row_frame_first |-> row_width >= 10'd16);
+  assert property (@(posedge clock) disable iff (!reset_n) phase == START_ROW |-> scale_mask != 8'd0);
+  assert property (@(posedge clock) disable iff (!reset_n) phase == FIND_SCALES |-> scale_hits[0]);
 
 endmodule

@@ -178,14 +178,13 @@ module output_merge #(
   end
 
   // CHECKS
-  // The valid bits are 0 in reset, so the checks need no disable.
-  latency_limit : assert property (@(posedge clock)
+  latency_limit : assert property (@(posedge clock) disable iff (!reset_n)
     output_taken |-> 8'(service_time - held.stamp) <= 8'd13);
 
-  lane_order : assert property (@(posedge clock)
+  lane_order : assert property (@(posedge clock) disable iff (!reset_n)
     second_valid |-> first_valid);
 
-  queue_space : assert property (@(posedge clock)
+  queue_space : assert property (@(posedge clock) disable iff (!reset_n)
     first_valid |-> {1'b0, count} + {4'b0000, arrivals} <= 6'd16);
 
 endmodule

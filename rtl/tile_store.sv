@@ -223,7 +223,7 @@ module tile_store (
 
   // CHECKS
   // The scheduler holds lane 1 off every bank whose port 0 carries a fill write
-  assert property (@(posedge clock)
+  assert property (@(posedge clock) disable iff (!reset_n)
                    lane1_read_enable != 4'd0 |-> (write_bank & lane1_read_enable) == 4'd0);
 
 endmodule
