@@ -31,7 +31,8 @@ column covers it. A second round of cases on the fixed plan follows in the same 
      - high
      - Flush lines after ``pix_eof``; the batch of the frame's last row also issues every output
        row whose upper source row is that row, clamped.
-     - Bench ``single_frame`` checks every location and ``ch_eof``; the workload's last frame.
+     - Bench ``geometry`` sends each frame alone and checks every location and ``ch_eof``; the
+       workload's last frame.
    * - 3
      - Gains are read at I7, so the old frame's last 7 to 14 locations took gains loaded at the new
        frame start, and a table load of 26 us over the ring across a frame start gave a whole frame
@@ -47,8 +48,9 @@ column covers it. A second round of cases on the fixed plan follows in the same 
      - high
      - Issue-to-output bound held by the scheduler (see row 13); an assertion in ``output_merge``
        checks every footprint from a stamp that travels with it.
-     - Assertion active in every bench run; bench ``back_to_back`` has port conflicts at every
-       bank, ``workload`` has none.
+     - Assertion active in every bench run; bench ``back_to_back`` runs the input ahead so that
+       fill writes meet lane-1 requests, ``workload`` has no such meeting. The grant assertions
+       in the scheduler and the tile store watch every bank.
    * - 5
      - The first-cut die was sized from the 0.2 mm2 macro estimate; the LEF macro is 0.2845 mm2, so
        13 take 3.70 mm2 and a 3,480 x 2,480 um die could not hold the floorplan.
@@ -76,7 +78,7 @@ column covers it. A second round of cases on the fixed plan follows in the same 
      - medium
      - No change to the limits. The project's own script measures skew and insertion delay over
        every register and macro clock pin at each corner.
-     - The clock-tree script on the routed design (not yet run: the design is not routed).
+     - ``make check-clock-tree`` over every register and macro clock pin at three corners.
    * - 9
      - An output goal of 95% allows one location in twenty to be lost, while a queue model of the
        output-bound frame gives 100%.
