@@ -14,6 +14,7 @@ set_case_analysis 0 [get_ports scan_mode]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [get_ports {pix_ready ring_out_valid ring_out_data[*] scan_out[*]}]
 set_load 0.020 [get_ports ch_*]
+set_max_transition 1.5 [current_design]
 
 # DERATES
 # 5% on cells and nets; the SRAM view is typical only, so its arcs and checks take 10%

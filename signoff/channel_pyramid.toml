@@ -2,10 +2,13 @@ include = "signoff/channel_pyramid.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/flow/final"
+
 [files]
 synth = "build/flow/1_synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
@@ -17,7 +20,12 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM view sets a 0.04 ns transition limit on address and mask pins that no cell of the kit can drive; these pins are held to the SDC's limit instead"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -30,3 +38,13 @@ scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_crossing.write_pending", "u_config_crossing.write_acknowledge", "u_config_crossing.status_pending", "u_config_crossing.status_acknowledge", "u_config_crossing.core_ready"]
+reason = "four-phase request and acknowledge of the register-write and status handshakes, and the core-ready flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_crossing.held_address", "u_config_crossing.held_data", "u_config_crossing.held_status"]
+reason = "address, data and status words held stable while the request is up; the receiving side loads them only on its synchronized request or acknowledge"
