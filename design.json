@@ -44,7 +44,8 @@
       "+test=ring_registers",
       "+test=gains +seed=3",
       "+test=malformed +seed=5",
-      "+test=backpressure +seed=11"
+      "+test=backpressure +seed=11",
+      "+test=lane_refusal"
     ]
   },
   "spec": "doc/specification.rst",

@@ -128,3 +128,58 @@ issue-to-output latency). The latency bound is checked by an assertion in the ou
 every location, so the report gives the number of locations over which it held. A row is met,
 missed, an estimate (the instance count), or missing when its report or line is absent, and any
 missed or missing row fails the report.
+
+Mutants
+-------
+
+The mutation check of sign-off draws 30 mutants over all modules and 20 more in control logic.
+With the bench runs of ``design.json`` it catches 28 of the first 30 and all 20 of the second. The
+two survivors cannot change an output, for the reasons given in the table. The last column names
+the run that catches a mutant, or the reason why no input sequence can.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 60
+
+   * - mutant
+     - change
+     - caught by, or reason
+   * - 2
+     - ``gather_scheduler.sv`` line 122: bit 1 of ``frac_x`` inverted in the bank mask of the
+       second footprint that the scheduler queues in a cycle. A footprint with ``frac_x = 2``
+       loses its ``x1`` samples.
+     - Run ``lane_refusal``. Two footprints are queued in one cycle only when the queue holds two
+       or fewer, and past the first columns of a row that happens only when lane 1 issues. Lane 1
+       issues only after an issue bubble, so in the other runs every such pair lies in the first
+       columns of scale 0 (where ``frac_x`` is always 0) or is column 1 of another scale. This run
+       holds the first fill line of its second frame so that the fill writes refuse lane 1 from the
+       start of the first frame's last batch until scale 1 column 131. The following pair is
+       columns 132 and 133, and column 133 has ``frac_x = 2``.
+   * - 20
+     - ``resample_lane.sv`` line 149: lane 1 reads its table select from tag stage 6 instead of
+       stage 7, that is, the ``active_select`` of the cycle after its issue.
+     - Not observable. ``active_select`` changes only after a cycle with a gain copy, and the copy
+       needs ``frame_start``, which requires an empty issue queue. Lane 1 issues only from a queue
+       of two or more, so no lane-1 footprint issues in the cycle before a change, and the select
+       one cycle later always equals its own. A core reset clears the lane valid bits, and lane 1
+       reaches ``ch_data`` only through merge queue entries, which are written for valid results
+       alone.
+   * - 27
+     - ``resample_half.sv`` line 78: bit 7 of the partial sum of ``gain_part[0]`` and
+       ``gain_part[1] << 4`` stuck at 0 in the low half of lane 0.
+     - Not observable. The other two addends, ``gain_part[2] << 8`` and 8192, have their low eight
+       bits at zero, so bit 7 of the partial sum goes to bit 7 of ``scaled`` without a carry. The
+       result is taken from bits 14 to 23. The equivalence proof of the check does not finish
+       within its time limit.
+   * - 98
+     - ``pixel_front_end.sv`` line 351: the condition that captures the stream and width of a
+       frame at the start of its second line is inverted, so both are captured in every cycle but
+       that one.
+     - Run ``back_to_back``, last two frames. The first has a single map row, which completes while
+       the next frame's first line is in the front end. That frame has the other stream, so the
+       row's locations come out with the wrong ``ch_stream``.
+
+We note one weakness. The hold in ``lane_refusal`` is set to 56 locations before the last batch,
+tuned to the present pipeline timing. A change of one cycle in the fill path or in the issue
+pipeline moves the pair to another column, and the run then passes without reaching mutant 2. The
+mutation check would report the mutant again, and the hold must then be tuned anew.

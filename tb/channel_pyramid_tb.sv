@@ -884,6 +884,7 @@ module channel_pyramid_tb;
       "back_to_back": run_frames_only();
       "geometry": run_frames_only();
       "backpressure": run_frames_only();
+      "lane_refusal": run_frames_only();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "ring_registers": run_ring_registers();

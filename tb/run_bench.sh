@@ -7,29 +7,11 @@ build=build/bench
 mkdir -p "$build"
 
 # DESIGN FILES
-if [[ -f design.json ]]; then
-  mapfile -t design_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-else
-  design_files=($(ls rtl/*.sv | grep -v '/channel_pyramid.sv$') rtl/channel_pyramid.sv)
-fi
+mapfile -t design_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 bench_files=(tb/models/*.v tb/channel_pyramid_tb.sv)
 
 # RUNS
-if [[ -f design.json ]]; then
-  mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
-else
-  runs=(
-    "+test=workload"
-    "+test=back_to_back"
-    "+test=geometry"
-    "+test=core_reset"
-    "+test=ring_reset"
-    "+test=ring_registers"
-    "+test=gains +seed=3"
-    "+test=malformed +seed=5"
-    "+test=backpressure +seed=11"
-  )
-fi
+mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 if [[ $# -gt 0 ]]; then
   runs=("$@")
 fi

@@ -82,7 +82,8 @@ class Case:
 
     # The marks go on the first beat: wait for the outputs of earlier frames, wait for a
     # release from the bench's ring script, measure as a paced frame, and the gains of
-    # the frame that this beat starts.
+    # the frame that this beat starts. Any beat may also carry a hold, the number of
+    # locations that must have left before it is sent.
     def add(self, beats, wait=False, sync=False, paced=None, gains=UNITY):
         beats[0].wait = wait
         beats[0].sync = sync
@@ -110,7 +111,10 @@ class Case:
                     expected.append((phase,) + location)
                 outputs_before.append(len(expected))
             for index, beat in enumerate(beats):
-                wait = outputs_before[result.frames_before[index]] if getattr(beat, "wait", False) else 0
+                if getattr(beat, "wait", False):
+                    wait = outputs_before[result.frames_before[index]]
+                else:
+                    wait = getattr(beat, "hold", 0)
                 marks = (result.stall_allowed[index] << 1) | (getattr(beat, "sync", False) << 2) \
                     | (getattr(beat, "paced", False) << 3)
                 tags = beat.sof | (beat.eol << 1) | (beat.eof << 2) | (beat.stream << 3)
@@ -147,10 +151,13 @@ def workload():
 
 
 # Frames back to back with the input ahead of the output, so fill writes meet lane 1.
+# The last two are a frame of one map row and a frame of the other stream right after
+# its flush. That row completes while the next frame's first line is already in the
+# front end, so its stream tag must not follow the new frame.
 def back_to_back():
     case = Case("back_to_back", 2)
     for width, height, stream in [(256, 32, 0), (128, 24, 1), (64, 8, 0), (512, 16, 1),
-                                  (192, 20, 0), (96, 40, 1)]:
+                                  (192, 20, 0), (96, 40, 1), (80, 4, 0), (128, 8, 1)]:
         case.frame(width, height, stream)
     return case
 
@@ -191,6 +198,28 @@ def ring_reset():
     table = merged(UNITY, GAINS[3], [13])
     case.frame(128, 16, 1, sync=True, gains=table)
     case.frame(64, 8, 0, gains=table)
+    return case
+
+
+# The second frame's first fill line is held until 56 locations before the first
+# frame's last batch, so its writes refuse lane 1 from that batch's start to scale 1
+# column 131. The pair queued next ends on column 133, the first with frac_x = 2. The
+# tall first frame lets the input run that far ahead, and the hold is tuned to the
+# pipeline timing.
+def lane_refusal():
+    case = Case("lane_refusal", 10)
+    first = lines_to_beats(picture_lines(case.rng, 600, 96))
+    first[-1].eof = 1
+    frame = model.split_frames(first).frames[0]
+    last_batch = [index for index, location in enumerate(model.frame_locations(frame))
+                  if location[1] == 0 and location[3] == 96 // 4 - 2][0]
+    case.add(first)
+
+    width = 1204
+    second = lines_to_beats(picture_lines(case.rng, width, 5), stream=1)
+    second[-1].eof = 1
+    second[4 * (width // 4)].hold = last_batch - 56
+    case.add(second)
     return case
 
 
@@ -270,7 +299,7 @@ def main():
         for table in GAINS:
             handle.write("".join("%03x\n" % value for value in table))
     for make in [workload, back_to_back, geometry, core_reset, ring_reset, ring_registers,
-                 gains, malformed, backpressure]:
+                 gains, malformed, backpressure, lane_refusal]:
         make().write()
 
 
