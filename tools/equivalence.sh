@@ -29,8 +29,7 @@ python3 - "$netlist" "$work/net/net.v" <<'PYTHON'
 import re, sys
 text = open(sys.argv[1]).read()
 text, ports = re.subn(r',\s*\n\s*scan_out\);', ');', text, count=1)
-text, declarations = re.subn(r'^\s*output \[7:0\] scan_out;\n', '', text, flags=re.M)
-text = re.sub(r'^\s*assign scan_out\[\d\] = .*\n', '', text, flags=re.M)
+text, declarations = re.subn(r'^(\s*)output (\[7:0\] scan_out;)', r'\1wire \2', text, flags=re.M)
 if ports != 1 or declarations != 1:
     sys.exit('equivalence: scan_out not found where expected in ' + sys.argv[1])
 open(sys.argv[2], 'w').write(text)

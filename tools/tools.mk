@@ -7,9 +7,27 @@ run_synthesis = gatesyn tools/synth.tcl
 # script, so that repeated runs give the same layout.
 run_layout = laypnr -exit -no_splash -threads $(NUM_THREADS) $(1)
 
+# CLOCK TREE
+# Options of laypnr's tree builder for the local trees under the clock gate copies and buffers.
+# -max_skew bounds each local tree with its routing reserve, and -no_tree_balance keeps a tree from
+# waiting for hold on a later one, since the flow matches the trees' latencies itself afterwards.
+export TREE_BUILDER_OPTIONS := -max_skew 0.2 -no_tree_balance
+
+# Layer range of the clock trunk nets, which the flow finds in flow/clock_nets.tcl.
+export TRUNK_LAYER_HOOK := tools/trunk_layers.tcl
+
 # LAYOUT PICTURE
 # laypnr draws no picture, so OpenROAD's viewer renders the DEF off screen.
 run_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(NUM_THREADS) $(1)
+
+# ANTENNA CHECK
+# OpenROAD's antenna check, the one that sign-off runs, reads the routed DEF in place of laypnr's
+# own, which passed a net that sign-off failed (README.rst).
+run_open_layout = openroad -exit -no_splash -threads $(NUM_THREADS) $(1)
+
+# LAYOUT SCRIPTS
+# KLayout runs the Python scripts for the congestion picture and the GDS merge without a window.
+run_klayout = klayout -zz -r $(1)
 
 # VERSIONS
 # The stamps of the stages take these in, so a new tool version redoes the build.
