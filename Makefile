@@ -17,9 +17,17 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 LIB_SLOW := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIB_FAST := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+LIB_TYPICAL := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 SRAM_NAME := sky130_sram_2kbyte_1rw1r_32x512_8
+DESIGN_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
 SRAM_KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
 SRAM_KIT_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM_NAME).lef
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_NAME).gds
+RC_RULES_SLOW := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RC_RULES_FAST := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+RC_RULES_TYPICAL := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 
 # Scan flops are kept out of synthesis so that every SCD and SCE pin is free for the chains.
 DONT_USE_CELLS := *__probe* *__lpflow* *__sdf* *__sedf*
@@ -42,8 +50,9 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
     $(DESIGN_JSON) 2>/dev/null)
 SDC_INPUTS = $(SDC_FILE) $(wildcard constraints/*) $(wildcard $(SDC_DIR)/sdc.tcl)
 
-export PLATFORM_DIR TECH_LEF CELL_LEF LIB_SLOW SRAM_LIB SRAM_LEF LIST_DIR FLOW_DIR REPORT_DIR SYNTH_STAGES
+export PLATFORM_DIR TECH_LEF CELL_LEF LIB_SLOW LIB_FAST SRAM_LIB SRAM_LEF LIST_DIR FLOW_DIR REPORT_DIR SYNTH_STAGES
 export NETLIST DESIGN_JSON SDC_FILE SDC_DIR NUM_THREADS CORE_OUTLINE ENFORCE_UTILIZATION DONT_USE_CELLS
+export RC_RULES_SLOW RC_RULES_FAST RC_RULES_TYPICAL
 export LIB_FILES := $(LIB_SLOW) $(SRAM_LIB)
 export LEF_FILES := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 
@@ -60,7 +69,8 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/timing.tcl $(PLATFORM_DIR)/s
     $(LIB_SLOW) $(SRAM_LIB) $(LISTS) tools/tools.mk
 
 .PHONY: FORCE lists synth floorplan scan_swap global_place scan_stitch detail_place place \
-    check-floorplan check-floorplan-selftest clean
+    cts global_route detail_route antenna eco fill route final views check-floorplan \
+    check-floorplan-selftest clean
 FORCE:
 
 # KIT LISTS AND VIEWS
@@ -121,6 +131,100 @@ $(eval $(call layout_stage,global_place,4_global_place,3_scan_swap,scan_swap,flo
 $(eval $(call layout_stage,scan_stitch,5_scan_stitch,4_global_place,global_place,))
 $(eval $(call layout_stage,detail_place,6_detail_place,5_scan_stitch,scan_stitch,flow/padding.tcl))
 
+# Stages from the clock tree on time the slow and fast corners together.
+CORNER_COMMON := flow/load_corners.tcl flow/report_timing.tcl flow/clock_nets.tcl $(TRUNK_LAYER_HOOK) \
+    $(LIB_FAST)
+ROUTE_COMMON := $(CORNER_COMMON) flow/extract.tcl $(RC_RULES_SLOW) $(RC_RULES_FAST)
+
+$(eval $(call layout_stage,cts,7_cts,6_detail_place,detail_place,flow/padding.tcl $(CORNER_COMMON)))
+$(eval $(call layout_stage,global_route,8_global_route,7_cts,cts,flow/padding.tcl $(CORNER_COMMON)))
+$(eval $(call layout_stage,detail_route,9_detail_route,8_global_route,global_route,$(ROUTE_COMMON)))
+
+# ANTENNA CHECK
+# The layout tool's own antenna check can pass a net that sign-off's check fails, so sign-off's
+# kind of check lists the gate pins to mend after detailed routing and must find none before fill.
+$(REPORT_DIR)/antenna_route.txt: $(FLOW_DIR)/9_detail_route.odb flow/antenna_check.tcl
+	INPUT_DEF=$(FLOW_DIR)/9_detail_route.def ANTENNA_REPORT=$(REPORT_DIR)/antenna_route_check.rpt \
+	    ANTENNA_PINS=$@ $(call run_open_layout,flow/antenna_check.tcl) 2>&1 | tee $(LOG_DIR)/antenna_route_check.log
+
+$(eval $(call layout_stage,antenna,10_antenna,9_detail_route,detail_route,flow/padding.tcl $(ROUTE_COMMON) \
+    $(REPORT_DIR)/antenna_route.txt))
+$(STAMP_DIR)/antenna.sha: $(REPORT_DIR)/antenna_route.txt
+
+$(eval $(call layout_stage,eco,11_eco,10_antenna,antenna,flow/padding.tcl $(ROUTE_COMMON)))
+
+$(REPORT_DIR)/antenna_final.txt: $(FLOW_DIR)/11_eco.odb flow/antenna_check.tcl
+	INPUT_DEF=$(FLOW_DIR)/11_eco.def ANTENNA_REPORT=$(REPORT_DIR)/antenna_final_check.rpt ANTENNA_CLEAN=1 \
+	    ANTENNA_PINS=$@ $(call run_open_layout,flow/antenna_check.tcl) 2>&1 | tee $(LOG_DIR)/antenna_final_check.log
+
+$(eval $(call layout_stage,fill,12_fill,11_eco,eco,$(REPORT_DIR)/antenna_final.txt))
+$(STAMP_DIR)/fill.sha: $(REPORT_DIR)/antenna_final.txt
+
+# ROUTED DESIGN
+route: $(FLOW_DIR)/9_detail_route.odb $(FLOW_DIR)/congestion.png
+	@grep -E '^(worst slack|tns)' $(REPORT_DIR)/detail_route_timing.rpt
+
+$(FLOW_DIR)/congestion.png: $(FLOW_DIR)/8_global_route.odb flow/congestion_picture.py
+	INPUT_DEF=$(FLOW_DIR)/8_global_route.def CONGESTION_REPORT=$(REPORT_DIR)/congestion.rpt \
+	    MACRO_LEFS="$(SRAM_LEF)" OUTPUT_IMAGE=$@ $(call run_klayout,flow/congestion_picture.py) 2>&1 | \
+	    tee $(LOG_DIR)/congestion_picture.log
+
+# FINAL DATABASE AND GDS
+final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/congestion.png views
+	@grep -E '^(worst slack|tns)' $(REPORT_DIR)/eco_timing.rpt
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/12_fill.odb
+	cp $< $@
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/12_fill.odb
+	cp $(FLOW_DIR)/12_fill.def $@
+
+$(STAMP_DIR)/gds.sha: $(STAMP_DIR)/fill.sha FORCE
+	$(call stamp,$(STAMP_DIR)/fill.sha flow/stream_gds.py $(PLATFORM_DIR)/sky130hd.lyt $(CELL_GDS) $(LEF_FILES) \
+	    tools/tools.mk,$(tool_versions))
+
+$(FLOW_DIR)/final.gds: $(STAMP_DIR)/gds.sha | $(FLOW_DIR)/final.def
+	INPUT_DEF=$(FLOW_DIR)/final.def OUTPUT_GDS=$@ TECH_FILE=$(PLATFORM_DIR)/sky130hd.lyt \
+	    CELL_GDS="$(CELL_GDS)" DESIGN_TOP=$(DESIGN_TOP) $(call run_klayout,flow/stream_gds.py) 2>&1 | \
+	    tee $(LOG_DIR)/gds.log
+
+# HAND-OFF VIEWS
+# Timing models and SPEF come one corner a session, each corner with its own Liberty and RC rules.
+VIEW_DIR := build/views
+VIEW_MODES := func shift
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+view_lib_ss_100C_1v60 := $(LIB_SLOW)
+view_lib_tt_025C_1v80 := $(LIB_TYPICAL)
+view_lib_ff_n40C_1v95 := $(LIB_FAST)
+view_rules_ss_100C_1v60 := $(RC_RULES_SLOW)
+view_rules_tt_025C_1v80 := $(RC_RULES_TYPICAL)
+view_rules_ff_n40C_1v95 := $(RC_RULES_FAST)
+VIEWS := $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.lef .v .reserved_tracks.txt $(VIEW_MODES:%=.%.sdc) $(VIEW_CORNERS:%=.%.lib))
+
+views: $(VIEWS)
+
+$(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP).v $(VIEW_DIR)/$(DESIGN_TOP).reserved_tracks.txt &: \
+    $(FLOW_DIR)/final.odb flow/abstract.tcl
+	@mkdir -p $(VIEW_DIR)
+	INPUT_DB=$< VIEW_DIR=$(VIEW_DIR) $(call run_layout,flow/abstract.tcl) 2>&1 | tee $(LOG_DIR)/abstract.log
+
+$(VIEW_DIR)/$(DESIGN_TOP).%.sdc: $(FLOW_DIR)/final.odb flow/mode_sdc.tcl $(SDC_INPUTS)
+	@mkdir -p $(VIEW_DIR)
+	INPUT_DB=$< SDC_FILE=constraints/$*.sdc OUTPUT_SDC=$@ $(call run_layout,flow/mode_sdc.tcl) 2>&1 | \
+	    tee $(LOG_DIR)/sdc_$*.log
+
+# The models are written from the mode SDC without its driver cells, which the model would
+# otherwise count into every arc from an input.
+$(VIEW_DIR)/model_func.sdc: $(SDC_FILE)
+	@mkdir -p $(VIEW_DIR)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEW_DIR)/$(DESIGN_TOP).%.lib: $(FLOW_DIR)/final.odb $(VIEW_DIR)/model_func.sdc flow/timing_model.tcl
+	INPUT_DB=$< VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* VIEW_LIB=$(view_lib_$*) VIEW_RULES=$(view_rules_$*) \
+	    MODEL_SDC=$(VIEW_DIR)/model_func.sdc $(call run_layout,flow/timing_model.tcl) 2>&1 | \
+	    tee $(LOG_DIR)/model_$*.log
+
+
 # PLACED DESIGN
 place: $(FLOW_DIR)/placed.odb $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.png
 	@grep -E '^(worst slack|tns)' $(REPORT_DIR)/placed_timing.rpt
@@ -158,7 +262,7 @@ check-floorplan-selftest: $(FLOW_DIR)/placed.odb
 	@echo "selftest: the check failed the faulty floorplan as it should"
 
 clean:
-	rm -rf $(LIST_DIR) $(FLOW_DIR) $(STAMP_DIR) $(CHECK_DIR)
+	rm -rf $(LIST_DIR) $(FLOW_DIR) $(STAMP_DIR) $(CHECK_DIR) $(VIEW_DIR)
 
 include ci.mk
 include checks.mk

@@ -73,9 +73,53 @@ set scan_domains {
     ring_clk {7}
 }
 set scan_enable_port scan_en
+set scan_control_ports {scan_en scan_mode}   ;# held by case analysis in every mode
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_band_height 40.0                 ;# serpentine band for stitching by location, um
 set scan_enable_fanout 24
 set scan_enable_leaf_buffer sky130_fd_sc_hd__buf_4
 set scan_enable_buffer sky130_fd_sc_hd__buf_8
+
+# CLOCK TREE
+set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_pad_buffer sky130_fd_sc_hd__clkbuf_4
+set clock_entry_offset 30.0               ;# first trunk buffer north of the core_clk pin, um
+set clock_areas 48                        ;# equal shares of the sinks, each grouped on its own
+set clock_region_drivers 8                ;# local drivers under one region buffer, which has its own wire from the centre
+set clock_fanouts 8                       ;# buffers between the root and the region drivers
+set clock_group_sinks 150                 ;# most registers under one local driver
+set clock_group_span 300.0                ;# widest group along its band, um
+set clock_cluster_rounds 8
+set clock_band_gap 40.0                   ;# a wider gap between register rows parts the bands, um
+set clock_driver_offset 15.0              ;# distance of the centre buffers from the root, um
+set clock_match_window 0.10               ;# ns, local trees end within this of the latest
+set clock_pad_delay 0.22                  ;# ns, one padding buffer at the slow corner
+set clock_match_rounds 6
+
+# TIMING REPAIR
+set hold_margin 0.10                      ;# ns at every corner
+set scan_control_slew_margin 20           ;# percent kept on the scan control trees before routing
+set setup_margin 0.05                     ;# ns at the slow corner
+
+# GLOBAL ROUTE
+# The vertical channels between macros overflowed on met2 and met4 with 0.2 taken off every layer.
+# The reserved tracks and straps on met4 are already real obstructions, so met4 keeps its full
+# capacity, and met2 gives up only 0.1. The horizontal layers keep 0.2 for pin access in the rows.
+set route_adjustments {met1 0.2 met2 0.1 met3 0.2 met4 0.0}
+
+# ANTENNAS
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_margin 30                     ;# percent kept below the ratio limits
+set antenna_repeater sky130_fd_sc_hd__buf_16   ;# largest input gate of the kit's buffers
+
+# ECO
+set eco_rounds 2
+set eco_slew_margin 5.0                   ;# percent of each slew limit kept in hand on the routed design
+
+# FILL
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# HAND-OFF VIEWS
+set physical_cells [concat $fill_cells $tap_master]     ;# left out of the netlist

@@ -128,8 +128,15 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    line "parasitics extracted from the routed wires"
+    # Each corner takes the kit's RC rules of its own kind. The extraction reaches the timer only
+    # through a SPEF, so it is written and read back.
+    set rules [dict get [dict create ss_100C_1v60 $::env(RC_RULES_SLOW) ff_n40C_1v95 $::env(RC_RULES_FAST) \
+        tt_025C_1v80 $::env(RC_RULES_TYPICAL)] $::env(CORNER)]
+    extract_parasitics -ext_model_file $rules
+    set spef [file rootname $::env(CHECK_REPORT)].spef
+    write_spef $spef
+    read_spef $spef
+    line "parasitics extracted from the routed wires with [file tail $rules]"
 } else {
     estimate_parasitics -placement
     line "parasitics estimated from placement"

@@ -1,0 +1,233 @@
+Clock tree and routing
+======================
+
+From the placed design the flow builds the clock tree, routes in two steps, mends the last
+violations on the routed design, fills the rows and streams the GDS. Every stage is one script
+under ``flow/`` and saves its database as ``build/flow/N_name.odb``. From the clock tree on, each
+session times the slow corner (ss_100C_1v60) and the fast corner (ff_n40C_1v95) together. The SRAM
+has a typical view only, which both corners read and which the SDC derates by 10%, so every figure
+through a macro is an estimate.
+
+==================  ======================  =================================================
+Make target         Database                What it adds
+==================  ======================  =================================================
+``cts``             ``7_cts.odb``           port buffers, core clock tree, ring clock tree,
+                                            timing repair at both corners
+``global_route``    ``8_global_route.odb``  global routes, antenna repair, repair on routes
+``detail_route``    ``9_detail_route.odb``  detailed routes, extracted timing
+``antenna``         ``10_antenna.odb``      repeaters at the gate pins that the sign-off kind
+                                            of antenna check lists
+``eco``             ``11_eco.odb``          repair of what still fails on the routed design
+``fill``            ``12_fill.odb``         antenna check, filler cells, ``final.odb`` and
+                                            ``final.def``
+``final``           ``final.gds``           GDS with the kit's cells and the SRAM
+``views``           ``build/views/``        hand-off views
+==================  ======================  =================================================
+
+``make route`` runs through detailed routing and draws ``build/flow/congestion.png``. ``make final``
+runs through the GDS and the views.
+
+Core clock
+----------
+
+The core clock reaches about 14,200 sinks: the registers and the 26 clock pins of the SRAMs. The
+``core_clk`` pin sits at the south centre, so the farthest registers, at the north corners, lie
+about 4 mm away along the wires. The targets are a skew of 0.6 ns and an insertion delay of 4.5 ns
+at each corner, over every register and macro clock pin.
+
+At the slow corner a ``clkbuf_16`` costs about 0.2 ns plus 0.85 ns for each pF that it drives,
+and 1 mm of met3 is about 0.2 pF. A trunk stage that drives 1 mm therefore takes about 0.4 ns,
+and the 4 mm take about 1.8 ns in stages of that kind. The fan-out to 14,200 sinks adds about
+1.2 ns and the entry from the pin about 0.5 ns, so about 3.5 ns is within reach. Stages that drive
+several long wires at once double their delay and soon spend the remaining margin.
+
+The tree builder alone, over the whole clock, gave 4.7 to 5.3 ns at the slow corner. It branches in
+twos and threes through 13 to 19 levels, its upper levels cross the die several times, and it pads
+every branch to the latest one. We therefore build the trunk by script and give the builder only
+small local trees.
+
+- **Entry and root.** A buffer stands 30 um north of the pin and drives one wire to the root at
+  the die centre.
+- **Fanout groups.** Beside the root, one driver for each of 8 groups of regions sends a single wire
+  out to the group's fanout buffer. Only 8 trunk wires leave the centre through the gaps of the
+  macro rows. An earlier cut with one wire from the centre for each region gave 0.4 ns less
+  latency, but put over 100 clock wires through the gap between ``u_bank1_lo`` and ``u_bank2_lo``,
+  which overflowed there.
+- **Regions.** Beside the fanout buffer, each region has a driver with its own wire out to the
+  region buffer. A region holds at most 8 local drivers.
+- **Local drivers.** The sinks are split into 48 areas of equal count. In each area, registers are
+  cut into bands wherever their rows leave a gap of over 40 um, which is where a macro row lies,
+  and each band into groups of at most 150 registers and 300 um width. Each group has one buffer
+  for its free registers and one copy of each clock gate for its gated ones.
+- **Local trees.** The tree builder builds a tree under each local driver, bounded to 0.2 ns of
+  skew, usually two or three levels.
+- **Macro clock pins.** Each SRAM clock pin gets a buffer of its own beside the pin. A local tree
+  would reach across the macro to it.
+- **Names.** A new buffer is named after its output net with ``_buffer`` added. A net that has the
+  name of an instance reads in a SPEF as pins of that instance, and its parasitics are lost.
+
+The three clock gates (``u_lane_gate0``, ``u_lane_gate1`` and ``u_table_gate``) drive registers
+in every strip. One gate with a tree behind it made its registers some 3 ns later than the gate,
+and the builder then delayed all other registers to match. With a copy of the gate in each group,
+a gated register sits as deep in the tree as a free one. The copies share the enable and test
+enable of their gate, and 165 of them are made. Repair then buffers the enable nets.
+
+Local trees do not end at the same time, because regions lie at different distances from the
+centre. Each local tree is measured from the pin to its latest sink at the slow corner, and those
+that end early get ``clkbuf_4`` padding buffers (about 0.22 ns each) in front of their local driver,
+until every tree ends within 0.1 ns of the latest one as first built. Padding at the local drivers
+keeps the trunk itself short. About 1,200 padding buffers are placed.
+
+The ring clock (96 registers at 25 MHz) gets a tree of its own from the builder.
+
+Every clock net that reaches no register or macro clock pin is trunk and is held to met3 and met4,
+down to the nets into the last buffer stage. Clock gates count as tree cells, so the nets into the
+gate copies are trunk too. The clock layer setting alone held only the global routes, and the
+router ran trunk pieces of up to 58 um on met1 and met2. Each trunk net is therefore given the
+layer range of its own in every routing stage. Below met3 only the stubs that reach the cell pins
+remain, 2.4 um at the longest. Leaf nets use any signal layer.
+
+After the tree, the mode SDC is read again with ``clock_tree_built`` set, so that each port budget
+takes a reference pin at the mean arrival of the registers. Setup is then repaired at the slow
+corner and hold at both corners with 0.1 ns of margin, and the new cells are legalized.
+
+Ports and scan controls
+-----------------------
+
+Every port that switches gets a buffer of its own at the start of the clock tree stage, since the
+data ports go straight to registers. The clock ports are left to the trunk's entry buffer and the
+ring tree.
+
+``scan_en`` and ``scan_mode`` are held by case analysis in both modes, so the timer carries no slew
+on their trees, and repair would leave them alone. For one repair in the clock tree stage, and for
+the slew count and repair in the ECO stage, their case analysis is lifted, and the SDC is read
+again afterwards. The stage checks that ``scan_en`` drives only buffers and that its tree reaches
+every scan enable pin.
+
+Routing
+-------
+
+Signals use met1 to met4, and met5 carries the power grid only. The reserved met4 tracks stay
+blocked from the floorplan on.
+
+With 0.2 of the capacity taken off every layer, the global router left about 3,100 tracks of
+overflow. All of it was vertical, in the 60 um gaps between macros: the gap in rows A and B at
+x = 703 to 763 um, and the gaps of row L around x = 1,795 and 2,538 um. The reserved tracks and
+the straps on met4 are already real obstructions, so met4 keeps its full capacity, and met2 gives
+up only 0.1. The horizontal layers keep 0.2 for pin access in the rows. The overflow then fell to
+about ten edges, most of them in the 20 um margin west of rows A and B, each with raw tracks still
+free, and detailed routing finishes them without a violation. ``build/flow/congestion.png`` marks
+them over the macro outlines.
+
+==========  ==========
+Layer       Taken off
+==========  ==========
+met1        0.2
+met2        0.1
+met3        0.2
+met4        0.0
+==========  ==========
+
+Antennas are repaired on the global routes with diodes, keeping 30% below the ratio limits. The
+run-time copy of the SRAM LEF gives each macro input a gate area of 0.06 um2, so nets into the
+macros are judged as well. The router mends what remains with metal bridges.
+
+After antenna repair, the design is timed on the global routes and repaired again. Detailed
+routing then runs to zero violations. Timing is reported twice, with estimates from the routes
+and with parasitics extracted by the kit's calibre-derived rules: the maximum rules for the slow
+corner and the minimum rules for the fast one.
+
+The layout tool's own antenna check credits a gate with its driver's diffusion even where a met4
+piece reaches the rest of the net only through such a bridge, and sign-off's check does not. So
+sign-off's kind of check reads the routed DEF, and each gate pin that it lists gets a ``buf_16``
+beside it. The long route then ends at the repeater's input, whose gate area of 1.485 um2 is 25
+times that of an SRAM input, and the ratio of the same metal falls by as much. The check runs
+again on the ECO's result and must find nothing, or the fill stage does not start. In the run
+below it listed one SRAM data input (``u_partial1`` ``din0[3]``, side-area ratio 2999 on met4
+against 400).
+
+ECO, fill and GDS
+-----------------
+
+The ECO stage extracts the routed design and counts setup and hold misses and slew, load and fanout
+violations. If any remain, it repairs them with no margin, legalizes only new and resized cells,
+reroutes the nets that changed and extracts again, for up to two rounds. When nothing fails, the
+database passes through unchanged.
+
+Fill uses the plain ``fill`` cells, whose only metal is the rails, so they cannot come near routed
+wires. The filled database becomes ``final.odb`` and ``final.def``, which sign-off reads.
+
+The GDS is merged from ``final.def`` with the kit's cell GDS and the SRAM GDS from the PDK, with
+every LEF given by its full path. The reader looks for a relative LEF path beside the DEF, and
+without the SRAM's LEF it placed the mirrored macros one macro height off their rows, which the LVS
+check reported as 14 misplaced cells. The block pins are written on the pin datatype, and are
+copied to the drawing datatype of the same metal, so that the decks count them as metal and the
+chip's wires can land on them.
+
+Hand-off views
+--------------
+
+``make views`` writes into ``build/views/``:
+
+=================================  =========================================================
+File                               Contents
+=================================  =========================================================
+``channel_pyramid.lef``            abstract, every used layer blocked over the die
+``channel_pyramid.v``              scan-inserted netlist without fill and tap cells
+``channel_pyramid.func.sdc``       functional constraints with the reference pins resolved
+``channel_pyramid.shift.sdc``      scan shift constraints, likewise
+``channel_pyramid.CORNER.lib``     timing model at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+``channel_pyramid.CORNER.spef``    parasitics at each corner (maximum, nominal, minimum rules)
+``channel_pyramid.reserved_tracks.txt``  reserved met4 stretches, from the floorplan
+=================================  =========================================================
+
+Each timing model is written in a session with only its own corner loaded, since a session with
+several corners gives the fast model the slow clock-to-output and hides hold misses at the chip.
+The models are written from the functional SDC without its ``set_driving_cell`` line, which would
+otherwise count the driver into every arc from an input.
+
+Results
+-------
+
+The run below starts from the placed design of the same netlist. Slack is at the slow corner for
+setup and the fast corner for hold. Timing through the SRAMs rests on their typical view and is an
+estimate.
+
+====================  ========  =======  =========  ===============  =========  ============
+Stage                 WNS (ns)  TNS      Hold (ns)  Overflow         Router     Wire (m)
+                                (ns)                (gcell edges)    DRC
+====================  ========  =======  =========  ===============  =========  ============
+Placed                -0.190    -1.198
+Clock tree            +0.201    0        +0.100
+Global route          +0.281    0        +0.101     10                          4.39
+Detailed route, est.  +0.262    0        +0.098
+Detailed route, ext.  +0.218    0        +0.083                      0          4.42
+ECO                   +0.218    0        +0.083                      0          4.42
+====================  ========  =======  =========  ===============  =========  ============
+
+Nothing failed on the routed design, so the ECO passed it through. The slack, electrical, clocks,
+placement, macros, grid, routing and antenna groups of sign-off all pass on this layout, with its
+own extraction:
+
+========================================  ==============
+Figure                                    Value
+========================================  ==============
+setup slack, func, ss_100C_1v60           +0.392 ns
+hold slack, func, ff_n40C_1v95            +0.089 ns
+hold slack, func, ss_100C_1v60            +0.302 ns
+clock latency                             4.16 ns
+clock skew                                0.44 ns
+port register skew                        0.17 ns
+router violations                         0
+wire length                               4,422,078 um
+vias                                      630,332
+cells as placed (no fill or tap)          71,318
+utilization                               58.6%
+========================================  ==============
+
+The clock tree adds 165 gate copies, 295 local drivers, 110 regions and about 1,200 padding
+buffers. Global routing adds 128 antenna diodes and 666 hold buffers.
+
+LVS passes on the GDS streamed with full LEF paths. The DRC deck was stopped after 41 minutes in
+its first metal checks and has not been run to the end on this layout.
+

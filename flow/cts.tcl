@@ -1,0 +1,443 @@
+source flow/load_corners.tcl
+source flow/padding.tcl
+source flow/clock_nets.tcl
+set db [ord::get_db]
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, so that no port meets logic directly. The
+# clock ports are left to the trunk's entry buffer and the ring clock's tree.
+buffer_ports -inputs -outputs
+detailed_placement
+
+# PLACES AND BUFFERS
+proc is_clock_gate {inst} {
+    expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}
+}
+
+proc box_centre {box} {
+    global dbu
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc centroid {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+
+proc place_at {inst point} {
+    global dbu
+    lassign $point x y
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
+# A new buffer takes over the given loads of a net and is driven by it. Returns its input pin and
+# its output net. The buffer is named after its net with _buffer added, since a net that has the
+# name of an instance reads in a SPEF as pins of that instance.
+proc drive_with_buffer {net loads master_name name point} {
+    global block db
+    set master [$db findMaster $master_name]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            set input $iterm
+            $iterm connect $net
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $output
+        }
+    }
+    place_at $buffer $point
+    list $input $output
+}
+
+# CORE CLOCK SINKS
+# Registers and macro clock pins are the sinks. A register behind a clock gate is counted where it
+# stands, with its gate.
+set clock_port [$block findBTerm core_clk]
+set clock_net [$clock_port getNet]
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {![is_clock_gate $inst]} {
+        lappend sinks [list {*}[box_centre [$iterm getBBox]] $iterm ""]
+        continue
+    }
+    foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$gated isInputSignal]} {
+            lappend sinks [list {*}[box_centre [$gated getBBox]] $gated $inst]
+        }
+    }
+}
+puts "core clock: [llength $sinks] sinks"
+
+# AREAS
+# The sinks are cut at the median of the longer side of their box into areas of equal count.
+# Within an area the registers are first cut into bands wherever their rows leave a wide gap,
+# which is where a macro row lies between them. In each band, groups of at most a set count start
+# from the same kind of cuts and then move to the nearest of their centroids for a few rounds. A
+# group also spans no more than a set width along its band.
+proc split_sinks {sinks parts} {
+    if {$parts <= 1} {
+        return [list $sinks]
+    }
+    set xs [lsort -real [lmap sink $sinks { lindex $sink 0 }]]
+    set ys [lsort -real [lmap sink $sinks { lindex $sink 1 }]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set sorted [lsort -real -index $axis $sinks]
+    set low_parts [expr {$parts / 2}]
+    set cut [expr {[llength $sorted] * $low_parts / $parts}]
+    concat [split_sinks [lrange $sorted 0 $cut-1] $low_parts] \
+        [split_sinks [lrange $sorted $cut end] [expr {$parts - $low_parts}]]
+}
+
+proc split_bands {sinks gap} {
+    set bands {}
+    set band {}
+    set last {}
+    foreach sink [lsort -real -index 1 $sinks] {
+        if {$last ne "" && [lindex $sink 1] - $last > $gap} {
+            lappend bands $band
+            set band {}
+        }
+        lappend band $sink
+        set last [lindex $sink 1]
+    }
+    if {[llength $band]} {
+        lappend bands $band
+    }
+    return $bands
+}
+
+proc cluster_sinks {sinks parts rounds} {
+    set centres [lmap group [split_sinks $sinks $parts] { centroid $group }]
+    for {set round 0} {$round < $rounds} {incr round} {
+        set groups [lrepeat [llength $centres] {}]
+        foreach sink $sinks {
+            lassign $sink x y
+            set best 0
+            set best_distance Inf
+            set index 0
+            foreach centre $centres {
+                lassign $centre cx cy
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+                incr index
+            }
+            lset groups $best [linsert [lindex $groups $best] end $sink]
+        }
+        set groups [lsearch -all -inline -not -exact $groups {}]
+        set centres [lmap group $groups { centroid $group }]
+    }
+    return $groups
+}
+
+# LOCAL DRIVERS
+# In each group the ungated registers get a buffer and each clock gate a copy of its own, at the
+# centroid of what it drives. The original gate serves the first group that needs it. A gated
+# register is then no deeper in the tree than a free one. A macro clock pin gets a buffer of its
+# own beside it, since a local tree would reach across the macro to it.
+set copies 0
+set gate_used [dict create]
+set local_nets {}
+
+proc local_drivers {name sinks} {
+    global clock_net clock_trunk_buffer block copies gate_used local_nets
+    set free {}
+    set gated [dict create]
+    foreach sink $sinks {
+        lassign $sink x y iterm gate
+        if {$gate eq ""} {
+            lappend free $sink
+        } else {
+            dict lappend gated $gate $sink
+        }
+    }
+
+    set inputs {}
+    if {[llength $free]} {
+        lassign [drive_with_buffer $clock_net [lmap sink $free { lindex $sink 2 }] $clock_trunk_buffer \
+            ${name}_free [centroid $free]] input output
+        lappend inputs $input
+        lappend local_nets $output
+    }
+    dict for {gate members} $gated {
+        if {![dict exists $gate_used $gate]} {
+            dict set gate_used $gate 1
+            set copy $gate
+            set output [[$gate findITerm GCLK] getNet]
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$name"]
+            foreach pin {CLK GATE SCE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set output [odb::dbNet_create $block "[$gate getName]_${name}_gated"]
+            $output setSigType CLOCK
+            [$copy findITerm GCLK] connect $output
+            foreach member $members {
+                set iterm [lindex $member 2]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            incr copies
+        }
+        place_at $copy [centroid $members]
+        lappend inputs [$copy findITerm CLK]
+        lappend local_nets $output
+    }
+    return $inputs
+}
+
+# Each area's local drivers are cut into bands again and grouped by place into regions of a few
+# drivers, so that one region buffer never drives wires across a macro row.
+set region_plans {}
+set area 0
+foreach area_sinks [split_sinks $sinks $clock_areas] {
+    incr area
+    set registers {}
+    set inputs {}
+    foreach sink $area_sinks {
+        set iterm [lindex $sink 2]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set name clock_macro_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]
+            lappend inputs [lindex [drive_with_buffer $clock_net [list $iterm] $clock_pad_buffer $name \
+                [lrange $sink 0 1]] 0]
+        } else {
+            lappend registers $sink
+        }
+    }
+    set group 0
+    foreach band [split_bands $registers $clock_band_gap] {
+        set xs [lsort -real [lmap sink $band { lindex $sink 0 }]]
+        set parts [expr {int(ceil(max([llength $band] / double($clock_group_sinks), \
+            ([lindex $xs end] - [lindex $xs 0]) / $clock_group_span)))}]
+        foreach group_sinks [cluster_sinks $band $parts $clock_cluster_rounds] {
+            lappend inputs {*}[local_drivers clock_group${area}_[incr group] $group_sinks]
+        }
+    }
+
+    set points [lmap input $inputs { list {*}[box_centre [[$input getInst] getBBox]] $input }]
+    set region 0
+    foreach band [split_bands $points $clock_band_gap] {
+        set parts [expr {int(ceil([llength $band] / double($clock_region_drivers)))}]
+        foreach cluster [cluster_sinks $band $parts $clock_cluster_rounds] {
+            lappend region_plans [list clock_region${area}_[incr region] [centroid $cluster] \
+                [lmap point $cluster { lindex $point 2 }]]
+        }
+    }
+}
+puts "clock gates: $copies copies, [llength $local_nets] local drivers in [llength $region_plans] regions"
+
+# TRUNK
+# The entry buffer stands just north of the core_clk pin at the south centre and drives the root
+# at the die centre. The root feeds a driver for each group of nearby regions, which sends one long
+# wire out to the group's fanout buffer. Beside that, each region has a driver with a wire of its
+# own out to the region buffer. Every buffer so drives either one long wire or short ones, and
+# only one wire for each group leaves the centre through the gaps of the macro rows.
+set all_inputs [concat {*}[lmap plan $region_plans { lindex $plan 2 }]]
+lassign [box_centre [$clock_port getBBox]] pin_x pin_y
+set entry [lindex [drive_with_buffer $clock_net $all_inputs $clock_trunk_buffer clock_entry \
+    [list $pin_x [expr {$pin_y + $clock_entry_offset}]]] 1]
+set centre [box_centre [$block getDieArea]]
+set root [lindex [drive_with_buffer $entry $all_inputs $clock_trunk_buffer clock_root $centre] 1]
+
+proc toward {from to distance} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set step [expr {min(1.0, $distance / max(hypot($x1 - $x0, $y1 - $y0), 1.0))}]
+    list [expr {$x0 + ($x1 - $x0) * $step}] [expr {$y0 + ($y1 - $y0) * $step}]
+}
+
+set per_fanout [expr {int(ceil([llength $region_plans] / double($clock_fanouts)))}]
+for {set fanout 0} {$fanout < $clock_fanouts} {incr fanout} {
+    set first [expr {$fanout * $per_fanout}]
+    set plans [lrange $region_plans $first [expr {$first + $per_fanout - 1}]]
+    set inputs [concat {*}[lmap plan $plans { lindex $plan 2 }]]
+    set fanout_point [centroid [lmap plan $plans { lindex $plan 1 }]]
+    set driver_net [lindex [drive_with_buffer $root $inputs $clock_trunk_buffer \
+        clock_fanout${fanout}_driver [toward $centre $fanout_point $clock_driver_offset]] 1]
+    set fanout_net [lindex [drive_with_buffer $driver_net $inputs $clock_trunk_buffer clock_fanout$fanout \
+        $fanout_point] 1]
+    foreach plan $plans {
+        lassign $plan name point inputs
+        set region_driver [lindex [drive_with_buffer $fanout_net $inputs $clock_trunk_buffer \
+            ${name}_driver [toward $fanout_point $point $clock_driver_offset]] 1]
+        drive_with_buffer $region_driver $inputs $clock_trunk_buffer $name $point
+    }
+}
+detailed_placement
+
+# LOCAL TREES
+set local_names [lmap net $local_nets { $net getName }]
+clock_tree_synthesis -clk_nets [concat $local_names ring_clk] -buf_list $clock_tree_buffers \
+    -root_buf $clock_trunk_buffer {*}$::env(TREE_BUILDER_OPTIONS)
+estimate_parasitics -placement
+
+# LATENCY MATCHING
+# Every local tree is measured from the pin to its latest sink at the slow corner. A tree that
+# ends early gets padding buffers in front of its local driver until it ends within the window
+# of the latest tree as first built. The target stays fixed and a tree is never padded past the
+# window, so the rounds cannot chase each other upwards.
+proc tree_sinks {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![clock_tree_cell $inst]} {
+            lappend found [sta::db_to_sta_pin $iterm]
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend found {*}[tree_sinks [$output getNet]]
+            }
+        }
+    }
+    return $found
+}
+
+proc driver_output {input} {
+    foreach iterm [[$input getInst] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+}
+
+proc tree_latency {sinks} {
+    set latest 0.0
+    foreach pin $sinks {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    return $latest
+}
+
+set groups [lmap input $all_inputs { list $input [tree_sinks [driver_output $input]] }]
+set pads 0
+set target ""
+for {set round 1} {$round <= $clock_match_rounds} {incr round} {
+    set latencies [lmap group $groups { tree_latency [lindex $group 1] }]
+    if {$target eq ""} {
+        set target [tcl::mathfunc::max {*}$latencies]
+    }
+    set added 0
+    foreach group $groups latency $latencies {
+        set short [expr {$target - $latency}]
+        if {$short <= $clock_match_window} {
+            continue
+        }
+        set input [lindex $group 0]
+        set point [box_centre [[$input getInst] getBBox]]
+        set count [expr {int(($short + $clock_match_window) / $clock_pad_delay)}]
+        for {} {$count > 0} {incr count -1} {
+            set input [lindex [drive_with_buffer [$input getNet] [list $input] $clock_pad_buffer \
+                clock_pad[incr pads] $point] 0]
+            incr added
+        }
+    }
+    puts [format "latency matching round %d: %.3f to %.3f ns, %d padding buffers" \
+        $round [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $added]
+    if {!$added} {
+        break
+    }
+    estimate_parasitics -placement
+}
+detailed_placement
+
+# TRUNK LAYERS
+hold_trunk_layers
+
+# PORT BUDGETS ON THE TREE
+# The mode SDC is read again with the tree in place, so that at_mean_arrival gives each port
+# budget a reference pin at the mean arrival of the registers.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR
+# The enables of the gate copies are now long nets with many loads, which repair_design buffers.
+# The scan controls are held by case analysis in every mode, so the timer carries no slew on their
+# trees and repair would leave them alone. Their case analysis is lifted for one repair, which
+# holds those nets to the slew and load limits too, and the SDC is then read again.
+unset_case_analysis [get_ports $scan_control_ports]
+repair_design -slew_margin $scan_control_slew_margin
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# SCAN ENABLE TREE
+# The scan stitch built a buffer tree on scan_en. Repair must have kept it: the port drives only
+# buffers, and every scan flop and clock gate is reached through them.
+set enable_net [[$block findBTerm $scan_enable_port] getNet]
+set enable_loads 0
+set enable_ends 0
+set pending [list $enable_net]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {$net eq $enable_net} {
+            incr enable_loads
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCE"} {
+            incr enable_ends
+        } elseif {[clock_tree_cell $inst]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+}
+set enable_pins 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCE] ne "NULL"} {
+        incr enable_pins
+    }
+}
+puts "scan enable: port drives $enable_loads loads, tree reaches $enable_ends of $enable_pins enable pins"
+if {$enable_loads > $scan_enable_fanout || $enable_ends != $enable_pins} {
+    error "scan_en has no complete buffer tree"
+}
+
+# REPORT
+set report [open $::env(REPORT_DIR)/cts.rpt w]
+puts $report [format "clock gate copies   %d" $copies]
+puts $report [format "local drivers       %d" [llength $local_nets]]
+puts $report [format "padding buffers     %d" $pads]
+close $report
+foreach corner {slow fast} {
+    report_clock_latency -scenes $corner -digits 3 >> $::env(REPORT_DIR)/cts.rpt
+}
+report_clock_skew -digits 3 >> $::env(REPORT_DIR)/cts.rpt
+source flow/report_timing.tcl
+report_stage cts
+
+write_db $::env(OUTPUT_DB)
