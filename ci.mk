@@ -13,6 +13,12 @@ signoff-function:
 signoff-early: $(LAST_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(LAST_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
+# The routed database, held to sign-off's layout and timing checks; DRC, LVS, power and the
+# register proofs are left to make signoff.
+signoff-layout:
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack,clocks,electrical,sdc,constrained,exceptions \
+	    -j $(SIGNOFF_JOBS) --out build/signoff/layout
+
 $(EQUIVALENCE_DIR)/layout.v: $(LAST_DB)
 	@mkdir -p $(EQUIVALENCE_DIR)
 	INPUT_DB=$< OUTPUT_NETLIST=$@ $(call run_layout,scripts/write_netlist.tcl) > $(EQUIVALENCE_DIR)/write.log 2>&1
@@ -21,6 +27,19 @@ equivalence: $(EQUIVALENCE_DIR)/layout.v
 	$(call run_equivalence,$<,$(EQUIVALENCE_DIR)/work)
 
 ci:
-	scripts/ci_steps.sh signoff-function place check-floorplan check-floorplan-selftest signoff-early equivalence
+	scripts/ci_steps.sh signoff-function final check-floorplan check-floorplan-selftest signoff-early equivalence \
+	    signoff-layout check-routed check-clock-tree
 
-.PHONY: signoff-function signoff-early equivalence ci
+.PHONY: signoff-function signoff-early signoff-layout equivalence ci
+
+# SIGN-OFF
+# The whole sign-off on the final layout, then the project's own checks; outside CI.
+SIGNOFF_ALL_JOBS ?= 8
+
+signoff-full: final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_ALL_JOBS)
+
+signoff:
+	scripts/ci_steps.sh final signoff-full check-routed check-clock-tree scan-shift reset-sim reset-sim-netlist targets
+
+.PHONY: signoff-full signoff

@@ -4,9 +4,10 @@ patience = 3
 
 [vars]
 layout = "build/flow/final"
+netlist = "build/flow/1_synth.v"
 
 [files]
-synth = "build/flow/1_synth.v"
+synth = "$netlist"
 def = "$layout.def"
 gds = "$layout.gds"
 
@@ -48,3 +49,7 @@ reason = "four-phase request and acknowledge of the register-write and status ha
 scheme = "qualified"
 from = ["u_config_crossing.held_address", "u_config_crossing.held_data", "u_config_crossing.held_status"]
 reason = "address, data and status words held stable while the request is up; the receiving side loads them only on its synchronized request or acknowledge"
+
+[[retimed]]
+registers = ["issue_*", "u_gather_scheduler.queue*", "u_gather_scheduler.lead*", "u_gather_scheduler.release_delay*", "u_tile_store.port1_enable*", "g_lane1.u_lane1.banks*", "g_lane1.u_lane1.column*", "g_lane1.u_lane1.frac_x*", "g_lane1.u_lane1.frac_y*", "g_lane1.u_lane1.frame_end*", "g_lane1.u_lane1.out_x*", "g_lane1.u_lane1.out_y*", "g_lane1.u_lane1.read_address*", "g_lane1.u_lane1.row_top*", "g_lane1.u_lane1.scale*", "g_lane1.u_lane1.stream*"]
+reason = "the scheduler's issue queue drives the lane ports directly, so the RTL reading names those registers after the top-level issue nets and lane 1's port nets while synthesis keeps the scheduler's names; synthesis also recoded the lead counter, the release delay and lane 0's read enables. The project's equivalence proof covers them"
