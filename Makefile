@@ -7,7 +7,8 @@ NUM_THREADS ?= 8
 DESIGN_JSON ?= design.json
 SDC_FILE ?= constraints/func.sdc
 SDC_DIR ?= /opt/signoff
-CORE_OUTLINE ?= measured
+# Frozen at RTL freeze from the measured area at 58% and 1.4:1 (core 3,335.46 x 2,382.72 um)
+CORE_OUTLINE ?= 3335.46x2382.72
 ENFORCE_UTILIZATION ?= $(if $(filter first_cut,$(CORE_OUTLINE)),0,1)
 
 include tools/tools.mk

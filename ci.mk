@@ -43,3 +43,10 @@ signoff:
 	scripts/ci_steps.sh final signoff-full check-routed check-clock-tree scan-shift reset-sim reset-sim-netlist targets
 
 .PHONY: signoff-full signoff
+
+# README PICTURE
+# doc/layout.png is drawn from the final DEF by this rule and committed with the figures it shows.
+picture: $(FLOW_DIR)/final.def
+	INPUT_DEF=$< OUTPUT_IMAGE=doc/layout.png IMAGE_WIDTH=1400 $(call run_picture,flow/picture.tcl) > $(LOG_DIR)/readme_picture.log 2>&1
+
+.PHONY: picture

@@ -212,8 +212,9 @@ crosses a macro row.
 
 - The macro is 683.1 x 416.54 um (0.2845 mm2), so the 13 macros take 3.70 mm2, not the 2.6 mm2 of
   the first estimate of 0.2 mm2 each. The block is about 5.0 to 5.7 mm2 as placed rather than 4.6.
-- The first-cut core is 3,650 x 2,600 um (1.4:1). At RTL freeze the core becomes (macros + cells +
-  taps) / 0.58 at 1.4:1 from the measured area, and the outline is frozen.
+- The first-cut core was 3,650 x 2,600 um (1.4:1). At RTL freeze the core became (macros + cells +
+  taps) / 0.58 at 1.4:1 from the measured area, 3,335.46 x 2,382.72 um, and the outline is frozen
+  (section RTL freeze). The die is 8.18 mm2, and the macros and cells as placed cover 4.59 mm2.
 - Signals route on met1 to met4, and met5 carries power only. Every fourth met4 track outside the
   macros and their halos is kept free for the chip's camera and DRAM buses by routing blockages made
   from the kit's track definition at build time.
@@ -255,3 +256,11 @@ Verification
 - The project's own scripts cover the floorplan and scan targets, the routed-database check, clock
   skew and insertion delay, the scan shift through every chain and the four-state reset simulation.
   With one level, flat timing across a hierarchy is not needed.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 999205d, and the outline with it: core 3,335.46 x 2,382.72 um (1.400),
+die 3,375.70 x 2,424.49 um (8.18 mm2), computed from the measured macro, cell and tap area at 58%
+utilization and set as the flow's ``CORE_OUTLINE``. From here on an RTL change needs a reason from a
+report, a review or a failing test.

@@ -1,6 +1,39 @@
 Verification
 ============
 
+Testbench
+---------
+
+The self-checking testbench ``tb/channel_pyramid_tb.sv`` drives the ports only, as the interface
+note describes them, and compares every output location in order with the reference model's
+expectation in ``tests/cases/`` (written by ``tests/make_cases.py``). Sign-off runs it in Verilator
+on the RTL and on the synthesized and final netlists. The whole bench takes about 1 s of
+simulation.
+
+=================== ===================================================================
+run                 covers
+=================== ===================================================================
+workload            four paced frames of both streams; prints the output and input rates
+back_to_back        frames sent back to back, the fill lines meeting lane-1 requests,
+                    ``pix_ready`` falling only where the interface note allows, a stream
+                    change right after a flush
+geometry            single frames to their ``ch_eof``: widths 64 to 2,048 pixels,
+                    heights 1 to 16 lines
+core_reset          core reset mid-frame with a commit armed, writes dropped in reset,
+                    a beat offered in the first cycle after the release
+ring_reset          ring reset during a write's handshake and a read, frames unaffected,
+                    a read at the first edge after the release
+ring_registers      every register, other ids, cut-short packets, overrun, DROPPED
+gains               commit during a frame, cancel by a later write, writes with no commit
+malformed           every malformed-frame rule, including 2,048 lines without ``pix_eof``
+backpressure        random ``ch_ready`` with long stalls
+lane_refusal        lane 1 refused by fill writes at a column with ``frac_x`` = 2
+=================== ===================================================================
+
+Not covered: a 2,048 x 2,048 frame (its case files would be about 50 MB; the largest width and the
+largest height are run separately), a gain write in the very cycle of the copy (not controllable
+from the ports), and the scan ports, which only the scan-shift check exercises.
+
 Project checks
 --------------
 

@@ -48,3 +48,13 @@ database.
      - not routed
      - 4,572,784
      - ``p3_synthesis_margin.rst``
+   * - R1
+     - 1e2a921
+     - GDS and views
+     - +0.392 (sign-off)
+     - 0.0
+     - +0.089 (ff)
+     - 10 edges at global route
+     - 0
+     - 892,194 cells, 3,699,000 macros
+     - ``r1_first_routed.rst``

@@ -1,0 +1,84 @@
+R1: clock tree, routing and the first sign-off of the layout
+============================================================
+
+R1 takes P3's placement through the clock tree, global and detailed routing, antenna repair, the
+ECO stage, fill and the GDS. The layout was built by the flow of commit 1e2a921, and the figures
+below are sign-off's on that layout (``--only`` runs of its layout, timing, logic and function
+groups).
+
+Clock tree
+----------
+
+The stock tree builder over the whole core clock gave 4.7 to 5.3 ns of insertion delay at
+ss_100C_1v60, with 13 to 19 levels whose upper branches crossed the die several times, so it broke
+the 4.5 ns limit whatever skew bound, clustering or gate cloning it was given. The trunk is now
+built by script: one wire from the south pin to the die centre, 8 fan-out groups that leave the
+centre through the gaps of the macro rows, 110 regions and 295 local drivers, with the builder
+left only the small local trees. A first cut with one wire per region gave 0.4 ns less latency but
+put over 100 clock wires through the gap between ``u_bank1_lo`` and ``u_bank2_lo``, which
+overflowed.
+
+The router still laid trunk pieces of up to 58 um on met1 and met2 under the clock layer setting
+alone (16.8 mm in all). A per-net layer range on the trunk nets leaves only pin-access stubs, the
+longest 2.4 um, and ``make check-routed`` reports no trunk segment below met3.
+
+Routing
+-------
+
+With the stock adjustment of 0.2 on every layer, global routing overflowed by about 3,100 tracks,
+all vertical, in the 60 um gaps between macros. The reserved met4 tracks and the straps are real
+obstructions already, so met2 is now adjusted by 0.1 and met4 by 0, which leaves 7 to 10 edges
+that detailed routing clears. Detailed routing finishes with no violation.
+
+Sign-off rounds
+---------------
+
+=========== ============================================================ ====================================
+round       what failed                                                  cause and fix
+=========== ============================================================ ====================================
+1           setup -0.215 ns, recovery -0.157 ns, hold -0.372 ns (ss) at  new nets were named after their
+            SRAM data inputs, port skew 0.521 ns, 163 slew violations     buffers, so the SPEF reader dropped
+            up to 3.03 ns, 14 ports with no buffer                        their parasitics; scan_en and
+                                                                          scan_mode trees were held by case
+                                                                          analysis and never repaired; no
+                                                                          port buffers. Buffers renamed,
+                                                                          ports buffered, one repair pass
+                                                                          with the scan controls free
+2           slew on 14 pins, worst 1.54 ns against 1.5                   a 20% slew margin on the scan
+                                                                          control trees, and the ECO repairs
+                                                                          slew within 5% of its limit
+3           antenna: ``u_partial1`` ``din0[3]``, met4 side-area ratio     the layout tool's own antenna check
+            2999 against 400                                              passed it; a ``buf_16`` repeater at
+                                                                          the pin fixed it, where diodes did
+                                                                          not
+4           none of placement, macros, grid, routing, antenna, slack,
+            clocks, electrical
+LVS         14 cells not where the database has them                      the GDS streamer did not find the
+                                                                          SRAM LEF by its relative path and
+                                                                          placed the seven flipped macros one
+                                                                          height off their rows; full paths
+=========== ============================================================ ====================================
+
+Figures
+-------
+
+================================== ================== ==================
+figure                             value              limit
+================================== ================== ==================
+setup slack, func, ss_100C_1v60    +0.392 ns          0
+hold slack, func, ff_n40C_1v95     +0.089 ns          0
+clock insertion at ss (own check)  3.97 to 4.36 ns    4.5 ns
+clock skew at ss (own check)       0.394 ns           0.6 ns
+port register skew (sign-off)      0.171 ns
+router violations                  0                  0
+wire length                        4.42 m
+cells as placed                    71,318             about 93,000
+utilization                        58.6%              58%
+core (um)                          3,335 x 2,383      1.4:1
+================================== ================== ==================
+
+Not checked in this run: DRC (the deck had not finished on the first GDS, whose macros were
+misplaced), and the equivalence proof of the routed netlist against the RTL, which ended without
+an answer after 1,800 s (the clock tree adds 165 copies of the three clock gates). Sign-off's
+``equiv`` check proves the routed netlist equal to the synthesized one, and the placed netlist is
+proved equal to the RTL in CI.
