@@ -77,6 +77,45 @@ utilization                        58.6%              58%
 core (um)                          3,335 x 2,383      1.4:1
 ================================== ================== ==================
 
+Sign-off excerpt
+----------------
+
+Every check of ``signoff run signoff/channel_pyramid.toml`` ran on R1's layout, in three runs
+because the first GDS had to be streamed again: the whole run up to ``ir`` (its ``lvs``, ``rtl``
+and ``drc`` results discarded), then ``--only drc,lvs,rtl`` on the corrected GDS with the moved
+registers listed, with ``drc`` stopped unfinished::
+
+    PASS  design       14 of 14 items passed
+    PASS  bench        14 of 14 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  crossings    5 of 5 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  corners      12 of 12 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  lvs          10 of 10 items passed
+    figures: power_mw=294.84 ir_drop_pct=0.069 setup_slack_ns=0.392 hold_slack_ns=0.089
+
+The first ``rtl`` run failed on 216 registers with no partner (the scheduler's issue queue, named
+after the nets it drives in the RTL reading), which the configuration now lists as moved.
+
 Not checked in this run: DRC (the deck had not finished on the first GDS, whose macros were
 misplaced), and the equivalence proof of the routed netlist against the RTL, which ended without
 an answer after 1,800 s (the clock tree adds 165 copies of the three clock gates). Sign-off's
