@@ -83,7 +83,7 @@ Sign-off excerpt
 Every check of ``signoff run signoff/channel_pyramid.toml`` ran on R1's layout, in three runs
 because the first GDS had to be streamed again: the whole run up to ``ir`` (its ``lvs``, ``rtl``
 and ``drc`` results discarded), then ``--only drc,lvs,rtl`` on the corrected GDS with the moved
-registers listed, with ``drc`` stopped unfinished::
+registers listed::
 
     PASS  design       14 of 14 items passed
     PASS  bench        14 of 14 items passed
@@ -111,13 +111,18 @@ registers listed, with ``drc`` stopped unfinished::
     PASS  constrained  19 of 19 items passed
     PASS  exceptions   3 of 3 items passed
     PASS  lvs          10 of 10 items passed
+    FAIL  drc          3 of 4 items passed
+            fail rule/npc.2: 4 of 'npc.2 : min. npc spacing ...' at (2273.86, 1726.10) ...
     figures: power_mw=294.84 ir_drop_pct=0.069 setup_slack_ns=0.392 hold_slack_ns=0.089
 
 The first ``rtl`` run failed on 216 registers with no partner (the scheduler's issue queue, named
 after the nets it drives in the RTL reading), which the configuration now lists as moved.
 
-Not checked in this run: DRC (the deck had not finished on the first GDS, whose macros were
-misplaced), and the equivalence proof of the routed netlist against the RTL, which ended without
-an answer after 1,800 s (the clock tree adds 165 copies of the three clock gates). Sign-off's
+DRC took 43 minutes on the corrected GDS and found 4 npc.2 markers, each where an ``and2_0``
+abuts an ``o21ai_0`` and their npc shapes come 0.16 um apart. The fix (padding for ``and2_0``, or an
+ECO that moves the four cells) is not made yet.
+
+Not checked in this run: the equivalence proof of the routed netlist against the RTL, which ended
+without an answer after 1,800 s (the clock tree adds 165 copies of the three clock gates). Sign-off's
 ``equiv`` check proves the routed netlist equal to the synthesized one, and the placed netlist is
 proved equal to the RTL in CI.

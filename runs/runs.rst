@@ -55,6 +55,6 @@ database.
      - 0.0
      - +0.089 (ff)
      - 10 edges at global route
-     - 0
+     - 0 router, 4 deck (npc.2)
      - 892,194 cells, 3,699,000 macros
      - ``r1_first_routed.rst``

@@ -35,7 +35,7 @@ Figures are sign-off's on run R1 (layout built by the flow of commit 1e2a921, RT
 | static IR drop | 3% per rail, 8 mW per macro | 0.069% (1.24 mV) at 294.8 mW of workload power, an estimate since the SRAM view is typical only | sign-off `power`, `ir` |
 | routing | no DRC marker, no open or short | 0 router violations, 0 opens, 0 shorts | sign-off `routing` |
 | antennas | kit rules | 0 nets | sign-off `antenna` |
-| DRC | kit deck, no marker | not run to the end (open) | sign-off `drc` |
+| DRC | kit deck, no marker | 4 npc.2 markers (open), every other rule clean | sign-off `drc` |
 | LVS | GDS equals the database | 10 of 10 items pass | sign-off `lvs` |
 | latency | 13 cycles issue to `ch_valid` | assertion held in every bench run | RTL assertion in `output_merge` |
 | output rate | 98% from first to last output of a frame | 100% | bench workload, sign-off `goals` |
@@ -51,11 +51,11 @@ the outline are frozen (RTL at commit 999205d, outline as above). What is closed
 on run R1:
 
 - Closed: function (bench, coverage, mutants, gate-level simulation), structure, crossings,
-  equivalence of the final netlist to the synthesized one, every timing check in both modes at
+  equivalence of the final netlist to the synthesized one, the register proof against the RTL, LVS, every timing check in both modes at
   the three corners, placement, macros, grid, routing, antennas, power and static IR drop, and the
   project's routed-database, clock-tree and scan-shift checks.
 - Open, listed in [signoff/pending](signoff/pending) with their figures:
-  - DRC has not been run to the end on R1's GDS (the kit's deck takes over an hour on this die).
+  - DRC finds 4 npc.2 markers where an `and2_0` abuts an `o21ai_0`; every other rule is clean and
     LVS passes on the same GDS.
   - The scan netlist's `scan_out[6]` is unknown after reset in functional mode, because chain 6
     ends on a datapath flop with no reset (the four-state reset simulation of the netlist fails on
