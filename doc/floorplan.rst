@@ -19,14 +19,15 @@ ratio of 1.4:1, counting macros, standard cells and tap cells against the core a
 
 We size the core in one of three ways, chosen by the make variable ``CORE_OUTLINE``.
 
-- ``measured`` is the default. The floorplan step adds up the macro area and the cell area of the
+- ``measured`` sized the core until RTL freeze. The floorplan step adds up the macro area and the cell area of the
   netlist, with every flop counted at the size of the scan flop that replaces it. Taps take a share
   ``s`` of the rows, one 0.46 um tap per 28 um of row, so ``s`` is 1.64%. The core area is then
   ``(A_macro (1 - s) + A_cells) / (0.58 - s)``, at a width of ``sqrt(1.4 A)``.
 - ``first_cut`` gives the plan's first cut of 3,650 x 2,600 um, for use before there is a netlist
   worth measuring.
 - ``WIDTHxHEIGHT`` in um is the outline frozen at RTL freeze, after which the core no longer follows
-  the netlist.
+  the netlist. It is now the default, ``3335.46x2382.72``, which is what ``measured`` gave for the
+  frozen RTL.
 
 The floorplan log states which one is in use (``core outline: measured, ...``), and the database
 carries it for the floorplan check. Width is rounded to the 0.46 um site and height to the 2.72 um
