@@ -169,17 +169,17 @@ Hand-off views
 
 ``make views`` writes into ``build/views/``:
 
-=================================  =========================================================
-File                               Contents
-=================================  =========================================================
-``channel_pyramid.lef``            abstract, every used layer blocked over the die
-``channel_pyramid.v``              scan-inserted netlist without fill and tap cells
-``channel_pyramid.func.sdc``       functional constraints with the reference pins resolved
-``channel_pyramid.shift.sdc``      scan shift constraints, likewise
-``channel_pyramid.CORNER.lib``     timing model at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
-``channel_pyramid.CORNER.spef``    parasitics at each corner (maximum, nominal, minimum rules)
+=======================================  =========================================================
+File                                     Contents
+=======================================  =========================================================
+``channel_pyramid.lef``                  abstract, every used layer blocked over the die
+``channel_pyramid.v``                    scan-inserted netlist without fill and tap cells
+``channel_pyramid.func.sdc``             functional constraints with the reference pins resolved
+``channel_pyramid.shift.sdc``            scan shift constraints, likewise
+``channel_pyramid.CORNER.lib``           timing model at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+``channel_pyramid.CORNER.spef``          parasitics at each corner (maximum, nominal, minimum rules)
 ``channel_pyramid.reserved_tracks.txt``  reserved met4 stretches, from the floorplan
-=================================  =========================================================
+=======================================  =========================================================
 
 Each timing model is written in a session with only its own corner loaded, since a session with
 several corners gives the fast model the slow clock-to-output and hides hold misses at the chip.
