@@ -36,5 +36,7 @@ tool_versions := $(shell gatesyn --version 2>&1 | head -n 1; laypnr -version 2>&
 include tools/simulation.mk
 
 # EQUIVALENCE
-# eqcheck proves a layout netlist against a reference that gatesyn writes from the RTL.
+# eqcheck proves a layout netlist against a reference that gatesyn writes from the RTL, and a later
+# layout netlist against an earlier one.
 run_equivalence = tools/equivalence.sh $(1) $(2)
+run_layout_equivalence = tools/equivalence_layout.sh $(1) $(2) $(3)
