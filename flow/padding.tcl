@@ -11,5 +11,7 @@ foreach name [regexp -all -inline {\S+} [read $channel]] {
 close $channel
 set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
 
-# A tie cell beside some cells of this kit breaks the implant rule npc.2, so it is padded as well.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Some pairs of this kit's cells break the implant rule npc.2 where they abut: a tie cell beside
+# several cells, and an and2_0 beside an o21ai_0 (run R1's DRC). The less common cell of each pair
+# is padded as well.
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1

@@ -110,6 +110,14 @@ proc has_reset {inst} {
     expr {[$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL"}
 }
 
+# A chain's end is a flop with a reset that is no part of a crossing, so that scan_out is known in
+# functional mode and no chain ends on a synchronizer.
+proc end_ready {inst} {
+    global first_stage second_stage followers
+    expr {[has_reset $inst] && ![dict exists $first_stage $inst]
+        && ![dict exists $second_stage $inst] && ![dict exists $followers $inst]}
+}
+
 # STITCHING ORDER
 # Flops are ordered along a serpentine of horizontal bands from the south edge, and each domain's
 # order is cut into its chains of equal length.
@@ -192,13 +200,68 @@ foreach {clock chains} $scan_domains {
         set end [expr {[llength $flops] - 1}]
         for {set position $end} {$position >= 0} {incr position -1} {
             set candidate [lindex $flops $position]
-            if {[has_reset $candidate] && ![dict exists $first_stage $candidate]
-                    && ![dict exists $second_stage $candidate] && ![dict exists $followers $candidate]} {
+            if {[end_ready $candidate]} {
                 set flops [concat [lreplace $flops $position $position] [list $candidate]]
                 break
             }
         }
         dict set chain_flops $chain $flops
+    }
+
+    # A chain with no flop of that kind, such as one of only datapath flops, takes the nearest
+    # one from another chain of its domain that keeps an end of its own, and gives that chain its
+    # own flop nearest to the one taken, so that the lengths stay as cut.
+    foreach chain $chains {
+        set flops [dict get $chain_flops $chain]
+        if {[llength $flops] && [end_ready [lindex $flops end]]} {
+            continue
+        }
+        lassign [[lindex $flops end] getLocation] end_x end_y
+        set best {}
+        foreach donor $chains {
+            if {$donor == $chain} {
+                continue
+            }
+            set donor_flops [dict get $chain_flops $donor]
+            set last [expr {[llength $donor_flops] - 2}]
+            for {set position 0} {$position <= $last} {incr position} {
+                set candidate [lindex $donor_flops $position]
+                if {![end_ready $candidate]} {
+                    continue
+                }
+                lassign [$candidate getLocation] x y
+                set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+                if {![llength $best] || $distance < [lindex $best 0]} {
+                    set best [list $distance $donor $position $candidate]
+                }
+            }
+        }
+        if {![llength $best]} {
+            error "scan chain $chain ends on no reset flop, and no other $clock chain can give one"
+        }
+        lassign $best distance donor position candidate
+        lassign [$candidate getLocation] candidate_x candidate_y
+        set nearest {}
+        for {set index 0} {$index < [llength $flops]} {incr index} {
+            set inst [lindex $flops $index]
+            if {[dict exists $first_stage $inst] || [dict exists $second_stage $inst]
+                    || [dict exists $followers $inst]} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            set gap [expr {abs($x - $candidate_x) + abs($y - $candidate_y)}]
+            if {![llength $nearest] || $gap < [lindex $nearest 0]} {
+                set nearest [list $gap $index $inst]
+            }
+        }
+        if {![llength $nearest]} {
+            error "scan chain $chain has no flop to give chain $donor"
+        }
+        lassign $nearest gap index given
+        dict set chain_flops $donor [lreplace [dict get $chain_flops $donor] $position $position $given]
+        dict set chain_flops $chain [concat [lreplace $flops $index $index] [list $candidate]]
+        puts [format "scan chain %d: ends on %s from chain %d, %.1f um from its last flop, and gives %s" \
+            $chain [$candidate getName] $donor [expr {double($distance) / $dbu}] [$given getName]]
     }
 }
 

@@ -47,5 +47,9 @@ for index in layout.layer_indexes():
             top.shapes(drawing).insert(shape)
             copied += 1
 
-layout.write(os.environ["OUTPUT_GDS"])
+# WRITE
+# Without timestamps the GDS repeats byte for byte from the same DEF.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(os.environ["OUTPUT_GDS"], save_options)
 print(f"stream_gds: {top.name}, {top.child_instances()} instances, {copied} pin shapes copied to drawing")
