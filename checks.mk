@@ -166,4 +166,5 @@ targets-selftest:
 	grep -q '^output rate .* missed' $(SELFTEST_DIR)/targets_rate.rpt
 	@echo "selftest: the targets report failed both damaged inputs as it should"
 
-checks-selftest: check-routed-selftest check-clock-tree-selftest scan-shift-selftest reset-sim-selftest targets-selftest
+checks-selftest: check-routed-selftest check-clock-tree-selftest scan-shift-selftest reset-sim-selftest targets-selftest \
+    equivalence-selftest

@@ -19,18 +19,42 @@ signoff-layout:
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack,clocks,electrical,sdc,constrained,exceptions \
 	    -j $(SIGNOFF_JOBS) --out build/signoff/layout
 
-$(EQUIVALENCE_DIR)/layout.v: $(LAST_DB)
-	@mkdir -p $(EQUIVALENCE_DIR)
-	INPUT_DB=$< OUTPUT_NETLIST=$@ $(call run_layout,scripts/write_netlist.tcl) > $(EQUIVALENCE_DIR)/write.log 2>&1
+ROUTED_DB ?= $(FLOW_DIR)/final.odb
 
-equivalence: $(EQUIVALENCE_DIR)/layout.v
-	$(call run_equivalence,$<,$(EQUIVALENCE_DIR)/work)
+# The routed netlist is proved against the placed one register by register, and the placed one
+# against the RTL. A direct proof of the routed netlist against the RTL ends without an answer,
+# because the clock tree copies the clock gates and the free register matching then fails.
+$(EQUIVALENCE_DIR)/placed.v: $(LAST_DB)
+	@mkdir -p $(EQUIVALENCE_DIR)
+	INPUT_DB=$< OUTPUT_NETLIST=$@ $(call run_layout,scripts/write_netlist.tcl) > $(EQUIVALENCE_DIR)/write_placed.log 2>&1
+
+$(EQUIVALENCE_DIR)/routed.v: $(ROUTED_DB)
+	@mkdir -p $(EQUIVALENCE_DIR)
+	INPUT_DB=$< OUTPUT_NETLIST=$@ $(call run_layout,scripts/write_netlist.tcl) > $(EQUIVALENCE_DIR)/write_routed.log 2>&1
+
+equivalence: $(EQUIVALENCE_DIR)/placed.v $(EQUIVALENCE_DIR)/routed.v
+	$(call run_equivalence,$(EQUIVALENCE_DIR)/placed.v,$(EQUIVALENCE_DIR)/work)
+	$(call run_layout_equivalence,$(EQUIVALENCE_DIR)/placed.v,$(EQUIVALENCE_DIR)/routed.v,$(EQUIVALENCE_DIR)/routed)
+
+# A routed netlist with one nand2 turned into a nor2 must fail the routed proof, naming a register
+# whose data differs.
+equivalence-selftest: $(EQUIVALENCE_DIR)/placed.v $(EQUIVALENCE_DIR)/routed.v
+	@mkdir -p $(EQUIVALENCE_DIR)/selftest
+	sed '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nor2_1 /' $(EQUIVALENCE_DIR)/routed.v \
+	    > $(EQUIVALENCE_DIR)/selftest/routed.v
+	! cmp -s $(EQUIVALENCE_DIR)/routed.v $(EQUIVALENCE_DIR)/selftest/routed.v
+	if $(call run_layout_equivalence,$(EQUIVALENCE_DIR)/placed.v,$(EQUIVALENCE_DIR)/selftest/routed.v,$(EQUIVALENCE_DIR)/selftest/work) \
+	    > $(EQUIVALENCE_DIR)/selftest/proof.log 2>&1; then \
+	    echo "selftest: the routed proof passed a netlist with a changed gate"; exit 1; fi
+	grep -q 'FAIL (exit [12])' $(EQUIVALENCE_DIR)/selftest/proof.log
+	grep '^equivalence: difference at ' $(EQUIVALENCE_DIR)/selftest/proof.log
+	@echo "selftest: the routed proof found the changed gate as it should"
 
 ci:
 	scripts/ci_steps.sh signoff-function final check-floorplan check-floorplan-selftest signoff-early equivalence \
-	    signoff-layout check-routed check-clock-tree
+	    equivalence-selftest signoff-layout check-routed check-clock-tree
 
-.PHONY: signoff-function signoff-early signoff-layout equivalence ci
+.PHONY: signoff-function signoff-early signoff-layout equivalence equivalence-selftest ci
 
 # SIGN-OFF
 # The whole sign-off on the final layout, then the project's own checks; outside CI.

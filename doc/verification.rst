@@ -63,12 +63,25 @@ make target                 checks                                              
 ``targets``                 every target that sign-off does not measure, as a       a floorplan report without its
                             table against its limit                                 utilization line, and a workload log
                                                                                     with a 90% output rate
+``equivalence``             the placed netlist equals the RTL, and the routed       a routed netlist with one ``nand2_1``
+                            netlist equals the placed one register by register      turned into a ``nor2_1``
 =========================== ======================================================= ====================================
 
 Each check has a target of the same name with ``-selftest`` appended, and ``checks-selftest`` runs
 them all. A self-test passes only when the check fails on its damaged copy for the damage made,
 which it finds in the check's report. ``reset-sim-netlist`` runs the reset simulation on the scan
 netlist as well.
+
+Equivalence
+~~~~~~~~~~~
+
+The last netlist of the flow is proved equal to the RTL in two steps. The placed netlist is
+compared with the RTL with registers matched freely, ``scan_en`` and ``scan_mode`` held at 0 and
+the scan outputs taken off both sides. The routed netlist is then compared with the placed one
+with registers paired by name, scan included, and the clock gate copies of the tree accepted as
+copies. A direct proof of the routed netlist against the RTL ends without an answer after
+1,800 s, because the copied clock gates leave 667 registers of the RTL side without a partner.
+Only a proof counts as a pass, and a proof that ends without an answer fails.
 
 Routed database
 ~~~~~~~~~~~~~~~
