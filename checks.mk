@@ -140,7 +140,8 @@ reset-sim-selftest:
 	@echo "selftest: the reset simulation failed the damaged RTL as it should"
 
 # TARGETS REPORT
-BENCH_LOG ?= build/bench/test=workload.log
+# The workload run's log is the one that the whole sign-off run writes (make signoff).
+BENCH_LOG ?= build/signoff/channel_pyramid/bench/run.test=workload.log
 targets_report = python3 scripts/targets.py --floorplan $(1) --routed $(2) --bench $(3) \
     --clock $(addprefix $(CHECK_DIR)/clock_tree/,$(addsuffix .rpt,$(CLOCK_CORNERS))) \
     --limits signoff/channel_pyramid.limits.toml --insertion-limit $(CLOCK_INSERTION_LIMIT) \

@@ -159,7 +159,9 @@ def bench_rows(path, limits_path, latency_limit):
 
     def lines():
         text = read_lines(path)
-        closing = [line for line in text if not line.startswith("- ")]
+        # The simulator's own lines start with "- ", and the sign-off run adds blank lines and lines
+        # of its own that start with "SIGNOFF "; the bench's last line of its own must be its verdict.
+        closing = [line for line in text if line.strip() and not line.startswith(("- ", "SIGNOFF "))]
         if not closing or closing[-1] != "BENCH PASS":
             raise Missing(f"the run in {path} did not pass")
         return text
