@@ -200,8 +200,9 @@ Halos, channels and padding
 - Scan flops and cells of four or more inputs keep one free site on each side. The list of such
   cells is made at build time from the slow-corner Liberty of the installed kit: cells with a scan
   model and cells with four or more input pins, 177 in all.
-- The tie cell ``conb_1`` is padded too, because beside some cells of this kit it breaks the implant
-  rule npc.2.
+- The tie cell ``conb_1`` and the gate ``and2_0`` are padded too, because where they abut some
+  cells of this kit (for ``and2_0``, an ``o21ai_0``) their npc shapes come 0.16 um apart and break
+  the implant rule npc.2. Run R1 found four such pairs.
 
 Scan insertion
 --------------
@@ -219,6 +220,10 @@ After global placement the flops are stitched by location:
 - A synchronizer's first stage (a flop whose data comes from the other domain, or a reset
   synchronizer's first flop, whose data is constant while a reset port clears it) is stitched
   directly ahead of the flop it feeds, so no chain ends on it.
+- Each chain ends on a flop with a reset that is no part of a crossing, so ``scan_out`` is known in
+  functional mode from reset on. A chain that holds no such flop (a chain of lane datapath flops)
+  takes the nearest one from another chain of its domain and gives that chain its own flop nearest
+  to it in exchange, so the lengths stay as cut.
 - ``scan_in[i]`` feeds chain i and its last flop drives ``scan_out[i]``. The tie cells that held the
   scan outputs low in the RTL are removed.
 - ``scan_en`` drives a buffer tree. The enable pins are taken in chain order, 24 to a leaf buffer,
