@@ -70,7 +70,7 @@ The three clock gates (``u_lane_gate0``, ``u_lane_gate1`` and ``u_table_gate``) 
 in every strip. One gate with a tree behind it made its registers some 3 ns later than the gate,
 and the builder then delayed all other registers to match. With a copy of the gate in each group,
 a gated register sits as deep in the tree as a free one. The copies share the enable and test
-enable of their gate, and 165 of them are made. Repair then buffers the enable nets.
+enable of their gate, and 154 of them are made on R2. Repair then buffers the enable nets.
 
 Local trees do not end at the same time, because regions lie at different distances from the
 centre. Each local tree is measured from the pin to its latest sink at the slow corner, and those
@@ -184,50 +184,50 @@ File                                     Contents
 Each timing model is written in a session with only its own corner loaded, since a session with
 several corners gives the fast model the slow clock-to-output and hides hold misses at the chip.
 The models are written from the functional SDC without its ``set_driving_cell`` line, which would
-otherwise count the driver into every arc from an input.
+otherwise count the driver into every arc from an input. On run R2's views the delay from the
+clock to ``ch_valid`` at the smallest load reads 6.19 ns in the slow model, 3.18 ns in the typical
+and 2.08 ns in the fast one, so each model carries its own corner's delays.
 
 Results
 -------
 
-The run below starts from the placed design of the same netlist. Slack is at the slow corner for
-setup and the fast corner for hold. Timing through the SRAMs rests on their typical view and is an
-estimate.
+The figures below are from run R2, built by the flow of commit abe84bb. Slack is at the slow
+corner for setup and the fast corner for hold. Timing through the SRAMs rests on their typical
+view and is an estimate.
 
 ====================  ========  =======  =========  ===============  =========  ============
 Stage                 WNS (ns)  TNS      Hold (ns)  Overflow         Router     Wire (m)
                                 (ns)                (gcell edges)    DRC
 ====================  ========  =======  =========  ===============  =========  ============
-Placed                -0.190    -1.198
-Clock tree            +0.201    0        +0.100
-Global route          +0.281    0        +0.101     10                          4.39
-Detailed route, est.  +0.262    0        +0.098
-Detailed route, ext.  +0.218    0        +0.083                      0          4.42
-ECO                   +0.218    0        +0.083                      0          4.42
+Placed                -0.176    -0.741
+Clock tree            +0.269    0        +0.100
+Global route          +0.163    0        +0.103     167                         5.92 (est.)
+Detailed route, est.  +0.159    0        +0.103
+Detailed route, ext.  -0.175    -0.222   +0.091                      0          4.48
+ECO                   +0.046    0        +0.098                      0          4.48
 ====================  ========  =======  =========  ===============  =========  ============
 
-Nothing failed on the routed design, so the ECO passed it through. The slack, electrical, clocks,
-placement, macros, grid, routing and antenna groups of sign-off all pass on this layout, with its
-own extraction:
+The extracted slack after detailed routing is negative on a few lane and scheduler paths, and the
+ECO stage repairs them on the routed database. Global routing leaves 167 edges over capacity, most
+of them by one or two tracks on met1 and met2 beside the lanes; detailed routing clears them with
+no violation. Sign-off's own extraction reads setup 0.11 ns better than the ECO stage:
 
 ========================================  ==============
 Figure                                    Value
 ========================================  ==============
-setup slack, func, ss_100C_1v60           +0.392 ns
-hold slack, func, ff_n40C_1v95            +0.089 ns
-hold slack, func, ss_100C_1v60            +0.302 ns
+setup slack, func, ss_100C_1v60           +0.154 ns
+hold slack, func, ff_n40C_1v95            +0.088 ns
+hold slack, func, ss_100C_1v60            +0.365 ns
 clock latency                             4.16 ns
-clock skew                                0.44 ns
-port register skew                        0.17 ns
+clock skew                                0.47 ns
+port register skew                        0.16 ns
 router violations                         0
-wire length                               4,422,078 um
-vias                                      630,332
-cells as placed (no fill or tap)          71,318
-utilization                               58.6%
+wire length                               4,477,938 um
+vias                                      635,341
+cells as placed (no fill or tap)          71,556
+utilization                               58.4%
 ========================================  ==============
 
-The clock tree adds 165 gate copies, 295 local drivers, 110 regions and about 1,200 padding
-buffers. Global routing adds 128 antenna diodes and 666 hold buffers.
-
-LVS passes on the GDS streamed with full LEF paths. The DRC deck was stopped after 41 minutes in
-its first metal checks and has not been run to the end on this layout.
-
+The clock tree leaves 157 instances of the three clock gates, 295 local drivers and 110 regions.
+Global routing adds 936 hold buffers, and antenna repair 97 diodes. DRC (236 rules of the kit's
+deck) and LVS pass on the GDS.

@@ -58,3 +58,13 @@ database.
      - 0 router, 4 deck (npc.2)
      - 892,194 cells, 3,699,000 macros
      - ``r1_first_routed.rst``
+   * - R2
+     - abe84bb
+     - GDS, views and whole sign-off
+     - +0.154 (sign-off)
+     - 0.0
+     - +0.088 (ff)
+     - 167 edges at global route
+     - 0 router, 0 deck
+     - 877,692 cells, 3,699,000 macros
+     - ``r2_signoff.rst``

@@ -8,63 +8,61 @@ It is one flat block in sky130hd at 106 MHz with 13 SRAM macros.
 
 ![Layout](doc/layout.png)
 
-The picture shows run R1 (layout of commit 1e2a921) without its filler cells, drawn by `make picture`:
+The picture shows run R2 (layout of commit abe84bb) without its filler cells, drawn by `make picture`:
 the tile-store banks in two rows at the top, the line and partial-sum macros at the south-west, the
 lanes in the strips between the macro rows and the front end east of the lower macros.
 
 ## Targets and results
 
-Figures are sign-off's on run R1 (layout built by the flow of commit 1e2a921, RTL frozen at commit
+Figures are sign-off's on run R2 (layout built by the flow of commit abe84bb, RTL frozen at commit
 999205d) unless the row names the project's own check. Run records are in [runs/](runs/runs.rst).
 
 | target | limit | measured | check |
 |---|---|---|---|
-| core clock | 106 MHz (9.433 ns) at ss_100C_1v60, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.392 ns (func), +7.22 ns (shift) | sign-off `slack` |
-| hold | ff_n40C_1v95, 50 ps uncertainty | +0.089 ns | sign-off `slack` |
+| core clock | 106 MHz (9.433 ns) at ss_100C_1v60, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.154 ns (func), +6.86 ns (shift) | sign-off `slack` |
+| hold | ff_n40C_1v95, 50 ps uncertainty | +0.088 ns | sign-off `slack` |
 | ring clock | 25 MHz, asynchronous | met; crossings bounded by 9.433 ns | sign-off `slack`, `crossings`, `constrained` |
-| port budgets | pix 3.4 ns, ch 5.1 ns, ring 16 ns, scan 4.7 / 16 ns | met; port register skew 0.171 ns | sign-off `sdc`, `clocks` |
+| port budgets | pix 3.4 ns, ch 5.1 ns, ring 16 ns, scan 4.7 / 16 ns | met; port register skew 0.158 ns | sign-off `sdc`, `clocks` |
 | modes and corners | func and shift, ss / tt / ff | 42 of 42 slack items pass | sign-off `slack`, `corners` |
-| clock insertion delay | 4.5 ns | 4.36 ns at ss, 2.42 at tt, 1.61 at ff | own `make check-clock-tree` |
-| clock skew | 0.6 ns over registers and macro clock pins | 0.394 ns at ss, 0.223 at tt, 0.148 at ff | own `make check-clock-tree` |
-| outline | 1.4:1 at 58% | core 3,335.46 x 2,382.72 um, die 3,375.70 x 2,424.49 um (8.18 mm2), 58.6% | sign-off `placement`, own `make check-floorplan` |
-| size | about 93,000 instances, 13 macros | 71,318 cells as placed, 60,116 synthesized, 13 macros | sign-off `size`, `placement` |
+| clock insertion delay | 4.5 ns | 4.31 ns at ss, 2.39 at tt, 1.59 at ff | own `make check-clock-tree` |
+| clock skew | 0.6 ns over registers and macro clock pins | 0.394 ns at ss, 0.211 at tt, 0.139 at ff | own `make check-clock-tree` |
+| outline | 1.4:1 at 58% | core 3,335.46 x 2,382.72 um, die 3,375.70 x 2,424.49 um (8.18 mm2), 58.4% | sign-off `placement`, own `make check-floorplan` |
+| size | about 93,000 instances, 13 macros | 71,556 cells as placed, 60,116 synthesized, 13 macros | sign-off `size`, `placement` |
 | layers | signals met1 to met4, met5 for power | met5 signal wire 0 um | sign-off `routing` |
 | reserved met4 tracks | no block shape on every fourth track | 0 shapes on 3,401 stretches | own `make check-routed` |
-| clock trunks | met3 and met4 only | 0 segments below met3 on 1,904 trunk nets | own `make check-routed` |
-| padding | one site beside scan flops and cells of 4+ inputs | 0 of 22,150 listed cells without it | own `make check-routed` |
-| static IR drop | 3% per rail, 8 mW per macro | 0.069% (1.24 mV) at 294.8 mW of workload power, an estimate since the SRAM view is typical only | sign-off `power`, `ir` |
+| clock trunks | met3 and met4 only | 0 segments below met3 on 1,813 trunk nets | own `make check-routed` |
+| padding | one site beside scan flops and cells of 4+ inputs | 0 of 22,190 listed cells without it | own `make check-routed` |
+| static IR drop | 3% per rail, 8 mW per macro | 0.069% (1.24 mV) at 294.6 mW of workload power, an estimate since the SRAM view is typical only | sign-off `power`, `ir` |
 | routing | no DRC marker, no open or short | 0 router violations, 0 opens, 0 shorts | sign-off `routing` |
 | antennas | kit rules | 0 nets | sign-off `antenna` |
-| DRC | kit deck, no marker | 4 npc.2 markers (open), every other rule clean | sign-off `drc` |
+| DRC | kit deck, no marker | 0 markers over 236 rules | sign-off `drc` |
 | LVS | GDS equals the database | 10 of 10 items pass | sign-off `lvs` |
 | latency | 13 cycles issue to `ch_valid` | assertion held in every bench run | RTL assertion in `output_merge` |
 | output rate | 98% from first to last output of a frame | 100% | bench workload, sign-off `goals` |
 | input rate | 99% over the first 8 lines | 100% | bench workload, sign-off `goals` |
 | bench, coverage, mutants | all runs pass; 90% lines and branches; 26/30 and 14/20 | 10 runs pass; 99.8% / 99.1%; 28/30 and 20/20 | sign-off `bench`, `coverage`, `mutants` |
-| equivalence | netlists equal to the RTL | final = synthesized (sign-off `equiv`); placed = RTL (own, in CI) | sign-off `equiv`, `make equivalence` |
-| scan | full scan, 8 chains split by clock domain | 14,059 flops on 8 chains; every chain shifts its length | own `make check-floorplan`, `make scan-shift` |
+| equivalence | netlists equal to the RTL | final = synthesized (sign-off `equiv`); placed = RTL and routed = placed (own, in CI) | sign-off `equiv`, `make equivalence` |
+| scan | full scan, 8 chains split by clock domain | 14,284 flops on 8 chains; every chain shifts its length | own `make check-floorplan`, `make scan-shift` |
+| reset | no control output unknown after reset | RTL and scan netlist pass | own `make reset-sim`, `make reset-sim-netlist` |
 
 ## Status
 
-The block is not signed off: no whole `signoff` run has ended in SIGNOFF PASS yet. The RTL and
-the outline are frozen (RTL at commit 999205d, outline as above). What is closed and what is open
-on run R1:
+The block is signed off on run R2. One whole `make signoff` at commit 7c2cc57 ended in SIGNOFF PASS,
+with all 30 applicable checks passed in both modes and at the three corners, and the project's own
+checks passed in the same run. Its flow stages had been built from an empty build folder by the
+same flow, and a build from a clean checkout gives the same DEF and GDS byte for byte. The RTL and the outline are frozen
+(RTL at commit 999205d, outline as above), and no item is pending.
 
-- Closed: function (bench, coverage, mutants, gate-level simulation), structure, crossings,
-  equivalence of the final netlist to the synthesized one, the register proof against the RTL, LVS, every timing check in both modes at
-  the three corners, placement, macros, grid, routing, antennas, power and static IR drop, and the
-  project's routed-database, clock-tree and scan-shift checks.
-- Open, listed in [signoff/pending](signoff/pending) with their figures:
-  - DRC finds 4 npc.2 markers where an `and2_0` abuts an `o21ai_0`; every other rule is clean and
-    LVS passes on the same GDS.
-  - The scan netlist's `scan_out[6]` is unknown after reset in functional mode, because chain 6
-    ends on a datapath flop with no reset (the four-state reset simulation of the netlist fails on
-    it; the RTL simulation passes).
-  - The equivalence proof of the routed netlist against the RTL ends without an answer after
-    1,800 s. The placed netlist is proved equal to the RTL, and sign-off proves the routed netlist
-    equal to the synthesized one.
-- Below the plan, not a miss: the design holds 71,318 cells as placed against an estimate of
-  93,000 with `LANES` at its maximum of 2 (run records P1 and R1).
+Estimates and limits of what was checked:
+
+- Timing, power and IR drop through the SRAMs rest on the macro's typical-only Liberty and are
+  estimates.
+- The routed netlist is proved equal to the placed one, and the placed one to the RTL. A direct
+  proof of the routed netlist against the RTL ends without an answer (doc/verification.rst).
+- Mutants 20 and 27 survive and cannot change an output; run `lane_refusal` catches mutant 2 only
+  at the present pipeline timing (doc/verification.rst).
+- The design holds 71,556 cells as placed against an estimate of 93,000 with `LANES` at its
+  maximum of 2 (run records P1 and R1).
 
 CI (`make ci`) runs the flow at full size to the GDS on every landing; its figures are the ones
 above, since the flow repeats exactly.
@@ -77,15 +75,15 @@ The test command, which CI runs from a clean checkout through `.ci/run`, is
 
 It runs the function checks of sign-off (design, bench, coverage and mutants), the flow at full
 size through the GDS and the hand-off views, sign-off's layout and timing checks on the routed
-design, the routed-database and clock-tree checks, the floorplan and scan check and its self-test, the early sign-off on the
-placed design and the equivalence proof of the last netlist against the RTL, and ends with a count
-of passed and failed steps. `make signoff` rebuilds the block from the RTL to the GDS and the
+design, the routed-database and clock-tree checks, the floorplan and scan check and its self-test,
+the early sign-off on the placed design, and the equivalence proofs from the RTL to the routed
+netlist with their self-test, and ends with a count of passed and failed steps. `make signoff` rebuilds the block from the RTL to the GDS and the
 hand-off views and runs the whole sign-off and the project's own checks; it runs outside CI.
 
 Other targets: `make place`, `make route`, `make final` (GDS), `make views` (LEF, Liberty,
 netlist, SPEF, SDC and the reserved-track map), `make check-floorplan`, `make check-routed`,
-`make check-clock-tree`, `make scan-shift`, `make reset-sim`, `make targets` and
-`make checks-selftest`. `build/` may be a link to a cache folder; every stage reruns when the
+`make check-clock-tree`, `make scan-shift`, `make reset-sim`, `make reset-sim-netlist`,
+`make equivalence`, `make targets` and `make checks-selftest`. `build/` may be a link to a cache folder; every stage reruns when the
 content of its inputs changes.
 
 ## Tools
