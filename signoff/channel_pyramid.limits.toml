@@ -84,3 +84,8 @@ min = 98.0
 [[goal]]
 figure = "bench_input_rate_pct"    # pixel beats per cycle, percent, first eight lines of each frame sent after the previous ch_eof
 min = 99.0
+
+# Outline frozen at RTL freeze: 58% utilization at 1.4:1, die 3,375.70 x 2,424.49 um
+[[goal]]
+figure = "die_area_um2"
+max = 8184400.0
