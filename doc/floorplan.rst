@@ -169,10 +169,46 @@ Power grid
 - met5 straps are 1.6 um wide at a pitch of 27.2 um and run east to west over the whole core,
   macros included, out to the die edges. Over each macro they join its met4 supply rings
   (``vccd1``, ``vssd1``) through a macro grid.
-- Supply pins are the ends of the met5 straps. Since met5 runs east to west, they stand on the west
-  and east edges only, where the chip grid meets the block.
+- Supply pins are the met5 straps. Since met5 is the top metal and runs east to west, the chip grid
+  meets the block at the strap ends on the west and east edges only.
 
 Static drop is judged by sign-off against the limit of the specification, with 8 mW for each macro.
+On run R2 it reports 1.24 mV (0.069%) on VDD and 1.07 mV on VSS at 294.6 mW. That figure does not
+include the drop along the met5 straps. The grid generator writes each strap as one pin shape over
+its whole length, besides a square at each end, and sign-off feeds a net over every shape of its
+block pins on the highest layer (261 shapes on VDD). Every point of every strap is thus an ideal
+supply, and the 1.24 mV is only the drop from met5 down through met4 and met1 to the cells and
+macros.
+
+met5 is the kit's top metal, so the chip can reach the straps only at their ends on the west and
+east edges. We derive the drop along a strap fed that way from the kit's figures:
+
+==========================================  ======================================
+Quantity                                    Value
+==========================================  ======================================
+current per rail                            294.6 mW / 1.8 V = 164 mA
+straps per rail                             87 (VDD), 88 (VSS), 1.6 um wide
+strap length                                3,375.7 um, the die width
+strap resistance (met5, 0.0285 ohm/sq)      0.0285 x 3,375.7 / 1.6 = 60.1 ohm
+current per strap                           164 mA / 87 = 1.88 mA
+drop at the centre, load spread evenly      I R / 8 = 1.88 mA x 60.1 / 8 = 14.1 mV
+drop at the centre, load all at the centre  I R / 4 = 28.3 mV
+==========================================  ======================================
+
+- The met4 straps run north to south and join every met5 strap they cross, so they even out the
+  current between met5 straps but carry none from the edges.
+- The met1 rails run east to west as well. Per um of height they conduct 0.48 / 5.44 / 0.125 =
+  0.71 S against 1.6 / 27.2 / 0.0285 = 2.06 S for met5, so where the rows are unbroken they carry
+  a quarter of the current. They stop at every macro column, and we leave them out, which keeps the
+  figure an upper bound.
+- The macros draw 180 mW of the 294.6 mW in the power run, more than the 8 mW for each macro that
+  the limit takes, so the current is not understated.
+
+The block's own drop from its edge pins is therefore about 14.1 + 1.2 = 15.3 mV (0.85%) per rail,
+and at most 28.3 + 1.2 = 29.5 mV (1.6%) even if every strap drew its whole current at its midpoint.
+Both are within the 3% per rail of the specification, so the grid stays as it is. Chip integration
+should budget the block at 0.85% (1.6% at most) from its edge pins, not at sign-off's 0.069%,
+and the chip grid's own drop to those pins comes on top.
 
 Reserved tracks
 ---------------
