@@ -205,7 +205,7 @@ VIEWS := $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.lef .v .reserved_tracks.txt $(VI
 views: $(VIEWS)
 
 $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP).v $(VIEW_DIR)/$(DESIGN_TOP).reserved_tracks.txt &: \
-    $(FLOW_DIR)/final.odb flow/abstract.tcl
+    $(FLOW_DIR)/final.odb flow/abstract.tcl flow/reserved_slots.tcl $(TECH_LEF)
 	@mkdir -p $(VIEW_DIR)
 	INPUT_DB=$< VIEW_DIR=$(VIEW_DIR) $(call run_layout,flow/abstract.tcl) 2>&1 | tee $(LOG_DIR)/abstract.log
 

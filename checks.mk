@@ -167,5 +167,46 @@ targets-selftest:
 	grep -q '^output rate .* missed' $(SELFTEST_DIR)/targets_rate.rpt
 	@echo "selftest: the targets report failed both damaged inputs as it should"
 
+# LEF ABSTRACT
+ABSTRACT ?= $(VIEW_DIR)/$(DESIGN_TOP).lef
+RESERVED_MAP ?= $(VIEW_DIR)/$(DESIGN_TOP).reserved_tracks.txt
+ABSTRACT_SELFTEST_DIR = $(SELFTEST_DIR)/abstract
+check_abstract = timeout $(CHECK_TIMEOUT) python3 scripts/check_abstract.py --abstract $(1) --map $(2) \
+    --tech-lef $(TECH_LEF) --report $(3)
+abstract_must_fail = if $(call check_abstract,$(2),$(3),$(ABSTRACT_SELFTEST_DIR)/$(1).rpt) \
+    > $(ABSTRACT_SELFTEST_DIR)/$(1).log 2>&1; then echo "selftest: the abstract check passed $(1)"; exit 1; fi
+
+.PHONY: check-abstract check-abstract-selftest
+
+check-abstract:
+	@mkdir -p $(CHECK_DIR)/abstract
+	$(call check_abstract,$(ABSTRACT),$(RESERVED_MAP),$(CHECK_DIR)/abstract/check_abstract.rpt)
+
+# The abstract written as before the slots, with every used layer blocked, must fail on every
+# stretch. A copy of the abstract with one slot narrowed, one cut, one holding a rectangle, one a pin
+# and one blockage removed must fail on each, and so must missing or empty inputs.
+check-abstract-selftest:
+	@mkdir -p $(ABSTRACT_SELFTEST_DIR)
+	INPUT_DB=$(CHECK_DB) OUTPUT_LEF=$(ABSTRACT_SELFTEST_DIR)/blocked.lef timeout $(CHECK_TIMEOUT) \
+	    $(call run_layout,scripts/blocked_abstract.tcl) > $(ABSTRACT_SELFTEST_DIR)/blocked_write.log 2>&1
+	python3 scripts/abstract_faults.py --abstract $(ABSTRACT) --map $(RESERVED_MAP) --output-dir $(ABSTRACT_SELFTEST_DIR)
+	rm -f $(ABSTRACT_SELFTEST_DIR)/missing.lef
+	$(call abstract_must_fail,blocked,$(ABSTRACT_SELFTEST_DIR)/blocked.lef,$(RESERVED_MAP))
+	grep -q '^FAIL slots: 0 of [1-9][0-9]* stretches .*([1-9][0-9]* without a slot' $(ABSTRACT_SELFTEST_DIR)/blocked.rpt
+	$(call abstract_must_fail,damaged,$(ABSTRACT_SELFTEST_DIR)/damaged.lef,$(RESERVED_MAP))
+	grep -q '^FAIL slots: .* 1 shorter than the stretch' $(ABSTRACT_SELFTEST_DIR)/damaged.rpt
+	grep -q '^FAIL slot width: [1-9]' $(ABSTRACT_SELFTEST_DIR)/damaged.rpt
+	grep -q '^FAIL obstructions inside slots: 1 ' $(ABSTRACT_SELFTEST_DIR)/damaged.rpt
+	grep -q '^FAIL pins inside slots: 1 ' $(ABSTRACT_SELFTEST_DIR)/damaged.rpt
+	grep -q '^FAIL met4 outside the slots: [1-9]' $(ABSTRACT_SELFTEST_DIR)/damaged.rpt
+	$(call abstract_must_fail,no_met4,$(ABSTRACT_SELFTEST_DIR)/no_met4.lef,$(RESERVED_MAP))
+	grep -q '^FAIL input: .*no met4 obstruction' $(ABSTRACT_SELFTEST_DIR)/no_met4.rpt
+	$(call abstract_must_fail,empty_map,$(ABSTRACT),$(ABSTRACT_SELFTEST_DIR)/empty_map.txt)
+	grep -q '^FAIL input: .*holds no stretch' $(ABSTRACT_SELFTEST_DIR)/empty_map.rpt
+	$(call abstract_must_fail,missing,$(ABSTRACT_SELFTEST_DIR)/missing.lef,$(RESERVED_MAP))
+	grep -q '^FAIL input: cannot read' $(ABSTRACT_SELFTEST_DIR)/missing.rpt
+	@grep -H '^FAIL' $(addprefix $(ABSTRACT_SELFTEST_DIR)/,$(addsuffix .rpt,blocked damaged no_met4 empty_map missing))
+	@echo "selftest: the abstract check failed the blocked abstract and every damaged input as it should"
+
 checks-selftest: check-routed-selftest check-clock-tree-selftest scan-shift-selftest reset-sim-selftest targets-selftest \
-    equivalence-selftest
+    equivalence-selftest check-abstract-selftest

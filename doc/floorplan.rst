@@ -220,6 +220,10 @@ obstruction of one minimum-width wire (0.3 um) on each reserved stretch, and wri
 stretches to ``build/flow/reserved_tracks.txt`` as the reserved-track map for hand-off (x, lower y
 and upper y in um from the die origin).
 
+The LEF abstract shows the same stretches. Its met4 is blocked over the die except for a slot along
+each stretch of the map, and the obstructions of the floorplan are left out of it (Clock tree and
+routing, section Hand-off views).
+
 Outside the macros, of every 32 met4 tracks 8 are reserved and the two supply straps take about 6,
 which leaves 18 for signals.
 

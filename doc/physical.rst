@@ -172,7 +172,8 @@ Hand-off views
 =======================================  =========================================================
 File                                     Contents
 =======================================  =========================================================
-``channel_pyramid.lef``                  abstract, every used layer blocked over the die
+``channel_pyramid.lef``                  abstract, every used layer blocked over the die but for
+                                         met4 slots on the reserved stretches
 ``channel_pyramid.v``                    scan-inserted netlist without fill and tap cells
 ``channel_pyramid.func.sdc``             functional constraints with the reference pins resolved
 ``channel_pyramid.shift.sdc``            scan shift constraints, likewise
@@ -180,6 +181,28 @@ File                                     Contents
 ``channel_pyramid.CORNER.spef``          parasitics at each corner (maximum, nominal, minimum rules)
 ``channel_pyramid.reserved_tracks.txt``  reserved met4 stretches, from the floorplan
 =======================================  =========================================================
+
+The abstract blocks every layer that the block uses over the whole die, and only the pins are left
+open. Met4 is the exception. Along each stretch of the reserved-track map it is open in a slot
+centred on the track, so that the chip's router can lay its camera and DRAM buses there.
+
+- A slot takes one minimum-width met4 wire with the minimum spacing on both sides, 0.3 + 2 x 0.3 =
+  0.9 um. Width and spacing are read from the kit's technology LEF when the view is written.
+- The block's own met4 wires keep one spacing from the reserved wire, so they can come as close as
+  0.45 um to the track centre, which is the slot edge, and a wider slot would overlap them. The
+  routed-database check proves that no block shape comes closer.
+- Between two slots met4 is blocked by columns of 2.78 um, under the 3 um at which the kit's spacing
+  table asks for 0.4 um.
+- Over the macros and their halos met4 stays blocked. A slot that would reach into a halo stops the
+  flow.
+- The floorplan's obstructions on the reserved tracks are not written to the abstract, since the
+  slots replace them.
+
+The met4 blockage is 3,402 rectangles, and the view is about 245 kB. At 14 stretches the track
+beside the slot lies in a halo, so the column between them joins the blocked halo, and a router
+that merges touching blockages would see a shape wider than 3 um and ask for 0.4 um. The met4
+blockage therefore carries ``DESIGNRULEWIDTH 0.3``, so that it is spaced as a minimum-width wire.
+That is true of the block, whose nearest wide met4 (in the SRAM) is over 10 um from any slot.
 
 Each timing model is written in a session with only its own corner loaded, since a session with
 several corners gives the fast model the slow clock-to-output and hides hold misses at the chip.

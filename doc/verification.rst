@@ -38,10 +38,10 @@ Project checks
 --------------
 
 Sign-off covers most of what the block must meet. A few targets it does not measure, and we check
-those with scripts of our own on the layout database, the scan netlist, the RTL and the reports of
-the build. Each check fails on a violation, and it also fails when it cannot run, for example on a
-missing database or report, a line it cannot read, a tool that stops with an error, or a run longer
-than ``CHECK_TIMEOUT`` (1,800 s).
+those with scripts of our own on the layout database, the scan netlist, the RTL, the LEF abstract
+and the reports of the build. Each check fails on a violation, and it also fails when it cannot
+run, for example on a missing database or report, a line it cannot read, a tool that stops with an
+error, or a run longer than ``CHECK_TIMEOUT`` (1,800 s).
 
 The layout checks read the database named by ``CHECK_DB``, which is ``build/flow/final.odb`` unless
 another one is given. A missing database fails the check. Reports are written under ``build/check``.
@@ -65,6 +65,12 @@ make target                 checks                                              
                                                                                     with a 90% output rate
 ``equivalence``             the placed netlist equals the RTL, and the routed       a routed netlist with one ``nand2_1``
                             netlist equals the placed one register by register      turned into a ``nor2_1``
+``check-abstract``          met4 of the LEF abstract is open along every stretch    the abstract written with every used
+                            of the reserved-track map and blocked elsewhere         layer blocked, a copy with slots
+                                                                                    narrowed, cut and holding a
+                                                                                    rectangle or a pin and one blockage
+                                                                                    removed, a missing abstract, one
+                                                                                    without met4 blockage, an empty map
 =========================== ======================================================= ====================================
 
 Each check has a target of the same name with ``-selftest`` appended, and ``checks-selftest`` runs
@@ -110,6 +116,25 @@ We count three kinds of fault, and each count must be zero.
 
 The report also gives the instance count without fill, decap and tap cells, and fails when a net
 with two or more pins carries no wire, since the counts mean little on a partly routed design.
+
+LEF abstract
+~~~~~~~~~~~~
+
+The abstract check reads ``build/views/channel_pyramid.lef``, the reserved-track map beside it and
+the kit's technology LEF. The slot of a stretch is centred on its track and runs its whole length,
+and its width is that of one minimum-width met4 wire with the minimum spacing on both sides, from
+the technology LEF. We count five kinds of fault, and each count must be zero.
+
+- A stretch without its slot, where a met4 obstruction spans the slot's width over all of the
+  stretch or part of it.
+- A slot narrower than the rule, where an obstruction crosses one edge of the slot. The width given
+  is twice the distance from the track centre to the obstruction.
+- A met4 obstruction that lies within a slot.
+- A met4 pin shape inside a slot.
+- Met4 left open outside the slots, which would let the chip route over the block.
+
+The check fails as well on a missing or unreadable file, an abstract without met4 obstruction and
+a map without stretches. It runs in under a second.
 
 Clock tree
 ~~~~~~~~~~
