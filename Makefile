@@ -190,8 +190,10 @@ $(FLOW_DIR)/final.gds: $(STAMP_DIR)/gds.sha | $(FLOW_DIR)/final.def
 	    tee $(LOG_DIR)/gds.log
 
 # HAND-OFF VIEWS
-# Timing models and SPEF come one corner a session, each corner with its own Liberty and RC rules.
+# Every file that integration takes goes into VIEW_DIR, listed in its manifest, and nothing else
+# does. Files that only serve to write the views stay in VIEW_WORK.
 VIEW_DIR := build/views
+VIEW_WORK := $(FLOW_DIR)/views_work
 VIEW_MODES := func shift
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 view_lib_ss_100C_1v60 := $(LIB_SLOW)
@@ -200,31 +202,92 @@ view_lib_ff_n40C_1v95 := $(LIB_FAST)
 view_rules_ss_100C_1v60 := $(RC_RULES_SLOW)
 view_rules_tt_025C_1v80 := $(RC_RULES_TYPICAL)
 view_rules_ff_n40C_1v95 := $(RC_RULES_FAST)
-VIEWS := $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.lef .v .reserved_tracks.txt $(VIEW_MODES:%=.%.sdc) $(VIEW_CORNERS:%=.%.lib))
+VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode).%))
+VIEWS := $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.gds .lef .v .reserved_tracks.txt .scan_chains.txt \
+    $(VIEW_MODES:%=.%.sdc) $(VIEW_CORNERS:%=.%.spef) $(VIEW_MODELS:%=.%.lib))
+VIEW_MANIFEST := $(VIEW_DIR)/MANIFEST
 
-views: $(VIEWS)
+views: $(VIEWS) $(VIEW_MANIFEST)
 
 $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP).v $(VIEW_DIR)/$(DESIGN_TOP).reserved_tracks.txt &: \
     $(FLOW_DIR)/final.odb flow/abstract.tcl flow/reserved_slots.tcl $(TECH_LEF)
 	@mkdir -p $(VIEW_DIR)
 	INPUT_DB=$< VIEW_DIR=$(VIEW_DIR) $(call run_layout,flow/abstract.tcl) 2>&1 | tee $(LOG_DIR)/abstract.log
 
+# The GDS is hard linked, so that the folder costs no second copy, and copied where the two folders
+# lie on different file systems.
+$(VIEW_DIR)/$(DESIGN_TOP).gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(VIEW_DIR)
+	ln -f $< $@ 2>/dev/null || cp $< $@
+
 $(VIEW_DIR)/$(DESIGN_TOP).%.sdc: $(FLOW_DIR)/final.odb flow/mode_sdc.tcl $(SDC_INPUTS)
 	@mkdir -p $(VIEW_DIR)
 	INPUT_DB=$< SDC_FILE=constraints/$*.sdc OUTPUT_SDC=$@ $(call run_layout,flow/mode_sdc.tcl) 2>&1 | \
 	    tee $(LOG_DIR)/sdc_$*.log
 
+$(VIEW_DIR)/$(DESIGN_TOP).scan_chains.txt: $(FLOW_DIR)/final.odb flow/scan_chains.tcl flow/settings.tcl \
+    constraints/shift.sdc
+	@mkdir -p $(VIEW_DIR)
+	INPUT_DB=$< SHIFT_SDC=constraints/shift.sdc OUTPUT_CHAINS=$@ $(call run_layout,flow/scan_chains.tcl) 2>&1 | \
+	    tee $(LOG_DIR)/scan_chains.log
+
+# Timing models and SPEF come one corner a session, each corner with its own Liberty and RC rules.
+# Parasitics do not depend on the mode, so one extraction a corner serves the models of both.
+$(VIEW_DIR)/$(DESIGN_TOP).%.spef: $(FLOW_DIR)/final.odb flow/view_parasitics.tcl $(RC_RULES_SLOW) $(RC_RULES_TYPICAL) \
+    $(RC_RULES_FAST)
+	@mkdir -p $(VIEW_DIR)
+	INPUT_DB=$< VIEW_LIB=$(view_lib_$*) VIEW_RULES=$(view_rules_$*) OUTPUT_SPEF=$@ \
+	    $(call run_layout,flow/view_parasitics.tcl) 2>&1 | tee $(LOG_DIR)/spef_$*.log
+
 # The models are written from the mode SDC without its driver cells, which the model would
 # otherwise count into every arc from an input.
-$(VIEW_DIR)/model_func.sdc: $(SDC_FILE)
-	@mkdir -p $(VIEW_DIR)
+$(VIEW_WORK)/%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEW_WORK)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEW_DIR)/$(DESIGN_TOP).%.lib: $(FLOW_DIR)/final.odb $(VIEW_DIR)/model_func.sdc flow/timing_model.tcl
-	INPUT_DB=$< VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* VIEW_LIB=$(view_lib_$*) VIEW_RULES=$(view_rules_$*) \
-	    MODEL_SDC=$(VIEW_DIR)/model_func.sdc $(call run_layout,flow/timing_model.tcl) 2>&1 | \
-	    tee $(LOG_DIR)/model_$*.log
+define view_model
+$(VIEW_DIR)/$(DESIGN_TOP).$(1).$(2).lib: $(FLOW_DIR)/final.odb $(VIEW_WORK)/$(1).sdc $(VIEW_DIR)/$(DESIGN_TOP).$(2).spef \
+    flow/timing_model.tcl $(wildcard $(SDC_DIR)/sdc.tcl)
+	INPUT_DB=$$< MODEL_SDC=$(VIEW_WORK)/$(1).sdc VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIB=$(view_lib_$(2)) \
+	    VIEW_SPEF=$(VIEW_DIR)/$(DESIGN_TOP).$(2).spef OUTPUT_LIB=$$@ $$(call run_layout,flow/timing_model.tcl) 2>&1 | \
+	    tee $(LOG_DIR)/model_$(1)_$(2).log
+endef
 
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
+
+$(VIEW_MANIFEST): $(VIEWS) scripts/view_manifest.py
+	python3 scripts/view_manifest.py --folder $(VIEW_DIR) --output $@ $(notdir $(VIEWS))
+
+# Each model against the routed block, at its corner and on its SPEF, at the ports of its mode
+VIEW_TIMING_DIR := $(CHECK_DIR)/view_timing
+view_inputs_func := pix_data ch_ready
+view_outputs_func := ch_data pix_ready
+view_inputs_shift := scan_in
+view_outputs_shift := scan_out
+
+$(VIEW_TIMING_DIR)/wrapper.v: $(VIEW_DIR)/$(DESIGN_TOP).v scripts/view_timing.py
+	@mkdir -p $(VIEW_TIMING_DIR)
+	python3 scripts/view_timing.py wrapper --netlist $< --top $(DESIGN_TOP)_wrapper --output $@
+
+define view_timing_side
+$(VIEW_TIMING_DIR)/$(1).$(2).$(3).txt: $(FLOW_DIR)/final.odb $(VIEW_DIR)/$(DESIGN_TOP).$(2).spef \
+    $(VIEW_DIR)/$(DESIGN_TOP).$(1).$(2).lib $(VIEW_WORK)/$(1).sdc $(VIEW_TIMING_DIR)/wrapper.v flow/view_timing.tcl
+	VIEW_SIDE=$(3) INPUT_DB=$(FLOW_DIR)/final.odb VIEW_LIB=$(view_lib_$(2)) VIEW_SPEF=$(VIEW_DIR)/$(DESIGN_TOP).$(2).spef \
+	    VIEW_MODEL=$(VIEW_DIR)/$(DESIGN_TOP).$(1).$(2).lib VIEW_WRAPPER=$(VIEW_TIMING_DIR)/wrapper.v \
+	    VIEW_WRAPPER_TOP=$(DESIGN_TOP)_wrapper MODEL_SDC=$(VIEW_WORK)/$(1).sdc VIEW_INPUTS="$(view_inputs_$(1))" \
+	    VIEW_OUTPUTS="$(view_outputs_$(1))" OUTPUT_FIGURES=$$@ $$(call run_layout,flow/view_timing.tcl) \
+	    > $(VIEW_TIMING_DIR)/$(1).$(2).$(3).log 2>&1 || { tail -n 20 $(VIEW_TIMING_DIR)/$(1).$(2).$(3).log; exit 1; }
+endef
+
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach side,flat model, \
+    $(eval $(call view_timing_side,$(mode),$(corner),$(side))))))
+
+view-timing: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+    $(VIEW_TIMING_DIR)/$(mode).$(corner).flat.txt $(VIEW_TIMING_DIR)/$(mode).$(corner).model.txt))
+	python3 scripts/view_timing.py report --folder $(VIEW_TIMING_DIR) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
+	    --output $(VIEW_TIMING_DIR)/view_timing.rpt --table $(VIEW_TIMING_DIR)/view_timing.rst
+
+.PHONY: view-timing
 
 # PLACED DESIGN
 place: $(FLOW_DIR)/placed.odb $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.png

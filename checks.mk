@@ -29,7 +29,7 @@ clock_skew = INPUT_DB=$(1) CHECK_REPORT=$(2) CORNER=$(3) CORNER_LIB=$(KIT_CELLS)
     INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
     timeout $(CHECK_TIMEOUT) $(call run_layout,scripts/clock_skew.tcl)
 scan_netlist = INPUT_DB=$(1) OUTPUT_NETLIST=$(2) timeout $(CHECK_TIMEOUT) $(call run_layout,scripts/scan_shift.tcl)
-scan_files = python3 scripts/scan_shift.py files --report $(1) --netlist $(2) --sram-model $(SRAM_MODEL) \
+scan_files = python3 scripts/scan_shift.py files --chains $(1) --netlist $(2) --sram-model $(SRAM_MODEL) \
     --testbench tb/scan_shift_tb.sv --output $(3) $(CELL_MODELS)
 
 # ROUTED DATABASE
@@ -79,10 +79,14 @@ check-clock-tree-selftest:
 	@echo "selftest: the clock tree check failed both damaged designs as it should"
 
 # SCAN SHIFT
+# The chain lengths come from the scan description among the views, so the simulation checks what
+# is handed off. A missing description fails the check like a missing database.
+SCAN_CHAINS_VIEW = $(VIEW_DIR)/$(DESIGN_TOP).scan_chains.txt
+
 scan-shift:
 	@mkdir -p $(CHECK_DIR)/scan_shift
 	$(call scan_netlist,$(CHECK_DB),$(CHECK_DIR)/scan_shift/netlist.v) > $(CHECK_DIR)/scan_shift/netlist.log 2>&1
-	$(call scan_files,$(REPORT_DIR)/scan_chains.rpt,$(CHECK_DIR)/scan_shift/netlist.v,$(CHECK_DIR)/scan_shift/scan_shift.f)
+	$(call scan_files,$(SCAN_CHAINS_VIEW),$(CHECK_DIR)/scan_shift/netlist.v,$(CHECK_DIR)/scan_shift/scan_shift.f)
 	timeout $(CHECK_TIMEOUT) $(call run_scan_simulation,$(CHECK_DIR)/scan_shift/scan_shift.f,scan_shift_tb) \
 	    > $(CHECK_DIR)/scan_shift/scan_shift.log 2>&1 || { tail -n 20 $(CHECK_DIR)/scan_shift/scan_shift.log; exit 1; }
 	@grep -E '^(chain [0-9]|ERROR chain)' $(CHECK_DIR)/scan_shift/scan_shift.log
@@ -93,9 +97,9 @@ scan-shift-selftest:
 	@mkdir -p $(SELFTEST_DIR)
 	$(call scan_netlist,$(CHECK_DB),$(SELFTEST_DIR)/netlist.v) > $(SELFTEST_DIR)/netlist.log 2>&1
 	python3 scripts/scan_shift.py tie-scan-input $(SELFTEST_DIR)/netlist.v $(SELFTEST_DIR)/netlist_tied.v
-	python3 scripts/scan_shift.py lengthen-chain $(REPORT_DIR)/scan_chains.rpt $(SELFTEST_DIR)/scan_chains_long.rpt
-	$(call scan_files,$(REPORT_DIR)/scan_chains.rpt,$(SELFTEST_DIR)/netlist_tied.v,$(SELFTEST_DIR)/scan_tied.f)
-	$(call scan_files,$(SELFTEST_DIR)/scan_chains_long.rpt,$(SELFTEST_DIR)/netlist.v,$(SELFTEST_DIR)/scan_long.f)
+	python3 scripts/scan_shift.py lengthen-chain $(SCAN_CHAINS_VIEW) $(SELFTEST_DIR)/scan_chains_long.txt
+	$(call scan_files,$(SCAN_CHAINS_VIEW),$(SELFTEST_DIR)/netlist_tied.v,$(SELFTEST_DIR)/scan_tied.f)
+	$(call scan_files,$(SELFTEST_DIR)/scan_chains_long.txt,$(SELFTEST_DIR)/netlist.v,$(SELFTEST_DIR)/scan_long.f)
 	for run in tied long; do \
 	    if timeout $(CHECK_TIMEOUT) $(call run_scan_simulation,$(SELFTEST_DIR)/scan_$$run.f,scan_shift_tb) \
 	        > $(SELFTEST_DIR)/scan_$$run.log 2>&1; then \

@@ -64,8 +64,8 @@ signoff-full: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_ALL_JOBS)
 
 signoff:
-	scripts/ci_steps.sh final signoff-full check-floorplan check-routed check-abstract check-clock-tree scan-shift \
-	    reset-sim reset-sim-netlist targets
+	scripts/ci_steps.sh final view-timing signoff-full check-floorplan check-routed check-abstract \
+	    check-clock-tree scan-shift reset-sim reset-sim-netlist targets
 
 .PHONY: signoff-full signoff
 

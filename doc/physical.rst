@@ -167,19 +167,24 @@ chip's wires can land on them.
 Hand-off views
 --------------
 
-``make views`` writes into ``build/views/``:
+``make views`` writes every file that integration takes into ``build/views/``, and nothing else.
+Files that only serve to write the views are kept in ``build/flow/views_work/``.
 
 =======================================  =========================================================
 File                                     Contents
 =======================================  =========================================================
+``channel_pyramid.gds``                  layout, a hard link to ``build/flow/final.gds``
 ``channel_pyramid.lef``                  abstract, every used layer blocked over the die but for
                                          met4 slots on the reserved stretches
 ``channel_pyramid.v``                    scan-inserted netlist without fill and tap cells
+``channel_pyramid.scan_chains.txt``      scan chains and the port settings for shift
 ``channel_pyramid.func.sdc``             functional constraints with the reference pins resolved
 ``channel_pyramid.shift.sdc``            scan shift constraints, likewise
-``channel_pyramid.CORNER.lib``           timing model at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+``channel_pyramid.MODE.CORNER.lib``      timing model of ``func`` and of ``shift`` at
+                                         ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
 ``channel_pyramid.CORNER.spef``          parasitics at each corner (maximum, nominal, minimum rules)
 ``channel_pyramid.reserved_tracks.txt``  reserved met4 stretches, from the floorplan
+``MANIFEST``                             size and SHA-256 of every other file, and the commit
 =======================================  =========================================================
 
 The abstract blocks every layer that the block uses over the whole die, and only the pins are left
@@ -204,12 +209,89 @@ that merges touching blockages would see a shape wider than 3 um and ask for 0.4
 blockage therefore carries ``DESIGNRULEWIDTH 0.3``, so that it is spaced as a minimum-width wire.
 That is true of the block, whose nearest wide met4 (in the SRAM) is over 10 um from any slot.
 
-Each timing model is written in a session with only its own corner loaded, since a session with
-several corners gives the fast model the slow clock-to-output and hides hold misses at the chip.
-The models are written from the functional SDC without its ``set_driving_cell`` line, which would
-otherwise count the driver into every arc from an input. On run R2's views the delay from the
-clock to ``ch_valid`` at the smallest load reads 6.19 ns in the slow model, 3.18 ns in the typical
-and 2.08 ns in the fast one, so each model carries its own corner's delays.
+Each of the six timing models is written in a session with only its own corner loaded, since a
+session with several corners gives the fast model the slow clock-to-output and hides hold misses at
+the chip. The SPEF of a corner is extracted once, and both models of that corner read it. A model
+is written from its mode's SDC without the ``set_driving_cell`` line, which would otherwise count the
+driver into every arc from an input, and its library is named after the mode and corner
+(``channel_pyramid_shift_ff_n40C_1v95``, for example). The models of both modes carry every port.
+In shift the ports that count are ``scan_in``, with setup and hold, and ``scan_out``, with
+clock-to-output, against ``core_clk`` for chains 0 to 6 and ``ring_clk`` for chain 7.
+
+Note that the models leave out clock uncertainty, and that they treat the derates of the mode SDC in
+two ways. Setup and hold at the inputs are written with the 5% derates already in. Clock-to-output
+arcs are written without them, so the chip's timing must derate the model's delays as it derates its
+own cells, and must not derate its checks again.
+
+The scan description is traced in the routed database, from each ``scan_in`` port through the scan
+data pins of the flops to its ``scan_out`` port, past the hold buffers on the way. Tracing stops the
+build if a chain branches, inverts, ends elsewhere or holds a flop of another clock, or if a scan flop
+is on no chain. The settings are the ports that the shift constraints hold by case analysis, which
+are ``scan_en``, ``scan_mode``, ``core_rst_n`` and ``ring_rst_n``, all at 1. ``make scan-shift``
+takes its chain lengths from this file. Lines that start with ``#`` are comments, and the other
+lines are these:
+
+=============================  ===============================================================
+Line                           Meaning
+=============================  ===============================================================
+``design NAME``                top module of the netlist view
+``chains N``                   number of chains
+``setting PORT VALUE``         a port that must be held at that value during shift
+``chain N``                    start of the section of chain N
+``scan_in PORT``               the chain's scan input port
+``scan_out PORT``              the chain's scan output port
+``clock NAME rise PERIOD``     shift clock, its active edge and its period in ns
+``length N``                   number of flops on the chain
+``flop NAME``                  one flop, in shift order from ``scan_in``, named as in the
+                               netlist view without the Verilog escape
+``end``                        end of the section
+=============================  ===============================================================
+
+``MANIFEST`` lists every other file of the folder with its size in bytes and its SHA-256. Its first
+line gives the commit of the checkout, followed by ``modified`` when tracked files differed from it,
+or says that the commit is unknown where git is not available. ``make views`` writes the manifest
+last, writes it again whenever a view changes, and removes from the folder any file that is no view
+of the build. Rebuilding every view takes about 45 s on 8 threads.
+
+Models against the routed block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make view-timing`` times each model on its own in a fresh session, linked under a wrapper with the
+block's ports, and the routed block flat on the same corner's SPEF. Both sides read the mode SDC
+without driving cells and with the clock uncertainty set to zero, so the model is looked up at the
+output loads of that SDC and at zero transition on the inputs and clocks, as the flat timing is.
+Times are in ns from the clock edge at the clock port, worst over the bits of each bus. Setup and
+hold are what data at the input port must meet around that edge, and clock-to-output is the late and
+early delay to the output port. The report is written to ``build/check/view_timing/``.
+
+The table is from the views of the routed design of run R2, layout unchanged. Each cell gives the
+model's figure, then the flat one. The last rows give the mean arrival of each clock at the block's
+registers. The port budgets count from it, so the DMA's and the detector's clocks must be balanced
+to the ``core_clk`` arrival at each corner. No model differs from the flat timing by more than
+7 ps, and each corner's figures are its own.
+
+=====  ========================  ======================  =================  =================  =================
+Mode   Port                      Figure                  ss_100C_1v60 (ns)  tt_025C_1v80 (ns)  ff_n40C_1v95 (ns)
+=====  ========================  ======================  =================  =================  =================
+func   ``ch_data`` (core_clk)    clock to output, late   6.991 / 6.985      3.763 / 3.759      2.457 / 2.457
+func   ``ch_data`` (core_clk)    clock to output, early  5.177 / 5.178      2.819 / 2.822      1.846 / 1.847
+func   ``ch_ready`` (core_clk)   setup                   -0.850 / -0.850    -0.576 / -0.575    -0.469 / -0.469
+func   ``ch_ready`` (core_clk)   hold                    2.970 / 2.970      1.707 / 1.707      1.156 / 1.156
+func   ``pix_data`` (core_clk)   setup                   -0.915 / -0.915    -0.740 / -0.740    -0.583 / -0.583
+func   ``pix_data`` (core_clk)   hold                    2.967 / 2.967      1.754 / 1.754      1.202 / 1.202
+func   ``pix_ready`` (core_clk)  clock to output, late   5.796 / 5.791      3.191 / 3.192      2.102 / 2.102
+func   ``pix_ready`` (core_clk)  clock to output, early  5.129 / 5.129      2.796 / 2.797      1.839 / 1.840
+shift  ``scan_in`` (core_clk)    setup                   -2.098 / -2.098    -1.185 / -1.185    -0.804 / -0.804
+shift  ``scan_in`` (core_clk)    hold                    3.202 / 3.202      1.821 / 1.821      1.234 / 1.234
+shift  ``scan_in`` (ring_clk)    setup                   0.971 / 0.971      0.467 / 0.467      0.253 / 0.253
+shift  ``scan_in`` (ring_clk)    hold                    -0.511 / -0.511    -0.248 / -0.248    -0.129 / -0.129
+shift  ``scan_out`` (core_clk)   clock to output, late   6.845 / 6.838      3.728 / 3.725      2.433 / 2.433
+shift  ``scan_out`` (core_clk)   clock to output, early  5.240 / 5.244      2.886 / 2.888      1.916 / 1.916
+shift  ``scan_out`` (ring_clk)   clock to output, late   3.101 / 3.101      1.650 / 1.650      1.076 / 1.075
+shift  ``scan_out`` (ring_clk)   clock to output, early  2.610 / 2.612      1.380 / 1.381      0.916 / 0.916
+       ``core_clk``              mean arrival            4.021              2.247              1.496
+       ``ring_clk``              mean arrival            0.659              0.376              0.260
+=====  ========================  ======================  =================  =================  =================
 
 Results
 -------

@@ -165,8 +165,9 @@ The netlist is written from the layout database without fill, decap and tap cell
 from X with the kit's functional cell models, without timing, and the SRAM model of the testbench.
 ``scan_mode`` and ``scan_en`` are held at 1 and both resets at 1. Both clocks run at 25 MHz in phase,
 and the eight chains shift at once, each with its own pseudo-random pattern of 256 bits. The chain
-lengths come from the stitching report of the flow. A chain passes when all 256 bits come back in
-order, starting exactly its length of edges after they went in. The first bit checked follows the
+lengths and the shift settings come from the scan description among the hand-off views
+(``channel_pyramid.scan_chains.txt``), so the check and the view cannot differ. A chain passes
+when all 256 bits come back in order, starting exactly its length of edges after they went in. The first bit checked follows the
 unknown start state, so a chain one flop longer fails on X, and one flop shorter fails on order.
 
 The SRAM ports follow the shifting flops, so the SRAM model may report read and write collisions

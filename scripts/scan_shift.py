@@ -5,33 +5,77 @@ import sys
 from pathlib import Path
 
 CHAINS = 8
-CHAIN_LINE = re.compile(r"^chain (\d+)\s+(\S+)\s+(\d+) flops\s+\S+ to \S+$")
+# Port values that the testbench holds while it shifts; the scan description must ask for the same.
+TESTBENCH_SETTINGS = {"scan_en": "1", "scan_mode": "1", "core_rst_n": "1", "ring_rst_n": "1"}
 
 
 def fail(text):
     sys.exit(f"scan_shift: {text}")
 
 
-def read_lengths(report):
-    lengths = {}
-    for number, line in enumerate(Path(report).read_text().splitlines(), 1):
-        if not line.strip():
+# SCAN DESCRIPTION
+def read_chains(path):
+    if not Path(path).is_file():
+        fail(f"no scan description {path}")
+    settings = {}
+    chains = {}
+    declared = None
+    chain = None
+    owner = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        where = f"{path}:{number}"
+        if not words or words[0].startswith("#"):
             continue
-        match = CHAIN_LINE.match(line)
-        if not match:
-            fail(f"{report}:{number}: cannot read '{line}'")
-        chain, length = int(match.group(1)), int(match.group(3))
-        if chain in lengths:
-            fail(f"{report}:{number}: chain {chain} listed twice")
-        lengths[chain] = length
-    if sorted(lengths) != list(range(CHAINS)):
-        fail(f"{report} lists chains {sorted(lengths)}, not 0 to {CHAINS - 1}")
-    return lengths
+        key, values = words[0], words[1:]
+        if chain is None:
+            if key == "chains" and len(values) == 1 and values[0].isdigit():
+                declared = int(values[0])
+            elif key == "setting" and len(values) == 2:
+                settings[values[0]] = values[1]
+            elif key == "chain" and len(values) == 1 and values[0].isdigit():
+                chain = int(values[0])
+                if chain in chains:
+                    fail(f"{where}: chain {chain} listed twice")
+                chains[chain] = {"flops": []}
+            elif key != "design" or len(values) != 1:
+                fail(f"{where}: cannot read '{line}'")
+            continue
+        entry = chains[chain]
+        if key == "end" and not values:
+            for field in ("scan_in", "scan_out", "clock", "length"):
+                if field not in entry:
+                    fail(f"{where}: chain {chain} has no {field} line")
+            if entry["length"] != len(entry["flops"]):
+                fail(f"{where}: chain {chain} gives length {entry['length']} but lists {len(entry['flops'])} flops")
+            chain = None
+        elif key == "flop" and len(values) == 1:
+            if values[0] in owner:
+                fail(f"{where}: {values[0]} is on chains {owner[values[0]]} and {chain}")
+            owner[values[0]] = chain
+            entry["flops"].append(values[0])
+        elif key == "length" and len(values) == 1 and values[0].isdigit() and key not in entry:
+            entry["length"] = int(values[0])
+        elif key in ("scan_in", "scan_out") and len(values) == 1 and key not in entry:
+            if values[0] != f"{key}[{chain}]":
+                fail(f"{where}: chain {chain} has {key} {values[0]}")
+            entry[key] = values[0]
+        elif key == "clock" and len(values) == 3 and key not in entry:
+            entry[key] = values
+        else:
+            fail(f"{where}: cannot read '{line}'")
+    if chain is not None:
+        fail(f"{path}: chain {chain} has no end line")
+    if declared != len(chains) or sorted(chains) != list(range(CHAINS)):
+        fail(f"{path} declares {declared} chains and lists {sorted(chains)}, not 0 to {CHAINS - 1}")
+    if settings != TESTBENCH_SETTINGS:
+        fail(f"{path} asks for {settings} during shift, the testbench holds {TESTBENCH_SETTINGS}")
+    return {number: entry["length"] for number, entry in chains.items()}
 
 
 # FILE LIST
 def write_files(args):
-    lengths = read_lengths(args.report)
+    lengths = read_chains(args.chains)
     for path in [args.netlist, args.sram_model, args.testbench, *args.cell_models]:
         if not Path(path).is_file():
             fail(f"no file {path}")
@@ -57,11 +101,17 @@ def tie_scan_input(args):
 
 def lengthen_chain(args):
     lines = Path(args.input).read_text().splitlines()
+    inside = False
+    length = None
     for index, line in enumerate(lines):
-        match = CHAIN_LINE.match(line)
-        if match and int(match.group(1)) == args.chain:
-            length = int(match.group(3))
-            lines[index] = line.replace(f" {length} flops", f" {length + 1} flops", 1)
+        words = line.split()
+        if words[:1] == ["chain"]:
+            inside = words[1:] == [str(args.chain)]
+        elif inside and words[:1] == ["length"]:
+            length = int(words[1])
+            lines[index] = f"length {length + 1}"
+        elif inside and words == ["end"] and length is not None:
+            lines.insert(index, "flop extra_flop")
             Path(args.output).write_text("\n".join(lines) + "\n")
             print(f"fault: chain {args.chain} listed as {length + 1} flops instead of {length}")
             return
@@ -73,7 +123,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
 
     files = commands.add_parser("files")
-    files.add_argument("--report", required=True)
+    files.add_argument("--chains", required=True)
     files.add_argument("--netlist", required=True)
     files.add_argument("--sram-model", required=True)
     files.add_argument("--testbench", required=True)
