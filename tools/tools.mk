@@ -1,6 +1,7 @@
 # SYNTHESIS
 # gatesyn runs the synthesis script, which reads its settings from the environment.
 run_synthesis = gatesyn tools/synth.tcl
+run_unit_synthesis = gatesyn tools/synth_units.tcl
 
 # PLACE AND ROUTE
 # laypnr takes OpenROAD's Tcl. The thread count is pinned on the command line as well as in each
