@@ -101,6 +101,19 @@ $(NETLIST): $(STAMP_DIR)/synth.sha
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	$(run_synthesis) 2>&1 | tee $(LOG_DIR)/1_synth.log
 
+# CELLS PER UNIT
+# A second synthesis keeps the units apart and counts the cells of each, for the size table of the
+# specification. The flow does not use its netlist.
+UNIT_DIR := build/units
+
+unit-cells: $(NETLIST) $(CHECK_DIR)/routed/check_routed.rpt tools/synth_units.tcl scripts/unit_cells.py
+	@mkdir -p $(UNIT_DIR)
+	UNIT_DIR=$(UNIT_DIR) $(run_unit_synthesis) > $(UNIT_DIR)/synthesis.log 2>&1 || { tail -n 20 $(UNIT_DIR)/synthesis.log; exit 1; }
+	python3 scripts/unit_cells.py $(UNIT_DIR)/unit_cell_usage.rpt --flat $(REPORT_DIR)/synth_cells.rpt \
+	    --routed $(CHECK_DIR)/routed/check_routed.rpt | tee $(UNIT_DIR)/unit_cells.rst
+
+.PHONY: unit-cells
+
 # FLOORPLAN
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 

@@ -211,7 +211,8 @@ lanes in the strips between them, so every 256-bit footprint is read within one 
 crosses a macro row.
 
 - The macro is 683.1 x 416.54 um (0.2845 mm2), so the 13 macros take 3.70 mm2, not the 2.6 mm2 of
-  the first estimate of 0.2 mm2 each. The block is about 5.0 to 5.7 mm2 as placed rather than 4.6.
+  the first estimate of 0.2 mm2 each. The cells as placed take 0.878 mm2 on run R2, so the block is
+  4.58 mm2 as placed, close to the estimate of 4.6 mm2 (section Size).
 - The first-cut core was 3,650 x 2,600 um (1.4:1). At RTL freeze the core became (macros + cells +
   taps) / 0.58 at 1.4:1 from the measured area, 3,335.46 x 2,382.72 um, and the outline is frozen
   (section RTL freeze). The die is 8.18 mm2, and the macros and cells as placed cover 4.59 mm2.
@@ -227,6 +228,49 @@ crosses a macro row.
   The static drop limit is 3% per rail with 8 mW per macro.
 - Scan flops and cells with four or more inputs get one site of padding on each side, from a list
   built from the kit's Liberty at build time.
+
+Size
+----
+
+The size in the specification is an estimate of about 93,000 instances as placed with two lanes
+and about 62,000 with one. The design as built is smaller. The table gives the cells of each unit
+at ``LANES = 2``, from a synthesis of the frozen RTL that keeps the units apart (``make
+unit-cells``, which writes the table), beside the flow's own flat synthesis and the placed design
+of run R2. Kept apart, the units lose the optimization across their borders, so their sum is 1.3%
+above the flat netlist.
+
+===============================================  =======
+Unit                                               Cells
+===============================================  =======
+pixel front end                                    6,389
+line buffer                                          344
+vertical aggregate                                 1,221
+tile store                                         1,004
+gather scheduler                                   3,660
+resample lane 0                                   19,410
+resample lane 1                                   19,409
+output merge                                       2,799
+gain table                                         6,701
+ring interface and configuration crossing            242
+wrappers (SRAM, clock gate, synchronizer)             55
+top level                                             23
+standard cells, units kept apart                  61,257
+SRAM macros                                           13
+standard cells, flat synthesis of the flow        60,495
+standard cells as placed, without fill and taps   71,556
+===============================================  =======
+
+Layout adds 11,061 cells (18%) to the flat netlist: port buffers, the clock tree with its gate
+copies and padding buffers, timing and hold repair, and antenna repeaters.
+
+The estimate gives no breakdown by unit, so we can compare only the lanes against the rest. Its two
+figures allow about 31,000 cells as placed for the second lane and about 31,000 for everything
+else. A lane as built is 19,410 cells in synthesis, about 23,000 as placed at the 18% that layout
+adds, and the rest of the block is 22,437 in synthesis, about 26,500 as placed. So the lanes lie
+26% below their share and the rest 14% below. With one lane the block would be about 41,800 cells
+in synthesis and about 49,500 as placed against the 62,000 of the estimate. Every unit implements
+the function in full (32 multipliers of 8 x 13 bits and eight gain multipliers per lane, the
+four-row tile window and the eight-scale scheduler), and no logic is added to reach the estimate.
 
 Timing budgets
 --------------
