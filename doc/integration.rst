@@ -1,9 +1,59 @@
 Integration notes
 =================
 
-``channel_pyramid`` is delivered as a hardened block with its GDS, LEF abstract, Liberty timing
-model, scan-inserted netlist, SPEF, constraints and the map of reserved met4 tracks, all built by
-``make``. These notes list what the chip must provide around it.
+``channel_pyramid`` is delivered as a hardened block. ``make views`` writes every file that
+integration takes into ``build/views/``, with a ``MANIFEST`` that gives the size and SHA-256 of each
+file and the commit it was built from:
+
+- GDS and LEF abstract
+- scan-inserted netlist and the scan description
+- timing models of ``func`` and ``shift`` at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+- SPEF at each corner
+- mode SDCs
+- the map of reserved met4 tracks
+
+The files are described in ``doc/physical.rst`` (section Hand-off views). These notes list what the
+chip must provide around the block. Figures name the run that made them. The layout of release 1.0
+is that of run R2 (``doc/physical.rst``), and its views are the ones timed there.
+
+Pins
+----
+
+The LEF abstract is the reference for pin shapes. Signal pins sit at the die edge, on met3 on the
+west and east edges (0.3 um wide, 0.8 um deep) and on met2 on the south edge (0.14 um wide,
+0.49 um deep). The die is 3,375.70 x 2,424.49 um. The table gives the position of the pin centres
+along the edge from the die origin, on run R2.
+
+==================================================  =====  =====  =====================
+Ports                                               Edge   Layer  Position (um)
+==================================================  =====  =====  =====================
+``pix_valid``, ``pix_ready``, ``pix_eol``,          west   met3   y = 991.8 to 1,043.5
+``pix_data``, ``pix_sof``, ``pix_eof``,
+``pix_stream``
+``ch_data``, ``ch_eof``, ``ch_ready``,              east   met3   y = 1,629.6 to 1,749.3
+``ch_scale``, ``ch_stream``, ``ch_valid``,
+``ch_x``, ``ch_y``
+``core_clk``                                        south  met2   x = 1,689.8
+``core_rst_n``                                      south  met2   x = 1,661.3
+``scan_in``, ``scan_out``, ``scan_en``,             south  met2   x = 837.9 to 1,537.1
+``scan_mode``
+``ring_clk``, ``ring_rst_n``, ``ring_in_*``,        south  met2   x = 2,315.4 to 2,337.5
+``ring_out_*``
+==================================================  =====  =====  =====================
+
+Supply
+------
+
+- ``VDD`` and ``VSS`` are met5 straps 1.6 um wide, running east to west over the whole die at a
+  pitch of 27.2 um for each net (87 on ``VDD``, 88 on ``VSS``). Each strap is a pin over its whole
+  length in the LEF.
+- met5 is the top metal, so the chip grid joins the straps at their ends on the west and east
+  edges, and must feed both edges.
+- The block's own static drop from its edge pins is about 15 mV (0.85%) per rail at the workload's
+  294.6 mW, and at most 1.6%, as derived in ``doc/floorplan.rst`` (section Power grid). Sign-off's
+  0.069% takes every strap as an ideal supply over its whole length, so it is not the figure to
+  budget. Of the 3% per rail of the specification, the chip grid's drop to the block's edges may
+  therefore take up to 2.1% (1.4% if the bound is used), since the two drops add.
 
 Clocks
 ------
@@ -13,18 +63,53 @@ Clocks
   corner.
 - The port budgets (3.4 ns on ``pix_*``, 5.1 ns on ``ch_*``) count from the mean arrival of
   ``core_clk`` at the block's registers, not from the clock pin. The DMA's and the detector's
-  interface registers must therefore be clocked at that arrival time, within the chip's port skew.
-  The Liberty model carries the measured insertion delay at each corner, and chip timing closes the
-  interfaces from it. If the chip tree cannot balance to it, the interfaces lose the difference.
+  interface registers must therefore be clocked at that arrival, within the chip's port skew. If
+  the chip tree cannot balance to it, the interfaces lose the difference.
 - ``ring_clk`` is asynchronous to ``core_clk``. Its ports are budgeted at 16 ns against the mean
   arrival of ``ring_clk`` at the block's ring registers.
+
+The mean arrivals from the clock pin on the views of run R2 (``make view-timing``) are:
+
+=============  ============  ============  ============
+Clock          ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+=============  ============  ============  ============
+``core_clk``   4.021 ns      2.247 ns      1.496 ns
+``ring_clk``   0.659 ns      0.376 ns      0.260 ns
+=============  ============  ============  ============
+
+Timing models
+-------------
+
+- Each model is written with only its own corner loaded and matches the flat timing of the routed
+  block within 7 ps at the ports of its mode (``doc/physical.rst``, section Models against the
+  routed block).
+- The ``func`` models serve functional timing and the ``shift`` models scan shift. In shift they
+  carry setup and hold at ``scan_in`` and clock-to-output at ``scan_out``, against ``core_clk`` for
+  chains 0 to 6 and ``ring_clk`` for chain 7.
+- The models leave clock uncertainty to the chip. Their setup and hold already include the block's
+  5% derates, but their clock-to-output arcs do not. The chip must therefore derate the models'
+  delays as it derates its own cells, and must not derate their checks again.
+- Timing through the SRAMs rests on the macro's typical-only Liberty, which the block's SDC derates
+  by 10% at every corner. Every model arc that passes a macro, and the power and IR figures, are
+  estimates. The port arcs above do not pass a macro, since both data interfaces are registered at
+  the boundary.
 
 Resets
 ------
 
 Both resets are active low and may be asserted at any time, without a clock. Each is released
-through the block's own reset synchronizer. The two domains may be reset separately, and the outcome
-of each is in the interface note (``doc/interface.rst``, section Resets).
+through the block's own reset synchronizer, two edges of its clock after the pin rises. The two
+domains may be reset separately, and the outcome of each is in ``doc/interface.rst`` (section
+Resets). For bring-up:
+
+1. Hold both resets low until both clocks run.
+2. Release ``ring_rst_n`` and send nothing on the ring to this block before the third ``ring_clk``
+   edge after the release.
+3. Release ``core_rst_n``. ``pix_ready`` rises within three cycles after the synchronizer
+   releases, and the DMA must start with a ``pix_sof`` beat.
+4. Load the gains over the ring if other than 1.0 (0x400) is needed, then start the frames.
+
+A gain write that completes while the core is in reset is dropped and counted in DROPPED.
 
 DMA and detector
 ----------------
@@ -44,13 +129,44 @@ Register ring
 - Software must leave at least 12 ``ring_clk`` cycles between the starts of two writes to this
   block's COMMAND or GAIN registers, or the later write is dropped and counted in DROPPED.
 - To change gains, write all 64 entries, then COMMAND bit 0, and do not write gains again until
-  STATUS bit 0 has fallen.
+  STATUS bit 0 has fallen. A gain write after the commit cancels it.
 
-Physical
---------
+Reserved met4 tracks
+--------------------
 
-- Supply pins are met5 strap ends on the west and east edges. The chip grid must feed both edges.
-- The block uses met1 to met4 for signals. Every fourth met4 track outside the macros and their
-  halos is left free for the chip's camera and DRAM buses, as listed in the reserved-track map.
-- The static IR-drop limit of 3% per rail is the block's share. The chip grid's own drop to the
-  block's edge pins comes on top and must be budgeted at the chip level.
+Every fourth met4 track outside the macros and their 10 um halos is left to the chip's camera and
+DRAM buses. The tracks lie at x = 0.46 + 3.68 m um, on the platform's met4 grid of 0.92 um.
+
+- ``channel_pyramid.reserved_tracks.txt`` lists each reserved stretch as one line of x, lower y and
+  upper y in um from the die origin, after one comment line. Run R2 has 3,401 stretches. A track
+  is cut into several stretches where it crosses a macro row.
+- In the LEF abstract, met4 is blocked over the die except for a slot 0.9 um wide along each
+  stretch, centred on the track and exactly as long as the stretch. The blockage carries
+  ``DESIGNRULEWIDTH 0.3``.
+- A bus wire must be 0.3 um wide (the minimum) and centred on the track. The block's own met4 may
+  come up to the slot edge, 0.45 um from the track centre, which leaves the minimum spacing of
+  0.3 um.
+- The slot ends meet the blocked halos, so a bus wire must end one spacing short of the stretch end
+  or leave the track by a via there. The block has no met4 pins, and nothing of the block lies in a
+  slot (``make check-routed`` on the routed design, ``make check-abstract`` on the abstract).
+
+Scan chains
+-----------
+
+The block contains eight scan chains, listed in ``channel_pyramid.scan_chains.txt`` with their
+ports, clock, length and flops in shift order from ``scan_in``. ``make scan-shift`` simulates the
+scan netlist from this file, so the description is the one checked.
+
+=======  ==================  ==============  ===========
+Chain    Ports               Clock           Flops (R2)
+=======  ==================  ==============  ===========
+0 to 6   ``scan_in[0:6]``,   ``core_clk``    2,026 or
+         ``scan_out[0:6]``                   2,027 each
+7        ``scan_in[7]``,     ``ring_clk``    96
+         ``scan_out[7]``
+=======  ==================  ==============  ===========
+
+- During shift ``scan_en``, ``scan_mode``, ``core_rst_n`` and ``ring_rst_n`` must be held at 1, and
+  both clocks driven at 25 MHz.
+- In functional mode ``scan_en`` and ``scan_mode`` must be held at 0.
+- Each chain ends on a flop with a reset, so ``scan_out`` is known after reset in functional mode.
