@@ -201,25 +201,39 @@ def ring_reset():
     return case
 
 
-# The second frame's first fill line is held until 56 locations before the first
-# frame's last batch, so its writes refuse lane 1 from that batch's start to scale 1
-# column 131. The pair queued next ends on column 133, the first with frac_x = 2. The
-# tall first frame lets the input run that far ahead, and the hold is tuned to the
-# pipeline timing.
+# Fill writes refuse lane 1 from the start of a frame A until the pair queued next
+# ends on a column with frac_x = 2. Each step is A, two map rows, and a frame B of
+# one line whose fill runs into A's scale 1 row. The frame start empties the issue
+# queue, so the refusal lasts whatever the parity of fill and issue, and B's line
+# goes out three locations later in each step.
 def lane_refusal():
     case = Case("lane_refusal", 10)
-    first = lines_to_beats(picture_lines(case.rng, 600, 96))
-    first[-1].eof = 1
-    frame = model.split_frames(first).frames[0]
-    last_batch = [index for index, location in enumerate(model.frame_locations(frame))
-                  if location[1] == 0 and location[3] == 96 // 4 - 2][0]
-    case.add(first)
+    narrow = 152
+    wide = 339
+    locations_before = 0
 
-    width = 1204
-    second = lines_to_beats(picture_lines(case.rng, width, 5), stream=1)
-    second[-1].eof = 1
-    second[4 * (width // 4)].hold = last_batch - 56
-    case.add(second)
+    def make_frame(columns, lines, stream):
+        beats = lines_to_beats(picture_lines(case.rng, 4 * columns, lines), stream)
+        beats[-1].eof = 1
+        return beats, len(model.frame_locations(model.split_frames(beats).frames[0]))
+
+    # The first frame's batch gives the input time to run ahead of the output.
+    beats, count = make_frame(512, 1, 1)
+    case.add(beats)
+    locations_before += count
+
+    for step in range(8):
+        frame_a, count = make_frame(narrow, 5, 0)
+        case.add(frame_a)
+        first_location = locations_before
+        locations_before += count
+
+        # B's line and its three padding lines pass the front end ahead of its fill. The
+        # base of 101 locations puts the present timing near the middle of the steps.
+        frame_b, count = make_frame(wide, 1, 1)
+        frame_b[0].hold = first_location - 4 * wide - 101 + 3 * step
+        case.add(frame_b)
+        locations_before += count
     return case
 
 
