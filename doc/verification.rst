@@ -27,7 +27,8 @@ ring_registers      every register, other ids, cut-short packets, overrun, DROPP
 gains               commit during a frame, cancel by a later write, writes with no commit
 malformed           every malformed-frame rule, including 2,048 lines without ``pix_eof``
 backpressure        random ``ch_ready`` with long stalls
-lane_refusal        lane 1 refused by fill writes at a column with ``frac_x`` = 2
+lane_refusal        fill writes refusing lane 1 from the start of a frame to a column with
+                    ``frac_x`` = 2, in eight steps three cycles apart
 =================== ===================================================================
 
 Not covered: a 2,048 x 2,048 frame (its case files would be about 50 MB; the largest width and the
@@ -220,13 +221,13 @@ the run that catches a mutant, or the reason why no input sequence can.
      - ``gather_scheduler.sv`` line 122: bit 1 of ``frac_x`` inverted in the bank mask of the
        second footprint that the scheduler queues in a cycle. A footprint with ``frac_x = 2``
        loses its ``x1`` samples.
-     - Run ``lane_refusal``. Two footprints are queued in one cycle only when the queue holds two
-       or fewer, and past the first columns of a row that happens only when lane 1 issues. Lane 1
-       issues only after an issue bubble, so in the other runs every such pair lies in the first
-       columns of scale 0 (where ``frac_x`` is always 0) or is column 1 of another scale. This run
-       holds the first fill line of its second frame so that the fill writes refuse lane 1 from the
-       start of the first frame's last batch until scale 1 column 131. The following pair is
-       columns 132 and 133, and column 133 has ``frac_x = 2``.
+     - Run ``lane_refusal``, fourth step. Two footprints are queued in one cycle only when the queue
+       holds two or fewer, and past the first columns of a row that happens only when lane 1
+       issues. Lane 1 issues only after an issue bubble, so in the other runs every such pair lies
+       in the first columns of scale 0 (where ``frac_x`` is always 0) or is column 1 of another
+       scale. This run refuses lane 1 from the start of a frame until a fill line ends in the
+       frame's scale 1 row, and one of its steps queues the pair that ends on column 133, the
+       first with ``frac_x = 2``.
    * - 20
      - ``resample_lane.sv`` line 149: lane 1 reads its table select from tag stage 6 instead of
        stage 7, that is, the ``active_select`` of the cycle after its issue.
@@ -251,7 +252,39 @@ the run that catches a mutant, or the reason why no input sequence can.
        the next frame's first line is in the front end. That frame has the other stream, so the
        row's locations come out with the wrong ``ch_stream``.
 
-We note one weakness. The hold in ``lane_refusal`` is set to 56 locations before the last batch,
-tuned to the present pipeline timing. A change of one cycle in the fill path or in the issue
-pipeline moves the pair to another column, and the run then passes without reaching mutant 2. The
-mutation check would report the mutant again, and the hold must then be tuned anew.
+The refusal run does not rest on the present pipeline timing. It begins with a frame of one line,
+2,048 pixels wide, whose batch lets the input run ahead of the output. Eight steps follow. Each is
+a frame A of 608 x 5 pixels (two map rows) and a frame B of one line, 1,356 pixels wide. The map row
+of B lies two rows after the first row of A, in the same banks. Its line is held so that its fill
+writes start before the first issue of A and end in the scale 1 row of A or just after it.
+
+- A frame starts only on an empty issue queue. The idle cycles leave room in the output slots for
+  lane 1 to issue twice at the start of every A.
+- A scale 0 footprint reads one bank, so the footprint of lane 1 meets the fill write either in
+  every cycle or in none, as the parity of the fill column falls against the issue. In the second
+  case lane 1 takes one footprint at once. That moves the queue one place against the fill, and
+  lane 1 is then refused in every cycle as well.
+- Scale 1 footprints read both column banks of the row, so lane 1 stays refused until the fill
+  ends. The pair queued next lies at the scale 1 column that the scheduler has reached by then.
+- From one step to the next the line of B is held three locations longer, so its fill ends three
+  cycles later against the issue of A. A step reaches column 133 over three consecutive cycles of
+  alignment, and the eight steps together cover 24.
+
+We measured that range on a copy of the RTL with mutant 2 applied, with the fill writes delayed by
+added register stages or the frame start by added idle cycles. The run fails for every fill timing
+from 12 cycles earlier to 11 cycles later than at present, and it passes at 13 cycles earlier and
+at 12 later, in Verilator and in the project's simulator alike. Without the mutant, the delayed
+copies pass. At the present timing the fourth step fails::
+
+    ERROR cycle 15287 (144495.9 ns): location 12683: expected data 00003b0b03034c9b scale 1 x 133 y 0 stream 0 eof 0, got data 0000390b03034a96 scale 1 x 133 y 0 stream 0 eof 0
+
+The two simulators agree since the testbench reads the count of checked locations through a copy
+taken at the falling clock edge. Before, its input block read the count at the rising edge at
+which the output block moves it, so the holds of every run were released one cycle apart in the
+two simulators.
+
+This range is wide enough for a change of a few register stages in the fill path or in the issue
+pipeline. The issue-to-output latency, for example, can grow by only two cycles before it reaches
+its limit of 13. A larger change would end the refusal outside the scale 1 row, and the mutation
+check would report mutant 2 again. The base hold in ``tests/make_cases.py`` then moves all eight
+steps together.

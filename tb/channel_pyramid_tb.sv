@@ -126,6 +126,7 @@ module channel_pyramid_tb;
   int core_resets = 0;
   int core_release_edges = 0;
   int exp_index = 0;
+  int exp_taken = 0;                 // locations checked before the current core_clk edge
   bit measure_rates = 1'b0;
 
   function automatic logic [31:0] xorshift(input logic [31:0] value);
@@ -221,7 +222,7 @@ module channel_pyramid_tb;
         gap_state = xorshift(gap_state);
         gap = gap_percent > 0 && (gap_state % 100) < gap_percent && beat_index > 0
               && input_words[beat_index-1][43:40] == word[43:40];
-        if (!word[36] && word[43:40] == input_phase[3:0] && int'(word[67:44]) <= exp_index
+        if (!word[36] && word[43:40] == input_phase[3:0] && int'(word[67:44]) <= exp_taken
             && (!word[38] || releases > syncs_taken) && !gap) begin
           offering = 1'b1;
           if (word[38])
@@ -241,6 +242,11 @@ module channel_pyramid_tb;
       pix_valid <= offering;
     end
   end
+
+  // The output block moves exp_index at the rising edge, where the input block reads it. A copy
+  // taken at the falling edge gives both simulators the same hold releases.
+  always @(negedge core_clk)
+    exp_taken = exp_index;
 
   // CHANNEL OUTPUT
   int output_phase = 0;
