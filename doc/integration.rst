@@ -13,8 +13,8 @@ file and the commit it was built from:
 - the map of reserved met4 tracks
 
 The files are described in ``doc/physical.rst`` (section Hand-off views). These notes list what the
-chip must provide around the block. Figures name the run that made them. The layout of release 1.0
-is that of run R2 (``doc/physical.rst``), and its views are the ones timed there.
+chip must provide around the block. Figures name the run that made them. Release 1.0 rests on run
+R3, whose layout is byte for byte that of run R2, so figures of either run hold for it.
 
 Pins
 ----
@@ -68,7 +68,7 @@ Clocks
 - ``ring_clk`` is asynchronous to ``core_clk``. Its ports are budgeted at 16 ns against the mean
   arrival of ``ring_clk`` at the block's ring registers.
 
-The mean arrivals from the clock pin on the views of run R2 (``make view-timing``) are:
+The mean arrivals from the clock pin on the views of run R3 (``make view-timing``) are:
 
 =============  ============  ============  ============
 Clock          ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95

@@ -264,7 +264,7 @@ Times are in ns from the clock edge at the clock port, worst over the bits of ea
 hold are what data at the input port must meet around that edge, and clock-to-output is the late and
 early delay to the output port. The report is written to ``build/check/view_timing/``.
 
-The table is from the views of the routed design of run R2, layout unchanged. Each cell gives the
+The table is from the views of run R3, whose layout is that of R2. Each cell gives the
 model's figure, then the flat one. The last rows give the mean arrival of each clock at the block's
 registers. The port budgets count from it, so the DMA's and the detector's clocks must be balanced
 to the ``core_clk`` arrival at each corner. No model differs from the flat timing by more than
@@ -296,9 +296,9 @@ shift  ``scan_out`` (ring_clk)   clock to output, early  2.610 / 2.612      1.38
 Results
 -------
 
-The figures below are from run R2, built by the flow of commit abe84bb. Slack is at the slow
-corner for setup and the fast corner for hold. Timing through the SRAMs rests on their typical
-view and is an estimate.
+The figures below are from run R2, built by the flow of commit abe84bb. Run R3, the release build of
+commit 18545b9, gave the same DEF and GDS byte for byte. Slack is at the slow corner for setup and
+the fast corner for hold. Timing through the SRAMs rests on their typical view and is an estimate.
 
 ====================  ========  =======  =========  ===============  =========  ============
 Stage                 WNS (ns)  TNS      Hold (ns)  Overflow         Router     Wire (m)

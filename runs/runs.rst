@@ -68,3 +68,13 @@ database.
      - 0 router, 0 deck
      - 877,692 cells, 3,699,000 macros
      - ``r2_signoff.rst``
+   * - R3
+     - 18545b9
+     - GDS, views and whole sign-off from a clean checkout
+     - +0.154 (sign-off)
+     - 0.0
+     - +0.088 (ff)
+     - 167 edges at global route
+     - 0 router, 0 deck
+     - 877,692 cells, 3,699,000 macros
+     - ``r3_signoff.rst``
