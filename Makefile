@@ -302,6 +302,48 @@ view-timing: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
 
 .PHONY: view-timing
 
+# SLACK BY PATH CLASS
+# Worst setup and hold of the paths from and to the macros and of the rest, on sign-off's own
+# parasitics, one corner a session.
+MACRO_TIMING_DIR := $(CHECK_DIR)/macro_timing
+MACRO_TIMING_SPEF_DIR ?= build/signoff/$(DESIGN_TOP)/parasitics
+
+define macro_timing_corner
+$(MACRO_TIMING_DIR)/$(1).$(2).txt: $(FLOW_DIR)/final.odb $(MACRO_TIMING_SPEF_DIR)/$(2).spef constraints/$(1).sdc \
+    scripts/macro_timing.tcl
+	@mkdir -p $(MACRO_TIMING_DIR)
+	INPUT_DB=$(FLOW_DIR)/final.odb CORNER_LIB=$(view_lib_$(2)) CORNER_SPEF=$(MACRO_TIMING_SPEF_DIR)/$(2).spef \
+	    MODE_SDC=constraints/$(1).sdc SRAM_NAME=$(SRAM_NAME) OUTPUT_FIGURES=$$@.part \
+	    $$(call run_layout,scripts/macro_timing.tcl) > $(MACRO_TIMING_DIR)/$(1).$(2).log 2>&1 || \
+	    { tail -n 20 $(MACRO_TIMING_DIR)/$(1).$(2).log; exit 1; }
+	mv $$@.part $$@
+endef
+
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call macro_timing_corner,$(mode),$(corner)))))
+
+macro-timing: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(MACRO_TIMING_DIR)/$(mode).$(corner).txt))
+	python3 scripts/macro_timing.py --folder $(MACRO_TIMING_DIR) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
+	    --output $(MACRO_TIMING_DIR)/macro_timing.rst
+
+# A figure file with a line cut short, and one with a negative slack, must each stop the table.
+macro-timing-selftest: macro-timing
+	@rm -rf $(MACRO_TIMING_DIR)/selftest
+	@mkdir -p $(MACRO_TIMING_DIR)/selftest/cut $(MACRO_TIMING_DIR)/selftest/negative
+	cp $(MACRO_TIMING_DIR)/*.txt $(MACRO_TIMING_DIR)/selftest/cut/
+	cp $(MACRO_TIMING_DIR)/*.txt $(MACRO_TIMING_DIR)/selftest/negative/
+	sed -i '2s/ .*//' $(MACRO_TIMING_DIR)/selftest/cut/func.ss_100C_1v60.txt
+	sed -i '1s/ [0-9.-]* / -0.0100 /' $(MACRO_TIMING_DIR)/selftest/negative/func.ss_100C_1v60.txt
+	for fault in cut negative; do \
+	    if python3 scripts/macro_timing.py --folder $(MACRO_TIMING_DIR)/selftest/$$fault --modes $(VIEW_MODES) \
+	        --corners $(VIEW_CORNERS) --output $(MACRO_TIMING_DIR)/selftest/$$fault.rst \
+	        > $(MACRO_TIMING_DIR)/selftest/$$fault.log 2>&1; then \
+	        echo "selftest: the slack table passed a $$fault figure file"; exit 1; fi; done
+	grep -q 'line 2 unreadable' $(MACRO_TIMING_DIR)/selftest/cut.log
+	grep -q '^macro timing: negative slack' $(MACRO_TIMING_DIR)/selftest/negative.log
+	@echo "selftest: the slack table stopped on both damaged figure files as it should"
+
+.PHONY: macro-timing macro-timing-selftest
+
 # PLACED DESIGN
 place: $(FLOW_DIR)/placed.odb $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.png
 	@grep -E '^(worst slack|tns)' $(REPORT_DIR)/placed_timing.rpt

@@ -90,7 +90,7 @@ Timing models
   5% derates, but their clock-to-output arcs do not. The chip must therefore derate the models'
   delays as it derates its own cells, and must not derate their checks again.
 - Timing through the SRAMs rests on the macro's typical-only Liberty, which the block's SDC derates
-  by 10% at every corner. Every model arc that passes a macro, and the power and IR figures, are
+  by the kit's own spread between corners (2.70 late, 0.65 early) at every corner. Every model arc that passes a macro, and the power and IR figures, are
   estimates. The port arcs above do not pass a macro, since both data interfaces are registered at
   the boundary.
 

@@ -5,8 +5,8 @@ From the placed design the flow builds the clock tree, routes in two steps, mend
 violations on the routed design, fills the rows and streams the GDS. Every stage is one script
 under ``flow/`` and saves its database as ``build/flow/N_name.odb``. From the clock tree on, each
 session times the slow corner (ss_100C_1v60) and the fast corner (ff_n40C_1v95) together. The SRAM
-has a typical view only, which both corners read and which the SDC derates by 10%, so every figure
-through a macro is an estimate.
+has a typical view only, which both corners read and which the SDC derates as the kit's own cells
+move between corners (Macro derate, below), so every figure through a macro is an estimate.
 
 ==================  ======================  =================================================
 Make target         Database                What it adds
@@ -26,6 +26,40 @@ Make target         Database                What it adds
 
 ``make route`` runs through detailed routing and draws ``build/flow/congestion.png``. ``make final``
 runs through the GDS and the views.
+
+Macro derate
+------------
+
+The SRAM's Liberty is characterized at tt_025C_1v80 only, and its periphery is built from the same
+devices as the kit's cells. We therefore derate the macro by the spread of those cells between the
+typical view and the two sign-off corners. The table gives the delay at the middle point of each
+cell's 7 x 7 delay table (input slew 0.1225 ns, fourth load point) from the kit's Liberty.
+
+=============  ===========  =========  ===========  =========  ===========  =====  =====
+Cell           Arc          Load (pF)  tt (ns)      ss (ns)    ff (ns)      ss/tt  ff/tt
+=============  ===========  =========  ===========  =========  ===========  =====  =====
+``buf_4``      A to X rise  0.0168     0.151        0.323      0.107        2.13   0.70
+``buf_4``      A to X fall  0.0168     0.184        0.361      0.139        1.96   0.76
+``dfxtp_1``    CLK to Q r.  0.0090     0.370        0.806      0.246        2.18   0.66
+``dfxtp_1``    CLK to Q f.  0.0090     0.346        0.719      0.230        2.08   0.67
+``nand2_1``    A to Y rise  0.0091     0.136        0.271      0.117        2.00   0.87
+``nand2_1``    A to Y fall  0.0091     0.105        0.282      0.073        2.69   0.70
+``clkbuf_16``  A to X rise  0.0277     0.161        0.323      0.117        2.00   0.73
+``clkbuf_16``  A to X fall  0.0277     0.189        0.358      0.145        1.89   0.77
+=============  ===========  =========  ===========  =========  ===========  =====  =====
+
+The slow corner is 1.9 to 2.7 times slower than typical, and the fast corner takes 0.66 to 0.87 of
+the typical delay. We take the worst of each, rounded outwards: a late derate of 2.70 and an early
+derate of 0.65 on the macro's arcs and on its setup and hold checks. The ratios grow with slew and
+load (at the next table point the nand2 fall reaches 3.1), but the macro's pins see slews below
+0.3 ns and its outputs drive short wires to their capture flops, so the middle point stands for
+them.
+
+One SDC serves every corner, and the timer cannot tell them apart, so both derates apply at each
+corner. That is pessimistic on both sides: setup through a macro is judged with the slow spread
+at tt and ff as well, and hold with the fast spread at ss and tt. The macro's hold requirement is
+negative (-0.056 ns at tt), so the early derate on checks moves it towards zero, which is the
+pessimistic direction for hold.
 
 Core clock
 ----------
