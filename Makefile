@@ -377,6 +377,7 @@ check-floorplan-selftest: $(FLOW_DIR)/placed.odb
 	    echo "selftest: the check passed a faulty floorplan"; exit 1; fi
 	grep -q '^FAIL .*orientation' $(CHECK_DIR)/check_floorplan.rpt
 	grep -q '^FAIL .*pin' $(CHECK_DIR)/check_floorplan.rpt
+	grep -q '^FAIL VDD supply pins: .* [1-9][0-9]* longer than a strap end' $(CHECK_DIR)/check_floorplan.rpt
 	@grep '^FAIL' $(CHECK_DIR)/check_floorplan.rpt
 	@echo "selftest: the check failed the faulty floorplan as it should"
 

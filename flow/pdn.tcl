@@ -33,3 +33,19 @@ define_pdn_grid -name macro_grid -voltage_domains CORE -macro -cells $macro_mast
 add_pdn_connect -grid macro_grid -layers {met4 met5}
 
 pdngen
+
+# SUPPLY PINS
+# The grid generator makes every met5 strap a pin over its whole length, besides a square at each
+# end. Only the squares on the west and east die edges are kept, so that the straps stay special
+# wires and the drop along them counts from where the chip abuts the grid.
+set block [ord::get_db_block]
+set strap_width [expr {round($met5_strap_width * [$block getDbUnitsPerMicron])}]
+foreach name {VDD VSS} {
+    foreach bpin [[$block findBTerm $name] getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box getDX] > $strap_width} {
+                odb::dbBox_destroy $box
+            }
+        }
+    }
+}

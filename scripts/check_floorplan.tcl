@@ -144,10 +144,14 @@ foreach {name layers} [list signal $signal_layers clock $clock_layers] {
 }
 
 # SUPPLY PINS
+# Each supply pin shape is a strap end on the west or east edge, no longer than the strap is wide,
+# so that the straps themselves stay special wires.
+set strap_end [expr {round($met5_strap_width * [$block getDbUnitsPerMicron])}]
 foreach name {VDD VSS} {
     set net [$block findNet $name]
     set count 0
     set off 0
+    set long 0
     if {$net ne "NULL"} {
         foreach bterm [$net getBTerms] {
             foreach bpin [$bterm getBPins] {
@@ -156,11 +160,15 @@ foreach name {VDD VSS} {
                     if {!([on_edge $box west] || [on_edge $box east]) || [[$box getTechLayer] getName] ne $supply_layer} {
                         incr off
                     }
+                    if {[$box getDX] > $strap_end} {
+                        incr long
+                    }
                 }
             }
         }
     }
-    verdict [expr {$count > 0 && $off == 0}] "$name supply pins: $count on $supply_layer, $off off the west and east edges"
+    verdict [expr {$count > 0 && $off == 0 && $long == 0}] \
+        "$name supply pins: $count on $supply_layer, $off off the west and east edges, $long longer than a strap end"
 }
 
 # RESERVED TRACKS

@@ -31,4 +31,10 @@ foreach bpin [$bterm getBPins] {
 }
 puts "fault: pix_valid moved to the east edge"
 
+# SUPPLY PIN ALONG A STRAP
+set supply_pin [lindex [[$block findBTerm VDD] getBPins] 0]
+set strap_end [lindex [$supply_pin getBoxes] 0]
+odb::dbBox_create $supply_pin [$strap_end getTechLayer] [$die xMin] [$strap_end yMin] [$die xMax] [$strap_end yMax]
+puts "fault: a VDD pin shape along a whole met5 strap"
+
 write_db $::env(OUTPUT_DB)
