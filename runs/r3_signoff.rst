@@ -3,7 +3,7 @@ R3: release sign-off from a clean checkout
 
 R3 is one ``make signoff`` at commit 18545b9, run in a fresh clone into an empty build folder. It
 rebuilt the block from the RTL to the GDS and the hand-off views, ran the whole sign-off and then
-the project's own checks. Release 1.0 rests on it (tag ``v1.0``).
+the project's own checks. Release 1.0 rests on it.
 
 The RTL and the layout scripts are those of R2. Since R2 the limits gained the frozen outline as a
 goal (``die_area_um2`` at most 8,184,400 um2), and the work changed only what is written from the

@@ -50,7 +50,7 @@ byte that of run R2. Run records are in [runs/](runs/runs.rst).
 
 ## Status
 
-Release 1.0 rests on commit 18545b9 (tag `v1.0`). Run R3, one `make signoff` from a clean checkout
+Release 1.0 rests on commit 18545b9. Run R3, one `make signoff` from a clean checkout
 of that commit into an empty build folder, ended in SIGNOFF PASS with all 30 applicable checks
 passed in both modes and at the three corners and the frozen outline within its goal, and all 11
 steps of that run passed, the project's 8 own checks among them. The RTL and the outline are frozen
