@@ -22,15 +22,15 @@ set_load 0.020 [get_ports ch_*]
 set_max_transition 1.5 [current_design]
 
 # DERATES
-# 5% on cells and nets. The SRAM view is typical only, so its arcs and checks take the spread of
-# the kit's own cells from typical to the slow corner (late) and to the fast corner (early). One
-# SDC serves every corner, so both apply at each corner, which is pessimistic on both sides.
+# 5% on cells and nets. The SRAM view is typical only, so its arcs take the spread of the kit's own
+# cells from typical to the slow corner (late) and to the fast corner (early), and its setup checks
+# the slow spread. One SDC serves every corner, so both apply at each corner, which is pessimistic
+# on both sides.
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set sram_cells [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -early 0.65 -cell_delay $sram_cells
 set_timing_derate -late 2.70 -cell_delay $sram_cells
-set_timing_derate -early 0.65 -cell_check $sram_cells
 set_timing_derate -late 2.70 -cell_check $sram_cells
 
 # PORT BUDGETS

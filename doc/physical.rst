@@ -50,16 +50,16 @@ Cell           Arc          Load (pF)  tt (ns)      ss (ns)    ff (ns)      ss/t
 
 The slow corner is 1.9 to 2.7 times slower than typical, and the fast corner takes 0.66 to 0.87 of
 the typical delay. We take the worst of each, rounded outwards: a late derate of 2.70 and an early
-derate of 0.65 on the macro's arcs and on its setup and hold checks. The ratios grow with slew and
+derate of 0.65 on the macro's arcs, and the late derate on its setup checks. The ratios grow with slew and
 load (at the next table point the nand2 fall reaches 3.1), but the macro's pins see slews below
 0.3 ns and its outputs drive short wires to their capture flops, so the middle point stands for
 them.
 
 One SDC serves every corner, and the timer cannot tell them apart, so both derates apply at each
 corner. That is pessimistic on both sides: setup through a macro is judged with the slow spread
-at tt and ff as well, and hold with the fast spread at ss and tt. The macro's hold requirement is
-negative (-0.056 ns at tt), so the early derate on checks moves it towards zero, which is the
-pessimistic direction for hold.
+at tt and ff as well, and hold with the fast spread at ss and tt. The macro's hold checks keep their
+typical value (-0.056 ns). An early derate below 1 on a check would lower the hold requirement of
+a cell whose hold is positive, and sign-off's SDC check fails one as a derate that helps.
 
 Core clock
 ----------

@@ -278,11 +278,11 @@ Timing budgets
 - A stage at ss_100C_1v60 has 9.433 ns less 0.3 ns of uncertainty, 5% derate, clock-to-output and
   setup, about 7.9 ns. A full adder or a mux4 costs about 1.2 ns there, so a stage holds about six
   adder levels.
-- The macro Liberty is typical only, so every figure through a macro is an estimate. Its arcs and
-  checks are derated like the kit's own cells between corners, 2.70 late and 0.65 early at every
-  corner. Read data is launched at the falling edge, and its clock-to-output (at most 0.53 ns
-  typical, 1.43 ns derated) leaves about 2.8 ns of the half period for the wire from ``dout`` to its
-  capture flop.
+- The macro Liberty is typical only, so every figure through a macro is an estimate. Its arcs are
+  derated like the kit's own cells between corners, 2.70 late and 0.65 early at every corner, and
+  its setup checks 2.70 late. Read data is launched at the falling edge, and its clock-to-output
+  (at most 0.53 ns typical, 1.43 ns derated) leaves about 2.8 ns of the half period for the wire
+  from ``dout`` to its capture flop.
 - Port budgets count from the mean clock arrival at the block's registers. The pixel interface leaves
   about 5.7 ns inside the block and the channel interface about 4.0 ns. This assumes that the DMA's
   and the detector's clocks arrive as late as the block's registers, which integration must provide
