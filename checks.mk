@@ -213,4 +213,45 @@ check-abstract-selftest:
 	@echo "selftest: the abstract check failed the blocked abstract and every damaged input as it should"
 
 checks-selftest: check-routed-selftest check-clock-tree-selftest scan-shift-selftest reset-sim-selftest targets-selftest \
-    equivalence-selftest check-abstract-selftest
+    equivalence-selftest check-abstract-selftest macro-timing-selftest power-breakdown-selftest
+
+# POWER BREAKDOWN
+# The instance table, activity and report are those of sign-off's power check. The netlist is the one
+# sign-off wrote from the database that it timed, since build/views may already hold a later layout.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN_TOP)
+POWER_DIR = $(CHECK_DIR)/power
+POWER_TABLE ?= $(SIGNOFF_OUT)/power/instances.tsv
+POWER_REPORT ?= $(SIGNOFF_OUT)/report.json
+POWER_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
+POWER_SELFTEST_DIR = $(SELFTEST_DIR)/power
+power_breakdown = timeout $(CHECK_TIMEOUT) python3 scripts/power_breakdown.py --instances $(1) --report $(2) \
+    --activity $(SIGNOFF_OUT)/activity/activity.tcl --limits signoff/$(DESIGN_TOP).limits.toml \
+    --netlist $(POWER_NETLIST) --liberty $(LIB_TYPICAL) $(SRAM_LIB) --clock-ports $(CLOCK_PORTS) \
+    --max-difference 0.05 --output $(3)
+power_must_fail = if $(call power_breakdown,$(2),$(3),$(POWER_SELFTEST_DIR)/$(1).rst) \
+    > $(POWER_SELFTEST_DIR)/$(1).log 2>&1; then echo "selftest: the power breakdown passed $(1)"; exit 1; fi
+
+.PHONY: power-breakdown power-breakdown-selftest
+
+power-breakdown:
+	@mkdir -p $(POWER_DIR)
+	$(call power_breakdown,$(POWER_TABLE),$(POWER_REPORT),$(POWER_DIR)/power_breakdown.rst)
+
+# A power table cut short, one whose last row lost its total and a report whose total is 0.1 mW higher
+# must all fail.
+power-breakdown-selftest:
+	@mkdir -p $(POWER_SELFTEST_DIR)
+	head -n 300000 $(POWER_TABLE) > $(POWER_SELFTEST_DIR)/instances_short.tsv
+	head -n 300001 $(POWER_TABLE) | sed '$$ s/\t[^\t]*$$//' > $(POWER_SELFTEST_DIR)/instances_cut.tsv
+	python3 -c 'import json, sys; report = json.load(sys.stdin); report["figures"]["power_mw"] += 0.1; print(json.dumps(report))' \
+	    < $(POWER_REPORT) > $(POWER_SELFTEST_DIR)/report_high.json
+	$(call power_must_fail,a_short_table,$(POWER_SELFTEST_DIR)/instances_short.tsv,$(POWER_REPORT))
+	grep -q '^power breakdown: FAIL [0-9]* netlist instances have no row in the power table' \
+	    $(POWER_SELFTEST_DIR)/a_short_table.log
+	$(call power_must_fail,a_cut_row,$(POWER_SELFTEST_DIR)/instances_cut.tsv,$(POWER_REPORT))
+	grep -q '^power breakdown: FAIL instance power table .* line [0-9]*: ' $(POWER_SELFTEST_DIR)/a_cut_row.log
+	$(call power_must_fail,a_higher_total,$(POWER_TABLE),$(POWER_SELFTEST_DIR)/report_high.json)
+	grep -q "^power breakdown: FAIL the groups differ from sign-off's power_mw by -0.1000 mW" \
+	    $(POWER_SELFTEST_DIR)/a_higher_total.log
+	@grep -h '^power breakdown: FAIL' $(addprefix $(POWER_SELFTEST_DIR)/,a_short_table.log a_cut_row.log a_higher_total.log)
+	@echo "selftest: the power breakdown failed every damaged input as it should"
