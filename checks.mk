@@ -213,7 +213,7 @@ check-abstract-selftest:
 	@echo "selftest: the abstract check failed the blocked abstract and every damaged input as it should"
 
 checks-selftest: check-routed-selftest check-clock-tree-selftest scan-shift-selftest reset-sim-selftest targets-selftest \
-    equivalence-selftest check-abstract-selftest macro-timing-selftest power-breakdown-selftest
+    equivalence-selftest check-abstract-selftest abstract-route-selftest macro-timing-selftest power-breakdown-selftest
 
 # POWER BREAKDOWN
 # The instance table, activity and report are those of sign-off's power check. The netlist is the one
@@ -255,3 +255,59 @@ power-breakdown-selftest:
 	    $(POWER_SELFTEST_DIR)/a_higher_total.log
 	@grep -h '^power breakdown: FAIL' $(addprefix $(POWER_SELFTEST_DIR)/,a_short_table.log a_cut_row.log a_higher_total.log)
 	@echo "selftest: the power breakdown failed every damaged input as it should"
+
+# CHIP ROUTE THROUGH THE ABSTRACT
+# A chip bus crosses the abstract on its reserved met4 tracks, with the block placed in each
+# orientation that keeps met4 vertical. The placements are defined in tests/cases/abstract_route.tcl.
+ROUTE_DIR = $(CHECK_DIR)/abstract_route
+ROUTE_SELFTEST_DIR = $(ROUTE_DIR)/selftest
+ROUTE_TIMEOUT ?= 600
+ROUTE_PLACEMENTS := r0 mx my r180
+abstract_route = mkdir -p $(ROUTE_DIR)/$(1) && ROUTE_PLACEMENT=$(2) ABSTRACT_LEF=$(3) RESERVED_MAP=$(RESERVED_MAP) \
+    ROUTE_NETLIST=tests/cases/abstract_route.v ROUTE_SETTINGS=tests/cases/abstract_route.tcl \
+    OUTPUT_DEF=$(ROUTE_DIR)/$(1)/route.def DRC_REPORT=$(ROUTE_DIR)/$(1)/drc.rpt ROUTE_SUMMARY=$(ROUTE_DIR)/$(1)/summary.txt \
+    timeout $(ROUTE_TIMEOUT) $(call run_layout,flow/abstract_route.tcl) > $(ROUTE_DIR)/$(1)/route.log 2>&1 \
+    || { tail -n 20 $(ROUTE_DIR)/$(1)/route.log; false; }
+check_route = timeout $(CHECK_TIMEOUT) python3 scripts/check_abstract_route.py --def $(ROUTE_DIR)/$(1)/route.def \
+    --abstract $(2) --map $(RESERVED_MAP) --tech-lef $(TECH_LEF) --drc-report $(ROUTE_DIR)/$(1)/drc.rpt \
+    --route-summary $(ROUTE_DIR)/$(1)/summary.txt --report $(ROUTE_DIR)/$(1)/check.rpt
+route_must_fail = if $(call check_route,$(1),$(2)) > $(ROUTE_DIR)/$(1)/check.log 2>&1; then \
+    echo "selftest: the abstract route check passed $(1)"; exit 1; fi
+
+.PHONY: abstract-route abstract-route-selftest
+
+# Every placement is routed and checked even when an earlier one fails.
+abstract-route:
+	status=0; for placement in $(ROUTE_PLACEMENTS); do \
+	    $(call abstract_route,$$placement,$$placement,$(ABSTRACT)) && $(call check_route,$$placement,$(ABSTRACT)) \
+	        || status=1; \
+	done; exit $$status
+
+# The fully blocked abstract, a placement half a met4 pitch off the grid and a mirrored one at the R0
+# origin must fail, and so must a bus net cut in two and a missing router report.
+abstract-route-selftest:
+	@mkdir -p $(ROUTE_SELFTEST_DIR)
+	INPUT_DB=$(CHECK_DB) OUTPUT_LEF=$(ROUTE_SELFTEST_DIR)/blocked.lef timeout $(CHECK_TIMEOUT) \
+	    $(call run_layout,scripts/blocked_abstract.tcl) > $(ROUTE_SELFTEST_DIR)/blocked_write.log 2>&1
+	$(call abstract_route,selftest/blocked,r0,$(ROUTE_SELFTEST_DIR)/blocked.lef)
+	$(call route_must_fail,selftest/blocked,$(ROUTE_SELFTEST_DIR)/blocked.lef)
+	grep -q '^FAIL abstract slots: 0 of [1-9]' $(ROUTE_SELFTEST_DIR)/blocked/check.rpt
+	grep -q '^FAIL crossings: 0 of [1-9]' $(ROUTE_SELFTEST_DIR)/blocked/check.rpt
+	for placement in r0_off_grid my_at_r0_origin; do \
+	    $(call abstract_route,selftest/$$placement,$$placement,$(ABSTRACT)) || exit 1; \
+	    $(call route_must_fail,selftest/$$placement,$(ABSTRACT)); \
+	    grep -q '; 0 of [1-9][0-9]* reserved tracks lie on them' $(ROUTE_SELFTEST_DIR)/$$placement/check.rpt; \
+	    grep -q '^FAIL crossings: 0 of [1-9]' $(ROUTE_SELFTEST_DIR)/$$placement/check.rpt; \
+	done
+	$(call abstract_route,selftest/cut,r0,$(ABSTRACT))
+	mkdir -p $(ROUTE_SELFTEST_DIR)/missing
+	cp $(ROUTE_SELFTEST_DIR)/cut/route.def $(ROUTE_SELFTEST_DIR)/cut/summary.txt $(ROUTE_SELFTEST_DIR)/missing/
+	rm -f $(ROUTE_SELFTEST_DIR)/missing/drc.rpt
+	$(call route_must_fail,selftest/missing,$(ABSTRACT))
+	grep -q '^FAIL input: cannot read .*drc.rpt' $(ROUTE_SELFTEST_DIR)/missing/check.rpt
+	sed -i '0,/( \* [0-9]* ) ;/s//( * 1300000 ) ;/' $(ROUTE_SELFTEST_DIR)/cut/route.def
+	$(call route_must_fail,selftest/cut,$(ABSTRACT))
+	grep -q '^FAIL bus nets: 39 of 40' $(ROUTE_SELFTEST_DIR)/cut/check.rpt
+	grep -q '^  bus_north\[[0-9]*\]: open between' $(ROUTE_SELFTEST_DIR)/cut/check.rpt
+	@grep -H '^FAIL' $(addprefix $(ROUTE_SELFTEST_DIR)/,$(addsuffix /check.rpt,blocked r0_off_grid my_at_r0_origin cut missing))
+	@echo "selftest: the abstract route check failed the blocked abstract, both placements off the grid and the damaged route as it should"

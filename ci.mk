@@ -52,7 +52,7 @@ equivalence-selftest: $(EQUIVALENCE_DIR)/placed.v $(EQUIVALENCE_DIR)/routed.v
 
 ci:
 	scripts/ci_steps.sh signoff-function final check-floorplan check-floorplan-selftest signoff-early equivalence \
-	    equivalence-selftest signoff-layout check-routed check-abstract check-clock-tree
+	    equivalence-selftest signoff-layout check-routed check-abstract abstract-route check-clock-tree
 
 .PHONY: signoff-function signoff-early signoff-layout equivalence equivalence-selftest ci
 
@@ -64,8 +64,8 @@ signoff-full: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_ALL_JOBS)
 
 signoff:
-	scripts/ci_steps.sh final view-timing signoff-full check-floorplan check-routed check-abstract \
-	    check-clock-tree scan-shift reset-sim reset-sim-netlist targets
+	scripts/ci_steps.sh final view-timing signoff-full macro-timing power-breakdown check-floorplan check-routed \
+	    check-abstract abstract-route check-clock-tree scan-shift reset-sim reset-sim-netlist targets
 
 .PHONY: signoff-full signoff
 
