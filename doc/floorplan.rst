@@ -169,19 +169,15 @@ Power grid
 - met5 straps are 1.6 um wide at a pitch of 27.2 um and run east to west over the whole core,
   macros included, out to the die edges. Over each macro they join its met4 supply rings
   (``vccd1``, ``vssd1``) through a macro grid.
-- Supply pins are the met5 straps. Since met5 is the top metal and runs east to west, the chip grid
-  meets the block at the strap ends on the west and east edges only.
+- Supply pins are squares of 1.6 x 1.6 um at the ends of the met5 straps, on the west and east die
+  edges: 174 on ``VDD`` and 176 on ``VSS``. The straps themselves are special wires. The grid
+  generator also makes each whole strap a pin, and the floorplan step removes those shapes, so the
+  chip can join the grid only where met5, the top metal, meets the block's edges. The floorplan
+  check fails a supply pin shape off those edges or longer than a strap end.
 
 Static drop is judged by sign-off against the limit of the specification, with 8 mW for each macro.
-On run R2 it reports 1.24 mV (0.069%) on VDD and 1.07 mV on VSS at 294.6 mW. That figure does not
-include the drop along the met5 straps. The grid generator writes each strap as one pin shape over
-its whole length, besides a square at each end, and sign-off feeds a net over every shape of its
-block pins on the highest layer (261 shapes on VDD). Every point of every strap is thus an ideal
-supply, and the 1.24 mV is only the drop from met5 down through met4 and met1 to the cells and
-macros.
-
-met5 is the kit's top metal, so the chip can reach the straps only at their ends on the west and
-east edges. We derive the drop along a strap fed that way from the kit's figures:
+Sign-off feeds each net over its block pins on met5, so it now measures the drop from the strap
+ends. We derive the same figure by hand from the kit's sheet resistance:
 
 ==========================================  ======================================
 Quantity                                    Value
@@ -199,16 +195,20 @@ drop at the centre, load all at the centre  I R / 4 = 28.3 mV
   current between met5 straps but carry none from the edges.
 - The met1 rails run east to west as well. Per um of height they conduct 0.48 / 5.44 / 0.125 =
   0.71 S against 1.6 / 27.2 / 0.0285 = 2.06 S for met5, so where the rows are unbroken they carry
-  a quarter of the current. They stop at every macro column, and we leave them out, which keeps the
-  figure an upper bound.
+  a quarter of the current. They stop at every macro column, and the derivation leaves them out.
 - The macros draw 180 mW of the 294.6 mW in the power run, more than the 8 mW for each macro that
   the limit takes, so the current is not understated.
+- The drop from met5 down through met4 and met1 to the cells is 1.2 mV. Sign-off measured it on
+  run R3, whose block pins still covered every strap.
 
-The block's own drop from its edge pins is therefore about 14.1 + 1.2 = 15.3 mV (0.85%) per rail,
-and at most 28.3 + 1.2 = 29.5 mV (1.6%) even if every strap drew its whole current at its midpoint.
-Both are within the 3% per rail of the specification, so the grid stays as it is. Chip integration
-should budget the block at 0.85% (1.6% at most) from its edge pins, not at sign-off's 0.069%,
-and the chip grid's own drop to those pins comes on top.
+The derivation gives about 14.1 + 1.2 = 15.3 mV (0.85%) per rail, and at most 28.3 + 1.2 = 29.5 mV
+(1.6%) if every strap drew its whole current at its midpoint. With the met1 rails unbroken over the
+whole width, the met5 part would fall to 14.1 x 2.06 / 2.77 = 10.5 mV, so the true figure should lie
+between about 11.7 and 15.3 mV.
+
+Run R4 measures 13.0 mV (0.72%) on ``VDD`` and 12.2 mV (0.68%) on ``VSS``, inside that range. The
+rails carry part of the current between the macro columns, and ``VSS`` has one more strap. Both
+rails are well within the 3% of the specification, so the grid stays as it is.
 
 Reserved tracks
 ---------------

@@ -13,8 +13,8 @@ file and the commit it was built from:
 - the map of reserved met4 tracks
 
 The files are described in ``doc/physical.rst`` (section Hand-off views). These notes list what the
-chip must provide around the block. Figures name the run that made them. Release 1.0 rests on run
-R3, whose layout is byte for byte that of run R2, so figures of either run hold for it.
+chip must provide around the block. Figures name the run that made them. Release 1.1 rests on run
+R4.
 
 Pins
 ----
@@ -22,22 +22,22 @@ Pins
 The LEF abstract is the reference for pin shapes. Signal pins sit at the die edge, on met3 on the
 west and east edges (0.3 um wide, 0.8 um deep) and on met2 on the south edge (0.14 um wide,
 0.49 um deep). The die is 3,375.70 x 2,424.49 um. The table gives the position of the pin centres
-along the edge from the die origin, on run R2.
+along the edge from the die origin, on run R4.
 
 ==================================================  =====  =====  =====================
 Ports                                               Edge   Layer  Position (um)
 ==================================================  =====  =====  =====================
-``pix_valid``, ``pix_ready``, ``pix_eol``,          west   met3   y = 991.8 to 1,043.5
+``pix_valid``, ``pix_ready``, ``pix_eol``,          west   met3   y = 982.3 to 1,032.6
 ``pix_data``, ``pix_sof``, ``pix_eof``,
 ``pix_stream``
-``ch_data``, ``ch_eof``, ``ch_ready``,              east   met3   y = 1,629.6 to 1,749.3
+``ch_data``, ``ch_eof``, ``ch_ready``,              east   met3   y = 1,631.0 to 1,749.3
 ``ch_scale``, ``ch_stream``, ``ch_valid``,
 ``ch_x``, ``ch_y``
 ``core_clk``                                        south  met2   x = 1,689.8
-``core_rst_n``                                      south  met2   x = 1,661.3
+``core_rst_n``                                      south  met2   x = 1,659.5
 ``scan_in``, ``scan_out``, ``scan_en``,             south  met2   x = 837.9 to 1,537.1
 ``scan_mode``
-``ring_clk``, ``ring_rst_n``, ``ring_in_*``,        south  met2   x = 2,315.4 to 2,337.5
+``ring_clk``, ``ring_rst_n``, ``ring_in_*``,        south  met2   x = 2,320.0 to 2,337.5
 ``ring_out_*``
 ==================================================  =====  =====  =====================
 
@@ -45,15 +45,19 @@ Supply
 ------
 
 - ``VDD`` and ``VSS`` are met5 straps 1.6 um wide, running east to west over the whole die at a
-  pitch of 27.2 um for each net (87 on ``VDD``, 88 on ``VSS``). Each strap is a pin over its whole
-  length in the LEF.
-- met5 is the top metal, so the chip grid joins the straps at their ends on the west and east
-  edges, and must feed both edges.
-- The block's own static drop from its edge pins is about 15 mV (0.85%) per rail at the workload's
-  294.6 mW, and at most 1.6%, as derived in ``doc/floorplan.rst`` (section Power grid). Sign-off's
-  0.069% takes every strap as an ideal supply over its whole length, so it is not the figure to
-  budget. Of the 3% per rail of the specification, the chip grid's drop to the block's edges may
-  therefore take up to 2.1% (1.4% if the bound is used), since the two drops add.
+  pitch of 27.2 um for each net (87 on ``VDD``, 88 on ``VSS``). The first ``VSS`` strap is centred
+  at y = 35.36 um and the first ``VDD`` strap 13.6 um above it, at y = 48.96 um. The block pins are
+  the strap ends, squares of 1.6 x 1.6 um at x = 0 and at the east die edge, in the LEF as in the
+  GDS.
+- met5 is the top metal, so the chip joins the block by continuing its own met5 straps into those
+  squares, on the same y and at least as wide, from both the west and the east edge. Each strap end
+  carries about 1 mA at the workload. A strap fed from one edge alone would drop about four times
+  as much at its far end, so both edges must be fed.
+- The block's own static drop from its strap ends is 13.0 mV (0.72%) on ``VDD`` and 12.2 mV (0.68%)
+  on ``VSS`` at the workload's 294.6 mW (sign-off, run R4). The derivation in ``doc/floorplan.rst``
+  (section Power grid) gives 0.85%, and 1.6% at most. Of the 3% per rail of the specification, the
+  chip grid's drop to the block's edges may therefore take 2.2%, or 1.4% if the bound is used, since
+  the two drops add.
 
 Clocks
 ------
@@ -68,13 +72,13 @@ Clocks
 - ``ring_clk`` is asynchronous to ``core_clk``. Its ports are budgeted at 16 ns against the mean
   arrival of ``ring_clk`` at the block's ring registers.
 
-The mean arrivals from the clock pin on the views of run R3 (``make view-timing``) are:
+The mean arrivals from the clock pin on the views of run R4 (``make view-timing``) are:
 
 =============  ============  ============  ============
 Clock          ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =============  ============  ============  ============
-``core_clk``   4.021 ns      2.247 ns      1.496 ns
-``ring_clk``   0.659 ns      0.376 ns      0.260 ns
+``core_clk``   3.904 ns      2.190 ns      1.459 ns
+``ring_clk``   0.617 ns      0.350 ns      0.238 ns
 =============  ============  ============  ============
 
 Timing models
@@ -138,7 +142,7 @@ Every fourth met4 track outside the macros and their 10 um halos is left to the 
 DRAM buses. The tracks lie at x = 0.46 + 3.68 m um, on the platform's met4 grid of 0.92 um.
 
 - ``channel_pyramid.reserved_tracks.txt`` lists each reserved stretch as one line of x, lower y and
-  upper y in um from the die origin, after one comment line. Run R2 has 3,401 stretches. A track
+  upper y in um from the die origin, after one comment line. Run R4 has 3,401 stretches. A track
   is cut into several stretches where it crosses a macro row.
 - In the LEF abstract, met4 is blocked over the die except for a slot 0.9 um wide along each
   stretch, centred on the track and exactly as long as the stretch. The blockage carries
@@ -150,6 +154,42 @@ DRAM buses. The tracks lie at x = 0.46 + 3.68 m um, on the platform's met4 grid 
   or leave the track by a via there. The block has no met4 pins, and nothing of the block lies in a
   slot (``make check-routed`` on the routed design, ``make check-abstract`` on the abstract).
 
+Placing the block keeps its reserved tracks on the chip's met4 tracks only at some origins. The
+chip's met4 grid is the kit's (0.46 + 0.92 k um from the chip origin), and a slot takes a wire only
+when it is centred on the track.
+
+=============  ============================================  =================================
+Orientation    x origin of the block                         Reason
+=============  ============================================  =================================
+R0, MX         a multiple of 0.92 um                         the tracks keep their offset
+MY, R180       0.70 um more than a multiple of 0.92 um       the east edge (3,375.70 um wide,
+                                                             0.22 um past a multiple of 0.92)
+                                                             must be on a multiple of 0.92 um
+R90 and the    not allowed                                   the slots would run east to west
+other turns
+=============  ============================================  =================================
+
+The y origin is free, since met4 runs north to south. ``make abstract-route`` places the abstract
+in a test top 73.6 um larger on each side, on the kit's tracks, and routes a 40-bit bus from pins
+on the north edge to pins on the south edge. In R0 and MX at x = 73.60 um, and in MY and R180 at
+x = 74.30 um, every net crosses the block as one met4 wire in a slot, with no router violation.
+R0 at x = 74.06 um (half a pitch off) and MY at x = 73.60 um do not cross the block, and the
+self-test checks that both fail.
+
+Two limits follow from the trial route:
+
+- Only 44 reserved stretches run over the whole height of the block: 3 at the west edge, 11 in the
+  gap between the macro columns (x = 2,524.94 to 2,561.74 um) and 30 in the east passage
+  (x = 3,268.30 to 3,375.02 um). The other stretches end at macro halos, and every other layer is
+  blocked over the block, so at most 44 bus nets can cross it from north to south. A wire on one of
+  the other stretches would end inside the block with no layer to leave by, so those stretches
+  serve no chip net as the floorplan stands.
+- With its capacity limits the global router gives a 6.9 um gcell over two slots a capacity of one
+  track in some columns, and sent 19 of the 40 nets round the block. The trial route therefore
+  routes the bus globally without capacity limits and lets the detailed router keep it to the
+  rules. The chip should route its buses over the block in the same way, or pre-route them on the
+  tracks.
+
 Scan chains
 -----------
 
@@ -158,7 +198,7 @@ ports, clock, length and flops in shift order from ``scan_in``. ``make scan-shif
 scan netlist from this file, so the description is the one checked.
 
 =======  ==================  ==============  ===========
-Chain    Ports               Clock           Flops (R2)
+Chain    Ports               Clock           Flops (R4)
 =======  ==================  ==============  ===========
 0 to 6   ``scan_in[0:6]``,   ``core_clk``    2,026 or
          ``scan_out[0:6]``                   2,027 each

@@ -61,6 +61,32 @@ at tt and ff as well, and hold with the fast spread at ss and tt. The macro's ho
 typical value (-0.056 ns). An early derate below 1 on a check would lower the hold requirement of
 a cell whose hold is positive, and sign-off's SDC check fails one as a derate that helps.
 
+``make macro-timing`` gives the worst slack of three path classes on sign-off's own parasitics,
+one corner a session: paths that start at a macro (read data), paths that end at one (address,
+data and enables), and the rest. Its worst setup on the other paths matches sign-off's setup slack,
+within 2 ps on R3. Before is run R3 with the old derate of 1.10 late and 0.90 early, after is run
+R4 with the derate above, on the layout that the flow built with it. Figures are in ns, for
+``func``.
+
+===============  =====  ================  ================  ================
+Paths            Check  ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
+                        R3 / R4           R3 / R4           R3 / R4
+===============  =====  ================  ================  ================
+macro read data  setup  +1.924 / +1.765   +2.855 / +2.506   +3.280 / +2.799
+macro inputs     setup  +4.311 / +4.017   +6.481 / +6.194   +7.401 / +7.196
+other paths      setup  +0.152 / +0.241   +2.121 / +2.068   +2.862 / +2.857
+macro read data  hold   +4.372 / +4.404   +4.653 / +4.610   +4.799 / +4.728
+macro inputs     hold   +0.365 / +0.351   +0.183 / +0.198   +0.121 / +0.141
+other paths      hold   +0.430 / +0.423   +0.185 / +0.183   +0.089 / +0.092
+===============  =====  ================  ================  ================
+
+On R3's own layout the new derate alone took the worst read-data setup at ss from +1.924 to
++1.285 ns and the worst macro-input setup from +4.311 to +4.146 ns. The flow, which now times
+the macros with the same derate, then gained back 0.48 ns on the read data. Every class keeps a
+positive slack at every corner in both modes, and hold at the macro inputs is +0.141 ns at the
+fast corner, so no repair beyond the flow's own was needed. ``shift`` has the same hold figures,
+and its setup slack is above 17 ns on every class.
+
 Core clock
 ----------
 
@@ -198,6 +224,116 @@ check reported as 14 misplaced cells. The block pins are written on the pin data
 copied to the drawing datatype of the same metal, so that the decks count them as metal and the
 chip's wires can land on them.
 
+Power
+-----
+
+Sign-off's power check runs the testbench's workload (190.2 us, both lanes, four frames) on the
+final netlist in ``func`` at tt_025C_1v80 and reports 295.3 mW on run R4. ``make power-breakdown``
+shares that figure out by group and by unit from sign-off's own instance table, activity and
+netlist. The tables below are its output on run R4 (``scripts/power_breakdown.py`` writes them),
+in mW. The groups add up to sign-off's total to 0.0001 mW, and the clock, register, logic and
+macro groups take exactly the cells of sign-off's own figures of those names.
+
+========================  =======  ======
+group                     power    share
+========================  =======  ======
+macros (Liberty)           76.159   25.8%
+macros (limits addition)  104.000   35.2%
+clock network              52.932   17.9%
+registers                  49.395   16.7%
+combinational logic        12.620    4.3%
+leakage                     0.231    0.1%
+total                     295.337  100.0%
+sign-off ``power_mw``     295.337
+difference                +0.0000
+========================  =======  ======
+
+- Macros from Liberty are the 13 SRAMs' own internal and switching power, 5.86 mW each. Their
+  Liberty charges every clock edge on both ports whether the port is selected or not, so this
+  figure hardly depends on the workload. The limits add 8 mW to each macro on top.
+- The clock network is traced from ``core_clk`` and ``ring_clk`` to the register and macro clock
+  pins: 2,616 clock buffers, 163 clock gates and 3 diodes. It carries the switching of the clock
+  wires and of the clock pins. Registers hold the 14,284 flops' internal power, most of it from the
+  clock pin, and the switching of their outputs.
+- Leakage stands in its own row and in no other.
+
+The clock network and the registers together take 102 of the 115 mW of standard-cell power, and
+most of the registers' share is the internal power of their clock pins. Only 7.5 mW of the clock
+network lies below the three clock gates.
+
+=============================================  =====  ========  =========  ======  =====
+stage                                          cells  internal  switching  total   share
+=============================================  =====  ========  =========  ======  =====
+buffers driving register and macro clock pins  1,213    14.367     11.002  25.369  47.9%
+buffers driving several clock cells              269     3.871      5.441   9.312  17.6%
+buffers driving one clock cell                 1,134     9.566      7.965  17.531  33.1%
+clock gates                                      163     0.570      0.150   0.720   1.4%
+antenna diodes                                     3     0.000      0.000   0.000   0.0%
+=============================================  =====  ========  =========  ======  =====
+
+======================  =======  =========  ======  ======  =======  =======  ======
+unit                    macros   registers  clock   logic   leakage  total    share
+======================  =======  =========  ======  ======  =======  =======  ======
+pixel front end           0.000      9.062   3.059   2.864    0.000   14.985    5.1%
+line buffer              27.724      1.335   0.620   0.414    0.035   30.129   10.2%
+vertical aggregate       41.574      2.905   2.049   0.899    0.053   47.480   16.1%
+tile store              110.861      4.621   7.670   1.020    0.142  124.314   42.1%
+gather scheduler          0.000      3.360   1.415   0.367    0.000    5.142    1.7%
+resample lane 0           0.000     11.455   9.319   5.593    0.000   26.367    8.9%
+resample lane 1           0.000      0.330   2.707   0.041    0.000    3.078    1.0%
+output merge              0.000      8.331   4.608   1.391    0.000   14.331    4.9%
+gain table                0.000      7.631   6.291   0.007    0.000   13.929    4.7%
+configuration crossing    0.000      0.285   0.005   0.006    0.000    0.296    0.1%
+ring interface            0.000      0.069   0.005   0.018    0.000    0.091    0.0%
+top level                 0.000      0.012   0.000   0.000    0.000    0.012    0.0%
+clock tree (shared)       0.000      0.000  15.183   0.000    0.000   15.183    5.1%
+total                   180.159     49.395  52.932  12.620    0.231  295.337  100.0%
+======================  =======  =========  ======  ======  =======  =======  ======
+
+A cell belongs to the unit whose instance prefix it carries. Synthesized logic without a prefix
+belongs to the unit whose registers, macros and clock gates its output reaches, and a clock cell
+to a unit only if every sink below it is in that unit. The shared trunk and the buffers that serve
+several units form the row "clock tree (shared)". The tile store's eight macros make it 42% of the
+block.
+
+Load enables
+~~~~~~~~~~~~
+
+A register has a load enable when, with scan off, its next state is its own output for some values
+of the other inputs (a flop with a DE pin, or a mux or AND-OR gate that feeds Q back to D, up to
+three gate levels back), or when a clock gate sits above it. Counter bits, whose next state can
+invert the output, are not counted. The load duty is the share of cycles in which the enable is
+asserted, from the enable net's duty in the activity file, averaged over the unit's recirculating
+registers. The gate duty is that of the clock gate's enable, and clock active is the share of
+cycles in which the gated registers see an edge.
+
+======================  =========  =============  =====  ======  ======  =========  =========  ============
+unit                    registers  recirculating  gated  either  share   load duty  gate duty  clock active
+======================  =========  =============  =====  ======  ======  =========  =========  ============
+pixel front end             1,622            415      0     415   25.6%      51.5%          -             -
+line buffer                   240              0      0       0    0.0%          -          -             -
+vertical aggregate            600              0      0       0    0.0%          -          -             -
+tile store                    947            343      0     343   36.2%       6.1%          -             -
+gather scheduler              699            607      0     607   86.8%      27.2%          -             -
+resample lane 0             3,113              0  3,113   3,113  100.0%          -      70.4%         70.4%
+resample lane 1             3,113              0  3,113   3,113  100.0%          -       2.4%          2.4%
+output merge                1,502          1,486      0   1,486   98.9%      10.2%          -             -
+gain table                  2,306          2,306    768   2,306  100.0%       0.0%       0.4%          0.4%
+configuration crossing         88             72      0      72   81.8%       9.1%          -             -
+ring interface                 50             29      0      29   58.0%       1.0%          -             -
+top level                       4              0      0       0    0.0%          -          -             -
+total                      14,284          5,258  6,994  11,484   80.4%      10.6%      32.5%         32.5%
+======================  =========  =============  =====  ======  ======  =========  =========  ============
+
+- 11,484 of the 14,284 registers (80.4%) have a load enable. 5,258 recirculate their output,
+  6,994 are gated, and the gain table's 768 staged registers are both.
+- Lane 0's gate is open in 70.4% of the cycles, as ``ch_valid`` is, and lane 1's in 2.4%, since the
+  workload keeps lane 1 mostly idle. Lane 1 still draws 2.7 mW of clock in front of its gate copies.
+- The gain table's 1,536 active registers and the output merge's held outputs run on the free
+  clock and load in 0.0% and 10.2% of the cycles, for 13.9 and 14.3 mW. Gating them would be the
+  largest saving in the standard cells, but it is an RTL change, and no design is changed for power
+  in this release.
+
 Hand-off views
 --------------
 
@@ -298,7 +434,7 @@ Times are in ns from the clock edge at the clock port, worst over the bits of ea
 hold are what data at the input port must meet around that edge, and clock-to-output is the late and
 early delay to the output port. The report is written to ``build/check/view_timing/``.
 
-The table is from the views of run R3, whose layout is that of R2. Each cell gives the
+The table is from the views of run R4. Each cell gives the
 model's figure, then the flat one. The last rows give the mean arrival of each clock at the block's
 registers. The port budgets count from it, so the DMA's and the detector's clocks must be balanced
 to the ``core_clk`` arrival at each corner. No model differs from the flat timing by more than
@@ -307,66 +443,65 @@ to the ``core_clk`` arrival at each corner. No model differs from the flat timin
 =====  ========================  ======================  =================  =================  =================
 Mode   Port                      Figure                  ss_100C_1v60 (ns)  tt_025C_1v80 (ns)  ff_n40C_1v95 (ns)
 =====  ========================  ======================  =================  =================  =================
-func   ``ch_data`` (core_clk)    clock to output, late   6.991 / 6.985      3.763 / 3.759      2.457 / 2.457
-func   ``ch_data`` (core_clk)    clock to output, early  5.177 / 5.178      2.819 / 2.822      1.846 / 1.847
-func   ``ch_ready`` (core_clk)   setup                   -0.850 / -0.850    -0.576 / -0.575    -0.469 / -0.469
-func   ``ch_ready`` (core_clk)   hold                    2.970 / 2.970      1.707 / 1.707      1.156 / 1.156
-func   ``pix_data`` (core_clk)   setup                   -0.915 / -0.915    -0.740 / -0.740    -0.583 / -0.583
-func   ``pix_data`` (core_clk)   hold                    2.967 / 2.967      1.754 / 1.754      1.202 / 1.202
-func   ``pix_ready`` (core_clk)  clock to output, late   5.796 / 5.791      3.191 / 3.192      2.102 / 2.102
-func   ``pix_ready`` (core_clk)  clock to output, early  5.129 / 5.129      2.796 / 2.797      1.839 / 1.840
-shift  ``scan_in`` (core_clk)    setup                   -2.098 / -2.098    -1.185 / -1.185    -0.804 / -0.804
-shift  ``scan_in`` (core_clk)    hold                    3.202 / 3.202      1.821 / 1.821      1.234 / 1.234
-shift  ``scan_in`` (ring_clk)    setup                   0.971 / 0.971      0.467 / 0.467      0.253 / 0.253
-shift  ``scan_in`` (ring_clk)    hold                    -0.511 / -0.511    -0.248 / -0.248    -0.129 / -0.129
-shift  ``scan_out`` (core_clk)   clock to output, late   6.845 / 6.838      3.728 / 3.725      2.433 / 2.433
-shift  ``scan_out`` (core_clk)   clock to output, early  5.240 / 5.244      2.886 / 2.888      1.916 / 1.916
-shift  ``scan_out`` (ring_clk)   clock to output, late   3.101 / 3.101      1.650 / 1.650      1.076 / 1.075
-shift  ``scan_out`` (ring_clk)   clock to output, early  2.610 / 2.612      1.380 / 1.381      0.916 / 0.916
-       ``core_clk``              mean arrival            4.021              2.247              1.496
-       ``ring_clk``              mean arrival            0.659              0.376              0.260
+func   ``ch_data`` (core_clk)    clock to output, late   7.030 / 7.023      3.782 / 3.779      2.469 / 2.469
+func   ``ch_data`` (core_clk)    clock to output, early  5.432 / 5.436      2.923 / 2.926      1.912 / 1.913
+func   ``ch_ready`` (core_clk)   setup                   -0.513 / -0.513    -0.486 / -0.486    -0.442 / -0.442
+func   ``ch_ready`` (core_clk)   hold                    2.615 / 2.615      1.550 / 1.550      1.069 / 1.069
+func   ``pix_data`` (core_clk)   setup                   -0.536 / -0.536    -0.570 / -0.570    -0.471 / -0.471
+func   ``pix_data`` (core_clk)   hold                    2.572 / 2.572      1.495 / 1.495      1.021 / 1.021
+func   ``pix_ready`` (core_clk)  clock to output, late   5.675 / 5.668      3.123 / 3.123      2.041 / 2.041
+func   ``pix_ready`` (core_clk)  clock to output, early  5.028 / 5.029      2.750 / 2.751      1.803 / 1.803
+shift  ``scan_in`` (core_clk)    setup                   -1.568 / -1.568    -0.885 / -0.885    -0.619 / -0.619
+shift  ``scan_in`` (core_clk)    hold                    3.081 / 3.081      1.746 / 1.746      1.146 / 1.146
+shift  ``scan_in`` (ring_clk)    setup                   1.002 / 1.002      0.488 / 0.488      0.270 / 0.270
+shift  ``scan_in`` (ring_clk)    hold                    -0.545 / -0.545    -0.270 / -0.270    -0.148 / -0.148
+shift  ``scan_out`` (core_clk)   clock to output, late   7.202 / 7.195      3.906 / 3.902      2.519 / 2.518
+shift  ``scan_out`` (core_clk)   clock to output, early  5.291 / 5.292      2.932 / 2.933      1.940 / 1.941
+shift  ``scan_out`` (ring_clk)   clock to output, late   3.320 / 3.320      1.746 / 1.746      1.121 / 1.121
+shift  ``scan_out`` (ring_clk)   clock to output, early  2.785 / 2.786      1.468 / 1.468      0.952 / 0.952
+       ``core_clk``              mean arrival            3.904              2.190              1.459
+       ``ring_clk``              mean arrival            0.617              0.350              0.238
 =====  ========================  ======================  =================  =================  =================
 
 Results
 -------
 
-The figures below are from run R2, built by the flow of commit abe84bb. Run R3, the release build of
-commit 18545b9, gave the same DEF and GDS byte for byte. Slack is at the slow corner for setup and
-the fast corner for hold. Timing through the SRAMs rests on their typical view and is an estimate.
+The figures below are from run R4, the release build of release 1.1. Slack is at the slow corner
+for setup and the fast corner for hold. Timing through the SRAMs rests on their typical view and
+the derate above, and is an estimate.
 
 ====================  ========  =======  =========  ===============  =========  ============
 Stage                 WNS (ns)  TNS      Hold (ns)  Overflow         Router     Wire (m)
                                 (ns)                (gcell edges)    DRC
 ====================  ========  =======  =========  ===============  =========  ============
-Placed                -0.176    -0.741
-Clock tree            +0.269    0        +0.100
-Global route          +0.163    0        +0.103     167                         5.92 (est.)
-Detailed route, est.  +0.159    0        +0.103
-Detailed route, ext.  -0.175    -0.222   +0.091                      0          4.48
-ECO                   +0.046    0        +0.098                      0          4.48
+Placed                -0.334    -1.793
+Clock tree            +0.107    0        +0.100
+Global route          +0.329    0        +0.101     85                          4.46
+Detailed route, est.  +0.309    0        +0.101
+Detailed route, ext.  +0.201    0        +0.069                      0          4.51
+ECO                   +0.203    0        +0.096                      0          4.51
 ====================  ========  =======  =========  ===============  =========  ============
 
-The extracted slack after detailed routing is negative on a few lane and scheduler paths, and the
-ECO stage repairs them on the routed database. Global routing leaves 167 edges over capacity, most
-of them by one or two tracks on met1 and met2 beside the lanes; detailed routing clears them with
-no violation. Sign-off's own extraction reads setup 0.11 ns better than the ECO stage:
+Global routing leaves 85 edges over capacity by one or two tracks, most of them on met1 and met2
+beside the lanes, and detailed routing clears them with no violation. Sign-off's own extraction
+reads setup 0.04 ns better than the ECO stage:
 
 ========================================  ==============
 Figure                                    Value
 ========================================  ==============
-setup slack, func, ss_100C_1v60           +0.154 ns
-hold slack, func, ff_n40C_1v95            +0.088 ns
-hold slack, func, ss_100C_1v60            +0.365 ns
-clock latency                             4.16 ns
-clock skew                                0.47 ns
-port register skew                        0.16 ns
+setup slack, func, ss_100C_1v60           +0.241 ns
+hold slack, func, ff_n40C_1v95            +0.092 ns
+hold slack, func, ss_100C_1v60            +0.351 ns
+clock latency                             4.08 ns
+clock skew                                0.52 ns
+port register skew                        0.14 ns
 router violations                         0
-wire length                               4,477,938 um
-vias                                      635,341
-cells as placed (no fill or tap)          71,556
+wire length                               4,511,055 um
+vias                                      631,066
+cells as placed (no fill or tap)          70,769
 utilization                               58.4%
 ========================================  ==============
 
-The clock tree leaves 157 instances of the three clock gates, 295 local drivers and 110 regions.
-Global routing adds 936 hold buffers, and antenna repair 97 diodes. DRC (236 rules of the kit's
-deck) and LVS pass on the GDS.
+The clock tree leaves 160 instances of the three clock gates, 291 local drivers and 129 regions,
+and adds 109 hold buffers. Global routing adds 567 hold buffers, and antenna repair 106 diodes
+and 71 repeaters. DRC (236 rules of the kit's deck) and LVS pass on the GDS.

@@ -72,10 +72,21 @@ make target                 checks                                              
                                                                                     rectangle or a pin and one blockage
                                                                                     removed, a missing abstract, one
                                                                                     without met4 blockage, an empty map
+``abstract-route``          a 40-bit chip bus crosses the abstract in its slots     the fully blocked abstract, R0 half
+                            in R0, MX, MY and R180, every net routed, no router     a pitch off the grid, MY at the R0
+                            violation, no met4 outside a slot over the block        origin, a bus net cut in two, a
+                                                                                    missing router report
+``macro-timing``            worst setup and hold of macro read data, macro inputs   a figure line cut short, a negative
+                            and other paths at each mode and corner, on sign-off's  slack
+                            parasitics
+``power-breakdown``         power by group and unit sums to sign-off's total        a power table cut short, a row
+                            within 0.05 mW, every instance assigned                 without its total, a report total
+                                                                                    0.1 mW higher
 =========================== ======================================================= ====================================
 
 Each check has a target of the same name with ``-selftest`` appended, and ``checks-selftest`` runs
-them all. A self-test passes only when the check fails on its damaged copy for the damage made,
+them all. ``macro-timing`` and ``power-breakdown`` read sign-off's own outputs, so they and their
+self-tests run after a whole sign-off. A self-test passes only when the check fails on its damaged copy for the damage made,
 which it finds in the check's report. ``reset-sim-netlist`` runs the reset simulation on the scan
 netlist as well.
 
