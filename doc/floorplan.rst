@@ -206,7 +206,7 @@ The derivation gives about 14.1 + 1.2 = 15.3 mV (0.85%) per rail, and at most 28
 whole width, the met5 part would fall to 14.1 x 2.06 / 2.77 = 10.5 mV, so the true figure should lie
 between about 11.7 and 15.3 mV.
 
-Run R4 measures 13.0 mV (0.72%) on ``VDD`` and 12.2 mV (0.68%) on ``VSS``, inside that range. The
+Run R4 measures 13.0 mV (0.72%) on ``VDD`` and 12.1 mV (0.67%) on ``VSS``, inside that range. The
 rails carry part of the current between the macro columns, and ``VSS`` has one more strap. Both
 rails are well within the 3% of the specification, so the grid stays as it is.
 

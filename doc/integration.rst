@@ -53,7 +53,7 @@ Supply
   squares, on the same y and at least as wide, from both the west and the east edge. Each strap end
   carries about 1 mA at the workload. A strap fed from one edge alone would drop about four times
   as much at its far end, so both edges must be fed.
-- The block's own static drop from its strap ends is 13.0 mV (0.72%) on ``VDD`` and 12.2 mV (0.68%)
+- The block's own static drop from its strap ends is 13.0 mV (0.72%) on ``VDD`` and 12.1 mV (0.67%)
   on ``VSS`` at the workload's 294.6 mW (sign-off, run R4). The derivation in ``doc/floorplan.rst``
   (section Power grid) gives 0.85%, and 1.6% at most. Of the 3% per rail of the specification, the
   chip grid's drop to the block's edges may therefore take 2.2%, or 1.4% if the bound is used, since

@@ -78,3 +78,13 @@ database.
      - 0 router, 0 deck
      - 877,692 cells, 3,699,000 macros
      - ``r3_signoff.rst``
+   * - R4
+     - 3ab89ae
+     - GDS, views and whole sign-off from a clean checkout
+     - +0.241 (sign-off)
+     - 0.0
+     - +0.092 (ff)
+     - 85 edges at global route
+     - 0 router, 0 deck
+     - 878,153 cells, 3,699,000 macros
+     - ``r4_signoff.rst``
