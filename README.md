@@ -8,33 +8,33 @@ It is one flat block in sky130hd at 106 MHz with 13 SRAM macros.
 
 ![Layout](doc/layout.png)
 
-The picture shows the layout of release 1.0 (run R3, the same DEF as run R2) without its filler
-cells, drawn by `make picture`: the tile-store banks in two rows at the top, the line and
+The picture shows the layout of release 1.1 (run R4) without its filler cells, drawn by
+`make picture`: the tile-store banks in two rows at the top, the line and
 partial-sum macros at the south-west, the lanes in the strips between the macro rows and the front
 end east of the lower macros.
 
 ## Targets and results
 
-Figures are sign-off's on run R3 (`make signoff` from a clean checkout of commit 18545b9, RTL
-frozen at commit 999205d) unless the row names the project's own check. R3's layout is byte for
-byte that of run R2. Run records are in [runs/](runs/runs.rst).
+Figures are sign-off's on run R4 (`make signoff` from a clean checkout of commit 3ab89ae, RTL
+frozen at commit 999205d) unless the row names the project's own check. Run records are in
+[runs/](runs/runs.rst).
 
 | target | limit | measured | check |
 |---|---|---|---|
-| core clock | 106 MHz (9.433 ns) at ss_100C_1v60, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.154 ns (func), +6.86 ns (shift) | sign-off `slack` |
-| hold | ff_n40C_1v95, 50 ps uncertainty | +0.088 ns | sign-off `slack` |
+| core clock | 106 MHz (9.433 ns) at ss_100C_1v60, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.241 ns (func), +6.80 ns (shift); macro read data +1.765 ns with the macro derated 2.70 late | sign-off `slack` |
+| hold | ff_n40C_1v95, 50 ps uncertainty | +0.092 ns; macro inputs +0.141 ns with the macro derated 0.65 early | sign-off `slack` |
 | ring clock | 25 MHz, asynchronous | met; crossings bounded by 9.433 ns | sign-off `slack`, `crossings`, `constrained` |
-| port budgets | pix 3.4 ns, ch 5.1 ns, ring 16 ns, scan 4.7 / 16 ns | met; port register skew 0.158 ns | sign-off `sdc`, `clocks` |
+| port budgets | pix 3.4 ns, ch 5.1 ns, ring 16 ns, scan 4.7 / 16 ns | met; port register skew 0.137 ns | sign-off `sdc`, `clocks` |
 | modes and corners | func and shift, ss / tt / ff | 42 of 42 slack items pass | sign-off `slack`, `corners` |
-| clock insertion delay | 4.5 ns | 4.31 ns at ss, 2.39 at tt, 1.59 at ff | own `make check-clock-tree` |
-| clock skew | 0.6 ns over registers and macro clock pins | 0.394 ns at ss, 0.211 at tt, 0.139 at ff | own `make check-clock-tree` |
+| clock insertion delay | 4.5 ns | 4.25 ns at ss, 2.37 at tt, 1.57 at ff | own `make check-clock-tree` |
+| clock skew | 0.6 ns over registers and macro clock pins | 0.446 ns at ss, 0.248 at tt, 0.159 at ff | own `make check-clock-tree` |
 | outline | 1.4:1 at 58%, die at most 8,184,400 um2 (frozen) | core 3,335.46 x 2,382.72 um, die 3,375.70 x 2,424.49 um (8,184,351 um2), 58.4% | sign-off `placement`, `goals`, own `make check-floorplan` |
-| size | about 93,000 instances, 13 macros (estimate) | 71,556 cells as placed, 60,495 synthesized, 13 macros (by unit in doc/specification.rst, Size) | sign-off `size`, `placement`, `make unit-cells` |
+| size | about 93,000 instances, 13 macros (estimate) | 70,769 cells as placed, 60,515 synthesized, 13 macros (by unit in doc/specification.rst, Size) | sign-off `size`, `placement`, `make unit-cells` |
 | layers | signals met1 to met4, met5 for power | met5 signal wire 0 um | sign-off `routing` |
-| reserved met4 tracks | no block shape on every fourth track | 0 shapes on 3,401 stretches; abstract open in a 0.9 um slot on each | own `make check-routed`, `make check-abstract` |
-| clock trunks | met3 and met4 only | 0 segments below met3 on 1,813 trunk nets | own `make check-routed` |
-| padding | one site beside scan flops and cells of 4+ inputs | 0 of 22,190 listed cells without it | own `make check-routed` |
-| static IR drop | 3% per rail, 8 mW per macro | 0.069% (1.24 mV) at 294.6 mW with every met5 strap as a supply; about 0.85% (1.6% at most) fed from the edge pins, derived in doc/floorplan.rst; estimates, since the SRAM view is typical only | sign-off `power`, `ir` |
+| reserved met4 tracks | no block shape on every fourth track | 0 shapes on 3,401 stretches; abstract open in a 0.9 um slot on each; a 40-bit chip bus routed across the abstract in R0, MX, MY and R180 with 0 violations | own `make check-routed`, `make check-abstract`, `make abstract-route` |
+| clock trunks | met3 and met4 only | 0 segments below met3 on 1,566 trunk nets | own `make check-routed` |
+| padding | one site beside scan flops and cells of 4+ inputs | 0 of 22,195 listed cells without it | own `make check-routed` |
+| static IR drop | 3% per rail, 8 mW per macro | 0.72% (13.0 mV) on VDD, 0.67% (12.1 mV) on VSS at 295.3 mW, fed from the strap ends on the west and east edges (0.85% derived in doc/floorplan.rst); estimates, since the SRAM view is typical only | sign-off `power`, `ir` |
 | routing | no DRC marker, no open or short | 0 router violations, 0 opens, 0 shorts | sign-off `routing` |
 | antennas | kit rules | 0 nets | sign-off `antenna` |
 | DRC | kit deck, no marker | 0 markers over 236 rules | sign-off `drc` |
@@ -50,30 +50,32 @@ byte that of run R2. Run records are in [runs/](runs/runs.rst).
 
 ## Status
 
-Release 1.0 rests on commit 18545b9. Run R3, one `make signoff` from a clean checkout
-of that commit into an empty build folder, ended in SIGNOFF PASS with all 30 applicable checks
-passed in both modes and at the three corners and the frozen outline within its goal, and all 11
-steps of that run passed, the project's 8 own checks among them. The RTL and the outline are frozen
-(RTL at commit 999205d), and no item is pending.
+Release 1.1 rests on commit 3ab89ae. Run R4, one `make signoff` from a clean checkout of that
+commit into an empty build folder, ended in SIGNOFF PASS with all 30 applicable checks passed in
+both modes and at the three corners, and all 14 steps of that run passed, the project's own checks
+among them ([runs/r4_signoff.rst](runs/r4_signoff.rst)). The RTL and the outline are frozen (RTL at
+commit 999205d), and no item is pending. Release 1.0 stays reproducible from its own commit.
 
 | version | commit | sign-off run | what changed |
 |---|---|---|---|
 | 1.0 | 18545b9 | R3, SIGNOFF PASS | first release: the layout of R2; abstract with met4 slots on the reserved tracks; timing models of `func` and `shift` at three corners; scan description; one hand-off folder with a manifest |
+| 1.1 | 3ab89ae | R4, SIGNOFF PASS | macro derated like the kit's cells (2.70 late, 0.65 early); supply pins only at the met5 strap ends, so sign-off measures the drop from the edges (0.72%); trial route of a chip bus through the abstract; power by group and unit; a new layout from the same RTL and floorplan |
 
 Estimates and limits of what was checked:
 
 - Timing, power and IR drop through the SRAMs rest on the macro's typical-only Liberty and are
-  estimates.
-- Sign-off's IR figure takes each met5 strap as a supply over its whole length. Fed from its edge
-  pins, as the chip will feed it, the block drops about 0.85% per rail by derivation
-  (doc/floorplan.rst); no tool run measures that figure.
+  estimates. The SDC derates the macro by the kit's own spread between corners
+  (doc/physical.rst, Macro derate), and its hold checks keep their typical value.
 - The routed netlist is proved equal to the placed one, and the placed one to the RTL. A direct
   proof of the routed netlist against the RTL ends without an answer (doc/verification.rst).
 - Mutants 20 and 27 survive and cannot change an output (doc/verification.rst). Run `lane_refusal`
   catches mutant 2 for any fill or issue timing from 12 cycles earlier to 11 cycles later.
-- The design holds 71,556 cells as placed against an estimate of 93,000 with `LANES` at its
+- The design holds 70,769 cells as placed against an estimate of 93,000 with `LANES` at its
   maximum of 2 (doc/specification.rst, Size).
-- No chip-level route through the abstract's met4 slots has been tried.
+- Only 44 reserved stretches run over the whole height of the block, so at most 44 chip nets can
+  cross it on met4; the others end at macro halos (doc/integration.rst, Reserved met4 tracks). The
+  trial route needs the global router without capacity limits to keep the bus in the slots.
+- Current density on the grid is not judged by sign-off and has no check of the project's own.
 
 CI (`make ci`) runs the flow at full size to the GDS and the views on every landing; its figures
 are the ones above, since the flow repeats exactly.
@@ -87,16 +89,19 @@ The test command, which CI runs from a clean checkout through `.ci/run`, is
 It runs the function checks of sign-off (design, bench, coverage and mutants), the flow at full
 size through the GDS and the hand-off views, sign-off's layout and timing checks on the routed
 design, the routed-database, abstract and clock-tree checks, the floorplan and scan check and its
-self-test, the early sign-off on the placed design, and the equivalence proofs from the RTL to the
-routed netlist with their self-test, and ends with a count of passed and failed steps.
+self-test, the trial route of a chip bus through the abstract, the early sign-off on the placed
+design, and the equivalence proofs from the RTL to the routed netlist with their self-test, and
+ends with a count of passed and failed steps.
 
 `make signoff` rebuilds the block from the RTL to the GDS and the hand-off views, tables the
-models against the routed block, and runs the whole sign-off and the project's own checks. It runs
-outside CI.
+models against the routed block, runs the whole sign-off, then the slack by path class
+(`make macro-timing`) and the power breakdown (`make power-breakdown`) on sign-off's own outputs,
+and the project's own checks. It runs outside CI.
 
 Other targets: `make place`, `make route`, `make final` (GDS and views), `make views`,
 `make view-timing`, `make unit-cells`, `make check-floorplan`, `make check-routed`,
-`make check-abstract`, `make check-clock-tree`, `make scan-shift`, `make reset-sim`,
+`make check-abstract`, `make abstract-route`, `make macro-timing`, `make power-breakdown`,
+`make check-clock-tree`, `make scan-shift`, `make reset-sim`,
 `make reset-sim-netlist`, `make equivalence`, `make targets` and `make checks-selftest`. `build/`
 may be a link to a cache folder; every stage reruns when the content of its inputs changes.
 
