@@ -89,3 +89,14 @@ min = 99.0
 [[goal]]
 figure = "die_area_um2"
 max = 8184400.0
+
+# Power on the testbench's workload at the signed-off period, 8 mW per macro included
+[[goal]]
+figure = "power_mw"
+max = 250.0
+
+# Clock network and registers of the same run, apart from the macros' typical-only view
+[[goal]]
+figure = "clock_register_power_mw"
+value = "clock_power_mw + sequential_power_mw"
+max = 85.0
