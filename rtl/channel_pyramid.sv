@@ -87,6 +87,7 @@ module channel_pyramid #(
   pixel_front_end u_pixel_front_end (
     .clock              (core_clk),
     .reset_n            (core_reset_n),
+    .test_enable        (scan_en),
     .pix_valid          (pix_valid),
     .pix_ready          (pix_ready),
     .pix_data           (pix_data),
@@ -125,6 +126,7 @@ module channel_pyramid #(
   line_buffer u_line_buffer (
     .clock         (core_clk),
     .reset_n       (core_reset_n),
+    .test_enable   (scan_en),
     .lb_valid      (lb_valid),
     .lb_column     (lb_column),
     .lb_pixels     (lb_pixels),
@@ -150,6 +152,7 @@ module channel_pyramid #(
   vertical_aggregate u_vertical_aggregate (
     .clock              (core_clk),
     .reset_n            (core_reset_n),
+    .test_enable        (scan_en),
     .column_valid       (column_valid),
     .column_index       (column_index),
     .column_sums        (column_sums),
@@ -183,6 +186,7 @@ module channel_pyramid #(
   tile_store u_tile_store (
     .clock              (core_clk),
     .reset_n            (core_reset_n),
+    .test_enable        (scan_en),
     .fill_valid         (fill_valid),
     .fill_column        (fill_column),
     .fill_data          (fill_data),
@@ -230,6 +234,7 @@ module channel_pyramid #(
   ) u_gather_scheduler (
     .clock              (core_clk),
     .reset_n            (core_reset_n),
+    .test_enable        (scan_en),
     .row_complete       (row_complete),
     .row_frame_last     (row_frame_last),
     .row_frame_first    (row_frame_first),
@@ -380,6 +385,7 @@ module channel_pyramid #(
   ) u_output_merge (
     .clock            (core_clk),
     .reset_n          (core_reset_n),
+    .test_enable      (scan_en),
     .result_valid     (result_valid),
     .result_data      (result_data),
     .result_x         (result_x),
@@ -425,6 +431,7 @@ module channel_pyramid #(
     .clock         (core_clk),
     .staged_clock  (staged_clock),
     .reset_n       (core_reset_n),
+    .test_enable   (scan_en),
     .gain_write    (gain_write),
     .gain_address  (gain_address),
     .gain_value    (gain_value),

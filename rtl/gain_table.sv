@@ -5,6 +5,7 @@ module gain_table #(
   input  logic                       clock,
   input  logic                       staged_clock,    // gated by gain_write
   input  logic                       reset_n,
+  input  logic                       test_enable,
   input  logic                       gain_write,
   input  logic [5:0]                 gain_address,
   input  logic [11:0]                gain_value,

@@ -4,6 +4,7 @@ module gather_scheduler #(
 ) (
   input  logic       clock,
   input  logic       reset_n,
+  input  logic       test_enable,
 
   input  logic       row_complete,
   input  logic       row_frame_last,

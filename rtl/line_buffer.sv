@@ -2,6 +2,7 @@
 module line_buffer (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        test_enable,
 
   input  logic        lb_valid,
   input  logic [8:0]  lb_column,
@@ -99,6 +100,8 @@ module line_buffer (
   // MACROS
   sram_512x32 u_line0 (
     .clock       (clock),
+    .reset_n     (reset_n),
+    .test_enable (test_enable),
     .enable0     (line0_write_enable),
     .write0      (1'b1),
     .mask0       (4'b1111),
@@ -112,6 +115,8 @@ module line_buffer (
 
   sram_512x32 u_line1 (
     .clock       (clock),
+    .reset_n     (reset_n),
+    .test_enable (test_enable),
     .enable0     (line1_write_enable),
     .write0      (1'b1),
     .mask0       (4'b1111),

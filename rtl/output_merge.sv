@@ -4,6 +4,7 @@ module output_merge #(
 ) (
   input  logic                        clock,
   input  logic                        reset_n,
+  input  logic                        test_enable,
   input  logic [LANES-1:0]            result_valid,
   input  logic [LANES-1:0][63:0]      result_data,
   input  logic [LANES-1:0][8:0]       result_x,

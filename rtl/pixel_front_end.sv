@@ -2,6 +2,7 @@
 module pixel_front_end (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        test_enable,
 
   // PIXEL INPUT
   input  logic        pix_valid,

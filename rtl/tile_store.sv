@@ -2,6 +2,7 @@
 module tile_store (
   input  logic             clock,
   input  logic             reset_n,
+  input  logic             test_enable,
 
   input  logic             fill_valid,
   input  logic [8:0]       fill_column,
@@ -119,6 +120,8 @@ module tile_store (
   // MACROS
   sram_512x32 u_bank0_lo (
     .clock       (clock),
+    .reset_n     (reset_n),
+    .test_enable (test_enable),
     .enable0     (port0_enable[0]),
     .write0      (port0_write[0]),
     .mask0       (4'hf),
@@ -132,6 +135,8 @@ module tile_store (
 
   sram_512x32 u_bank0_hi (
     .clock       (clock),
+    .reset_n     (reset_n),
+    .test_enable (test_enable),
     .enable0     (port0_enable[0]),
     .write0      (port0_write[0]),
     .mask0       (4'hf),
@@ -145,6 +150,8 @@ module tile_store (
 
   sram_512x32 u_bank1_lo (
     .clock       (clock),
+    .reset_n     (reset_n),
+    .test_enable (test_enable),
     .enable0     (port0_enable[1]),
     .write0      (port0_write[1]),
     .mask0       (4'hf),
@@ -158,6 +165,8 @@ module tile_store (
 
   sram_512x32 u_bank1_hi (
     .clock       (clock),
+    .reset_n     (reset_n),
+    .test_enable (test_enable),
     .enable0     (port0_enable[1]),
     .write0      (port0_write[1]),
     .mask0       (4'hf),
@@ -171,6 +180,8 @@ module tile_store (
 
   sram_512x32 u_bank2_lo (
     .clock       (clock),
+    .reset_n     (reset_n),
+    .test_enable (test_enable),
     .enable0     (port0_enable[2]),
     .write0      (port0_write[2]),
     .mask0       (4'hf),
@@ -184,6 +195,8 @@ module tile_store (
 
   sram_512x32 u_bank2_hi (
     .clock       (clock),
+    .reset_n     (reset_n),
+    .test_enable (test_enable),
     .enable0     (port0_enable[2]),
     .write0      (port0_write[2]),
     .mask0       (4'hf),
@@ -197,6 +210,8 @@ module tile_store (
 
   sram_512x32 u_bank3_lo (
     .clock       (clock),
+    .reset_n     (reset_n),
+    .test_enable (test_enable),
     .enable0     (port0_enable[3]),
     .write0      (port0_write[3]),
     .mask0       (4'hf),
@@ -210,6 +225,8 @@ module tile_store (
 
   sram_512x32 u_bank3_hi (
     .clock       (clock),
+    .reset_n     (reset_n),
+    .test_enable (test_enable),
     .enable0     (port0_enable[3]),
     .write0      (port0_write[3]),
     .mask0       (4'hf),

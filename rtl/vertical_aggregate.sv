@@ -2,6 +2,7 @@
 module vertical_aggregate (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        test_enable,
 
   // COLUMNS
   input  logic        column_valid,
@@ -119,6 +120,8 @@ module vertical_aggregate (
   // MACROS
   sram_512x32 u_partial0 (
     .clock       (clock),
+    .reset_n     (reset_n),
+    .test_enable (test_enable),
     .enable0     (write_enable),
     .write0      (1'b1),
     .mask0       (4'b1111),
@@ -132,6 +135,8 @@ module vertical_aggregate (
 
   sram_512x32 u_partial1 (
     .clock       (clock),
+    .reset_n     (reset_n),
+    .test_enable (test_enable),
     .enable0     (write_enable),
     .write0      (1'b1),
     .mask0       (4'b1111),
@@ -145,6 +150,8 @@ module vertical_aggregate (
 
   sram_512x32 u_partial2 (
     .clock       (clock),
+    .reset_n     (reset_n),
+    .test_enable (test_enable),
     .enable0     (write_enable),
     .write0      (1'b1),
     .mask0       (4'b1111),
