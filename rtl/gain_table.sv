@@ -21,8 +21,12 @@ module gain_table #(
   localparam logic [11:0] UNITY = 12'h400;
 
   logic [11:0] staged [64];
-  logic [11:0] active [2][64];
+  // verilator lint_off MULTIDRIVEN
+  logic [11:0] active [2][64];      // each bank on its own gated clock
+  // verilator lint_on MULTIDRIVEN
   logic        copy;
+  logic [1:0]  bank_clock_enable;
+  logic [1:0]  bank_clock;
 
   assign copy = frame_start && commit_armed;
 
@@ -39,19 +43,32 @@ module gain_table #(
 
   // ACTIVE BANKS
   // The copy fills the bank not in use, so footprints of the previous frame keep their gains.
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      for (int bank = 0; bank < 2; bank++) begin
-        for (int entry = 0; entry < 64; entry++) begin
-          active[bank][entry] <= UNITY;
+  // Each bank gate also opens in reset. A simulator that starts in reset sees no reset edge, and
+  // the flops then take their 0x400 reset value only on a clock edge.
+  generate
+    for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+      assign bank_clock_enable[bank] = (copy && active_select != 1'(bank)) || !reset_n;
+
+      clock_gate u_bank_gate (
+        .clock       (clock),
+        .enable      (bank_clock_enable[bank]),
+        .test_enable (test_enable),
+        .gated_clock (bank_clock[bank])
+      );
+
+      always_ff @(posedge bank_clock[bank] or negedge reset_n) begin
+        if (!reset_n) begin
+          for (int entry = 0; entry < 64; entry++) begin
+            active[bank][entry] <= UNITY;
+          end
+        end else begin
+          for (int entry = 0; entry < 64; entry++) begin
+            active[bank][entry] <= staged[entry];
+          end
         end
       end
-    end else if (copy) begin
-      for (int entry = 0; entry < 64; entry++) begin
-        active[!active_select][entry] <= staged[entry];
-      end
     end
-  end
+  endgenerate
 
   // COMMIT
   // A gain write in the cycle of the copy lands after the copy and leaves it in place.

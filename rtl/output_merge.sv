@@ -37,12 +37,14 @@ module output_merge #(
   } location_t;
 
   location_t       incoming [LANES];
-  location_t       queue [16];
+  // verilator lint_off MULTIDRIVEN
+  location_t       queue [16];        // each entry on its own gated clock
+  logic [15:0]     frame_end_flags;   // kept apart from the entries to give ch_eof a reset
+  // verilator lint_on MULTIDRIVEN
   location_t       even_data;
   location_t       odd_data;
   location_t       head;
   location_t       held;
-  logic [15:0]     frame_end_flags;   // kept apart from the entries to give ch_eof a reset
   logic            even_frame_end;
   logic            odd_frame_end;
   logic            head_frame_end;
@@ -64,6 +66,8 @@ module output_merge #(
   logic [7:0]      service_time_next;
   logic [7:0]      frames_completed_next;
   logic            frame_taken;          // counted a cycle late, away from ch_ready
+  logic [15:0]     entry_write;
+  logic [15:0]     entry_clock;
 
   // ARRIVALS
   always_comb begin
@@ -103,14 +107,23 @@ module output_merge #(
   // QUEUE
   // Every arrival is written, even one that goes straight to the output and is popped in the
   // same cycle. This keeps ch_ready off the data path.
-  always_ff @(posedge clock) begin
-    for (int entry = 0; entry < 16; entry++) begin
-      if ((first_valid && write_pointer == entry[3:0]) || (second_valid && second_pointer == entry[3:0])) begin
-        queue[entry] <= entry[0] ? odd_data : even_data;
-        frame_end_flags[entry] <= entry[0] ? odd_frame_end : even_frame_end;
+  generate
+    for (genvar entry = 0; entry < 16; entry++) begin : g_entry
+      assign entry_write[entry] = (first_valid && write_pointer == 4'(entry)) || (second_valid && second_pointer == 4'(entry));
+
+      clock_gate u_entry_gate (
+        .clock       (clock),
+        .enable      (entry_write[entry]),
+        .test_enable (test_enable),
+        .gated_clock (entry_clock[entry])
+      );
+
+      always_ff @(posedge entry_clock[entry]) begin
+        queue[entry] <= entry % 2 == 1 ? odd_data : even_data;
+        frame_end_flags[entry] <= entry % 2 == 1 ? odd_frame_end : even_frame_end;
       end
     end
-  end
+  endgenerate
 
   // ch_ready arrives late from the detector, so every register it steers has both outcomes ready
   assign load = !ch_valid || ch_ready;
