@@ -386,3 +386,4 @@ clean:
 
 include ci.mk
 include checks.mk
+include checks_stall.mk

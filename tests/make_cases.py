@@ -306,6 +306,51 @@ def backpressure():
     return case
 
 
+# Output rows whose lower map row is complete while the last map row is still coming in can
+# leave before the frame's eof.
+def locations_before_eof(width, height):
+    map_width = width // 4
+    map_height = (height + 3) // 4
+    total = 0
+    for scale, step in enumerate(model.STEPS):
+        columns, rows = model.grid_size(map_width, map_height, scale)
+        total += columns * sum(1 for row in range(rows) if (row * step) >> 12 <= map_height - 3)
+    return total
+
+
+# Short frames whose beats go singly or in bursts of two or three. Each burst is held until
+# its share of the locations that the previous frame sends after its eof has left, so the
+# line, partial-sum and fill ports idle right after most accesses. Only a frame's last line
+# passes the front end at full rate, on the flush. The bench runs the case as backpressure,
+# so that random ch_ready also stops the lanes right after their reads. Every frame after
+# the first has at least 1.5 such locations per beat before it, because with fewer the
+# input falls behind the output at that ready rate and the holds no longer split it.
+def port_idle():
+    case = Case("port_idle", 11)
+    previous_first = 0
+    previous_count = 0
+    for index, (width, height) in enumerate([(512, 1), (128, 12), (256, 1), (64, 16), (256, 1),
+                                             (128, 8), (512, 1), (256, 8), (384, 1), (192, 4)]):
+        beats = lines_to_beats(picture_lines(case.rng, width, height), index % 2)
+        beats[-1].eof = 1
+        count = len(model.frame_locations(model.split_frames(beats).frames[0]))
+
+        # Burst holds
+        start = 0
+        while previous_count > 0 and start < len(beats):
+            size = int(case.rng.choice([1, 1, 1, 2, 2, 3]))
+            share = -(-previous_count * min(start + size, len(beats)) // len(beats))
+            for beat in beats[start:start + size]:
+                beat.hold = previous_first + share
+            start += size
+
+        case.add(beats)
+        early = locations_before_eof(width, height)
+        previous_first += previous_count + early
+        previous_count = count - early
+    return case
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     with open(CASES / "gains.hex", "w") as handle:
@@ -313,7 +358,7 @@ def main():
         for table in GAINS:
             handle.write("".join("%03x\n" % value for value in table))
     for make in [workload, back_to_back, geometry, core_reset, ring_reset, ring_registers,
-                 gains, malformed, backpressure, lane_refusal]:
+                 gains, malformed, backpressure, lane_refusal, port_idle]:
         make().write()
 
 
