@@ -145,17 +145,38 @@ proc cluster_sinks {sinks parts rounds} {
     return $groups
 }
 
+# RAISED GATES
+# A gate above more registers than a set count is raised to the region level: its registers get
+# plain local drivers, grouped into regions of their own, and a copy of the gate stands in place
+# of each such region's buffer. While the gate is closed, the local drivers and their wires below
+# it are still. Smaller gates are copied into every local group that holds their registers.
+set raised_gates [dict create]
+set gate_sinks [dict create]
+foreach sink $sinks {
+    set gate [lindex $sink 3]
+    if {$gate ne ""} {
+        dict incr gate_sinks $gate
+    }
+}
+dict for {gate count} $gate_sinks {
+    if {$count >= $clock_raised_gate_sinks} {
+        dict set raised_gates $gate {}
+        puts "raised clock gate [$gate getName]: $count sinks"
+    }
+}
+
 # LOCAL DRIVERS
 # In each group the ungated registers get a buffer and each clock gate a copy of its own, at the
 # centroid of what it drives. The original gate serves the first group that needs it. A gated
-# register is then no deeper in the tree than a free one. A macro clock pin gets a buffer of its
-# own beside it, since a local tree would reach across the macro to it.
+# register is then no deeper in the tree than a free one. A raised gate's registers get a buffer
+# whose input the gate's region copy drives later. A macro clock pin gets a buffer of its own
+# beside it, or its port gate there, since a local tree would reach across the macro to it.
 set copies 0
 set gate_used [dict create]
 set local_nets {}
 
 proc local_drivers {name sinks} {
-    global clock_net clock_trunk_buffer block copies gate_used local_nets
+    global clock_net clock_trunk_buffer block copies gate_used local_nets raised_gates
     set free {}
     set gated [dict create]
     foreach sink $sinks {
@@ -175,6 +196,13 @@ proc local_drivers {name sinks} {
         lappend local_nets $output
     }
     dict for {gate members} $gated {
+        if {[dict exists $raised_gates $gate]} {
+            lassign [drive_with_buffer $clock_net [lmap member $members { lindex $member 2 }] \
+                $clock_trunk_buffer "[$gate getName]_${name}_local" [centroid $members]] input output
+            dict lappend raised_gates $gate $input
+            lappend local_nets $output
+            continue
+        }
         if {![dict exists $gate_used $gate]} {
             dict set gate_used $gate 1
             set copy $gate
@@ -212,6 +240,14 @@ foreach area_sinks [split_sinks $sinks $clock_areas] {
     foreach sink $area_sinks {
         set iterm [lindex $sink 2]
         if {[[[$iterm getInst] getMaster] isBlock]} {
+            set gate [lindex $sink 3]
+            if {$gate ne ""} {
+                # Each macro port has a gate of its own, which goes beside the pin.
+                dict set gate_used $gate 1
+                place_at $gate [lrange $sink 0 1]
+                lappend inputs [$gate findITerm CLK]
+                continue
+            }
             set name clock_macro_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]
             lappend inputs [lindex [drive_with_buffer $clock_net [list $iterm] $clock_pad_buffer $name \
                 [lrange $sink 0 1]] 0]
@@ -239,7 +275,65 @@ foreach area_sinks [split_sinks $sinks $clock_areas] {
         }
     }
 }
-puts "clock gates: $copies copies, [llength $local_nets] local drivers in [llength $region_plans] regions"
+
+# Each raised gate's local drivers are grouped by place into regions as above. The gate itself
+# serves the first region and a copy of the stronger master each further one. A raised region goes
+# into the plan list right after the nearest ordinary region, so that it joins that region's fanout
+# group, and its gate is placed with the trunk below.
+proc nearest_plan {plans point} {
+    lassign $point x y
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach plan $plans {
+        lassign [lindex $plan 1] px py
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    return $best
+}
+
+set raised_regions 0
+dict for {gate inputs} $raised_gates {
+    set points [lmap input $inputs { list {*}[box_centre [[$input getInst] getBBox]] $input }]
+    set region 0
+    foreach band [split_bands $points $clock_band_gap] {
+        set parts [expr {int(ceil([llength $band] / double($clock_region_drivers)))}]
+        foreach cluster [cluster_sinks $band $parts $clock_cluster_rounds] {
+            set point [centroid $cluster]
+            set name "[$gate getName]_region[incr region]"
+            if {$region == 1} {
+                set copy $gate
+                $copy swapMaster [$db findMaster $clock_raised_gate_master]
+                set output [[$copy findITerm GCLK] getNet]
+            } else {
+                set copy [odb::dbInst_create $block [$db findMaster $clock_raised_gate_master] $name]
+                foreach pin {CLK GATE SCE} {
+                    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                }
+                set output [odb::dbNet_create $block "${name}_gated"]
+                $output setSigType CLOCK
+                [$copy findITerm GCLK] connect $output
+                incr copies
+            }
+            foreach point_input $cluster {
+                set input [lindex $point_input 2]
+                $input disconnect
+                $input connect $output
+            }
+            place_at $copy $point
+            set plan [list clock_raised[incr raised_regions] $point [list [$copy findITerm CLK]] raised]
+            set after [nearest_plan $region_plans $point]
+            set region_plans [linsert $region_plans [expr {$after + 1}] $plan]
+        }
+    }
+}
+puts "clock gates: $copies copies, [dict size $raised_gates] raised in $raised_regions regions,\
+    [llength $local_nets] local drivers in [llength $region_plans] regions"
 
 # TRUNK
 # The entry buffer stands just north of the core_clk pin at the south centre and drives the root
@@ -272,9 +366,22 @@ for {set fanout 0} {$fanout < $clock_fanouts} {incr fanout} {
     set fanout_net [lindex [drive_with_buffer $driver_net $inputs $clock_trunk_buffer clock_fanout$fanout \
         $fanout_point] 1]
     foreach plan $plans {
-        lassign $plan name point inputs
+        lassign $plan name point inputs kind
+        set driver_point [toward $fanout_point $point $clock_driver_offset]
+        if {$kind eq "raised"} {
+            # A raised gate's copy stands where the region driver would, beside the fanout buffer,
+            # and drives only a buffer of the driver's size next to it. That buffer sends the long
+            # wire out to the region's local drivers. The gate is then as deep as a region driver,
+            # and while it is closed, the long wire is still as well.
+            set gate [[lindex $inputs 0] getInst]
+            place_at $gate $driver_point
+            set gated_net [[$gate findITerm GCLK] getNet]
+            set loads [lmap iterm [$gated_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+            drive_with_buffer $gated_net $loads $clock_trunk_buffer $name $driver_point
+            continue
+        }
         set region_driver [lindex [drive_with_buffer $fanout_net $inputs $clock_trunk_buffer \
-            ${name}_driver [toward $fanout_point $point $clock_driver_offset]] 1]
+            ${name}_driver $driver_point] 1]
         drive_with_buffer $region_driver $inputs $clock_trunk_buffer $name $point
     }
 }
@@ -334,6 +441,12 @@ for {set round 1} {$round <= $clock_match_rounds} {incr round} {
     set latencies [lmap group $groups { tree_latency [lindex $group 1] }]
     if {$target eq ""} {
         set target [tcl::mathfunc::max {*}$latencies]
+        # The latest trees as first built set the target: name them in the log.
+        set ranked [lsort -real -decreasing -index 1 [lmap group $groups latency $latencies {
+            list [[[lindex $group 0] getInst] getName] $latency }]]
+        foreach entry [lrange $ranked 0 9] {
+            puts [format "latest tree: %.3f ns from %s" [lindex $entry 1] [lindex $entry 0]]
+        }
     }
     set added 0
     foreach group $groups latency $latencies {
@@ -430,6 +543,7 @@ if {$enable_loads > $scan_enable_fanout || $enable_ends != $enable_pins} {
 # REPORT
 set report [open $::env(REPORT_DIR)/cts.rpt w]
 puts $report [format "clock gate copies   %d" $copies]
+puts $report [format "raised gates        %d in %d regions" [dict size $raised_gates] $raised_regions]
 puts $report [format "local drivers       %d" [llength $local_nets]]
 puts $report [format "padding buffers     %d" $pads]
 close $report

@@ -97,6 +97,8 @@ set clock_driver_offset 15.0              ;# distance of the centre buffers from
 set clock_match_window 0.10               ;# ns, local trees end within this of the latest
 set clock_pad_delay 0.22                  ;# ns, one padding buffer at the slow corner
 set clock_match_rounds 6
+set clock_raised_gate_sinks 500           ;# a gate above this many registers drives whole regions
+set clock_raised_gate_master sky130_fd_sc_hd__sdlclkp_4   ;# its copies at the region level
 
 # TIMING REPAIR
 set hold_margin 0.10                      ;# ns at every corner
