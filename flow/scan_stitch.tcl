@@ -336,6 +336,17 @@ dict for {chain flops} $chain_flops {
         lappend nodes [list [$flop findITerm SCE] [$flop getLocation]]
     }
 }
+# The clock gates' test enables join the same tree, after the flops and in order of place.
+set gates {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm GCLK] ne "NULL" && [$inst findITerm SCE] ne "NULL"} {
+        lassign [$inst getLocation] x y
+        lappend gates [list [$inst findITerm SCE] [list $x $y] [expr {$x + $y}]]
+    }
+}
+foreach gate [lsort -integer -index 2 $gates] {
+    lappend nodes [lrange $gate 0 1]
+}
 set level 0
 while {[llength $nodes] > $scan_enable_fanout} {
     set master [$db findMaster [expr {$level ? $scan_enable_buffer : $scan_enable_leaf_buffer}]]
