@@ -223,12 +223,13 @@ POWER_DIR = $(CHECK_DIR)/power
 POWER_TABLE ?= $(SIGNOFF_OUT)/power/instances.tsv
 POWER_REPORT ?= $(SIGNOFF_OUT)/report.json
 POWER_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
+POWER_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
 POWER_SELFTEST_DIR = $(SELFTEST_DIR)/power
 power_breakdown = timeout $(CHECK_TIMEOUT) python3 scripts/power_breakdown.py --instances $(1) --report $(2) \
-    --activity $(SIGNOFF_OUT)/activity/activity.tcl --limits signoff/$(DESIGN_TOP).limits.toml \
-    --netlist $(POWER_NETLIST) --liberty $(LIB_TYPICAL) $(SRAM_LIB) --clock-ports $(CLOCK_PORTS) \
-    --max-difference 0.05 --output $(3)
-power_must_fail = if $(call power_breakdown,$(2),$(3),$(POWER_SELFTEST_DIR)/$(1).rst) \
+    --activity $(or $(5),$(POWER_ACTIVITY)) --limits signoff/$(DESIGN_TOP).limits.toml \
+    --netlist $(or $(4),$(POWER_NETLIST)) --liberty $(LIB_TYPICAL) $(or $(6),$(SRAM_LIB)) \
+    --clock-ports $(CLOCK_PORTS) --max-difference 0.05 --output $(3)
+power_must_fail = if $(call power_breakdown,$(2),$(3),$(POWER_SELFTEST_DIR)/$(1).rst,$(4),$(5),$(6)) \
     > $(POWER_SELFTEST_DIR)/$(1).log 2>&1; then echo "selftest: the power breakdown passed $(1)"; exit 1; fi
 
 .PHONY: power-breakdown power-breakdown-selftest
@@ -237,14 +238,21 @@ power-breakdown:
 	@mkdir -p $(POWER_DIR)
 	$(call power_breakdown,$(POWER_TABLE),$(POWER_REPORT),$(POWER_DIR)/power_breakdown.rst)
 
-# A power table cut short, one whose last row lost its total and a report whose total is 0.1 mW higher
-# must all fail.
+# A power table cut short, one whose last row lost its total, a report whose total is 0.1 mW higher,
+# the table gate's own cell renamed as a copy of lane 0's gate in the netlist, table and activity, and
+# an SRAM Liberty with more energy on each clock edge than sign-off used must all fail.
+POWER_RENAME = s/u_table_gate\.u_cell\([^_A-Za-z0-9]\)/u_lane_gate0.u_cell_region99\1/g
+
 power-breakdown-selftest:
 	@mkdir -p $(POWER_SELFTEST_DIR)
 	head -n 300000 $(POWER_TABLE) > $(POWER_SELFTEST_DIR)/instances_short.tsv
 	head -n 300001 $(POWER_TABLE) | sed '$$ s/\t[^\t]*$$//' > $(POWER_SELFTEST_DIR)/instances_cut.tsv
 	python3 -c 'import json, sys; report = json.load(sys.stdin); report["figures"]["power_mw"] += 0.1; print(json.dumps(report))' \
 	    < $(POWER_REPORT) > $(POWER_SELFTEST_DIR)/report_high.json
+	sed '$(POWER_RENAME)' $(POWER_NETLIST) > $(POWER_SELFTEST_DIR)/renamed.v
+	sed '$(POWER_RENAME)' $(POWER_TABLE) > $(POWER_SELFTEST_DIR)/instances_renamed.tsv
+	sed '$(POWER_RENAME)' $(POWER_ACTIVITY) > $(POWER_SELFTEST_DIR)/activity_renamed.tcl
+	sed 's/1\.380840e+01/1.500000e+01/' $(SRAM_LIB) > $(POWER_SELFTEST_DIR)/sram_high.lib
 	$(call power_must_fail,a_short_table,$(POWER_SELFTEST_DIR)/instances_short.tsv,$(POWER_REPORT))
 	grep -q '^power breakdown: FAIL [0-9]* netlist instances have no row in the power table' \
 	    $(POWER_SELFTEST_DIR)/a_short_table.log
@@ -253,7 +261,15 @@ power-breakdown-selftest:
 	$(call power_must_fail,a_higher_total,$(POWER_TABLE),$(POWER_SELFTEST_DIR)/report_high.json)
 	grep -q "^power breakdown: FAIL the groups differ from sign-off's power_mw by -0.1000 mW" \
 	    $(POWER_SELFTEST_DIR)/a_higher_total.log
-	@grep -h '^power breakdown: FAIL' $(addprefix $(POWER_SELFTEST_DIR)/,a_short_table.log a_cut_row.log a_higher_total.log)
+	$(call power_must_fail,a_renamed_gate,$(POWER_SELFTEST_DIR)/instances_renamed.tsv,$(POWER_REPORT),\
+	    $(POWER_SELFTEST_DIR)/renamed.v,$(POWER_SELFTEST_DIR)/activity_renamed.tcl)
+	grep -q '^power breakdown: FAIL the [0-9]* cells of clock gate u_lane_gate0 have 2 different enables' \
+	    $(POWER_SELFTEST_DIR)/a_renamed_gate.log
+	$(call power_must_fail,a_macro_energy,$(POWER_TABLE),$(POWER_REPORT),,,$(POWER_SELFTEST_DIR)/sram_high.lib)
+	grep -q '^power breakdown: FAIL the clock pins of macro .* mW of internal power in the power table' \
+	    $(POWER_SELFTEST_DIR)/a_macro_energy.log
+	@grep -h '^power breakdown: FAIL' $(addprefix $(POWER_SELFTEST_DIR)/,a_short_table.log a_cut_row.log \
+	    a_higher_total.log a_renamed_gate.log a_macro_energy.log)
 	@echo "selftest: the power breakdown failed every damaged input as it should"
 
 # CHIP ROUTE THROUGH THE ABSTRACT

@@ -77,6 +77,8 @@ def liberty_groups(text):
         elif token == ";":
             if len(statement) >= 3 and statement[1] == ":":
                 stack[-1]["attributes"][statement[0]] = " ".join(statement[2:]).strip('"')
+            elif len(statement) >= 3 and statement[1] == "(" and statement[-1] == ")":
+                stack[-1]["attributes"][statement[0]] = [arg.strip('"') for arg in statement[2:-1] if arg != ","]
             statement = []
         else:
             statement.append(token)
@@ -99,6 +101,40 @@ def compile_function(expression, pins):
     return eval("lambda v: bool(" + "".join(python) + ")"), set(word for word in words if word in pins)
 
 
+def energy_unit(library):
+    """Joules of one unit of internal power, which Liberty gives in voltage times capacitance units."""
+    volts = {"1V": 1.0, "1mV": 1e-3}.get(str(library["attributes"].get("voltage_unit", "")).replace(" ", ""))
+    capacitance = library["attributes"].get("capacitive_load_unit")
+    farads = None
+    if isinstance(capacitance, list) and len(capacitance) == 2:
+        scale = {"pf": 1e-12, "ff": 1e-15}.get(capacitance[1].lower())
+        try:
+            farads = float(capacitance[0]) * scale if scale else None
+        except ValueError:
+            farads = None
+    return volts * farads if volts and farads else None
+
+
+def clock_energy(pin):
+    """Internal energy of a macro clock pin: (condition, rise, fall) for each group of scalar tables."""
+    groups = []
+    for child in pin["children"]:
+        if child["type"] != "internal_power":
+            continue
+        energy = {}
+        for table in child["children"]:
+            values = table["attributes"].get("values")
+            if table["type"] in ("rise_power", "fall_power") and isinstance(values, list) and len(values) == 1:
+                try:
+                    energy[table["type"]] = float(values[0])
+                except ValueError:
+                    raise InputError(f"internal power of pin {pin['args'][0]} is not a number")
+        if set(energy) != {"rise_power", "fall_power"}:
+            raise InputError(f"internal power of pin {pin['args'][0]} has no scalar rise and fall tables")
+        groups.append((child["attributes"].get("when"), energy["rise_power"], energy["fall_power"]))
+    return groups
+
+
 def read_liberty(paths):
     cells = {}
     for path in paths:
@@ -110,12 +146,14 @@ def read_liberty(paths):
             for group in library["children"]:
                 if group["type"] != "cell":
                     continue
-                cell = {"pins": {}, "ff": None, "latch": False, "macro": False,
+                cell = {"pins": {}, "ff": None, "latch": False, "macro": False, "energy": {},
                         "gate": "clock_gating_integrated_cell" in group["attributes"]}
                 for child in group["children"]:
                     kind = child["type"]
                     if kind in ("pin", "bus"):
                         cell["pins"][child["args"][0]] = child["attributes"]
+                        if child["attributes"].get("clock") == "true":
+                            cell["energy"][child["args"][0]] = child
                     elif kind == "ff":
                         cell["ff"] = cell["ff"] or dict(child["attributes"], state=child["args"][0])
                     elif kind == "latch":
@@ -128,6 +166,19 @@ def read_liberty(paths):
                                 cell["functional"] = dict(inner["attributes"], state=inner["args"][0])
                 if group["attributes"].get("is_macro_cell") == "true":
                     cell["macro"] = True
+
+                # Only the macros' clock pins are read for energy, and their tables must be scalar.
+                pins = cell.pop("energy")
+                if cell["macro"]:
+                    unit = energy_unit(library)
+                    if unit is None:
+                        raise InputError(f"Liberty {path} gives no voltage and capacitance units")
+                    try:
+                        cell["clock_energy"] = {pin: [(when, rise * unit, fall * unit)
+                                                      for when, rise, fall in clock_energy(pins[pin])]
+                                                for pin in pins}
+                    except InputError as error:
+                        raise InputError(f"Liberty {path}, cell {group['args'][0]}: {error}")
                 cells[group["args"][0]] = cell
     if not cells:
         raise InputError(f"no cells in {' '.join(paths)}")
@@ -533,13 +584,13 @@ def enable_of(name, cells, instances, drivers, activity, ports, functions):
 
 
 # TABLES
-def table(headings, rows):
+def table(headings, rows, text_columns=1):
     cells = [headings] + rows
     widths = [max(len(str(row[index])) for row in cells) for index in range(len(headings))]
     rule = "  ".join("=" * width for width in widths)
     lines = [rule, "  ".join(str(text).ljust(width) for text, width in zip(headings, widths)).rstrip(), rule]
     for row in rows:
-        lines.append("  ".join(str(text).rjust(width) if index else str(text).ljust(width)
+        lines.append("  ".join(str(text).rjust(width) if index >= text_columns else str(text).ljust(width)
                                for index, (text, width) in enumerate(zip(row, widths))).rstrip())
     lines.append(rule)
     return lines
@@ -621,9 +672,7 @@ def count_enables(registers, instances, cells, units, drivers, activity, ports, 
         gate = gate_above.get(connections.get(clock_pins[0])) if clock_pins else None
         if gate:
             gate_cell, gate_connections = instances[gate]
-            pins = cells[gate_cell]["pins"]
-            enable = [pin for pin in pins if pins[pin].get("clock_gate_enable_pin") == "true"][0]
-            source = [pin for pin in pins if pins[pin].get("clock_gate_clock_pin") == "true"][0]
+            enable, source = gate_pins(cells, gate_cell)
             gated = net_activity(gate_connections[outputs(cells, gate_cell)[0]], drivers, activity, ports)
             free = net_activity(gate_connections[source], drivers, activity, ports)
             if not free[0]:
@@ -643,6 +692,142 @@ def enable_row(unit, values):
             percent(values["load duty"], recirculating) if recirculating else "-",
             percent(values["gate duty"], gated) if gated else "-",
             percent(values["clock active"], gated) if gated else "-"]
+
+
+# CLOCK GATES
+# The clock tree builder names each copy of a gate after the gate and the local clock group or
+# region that the copy drives.
+COPY_SUFFIX = re.compile(r"_(clock_group\d+_\d+|region\d+)$")
+
+
+def gate_pins(cells, cell):
+    pins = cells[cell]["pins"]
+    enable = [pin for pin in pins if pins[pin].get("clock_gate_enable_pin") == "true"][0]
+    source = [pin for pin in pins if pins[pin].get("clock_gate_clock_pin") == "true"][0]
+    return enable, source
+
+
+def enable_source(net, cells, instances, drivers):
+    """First driver behind a net that is no buffer or inverter, and whether the way inverts."""
+    polarity = False
+    seen = set()
+    while net in drivers and net not in seen:
+        seen.add(net)
+        name, pin = drivers[net]
+        cell, connections = instances[name]
+        inverted = follower(cells, cell)
+        if inverted is None:
+            return f"{name}.{pin}", polarity
+        polarity ^= inverted
+        net = connections.get(inputs(cells, cell)[0])
+    return net, polarity
+
+
+def clock_gates(instances, cells, network, gate_above, units, drivers, activity, ports, rows):
+    """Each gate of the RTL with its copies: cells, sinks, enable duty, clock active and clock power."""
+    rtl_gate = {}
+    gates = {}
+    for name in sorted(name for name, kind in network.items() if kind == "clock gate"):
+        original = COPY_SUFFIX.sub("", name)
+        rtl_gate[name] = original.rsplit(".", 1)[0]
+        gate = gates.setdefault(rtl_gate[name], {"unit": prefix_unit(original) or units.get(original, units[name]),
+                                                 "enables": set(), "values": Counter()})
+        cell, connections = instances[name]
+        enable, source = gate_pins(cells, cell)
+        free = net_activity(connections.get(source), drivers, activity, ports)
+        if not free[0]:
+            raise InputError(f"the clock of gate {name} never toggles in the activity")
+        gated = net_activity(connections.get(outputs(cells, cell)[0]), drivers, activity, ports)
+        gate["enables"].add(enable_source(connections.get(enable), cells, instances, drivers))
+        gate["values"]["cells"] += 1
+        gate["values"]["enable duty"] += net_activity(connections.get(enable), drivers, activity, ports)[1]
+        gate["values"]["clock active"] += gated[0] / free[0]
+    for rtl, gate in gates.items():
+        if len(gate["enables"]) > 1:
+            raise InputError(f"the {gate['values']['cells']} cells of clock gate {rtl} have "
+                             f"{len(gate['enables'])} different enables, so their names do not tell the gates apart")
+
+    # Sinks and clock cells by the nearest gate above
+    for name, (cell, connections) in instances.items():
+        library = cells[cell]
+        if name in network or not (library["ff"] or library["latch"] or library["macro"]):
+            continue
+        for pin, attributes in library["pins"].items():
+            above = gate_above.get(connections.get(pin)) if attributes.get("clock") == "true" else None
+            if above:
+                gates[rtl_gate[above]]["values"]["macro pins" if library["macro"] else "registers"] += 1
+    for name, kind in network.items():
+        cell, connections = instances[name]
+        if kind == "clock gate":
+            above = name
+        elif kind == "clock buffer or inverter":
+            above = gate_above.get(connections.get(inputs(cells, cell)[0]))
+        else:
+            above = None
+        if above:
+            gates[rtl_gate[above]]["values"]["clock"] += rows[name][1] + rows[name][2]
+    return gates, rtl_gate
+
+
+def gate_row(name, unit, values, weight):
+    return [name, unit, f"{values['cells']:,}", f"{values['registers']:,}", f"{values['macro pins']:,}",
+            percent(values["enable duty"], weight), percent(values["clock active"], weight), mw(values["clock"])]
+
+
+# SRAM MACROS
+def condition_probability(when, cell, connections, cells, drivers, activity, ports):
+    """Probability of a Liberty condition, with the pins that it names taken as independent."""
+    if not when:
+        return 1.0
+    function, used = compile_function(when, set(cells[cell]["pins"]))
+    pins = sorted(used)
+    for pin in pins:
+        if pin not in connections:
+            raise InputError(f"pin {pin} of condition {when!r} is not connected")
+    duties = [net_activity(connections[pin], drivers, activity, ports)[1] for pin in pins]
+    probability = 0.0
+    for values in itertools.product((False, True), repeat=len(pins)):
+        if function(dict(zip(pins, values))):
+            weight = 1.0
+            for value, duty in zip(values, duties):
+                weight *= duty if value else 1.0 - duty
+            probability += weight
+    return probability
+
+
+def macro_ports(macros, instances, cells, drivers, activity, ports, gate_above, rtl_gate, rows):
+    """Clock pin power of each macro port from its Liberty and the activity, with its edges and selects."""
+    port_rows = []
+    for name in macros:
+        cell, connections = instances[name]
+        clock_pins = 0.0
+        for pin, groups in sorted(cells[cell]["clock_energy"].items()):
+            net = connections.get(pin)
+            if net is None:
+                raise InputError(f"clock pin {pin} of macro {name} is not connected")
+            toggles = net_activity(net, drivers, activity, ports)[0]
+            energy = sum(condition_probability(when, cell, connections, cells, drivers, activity, ports) *
+                         (rise + fall) / 2 for when, rise, fall in groups)
+            power = energy * toggles * 1e3
+            clock_pins += power
+
+            # Share of cycles with an edge at the pin, against the clock at the gate's input
+            gate = gate_above.get(net)
+            edges = 1.0
+            if gate:
+                gate_cell, gate_connections = instances[gate]
+                free = net_activity(gate_connections.get(gate_pins(cells, gate_cell)[1]), drivers, activity, ports)
+                edges = toggles / free[0] if free[0] else 0.0
+            select = pin.replace("clk", "csb")
+            selected = None
+            if select != pin and connections.get(select):
+                selected = 1.0 - net_activity(connections[select], drivers, activity, ports)[1]
+            port_rows.append((name, pin, rtl_gate[gate] if gate else "-", edges, selected, power))
+        internal = rows[name][1]
+        if clock_pins > internal * 1.001 + 1e-6:
+            raise InputError(f"the clock pins of macro {name} take {clock_pins:.4f} mW by the Liberty and the "
+                             f"activity, more than the {internal:.4f} mW of internal power in the power table")
+    return port_rows
 
 
 def main():
@@ -732,6 +917,8 @@ def main():
 
     try:
         enables = count_enables(registers, instances, cells, units, drivers, activity, ports, gate_above)
+        gates, rtl_gate = clock_gates(instances, cells, network, gate_above, units, drivers, activity, ports, rows)
+        port_rows = macro_ports(macros, instances, cells, drivers, activity, ports, gate_above, rtl_gate, rows)
     except InputError as error:
         fail(str(error))
 
@@ -867,6 +1054,89 @@ def main():
         "cycles in which the gated registers see an edge.",
         "- The activity file holds one entry for each instance pin (``instance.pin``) and each port, with the "
         "transitions per second (rising and falling edges) and the share of time at 1.",
+        "",
+    ]
+
+    lines += ["Clock gates", "-----------", ""]
+    order = {unit: index for index, unit in enumerate(unit_names)}
+    gate_rows = []
+    every = Counter()
+    for name in sorted(gates, key=lambda name: (order.get(gates[name]["unit"], len(order)), name)):
+        values = gates[name]["values"]
+        sinks = values["registers"] + values["macro pins"]
+        every.update({key: values[key] for key in ("cells", "registers", "macro pins", "clock")})
+        every.update({key: values[key] * sinks / values["cells"] for key in ("enable duty", "clock active")})
+        gate_rows.append(gate_row(f"``{name}``", gates[name]["unit"], values, values["cells"]))
+    gate_rows.append(gate_row(f"total ({len(gates)} gates)", "", every, every["registers"] + every["macro pins"]))
+    lines += table(["gate", "unit", "cells", "registers", "macro pins", "enable duty", "clock active", "clock"],
+                   gate_rows, text_columns=2) + [""]
+    lines += [
+        f"{len(gates)} gates of the RTL are built as {every['cells']:,} gate cells, which clock {every['registers']:,} "
+        f"registers and {every['macro pins']} macro clock pins.",
+        "",
+        "- The clock tree builder copies a gate into every local clock group and region that its registers fall "
+        "into, and names each copy after the gate and the group (``GATE_clock_group3_12``, ``GATE_region2``). A "
+        "row takes the gate and its copies together, and cells counts them all. Every cell of a gate must be "
+        "driven by the same enable, through buffers and inverters, or the script stops.",
+        "- Registers and macro pins are the clock sinks that have this gate, and no other, as the nearest gate "
+        "above them.",
+        "- Enable duty is the share of time at 1 of the cells' enable pins, and clock active the toggle rate of "
+        "their gated clocks over that of their input clocks, each averaged over the cells. The total row weighs "
+        "each gate by its registers and macro pins.",
+        "- Clock is the power of the gate cells and of the clock buffers below them, which includes the clock "
+        "wires and the clock pin loads of the sinks.",
+        "",
+    ]
+
+    lines += ["SRAM macros (estimate)", "----------------------", ""]
+    by_macro = defaultdict(float)
+    for name, pin, gate, edges, selected, power in port_rows:
+        by_macro[name] += power
+    macro_rows = []
+    sums = Counter()
+    for name in macros:
+        liberty = rows[name][1] + rows[name][2]
+        addition = macro_mw[instances[name][0]]
+        values = {"liberty": liberty, "clock pins": by_macro[name], "rest": liberty - by_macro[name],
+                  "addition": addition, "total": liberty + addition}
+        sums.update(values)
+        macro_rows.append([f"``{name}``", units[name]] + [mw(values[key]) for key in values])
+    macro_rows.append(["total", ""] + [mw(sums[key]) for key in ("liberty", "clock pins", "rest", "addition",
+                                                                  "total")])
+    lines += table(["macro", "unit", "Liberty", "clock pins", "other", "limits addition", "total"],
+                   macro_rows, text_columns=2) + [""]
+    port_table = [[f"``{name}``", pin, f"``{gate}``" if gate != "-" else gate, percent(edges, 1.0),
+                   percent(selected, 1.0) if selected is not None else "-", mw(power)]
+                  for name, pin, gate, edges, selected, power in port_rows]
+    port_table.append(["total", "", "", "", "", mw(sum(row[-1] for row in port_rows))])
+    lines += table(["macro", "port", "gate", "clock edges", "selected", "clock pin"], port_table,
+                   text_columns=3) + [""]
+    pin_energies = [set((rise + fall) / 2 for when, rise, fall in groups) for name in macros
+                    for groups in cells[instances[name][0]]["clock_energy"].values()]
+    energies = sorted(set().union(*pin_energies))
+    if all(len(energy) == 1 for energy in pin_energies):
+        lines += [
+            "The SRAM figures are estimates. The macro's Liberty is typical only, and it charges "
+            f"{' or '.join(f'{energy * 1e12:.2f}' for energy in energies)} pJ on every edge of a port's clock, "
+            "whatever the port's select and write enable are. A port's power therefore follows its clock edges "
+            "alone, and an idle cycle costs as much as a selected one.",
+            "",
+        ]
+    else:
+        lines += [
+            "The SRAM figures are estimates. The macro's Liberty is typical only, and it charges "
+            f"{min(energies) * 1e12:.2f} to {max(energies) * 1e12:.2f} pJ on an edge of a port's clock, by "
+            "the states of the port's pins.",
+            "",
+        ]
+    lines += [
+        "- Liberty is the macro's internal and switching power in sign-off's instance table. Clock pins is the "
+        "Liberty's clock pin energy times the edges at each port in the activity, and other is the rest, "
+        "mostly the switching of the read data outputs.",
+        "- Clock edges is the share of cycles in which the port's clock pin sees an edge, against the clock at "
+        "its gate's input, and selected the share of time in which the port's chip select is asserted (low). "
+        "Where the Liberty makes the energy depend on the pin states, the states are taken as independent.",
+        "- The limits addition is charged to each macro whatever its ports do.",
     ]
 
     try:
