@@ -136,6 +136,8 @@ module gather_scheduler #(
   row_t       new_row;
   logic       row_take;
   logic [1:0] pending_tail;
+  logic       pending_clock_enable;
+  logic       pending_clock;
 
   assign head_row = pending[0];
   assign new_row = '{frame_first: row_frame_first, frame_last: row_frame_last, stream: row_stream,
@@ -150,7 +152,17 @@ module gather_scheduler #(
     end
   end
 
-  always_ff @(posedge clock) begin
+  // The gate opens for a take or an arrival, and the slots still pick their own load.
+  assign pending_clock_enable = row_take || row_complete;
+
+  clock_gate u_pending_gate (
+    .clock       (clock),
+    .enable      (pending_clock_enable),
+    .test_enable (test_enable),
+    .gated_clock (pending_clock)
+  );
+
+  always_ff @(posedge pending_clock) begin
     if (row_take) begin
       for (int slot = 0; slot < 3; slot++) begin
         pending[slot] <= pending[slot + 1];
@@ -178,6 +190,12 @@ module gather_scheduler #(
   logic [21:0] next_y [8];                // ys of each scale's next output row
   logic [8:0]  next_row [8];              // yo of each scale's next output row
   logic [2:0]  first_scale;
+  logic        batch_clock_enable;
+  logic        batch_clock;
+  logic        next_clock_enable;
+  logic        next_clock;
+  logic        scale_clock_enable;
+  logic        scale_clock;
 
   // ROW STEPPER
   logic [2:0]  row_scale;
@@ -187,6 +205,8 @@ module gather_scheduler #(
   logic        row_last;                  // last row of this part of the batch
   logic [21:0] limit_three;
   logic [21:0] limit_four;
+  logic        row_clock_enable;
+  logic        row_clock;
   logic [21:0] position;                  // xs of the next footprint
   logic [21:0] position_next;
   logic [21:0] position_after;
@@ -308,7 +328,19 @@ module gather_scheduler #(
     end
   end
 
-  always_ff @(posedge clock) begin
+  // Frame and batch registers
+  // They load on a row take, and the source row moves on once more where part two of a batch
+  // begins. The gate opens through the whole last row of part one to cover that load.
+  assign batch_clock_enable = row_take || (row_last && batch_last && !part_two);
+
+  clock_gate u_batch_gate (
+    .clock       (clock),
+    .enable      (batch_clock_enable),
+    .test_enable (test_enable),
+    .gated_clock (batch_clock)
+  );
+
+  always_ff @(posedge batch_clock) begin
     case (phase)
       WAIT_ROW: begin
         if (row_take && head_row.frame_first) begin
@@ -320,10 +352,6 @@ module gather_scheduler #(
           part_two <= 1'b1;
           batch_last <= 1'b1;
           release_two <= 1'b0;
-          for (int scale = 0; scale < 8; scale++) begin
-            next_y[scale] <= 22'd0;
-            next_row[scale] <= 9'd0;
-          end
         end else if (row_take) begin
           frame_row <= frame_row + 10'd1;
           source_row <= frame_row;
@@ -333,18 +361,85 @@ module gather_scheduler #(
           release_two <= head_row.frame_last;
         end
       end
-      FIND_SCALES: begin
-        scale_mask <= scale_hits;
+      STEP_ROW: begin
+        if (row_ends && row_last && !part_two && batch_last) begin
+          part_two <= 1'b1;
+          source_row <= source_row + 10'd1;
+          source_top <= source_top + 2'd1;
+        end
       end
+      default: begin
+      end
+    endcase
+  end
+
+  // Next output row of each scale
+  // A row ends only when fewer than two more footprints fit, so the gate opens in those steps.
+  assign next_clock_enable = (row_take && head_row.frame_first)
+                           || (phase == STEP_ROW && !(one_more && two_more));
+
+  clock_gate u_next_gate (
+    .clock       (clock),
+    .enable      (next_clock_enable),
+    .test_enable (test_enable),
+    .gated_clock (next_clock)
+  );
+
+  always_ff @(posedge next_clock) begin
+    if (row_take && head_row.frame_first) begin
+      for (int scale = 0; scale < 8; scale++) begin
+        next_y[scale] <= 22'd0;
+        next_row[scale] <= 9'd0;
+      end
+    end else if (phase == STEP_ROW && row_ends) begin
+      next_y[row_scale] <= next_y[row_scale] + 22'(row_step);
+      next_row[row_scale] <= next_row[row_scale] + 9'd1;
+    end
+  end
+
+  // Scales left in the batch
+  assign scale_clock_enable = phase == FIND_SCALES || phase == START_ROW;
+
+  clock_gate u_scale_gate (
+    .clock       (clock),
+    .enable      (scale_clock_enable),
+    .test_enable (test_enable),
+    .gated_clock (scale_clock)
+  );
+
+  always_ff @(posedge scale_clock) begin
+    if (phase == FIND_SCALES) begin
+      scale_mask <= scale_hits;
+    end else begin
+      scale_mask <= scale_mask & ~(8'd1 << first_scale);
+    end
+  end
+
+  // Row setup
+  assign row_clock_enable = phase == START_ROW;
+
+  clock_gate u_row_gate (
+    .clock       (clock),
+    .enable      (row_clock_enable),
+    .test_enable (test_enable),
+    .gated_clock (row_clock)
+  );
+
+  always_ff @(posedge row_clock) begin
+    row_scale <= first_scale;
+    row_step <= step_of(first_scale);
+    row_frac_y <= next_y[first_scale][11:6];
+    row_out_y <= next_row[first_scale];
+    limit_three <= frame_limit - 22'(triple_step_of(first_scale));
+    limit_four <= frame_limit - {7'd0, step_of(first_scale), 2'd0};
+    row_last <= (scale_mask & ~(8'd1 << first_scale)) == 8'd0;
+  end
+
+  // Position stepper
+  // It steps in most cycles of a row, too often for a gate to pay.
+  always_ff @(posedge clock) begin
+    case (phase)
       START_ROW: begin
-        row_scale <= first_scale;
-        row_step <= step_of(first_scale);
-        row_frac_y <= next_y[first_scale][11:6];
-        row_out_y <= next_row[first_scale];
-        limit_three <= frame_limit - 22'(triple_step_of(first_scale));
-        limit_four <= frame_limit - {7'd0, step_of(first_scale), 2'd0};
-        scale_mask[first_scale] <= 1'b0;
-        row_last <= (scale_mask & ~(8'd1 << first_scale)) == 8'd0;
         position <= 22'd0;
         out_column <= 9'd0;
         one_more <= 1'b1;
@@ -361,15 +456,6 @@ module gather_scheduler #(
           out_column <= out_column + 9'd1;
           one_more <= two_more;
           two_more <= (position <= limit_three);
-        end
-        if (row_ends) begin
-          next_y[row_scale] <= next_y[row_scale] + 22'(row_step);
-          next_row[row_scale] <= next_row[row_scale] + 9'd1;
-          if (row_last && !part_two && batch_last) begin
-            part_two <= 1'b1;
-            source_row <= source_row + 10'd1;
-            source_top <= source_top + 2'd1;
-          end
         end
       end
       default: begin
@@ -500,5 +586,13 @@ module gather_scheduler #(
   assert property (@(posedge clock) disable iff (!reset_n) row_complete && row_frame_first |-> row_width >= 10'd16);
   assert property (@(posedge clock) disable iff (!reset_n) phase == START_ROW |-> scale_mask != 8'd0);
   assert property (@(posedge clock) disable iff (!reset_n) phase == FIND_SCALES |-> scale_hits[0]);
+
+  // Gates whose registers keep their own load conditions
+  pending_gate_open : assert property (@(posedge clock) disable iff (!reset_n)
+    row_take || row_complete |-> pending_clock_enable);
+  batch_gate_open : assert property (@(posedge clock) disable iff (!reset_n)
+    row_take || (phase == STEP_ROW && row_ends && row_last && !part_two && batch_last) |-> batch_clock_enable);
+  next_gate_open : assert property (@(posedge clock) disable iff (!reset_n)
+    (row_take && head_row.frame_first) || (phase == STEP_ROW && row_ends) |-> next_clock_enable);
 
 endmodule

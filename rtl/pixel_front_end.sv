@@ -323,6 +323,8 @@ module pixel_front_end (
   logic [1:0] beat_sub_row;
   logic       beat_block_first;
   logic       drain_beat;
+  logic       column_clock_enable;
+  logic       column_clock;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -347,8 +349,18 @@ module pixel_front_end (
 
   // Frame width and stream are taken once a frame's second line starts. The
   // previous frame's last column has left the pipeline by then, because the
-  // first line holds at least 16 beats.
-  always_ff @(posedge clock) begin
+  // first line holds at least 16 beats. Their gate opens for the whole second line, because emit
+  // comes out of the frame state logic too deep to drive a gate enable.
+  assign column_clock_enable = line == 12'd1;
+
+  clock_gate u_column_gate (
+    .clock       (clock),
+    .enable      (column_clock_enable),
+    .test_enable (test_enable),
+    .gated_clock (column_clock)
+  );
+
+  always_ff @(posedge column_clock) begin
     if (emit & (line == 12'd1) & (column == 9'd0)) begin
       column_stream <= stream;
       column_width <= {1'b0, last_column} + 10'd1;
@@ -572,5 +584,9 @@ module pixel_front_end (
       column_sums[10*bin+20 +: 10] <= bin_sum(3'(bin));
     end
   end
+
+  // CHECKS
+  column_gate_open : assert property (@(posedge clock) disable iff (!reset_n)
+    emit & (line == 12'd1) & (column == 9'd0) |-> column_clock_enable);
 
 endmodule

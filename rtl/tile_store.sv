@@ -37,6 +37,9 @@ module tile_store (
   logic        write_last;
   logic        last_at_pins;
   logic [3:0]  fill_bank;
+  logic        fill_clock;
+  logic        row_tag_clock_enable;
+  logic        row_tag_clock;
 
   always_comb begin
     fill_bank = 4'd0;
@@ -61,17 +64,33 @@ module tile_store (
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (fill_valid) begin
-      write_address <= {fill_row[1], fill_column[8:1]};
-      write_data <= fill_data;
-    end
-    if (fill_valid && fill_last) begin
-      row_frame_last <= fill_frame_last;
-      row_frame_first <= fill_frame_first;
-      row_stream <= fill_stream;
-      row_width <= fill_width;
-    end
+  // Fill beat and row tags
+  assign row_tag_clock_enable = fill_valid && fill_last;
+
+  clock_gate u_fill_gate (
+    .clock       (clock),
+    .enable      (fill_valid),
+    .test_enable (test_enable),
+    .gated_clock (fill_clock)
+  );
+
+  clock_gate u_row_tag_gate (
+    .clock       (clock),
+    .enable      (row_tag_clock_enable),
+    .test_enable (test_enable),
+    .gated_clock (row_tag_clock)
+  );
+
+  always_ff @(posedge fill_clock) begin
+    write_address <= {fill_row[1], fill_column[8:1]};
+    write_data <= fill_data;
+  end
+
+  always_ff @(posedge row_tag_clock) begin
+    row_frame_last <= fill_frame_last;
+    row_frame_first <= fill_frame_first;
+    row_stream <= fill_stream;
+    row_width <= fill_width;
   end
 
   // A lane-1 read requested now would reach the macro pins together with this write
@@ -81,11 +100,14 @@ module tile_store (
   logic [3:0]        port0_enable;
   logic [3:0]        port0_write;
   logic [3:0][8:0]   port0_address;
-  logic [3:0][63:0]  port0_data;
+  // verilator lint_off MULTIDRIVEN
+  logic [3:0][63:0]  port0_data;        // each bank on its own gated clock
+  // verilator lint_on MULTIDRIVEN
   logic [3:0]        port1_enable;
   logic [3:0][8:0]   port1_address;
   logic [3:0][63:0]  port0_read;
   logic [3:0][63:0]  port1_read;
+  logic [3:0]        port0_data_clock;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -99,15 +121,29 @@ module tile_store (
     end
   end
 
+  // The port 0 address also carries lane 1's read, granted in this same cycle, so it loads on
+  // every edge of the free clock. Only the write data waits for the registered write bank.
   always_ff @(posedge clock) begin
     for (int bank = 0; bank < 4; bank++) begin
       port0_address[bank] <= write_bank[bank] ? write_address : lane1_read_address[bank];
-      if (write_bank[bank]) begin
-        port0_data[bank] <= write_data;
-      end
       port1_address[bank] <= lane0_read_address[bank];
     end
   end
+
+  generate
+    for (genvar bank = 0; bank < 4; bank++) begin : g_port0_data
+      clock_gate u_data_gate (
+        .clock       (clock),
+        .enable      (write_bank[bank]),
+        .test_enable (test_enable),
+        .gated_clock (port0_data_clock[bank])
+      );
+
+      always_ff @(posedge port0_data_clock[bank]) begin
+        port0_data[bank] <= write_data;
+      end
+    end
+  endgenerate
 
   // READ CAPTURE
   // Read data arrives after the falling edge, so these flops sit at the macro pins with nothing in
