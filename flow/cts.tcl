@@ -298,6 +298,7 @@ proc nearest_plan {plans point} {
 }
 
 set raised_regions 0
+set raised_copies {}
 dict for {gate inputs} $raised_gates {
     set points [lmap input $inputs { list {*}[box_centre [[$input getInst] getBBox]] $input }]
     set region 0
@@ -326,6 +327,7 @@ dict for {gate inputs} $raised_gates {
                 $input connect $output
             }
             place_at $copy $point
+            lappend raised_copies $copy
             set plan [list clock_raised[incr raised_regions] $point [list [$copy findITerm CLK]] raised]
             set after [nearest_plan $region_plans $point]
             set region_plans [linsert $region_plans [expr {$after + 1}] $plan]
@@ -434,7 +436,18 @@ proc tree_latency {sinks} {
     return $latest
 }
 
-set groups [lmap input $all_inputs { list $input [tree_sinks [driver_output $input]] }]
+# A raised gate's copy drives several local drivers whose trees differ in depth, so each of those
+# local drivers is matched on its own, and its padding goes below the gate.
+set match_inputs {}
+foreach input $all_inputs {
+    if {[lsearch -exact $raised_copies [$input getInst]] < 0} {
+        lappend match_inputs $input
+    }
+}
+dict for {gate inputs} $raised_gates {
+    lappend match_inputs {*}$inputs
+}
+set groups [lmap input $match_inputs { list $input [tree_sinks [driver_output $input]] }]
 set pads 0
 set target ""
 for {set round 1} {$round <= $clock_match_rounds} {incr round} {
