@@ -41,3 +41,6 @@ include tools/simulation.mk
 # layout netlist against an earlier one.
 run_equivalence = tools/equivalence.sh $(1) $(2)
 run_layout_equivalence = tools/equivalence_layout.sh $(1) $(2) $(3)
+
+# The gated RTL against the RTL of a release commit, with each clock gate read as a load enable.
+run_release_equivalence = tools/equivalence_release.sh $(1) $(2) $(3)

@@ -1,0 +1,156 @@
+#!/usr/bin/env bash
+# Proves the gated RTL equal to the RTL of a release, each clock gate read as a load enable.
+# Usage: tools/equivalence_release.sh RELEASE_COMMIT CANDIDATE_DIR WORK_DIR
+#
+# Both designs are written as generic gates by gatesyn's front end, before any optimisation and with
+# every register kept by name, so that each register pin is a compare point paired by name. A gatesyn
+# ref reference holds word-level registers, which leave only the outputs and macro pins to compare,
+# and eqcheck takes no word-level cells for the candidate. Scan_en and scan_mode are held at 0, both
+# clocks count and control_rule is off, as in the netlist proof.
+#
+# Every clock gate stands for the load enable of its registers (clock_gates: as_enables). The proof
+# runs in mode replace from the reset, so its claim is that of free registers over the states that
+# the reset reaches. Mode strict, and registers: paired in any mode, also compare every data pin
+# while an asynchronous clear holds the register. A gate that opens in reset (the gain table's banks)
+# loads other data there than the release's load enable, and those runs end with exit 2.
+#
+# eqcheck compares a macro pin as a value, and a clock pin behind a port gate differs from the free
+# clock whenever the gate is closed. In a copy of the candidate each gated macro port therefore takes
+# the gate's input clock and is deselected while the gate is closed (csb OR NOT enable), which is what
+# a stopped clock means to the macro. The proof then compares every register pin, every output and
+# every macro pin, and shows that each port gate is open in every cycle in which the port is selected.
+#
+# It does not cover the edge after each deselect, which the release does not have. That edge only
+# clears the macro's own select register and wordline, which no model shows, so the port assertions
+# in sram_512x32 and the testbench cover it. Glitches on clocks, the latch timing of the gates, the
+# cycles in reset and scan shift are not checked here either.
+set -euo pipefail
+release=$1
+candidate=$2
+work=$3
+
+# eqcheck refuses paths through symbolic links and inputs in its own folder
+mkdir -p "$work"
+work=$(realpath "$work")
+candidate=$(realpath "$candidate")
+rm -rf "$work/golden" "$work/candidate" "$work"/*.yaml "$work"/*.json "$work"/*.log "$work"/*.out
+mkdir -p "$work/golden" "$work/candidate"
+LIB_FILES=$(realpath $LIB_FILES | xargs)
+export LIB_FILES
+quoted=()
+for liberty in $LIB_FILES; do
+    quoted+=("'$liberty'")
+done
+file_list='import json, sys; print(" ".join(json.load(sys.stdin)["files"]))'
+
+# RELEASE RTL
+if ! git cat-file -e "$release^{commit}" 2>/dev/null; then
+    echo "release equivalence: commit $release is not in this checkout (fetch it, or deepen a shallow clone)"
+    echo "release equivalence: FAIL"
+    exit 1
+fi
+golden_files=$(git show "$release:design.json" | python3 -c "$file_list")
+git archive "$release" -- $golden_files | tar -x -C "$work/golden"
+candidate_files=$(python3 -c "$file_list" < "$DESIGN_JSON")
+
+# GENERIC GATES
+cat > "$work/gates.tcl" <<'TCL'
+set_thread_count $::env(NUM_THREADS)
+foreach liberty $::env(LIB_FILES) {
+    read_liberty $liberty
+}
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+read_rtl -top channel_pyramid {*}[lrange $argv 1 end]
+synthesize -dump blast=[lindex $argv 0] -stop_after blast
+TCL
+(cd "$work/golden" && gatesyn "$work/gates.tcl" "$work/golden/golden.gates.v" $golden_files) \
+    > "$work/golden.log" 2>&1 || { tail -n 20 "$work/golden.log"; exit 1; }
+(cd "$candidate" && gatesyn "$work/gates.tcl" "$work/candidate/candidate.gates.v" $candidate_files) \
+    > "$work/candidate.log" 2>&1 || { tail -n 20 "$work/candidate.log"; exit 1; }
+
+# MACRO PORTS
+python3 - "$work/candidate/candidate.gates.v" "$work/candidate/ports.gates.v" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+instance = re.compile(r'^  \S+ +\S+ *\((.*?)\);', re.M | re.S)
+pin = re.compile(r'\.(\w+)\(([^)]*)\)')
+gates = {}
+for match in instance.finditer(text):
+    pins = dict(pin.findall(match.group(1)))
+    if 'GCLK' in pins:
+        gates[pins['GCLK']] = pins
+wires = []
+cells = []
+
+def macro(match):
+    body = match.group(0)
+    pins = dict(pin.findall(match.group(1)))
+    for port in '01':
+        gate = gates.get(pins.get('clk' + port))
+        if gate is None or 'csb' + port not in pins:
+            continue
+        name = 'port_model_%d' % len(wires)
+        wires.append('  wire %s_open;\n  wire %s_closed;\n  wire %s_select;\n' % (name, name, name))
+        cells.append('  \\$_OR_ %s_or1 (.A(%s), .B(%s), .Y(%s_open));\n' % (name, gate['GATE'], gate['SCE'], name))
+        cells.append('  \\$_NOT_ %s_not (.A(%s_open), .Y(%s_closed));\n' % (name, name, name))
+        cells.append('  \\$_OR_ %s_or2 (.A(%s), .B(%s_closed), .Y(%s_select));\n' % (name, pins['csb' + port], name, name))
+        body = body.replace('.clk%s(%s)' % (port, pins['clk' + port]), '.clk%s(%s)' % (port, gate['CLK']), 1)
+        body = body.replace('.csb%s(%s)' % (port, pins['csb' + port]), '.csb%s(%s_select)' % (port, name), 1)
+    return body
+
+text = instance.sub(macro, text)
+if wires:
+    end = text.rindex('endmodule')
+    text = text[:end] + ''.join(cells) + text[end:]
+    start = text.index('  wire ')
+    text = text[:start] + ''.join(wires) + text[start:]
+open(sys.argv[2], 'w').write(text)
+print('release equivalence: %d macro ports behind clock gates' % len(wires))
+PYTHON
+
+# JOB
+cat > "$work/job.yaml" <<JOB
+input_paths: ['golden/golden.gates.v', 'candidate/ports.gates.v']
+verilog_design1_top: 'channel_pyramid'
+verilog_design2_top: 'channel_pyramid'
+liberty_files: [$(IFS=,; echo "${quoted[*]}")]
+fine_cells: both
+mode: replace
+reset: {core_rst_n: 0, ring_rst_n: 0}
+reset_cycles: 1
+clock: ['core_clk', 'ring_clk']
+clock_gates: as_enables
+control_rule: off
+constants: {scan_en: 0, scan_mode: 0}
+report_json: 'report.json'
+log_file: 'eq.log'
+threads: $NUM_THREADS
+budget_wall_s: 600
+JOB
+
+# PROOF
+# Only exit 0 is a proof; 1 is a difference and 2 no answer, both failures.
+cd "$work"
+status=0
+eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
+grep -h "Verdict" eqcheck.out | tail -n 1
+if [ "$status" -ne 0 ]; then
+    tail -n 20 eqcheck.out
+
+    # The first difference of the trace, and the named cells that the diagnosis suspects. Gates that
+    # open in reset are often suspected too, because the diagnosis also looks at states in reset.
+    python3 - report.json <<'PYTHON' || true
+import json, sys
+report = json.load(open(sys.argv[1]))
+for difference in report['comparison']['differences']:
+    print('release equivalence: difference at %s in frame %s' % (difference['golden'], difference['frames']))
+suspects = [item for item in (report.get('diagnosis') or {}).get('suspects', []) if not item['cell'].startswith('_')]
+for cell, kind in dict.fromkeys((item['cell'], item['type']) for item in suspects):
+    print('release equivalence: suspect %s (%s)' % (cell, kind))
+PYTHON
+    echo "release equivalence: FAIL (exit $status)"
+    exit 1
+fi
+echo "release equivalence: PASS"
