@@ -313,6 +313,7 @@ $(MACRO_TIMING_DIR)/$(1).$(2).txt: $(FLOW_DIR)/final.odb $(MACRO_TIMING_SPEF_DIR
     scripts/macro_timing.tcl
 	@mkdir -p $(MACRO_TIMING_DIR)
 	INPUT_DB=$(FLOW_DIR)/final.odb CORNER_LIB=$(view_lib_$(2)) CORNER_SPEF=$(MACRO_TIMING_SPEF_DIR)/$(2).spef \
+	    GATE_TEST_ENABLE=$(if $(filter func,$(1)),1,0) \
 	    MODE_SDC=constraints/$(1).sdc SRAM_NAME=$(SRAM_NAME) OUTPUT_FIGURES=$$@.part \
 	    $$(call run_layout,scripts/macro_timing.tcl) > $(MACRO_TIMING_DIR)/$(1).$(2).log 2>&1 || \
 	    { tail -n 20 $(MACRO_TIMING_DIR)/$(1).$(2).log; exit 1; }
@@ -323,24 +324,28 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call macr
 
 macro-timing: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(MACRO_TIMING_DIR)/$(mode).$(corner).txt))
 	python3 scripts/macro_timing.py --folder $(MACRO_TIMING_DIR) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
-	    --output $(MACRO_TIMING_DIR)/macro_timing.rst
+	    --test-enable-modes func --output $(MACRO_TIMING_DIR)/macro_timing.rst
 
-# A figure file with a line cut short, and one with a negative slack, must each stop the table.
+# A figure file with a line cut short, one with a negative slack and one without the scan enable's
+# paths into the clock gates must each stop the table.
 macro-timing-selftest: macro-timing
 	@rm -rf $(MACRO_TIMING_DIR)/selftest
-	@mkdir -p $(MACRO_TIMING_DIR)/selftest/cut $(MACRO_TIMING_DIR)/selftest/negative
+	@mkdir -p $(MACRO_TIMING_DIR)/selftest/cut $(MACRO_TIMING_DIR)/selftest/negative $(MACRO_TIMING_DIR)/selftest/missing
 	cp $(MACRO_TIMING_DIR)/*.txt $(MACRO_TIMING_DIR)/selftest/cut/
 	cp $(MACRO_TIMING_DIR)/*.txt $(MACRO_TIMING_DIR)/selftest/negative/
+	cp $(MACRO_TIMING_DIR)/*.txt $(MACRO_TIMING_DIR)/selftest/missing/
 	sed -i '2s/ .*//' $(MACRO_TIMING_DIR)/selftest/cut/func.ss_100C_1v60.txt
 	sed -i '1s/ [0-9.-]* / -0.0100 /' $(MACRO_TIMING_DIR)/selftest/negative/func.ss_100C_1v60.txt
-	for fault in cut negative; do \
+	sed -i '/ gate_test_enable /d' $(MACRO_TIMING_DIR)/selftest/missing/func.ss_100C_1v60.txt
+	for fault in cut negative missing; do \
 	    if python3 scripts/macro_timing.py --folder $(MACRO_TIMING_DIR)/selftest/$$fault --modes $(VIEW_MODES) \
-	        --corners $(VIEW_CORNERS) --output $(MACRO_TIMING_DIR)/selftest/$$fault.rst \
+	        --corners $(VIEW_CORNERS) --test-enable-modes func --output $(MACRO_TIMING_DIR)/selftest/$$fault.rst \
 	        > $(MACRO_TIMING_DIR)/selftest/$$fault.log 2>&1; then \
 	        echo "selftest: the slack table passed a $$fault figure file"; exit 1; fi; done
 	grep -q 'line 2 unreadable' $(MACRO_TIMING_DIR)/selftest/cut.log
 	grep -q '^macro timing: negative slack' $(MACRO_TIMING_DIR)/selftest/negative.log
-	@echo "selftest: the slack table stopped on both damaged figure files as it should"
+	grep -q 'no setup figure for gate_test_enable in func' $(MACRO_TIMING_DIR)/selftest/missing.log
+	@echo "selftest: the slack table stopped on all three damaged figure files as it should"
 
 .PHONY: macro-timing macro-timing-selftest
 
@@ -387,3 +392,5 @@ clean:
 include ci.mk
 include checks.mk
 include checks_stall.mk
+include checks_release.mk
+include checks_mutants.mk

@@ -213,7 +213,8 @@ check-abstract-selftest:
 	@echo "selftest: the abstract check failed the blocked abstract and every damaged input as it should"
 
 checks-selftest: check-routed-selftest check-clock-tree-selftest scan-shift-selftest reset-sim-selftest targets-selftest \
-    equivalence-selftest check-abstract-selftest abstract-route-selftest macro-timing-selftest power-breakdown-selftest
+    equivalence-selftest check-abstract-selftest abstract-route-selftest macro-timing-selftest power-breakdown-selftest \
+    release-equivalence-selftest
 
 # POWER BREAKDOWN
 # The instance table, activity and report are those of sign-off's power check. The netlist is the one

@@ -51,8 +51,9 @@ equivalence-selftest: $(EQUIVALENCE_DIR)/placed.v $(EQUIVALENCE_DIR)/routed.v
 	@echo "selftest: the routed proof found the changed gate as it should"
 
 ci:
-	scripts/ci_steps.sh signoff-function final check-floorplan check-floorplan-selftest signoff-early equivalence \
-	    equivalence-selftest signoff-layout check-routed check-abstract abstract-route check-clock-tree
+	scripts/ci_steps.sh signoff-function bench-port-idle mutant-tests mutant-kills final check-floorplan \
+	    check-floorplan-selftest signoff-early equivalence equivalence-selftest signoff-layout check-routed check-abstract \
+	    abstract-route check-clock-tree
 
 .PHONY: signoff-function signoff-early signoff-layout equivalence equivalence-selftest ci
 
@@ -65,7 +66,8 @@ signoff-full: final
 
 signoff:
 	scripts/ci_steps.sh final view-timing signoff-full macro-timing power-breakdown check-floorplan check-routed \
-	    check-abstract abstract-route check-clock-tree scan-shift reset-sim reset-sim-netlist targets
+	    check-abstract abstract-route check-clock-tree scan-shift reset-sim reset-sim-netlist bench-port-idle \
+	    mutant-tests mutant-kills release-equivalence targets
 
 .PHONY: signoff-full signoff
 
