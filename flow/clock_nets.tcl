@@ -12,8 +12,8 @@ proc clock_tree_cell {inst} {
         return 1
     }
     set name [$master getName]
-    expr {[string match *__clkbuf_* $name] || [string match *__buf_* $name] \
-        || [string match *__clkinv_* $name] || [string match *__inv_* $name]}
+    expr {[string match *__clkbuf_* $name] || [string match *__buf_* $name] || [string match *__bufbuf_* $name] \
+        || [string match *__clkinv_* $name] || [string match *__inv_* $name] || [string match *__bufinv_* $name]}
 }
 
 proc clock_trunk_nets {} {
@@ -53,10 +53,63 @@ proc clock_trunk_nets {} {
     return $trunk
 }
 
+# GATE TEST ENABLE TREE
+# The clock gates' test enables have a buffer tree of their own from a root beside the scan_en port
+# (flow/cts.tcl). Its nets above the last buffer stage cross the die to gates early in the clock
+# tree, and are held to the clock layers as well. Returns the tree's nets and cells.
+proc gate_enable_tree {} {
+    global block
+    set root [$block findInst gate_test_enable_root_1_buffer]
+    if {$root eq "NULL"} {
+        return [list {} {} {}]
+    }
+    set trunk {}
+    set leaves {}
+    set cells [list $root]
+    set pending {}
+    foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend pending [$iterm getNet]
+        }
+    }
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set below {}
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCE" || ![clock_tree_cell $inst]} {
+                set leaf 1
+                continue
+            }
+            lappend cells $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend below [$output getNet]
+                }
+            }
+        }
+        if {$leaf} {
+            lappend leaves $net
+        } else {
+            lappend trunk $net
+        }
+        lappend pending {*}$below
+    }
+    list $trunk $leaves $cells
+}
+
 # The layer range is set through the tool's own hook, which reads trunk_nets and clock_layers.
 proc hold_trunk_layers {} {
     global clock_layers
     set trunk_nets [clock_trunk_nets]
+    set clock_count [llength $trunk_nets]
+    lappend trunk_nets {*}[lindex [gate_enable_tree] 0]
     source $::env(TRUNK_LAYER_HOOK)
-    puts "clock trunk: [llength $trunk_nets] nets held to [join $clock_layers -]"
+    puts "clock trunk: $clock_count nets and [expr {[llength $trunk_nets] - $clock_count}] nets of the gate test\
+        enable tree held to [join $clock_layers -]"
 }

@@ -496,6 +496,138 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# TEST ENABLE TREE OF THE CLOCK GATES
+# In the functional mode scan_en must reach every clock gate's test enable within the half period
+# that the specification gives the scan ports, and the raised gates sit early in the clock tree.
+# The gates, copies included, therefore leave the scan stitch's tree for one of their own: the
+# pins are grouped by place under a buffer each, those buffers again in groups under stronger
+# ones, up to one buffer beside the port. Stitch buffers left without loads are removed.
+proc enable_level {nodes fanout master_name prefix} {
+    global block db clock_cluster_rounds
+    set master [$db findMaster $master_name]
+    set parents {}
+    set index 0
+    set parts [expr {int(ceil([llength $nodes] / double($fanout)))}]
+    foreach cluster [cluster_sinks $nodes $parts $clock_cluster_rounds] {
+        set name "${prefix}_[incr index]"
+        set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+        set net [odb::dbNet_create $block $name]
+        foreach node $cluster {
+            set iterm [lindex $node 2]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isOutputSignal]} {
+                $iterm connect $net
+            } elseif {[$iterm isInputSignal]} {
+                set input $iterm
+            }
+        }
+        set point [centroid $cluster]
+        place_at $buffer $point
+        lappend parents [list {*}$point $input]
+    }
+    return $parents
+}
+
+# The raised gates' copies are earliest in the clock tree and get a shorter branch of their own.
+set enable_net [[$block findBTerm $scan_enable_port] getNet]
+set gate_enables {}
+set raised_enables {}
+set old_drivers {}
+foreach inst [$block getInsts] {
+    if {[is_clock_gate $inst] && [$inst findITerm SCE] ne "NULL"} {
+        set iterm [$inst findITerm SCE]
+        lappend old_drivers [$iterm getNet]
+        if {[lsearch -exact $raised_copies $inst] >= 0} {
+            lappend raised_enables [list {*}[box_centre [$iterm getBBox]] $iterm]
+        } else {
+            lappend gate_enables [list {*}[box_centre [$iterm getBBox]] $iterm]
+        }
+    }
+}
+set nodes [enable_level $gate_enables $gate_enable_leaf_fanout $scan_enable_leaf_buffer gate_test_enable_0]
+set level 0
+while {[llength $nodes] > $gate_enable_fanout} {
+    set nodes [enable_level $nodes $gate_enable_fanout $gate_enable_buffer gate_test_enable_[incr level]]
+}
+lappend nodes {*}[enable_level $raised_enables $gate_enable_raised_fanout $gate_enable_buffer gate_test_enable_raised]
+# Beside the port a root buffer drives one chain of repeaters for each top node, along an L from
+# the root to the node, one repeater a set span, so that no net of the tree spans the die with
+# several loads and every long wire has a strong driver. The chains are built here rather than left
+# to repair, which sees them only while scan_en is freed.
+lassign [box_centre [[$block findBTerm $scan_enable_port] getBBox]] port_x port_y
+set root_point [list $port_x [expr {$port_y + $clock_entry_offset}]]
+proc along_l {from to distance} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set rise [expr {abs($y1 - $y0)}]
+    if {$distance <= $rise} {
+        return [list $x0 [expr {$y0 + ($y1 > $y0 ? $distance : -$distance)}]]
+    }
+    set run [expr {min($distance - $rise, abs($x1 - $x0))}]
+    list [expr {$x0 + ($x1 > $x0 ? $run : -$run)}] $y1
+}
+set chain_tops {}
+set repeaters 0
+set index 0
+foreach node $nodes {
+    lassign $node x y
+    set length [expr {abs($x - [lindex $root_point 0]) + abs($y - [lindex $root_point 1])}]
+    set count [expr {max(1, int(ceil($length / $gate_enable_repeater_span)))}]
+    set current $node
+    incr index
+    for {set step $count} {$step >= 1} {incr step -1} {
+        set point [along_l $root_point [lrange $node 0 1] \
+            [expr {$step == 1 ? $clock_driver_offset : ($step - 1) * $length / double($count)}]]
+        set parent [lindex [enable_level [list $current] 1 $gate_enable_buffer \
+            gate_test_enable_chain${index}_$step] 0]
+        place_at [[lindex $parent 2] getInst] $point
+        set current [list {*}$point [lindex $parent 2]]
+        incr repeaters
+    }
+    lappend chain_tops $current
+}
+set root_nodes [enable_level [lmap top $chain_tops { list {*}$root_point [lindex $top 2] }] \
+    [llength $chain_tops] $gate_enable_buffer gate_test_enable_root]
+[lindex [lindex $root_nodes 0] 2] connect $enable_net
+place_at [[lindex [lindex $root_nodes 0] 2] getInst] $root_point
+puts "gate test enables: [llength $chain_tops] repeater chains with $repeaters repeaters"
+
+set removed 0
+set pending [lsort -unique $old_drivers]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq $enable_net} {
+        continue
+    }
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend pending [$input getNet]
+            }
+        }
+        odb::dbInst_destroy $driver
+        incr removed
+    }
+    odb::dbNet_destroy $net
+}
+puts "gate test enables: [llength $gate_enables] pins in [expr {$level + 2}] levels and [llength $raised_enables]\
+    raised gates in 2, $removed stitch buffers removed"
+detailed_placement
+lassign [gate_enable_tree] enable_trunk enable_leaves enable_cells
+set enable_chains [lsearch -all -inline -regexp [lmap net $enable_trunk { $net getName }] {^gate_test_enable_(chain|root)}]
+set chain_cells [lsearch -all -inline -regexp [lmap inst $enable_cells { $inst getName }] {^gate_test_enable_(chain|root)}]
+set_dont_touch [lmap name $enable_chains { get_nets $name }]
+set_dont_touch [lmap name $chain_cells { get_cells $name }]
+
 # REPAIR
 # The enables of the gate copies are now long nets with many loads, which repair_design buffers.
 # The scan controls are held by case analysis in every mode, so the timer carries no slew on their
@@ -509,9 +641,51 @@ estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+
+# The functional mode holds scan_en by case analysis, so the timer sees no path from it. For one
+# repair it is freed with the scan ports' half period, and only its paths into the clock gates'
+# test enables are timed; the scan flops' enables are cut for this repair alone.
+unset_case_analysis [get_ports $scan_enable_port]
+set_input_delay {*}[at_mean_arrival core_clk] -max [expr {[get_property [get_clocks core_clk] period] / 2.0}] \
+    [get_ports $scan_enable_port]
+set flop_enables [get_pins -of_objects [get_cells * -filter "is_sequential == 1"] -filter "lib_pin_name == SCE"]
+set flop_enables [lmap pin $flop_enables { expr {[llength [get_pins -quiet -of_objects [get_cells -of_objects $pin] \
+    -filter "lib_pin_name == GCLK"]] ? [continue] : $pin} }]
+set_false_path -to $flop_enables
+# The scan stitch's tree and the port net stay as they are in this repair.
+set stitch_nets [list [[$block findBTerm $scan_enable_port] getNet]]
+set stitch_cells {}
+foreach net [$block getNets] {
+    if {[string match scan_enable_* [$net getName]]} {
+        lappend stitch_nets $net
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match scan_enable_* [$inst getName]]} {
+        lappend stitch_cells $inst
+    }
+}
+set_dont_touch [lmap net $stitch_nets { sta::db_net_to_sta $net }]
+set_dont_touch [lmap inst $stitch_cells { sta::db_inst_to_sta $inst }]
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_touch [lmap net $stitch_nets { sta::db_net_to_sta $net }]
+unset_dont_touch [lmap inst $stitch_cells { sta::db_inst_to_sta $inst }]
+report_checks -from [get_ports $scan_enable_port] -path_delay max -format end -digits 3
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# Later stages time the functional mode with scan_en held, so they would take the tree's cells for
+# untimed and size them down. The cells stay as built and repaired here; the chain nets are freed
+# again for antenna repair.
+unset_dont_touch [lmap name $enable_chains { get_nets $name }]
+lassign [gate_enable_tree] enable_trunk enable_leaves enable_cells
+set_dont_touch [lmap inst $enable_cells { sta::db_inst_to_sta $inst }]
+hold_trunk_layers
 
 # SCAN ENABLE TREE
 # The scan stitch built a buffer tree on scan_en. Repair must have kept it: the port drives only
@@ -519,6 +693,7 @@ estimate_parasitics -placement
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
 set enable_loads 0
 set enable_ends 0
+set reached [dict create]
 set pending [list $enable_net]
 while {[llength $pending]} {
     set net [lindex $pending 0]
@@ -533,6 +708,7 @@ while {[llength $pending]} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SCE"} {
             incr enable_ends
+            dict set reached [$inst getName] 1
         } elseif {[clock_tree_cell $inst]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -543,12 +719,19 @@ while {[llength $pending]} {
     }
 }
 set enable_pins 0
+set missed {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCE] ne "NULL"} {
         incr enable_pins
+        if {![dict exists $reached [$inst getName]]} {
+            lappend missed "[$inst getName] ([[[$inst findITerm SCE] getNet] getName])"
+        }
     }
 }
 puts "scan enable: port drives $enable_loads loads, tree reaches $enable_ends of $enable_pins enable pins"
+if {[llength $missed]} {
+    puts "scan enable: not reached [lrange $missed 0 5]"
+}
 if {$enable_loads > $scan_enable_fanout || $enable_ends != $enable_pins} {
     error "scan_en has no complete buffer tree"
 }

@@ -80,6 +80,11 @@ set scan_band_height 40.0                 ;# serpentine band for stitching by lo
 set scan_enable_fanout 24
 set scan_enable_leaf_buffer sky130_fd_sc_hd__buf_4
 set scan_enable_buffer sky130_fd_sc_hd__buf_8
+set gate_enable_leaf_fanout 12            ;# clock gate test enables under one leaf buffer
+set gate_enable_fanout 6                  ;# buffers under one buffer of the gates' test enable tree
+set gate_enable_buffer sky130_fd_sc_hd__buf_16
+set gate_enable_repeater_span 800.0       ;# um between repeaters of the test enable chains
+set gate_enable_raised_fanout 6           ;# raised gate copies under one buffer, about one group a fanout buffer
 
 # CLOCK TREE
 set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
