@@ -324,10 +324,10 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call macr
 
 macro-timing: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(MACRO_TIMING_DIR)/$(mode).$(corner).txt))
 	python3 scripts/macro_timing.py --folder $(MACRO_TIMING_DIR) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
-	    --test-enable-modes func --output $(MACRO_TIMING_DIR)/macro_timing.rst
+	    --test-enable-modes func --pending signoff/pending --output $(MACRO_TIMING_DIR)/macro_timing.rst
 
-# A figure file with a line cut short, one with a negative slack and one without the scan enable's
-# paths into the clock gates must each stop the table.
+# A figure file with a line cut short, one with a negative slack, one without the scan enable's
+# paths into the clock gates, and a pending row for a class without a miss must each stop the table.
 macro-timing-selftest: macro-timing
 	@rm -rf $(MACRO_TIMING_DIR)/selftest
 	@mkdir -p $(MACRO_TIMING_DIR)/selftest/cut $(MACRO_TIMING_DIR)/selftest/negative $(MACRO_TIMING_DIR)/selftest/missing
@@ -345,7 +345,13 @@ macro-timing-selftest: macro-timing
 	grep -q 'line 2 unreadable' $(MACRO_TIMING_DIR)/selftest/cut.log
 	grep -q '^macro timing: negative slack' $(MACRO_TIMING_DIR)/selftest/negative.log
 	grep -q 'no setup figure for gate_test_enable in func' $(MACRO_TIMING_DIR)/selftest/missing.log
-	@echo "selftest: the slack table stopped on all three damaged figure files as it should"
+	echo 'macro-timing-macro_inputs  listed without a miss' > $(MACRO_TIMING_DIR)/selftest/pending
+	if python3 scripts/macro_timing.py --folder $(MACRO_TIMING_DIR) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
+	    --test-enable-modes func --pending $(MACRO_TIMING_DIR)/selftest/pending \
+	    --output $(MACRO_TIMING_DIR)/selftest/listed.rst > $(MACRO_TIMING_DIR)/selftest/listed.log 2>&1; then \
+	    echo "selftest: the slack table passed a pending row without a miss"; exit 1; fi
+	grep -q 'pending row macro-timing-macro_inputs lists a miss that no longer occurs' $(MACRO_TIMING_DIR)/selftest/listed.log
+	@echo "selftest: the slack table stopped on all three damaged figure files and the stale pending row as it should"
 
 .PHONY: macro-timing macro-timing-selftest
 

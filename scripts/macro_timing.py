@@ -3,14 +3,18 @@ import argparse
 import pathlib
 import sys
 
-CLASSES = ["macro_read_data", "macro_inputs", "other"]
-LABELS = {"macro_read_data": "macro read data", "macro_inputs": "macro inputs", "other": "other paths"}
+CLASSES = ["macro_read_data", "macro_inputs", "gate_enable", "other"]
+TEST_CLASSES = ["gate_test_enable"]
+LABELS = {"macro_read_data": "macro read data", "macro_inputs": "macro inputs", "gate_enable": "clock gate enables",
+          "gate_test_enable": "scan_en into clock gates", "other": "other paths"}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--folder", required=True)
 parser.add_argument("--modes", nargs="+", required=True)
 parser.add_argument("--corners", nargs="+", required=True)
 parser.add_argument("--output", required=True)
+parser.add_argument("--test-enable-modes", nargs="*", default=[])
+parser.add_argument("--pending", help="signoff/pending: a row 'macro-timing-CLASS' lists that class's negative setup")
 arguments = parser.parse_args()
 
 figures = {}
@@ -21,7 +25,7 @@ for mode in arguments.modes:
             sys.exit(f"macro timing: {path} is missing")
         for number, line in enumerate(path.read_text().splitlines(), 1):
             words = line.split()
-            if len(words) < 3 or words[0] not in ("setup", "hold") or words[1] not in CLASSES:
+            if len(words) < 3 or words[0] not in ("setup", "hold") or words[1] not in CLASSES + TEST_CLASSES:
                 sys.exit(f"macro timing: {path} line {number} unreadable: {line!r}")
             figures[(mode, corner, words[0], words[1])] = (float(words[2]), " ".join(words[3:]))
 
@@ -29,7 +33,7 @@ rows = []
 worst_negative = []
 for mode in arguments.modes:
     for check in ("setup", "hold"):
-        for name in CLASSES:
+        for name in CLASSES + (TEST_CLASSES if mode in arguments.test_enable_modes else []):
             cells = []
             for corner in arguments.corners:
                 key = (mode, corner, check, name)
@@ -52,6 +56,26 @@ pathlib.Path(arguments.output).write_text(table)
 print(table, end="")
 for key in sorted(figures):
     print(" ".join(key), f"{figures[key][0]:+.4f}", figures[key][1])
-if worst_negative:
-    print("macro timing: negative slack", *worst_negative, sep="\n")
+# A class listed in the pending file as a known miss is reported and does not stop the table; a
+# listed class without a miss does, since its row must then be removed.
+listed = set()
+if arguments.pending:
+    pending_path = pathlib.Path(arguments.pending)
+    if pending_path.is_file():
+        for line in pending_path.read_text().splitlines():
+            words = line.split()
+            if words and words[0].startswith("macro-timing-"):
+                listed.add(words[0][len("macro-timing-"):])
+unknown = sorted(listed - set(CLASSES + TEST_CLASSES))
+if unknown:
+    sys.exit(f"macro timing: pending lists unknown classes {unknown}")
+known = [line for line in worst_negative if line.split()[2] == "setup" and line.split()[3] in listed]
+missed = [line for line in worst_negative if line not in known]
+for name in sorted(listed):
+    if not any(line.split()[3] == name for line in known):
+        missed.append(f"pending row macro-timing-{name} lists a miss that no longer occurs")
+if known:
+    print("macro timing: negative slack listed in pending", *known, sep="\n")
+if missed:
+    print("macro timing: negative slack", *missed, sep="\n")
     sys.exit(1)
