@@ -122,7 +122,7 @@ set antenna_margin 30                     ;# percent kept below the ratio limits
 set antenna_repeater sky130_fd_sc_hd__buf_16   ;# largest input gate of the kit's buffers
 
 # ECO
-set eco_rounds 2
+set eco_rounds 3
 set eco_slew_margin 5.0                   ;# percent of each slew limit kept in hand on the routed design
 
 # FILL
