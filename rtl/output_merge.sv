@@ -38,7 +38,7 @@ module output_merge #(
 
   location_t       incoming [LANES];
   // verilator lint_off MULTIDRIVEN
-  location_t       queue [16];        // each entry on its own gated clock
+  location_t [15:0] queue;           // each entry on its own gated clock; packed, so that no memory is inferred
   logic [15:0]     frame_end_flags;   // kept apart from the entries to give ch_eof a reset
   // verilator lint_on MULTIDRIVEN
   location_t       even_data;
