@@ -303,7 +303,7 @@ dict for {gate inputs} $raised_gates {
     set points [lmap input $inputs { list {*}[box_centre [[$input getInst] getBBox]] $input }]
     set region 0
     foreach band [split_bands $points $clock_band_gap] {
-        set parts [expr {int(ceil([llength $band] / double($clock_region_drivers)))}]
+        set parts [expr {int(ceil([llength $band] / double($clock_raised_region_drivers)))}]
         foreach cluster [cluster_sinks $band $parts $clock_cluster_rounds] {
             set point [centroid $cluster]
             set name "[$gate getName]_region[incr region]"

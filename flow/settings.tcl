@@ -104,6 +104,7 @@ set clock_pad_delay 0.22                  ;# ns, one padding buffer at the slow 
 set clock_match_rounds 6
 set clock_raised_gate_sinks 500           ;# a gate above this many registers drives whole regions
 set clock_raised_gate_master sky130_fd_sc_hd__sdlclkp_4   ;# its copies at the region level
+set clock_raised_region_drivers 4         ;# local drivers under one raised gate copy, whose buffer also drives the long wire
 
 # TIMING REPAIR
 set hold_margin 0.10                      ;# ns at every corner
