@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through it. Each fault
 below was shown with a failing case, the plan was then fixed, and the test or run named in the last
 column covers it. A second round of cases on the fixed plan follows in the same table (rows 11 to
-13).
+13). The clock gating of release 1.2 changed the architecture and had a review of its own, on the
+requirements, the plan with its gating section, the SRAM's Liberty, Verilog model and netlist and
+the cell Liberty at three corners (rows 14 to 17).
 
 .. list-table::
    :header-rows: 1
@@ -114,3 +116,46 @@ column covers it. A second round of cases on the fixed plan follows in the same 
        slot is at most 13 cycles after the issue; 16 credits only protect the merge FIFO.
      - Assertion in ``output_merge`` in every run; bench ``workload`` starts each frame from an
        empty pipeline.
+   * - 14
+     - Lane 1 is granted port 0 of bank 2 in cycle t. A gate enabled by the registered select
+       blocks edge t+1, so the port-0 holding registers keep the last fill's address and data; at
+       t+2 the macro reads the wrong column for lane 1, or writes the old fill data again and never
+       writes the new column. The scheduler's steppers would repeat a coordinate the same way.
+     - high
+     - Registers that load on the same-cycle grant or issue keep their hold mux. Such a group may
+       take a registered superset enable with its mux kept and an assertion that the gate is open
+       whenever its load enable is high.
+     - Bench ``backpressure`` and ``lane_refusal`` on the gated RTL and netlist; the superset
+       assertions in every run; the proof of the gated RTL against release 1.1's RTL
+       (``make release-equivalence``).
+   * - 15
+     - The macro registers its select on the rising edge and drives the wordline and the sense and
+       write enables from the low phase while it is set. Port 1 reads column c, ``pix_valid`` drops
+       for k cycles and the port clock stops low: port 1's wordline stays on, and a port-0 write to
+       column c overlaps it for k cycles. Neither the macro's Verilog model nor its Liberty shows
+       this.
+     - high
+     - Each port's gate is enabled by the registered select ORed with that select one cycle later,
+       and is open while the core is in reset, so the macro registers the port as deselected after
+       every access before its clock stops.
+     - Assertions per port in ``sram_512x32`` in every run; bench run ``port_idle``
+       (``make bench-port-idle``) with input and output stalls right after accesses; the macro's
+       idle state in the specification (Clock gating).
+   * - 16
+     - ``ch_valid`` is high with D0 and ``ch_ready`` low in cycle 0 and high in cycle 1: a gate on
+       the output slice with a registered enable blocks edge 2 and D0 goes out twice. Feeding
+       ``ch_ready`` into the gate instead cuts the 4.0 ns input budget to about 2.5 ns.
+     - medium
+     - The ``ch_*`` and ``pix_*`` slices, ``ch_valid`` and ``pix_ready`` stay on the free clock.
+     - Bench ``backpressure``; the port budgets in sign-off's timing.
+   * - 17
+     - From the kit, a macro port costs 2.93 mW whether selected or not and a flop's clock pin
+       4.3 uW. Gating the ports and the gain table alone saves about 40 mW against the 35 mW that a
+       goal of 260 mW needs, so that goal passes with every other register ungated and rests mostly
+       on the typical-only SRAM view.
+     - medium
+     - The goals are 250 mW in all and 85 mW for the clock network and registers together, so both
+       the ports and the register groups must be gated. The SRAM share is reported apart as an
+       estimate.
+     - Sign-off's ``goals`` on run R5; ``make power-breakdown`` before and after (doc/physical.rst,
+       Power).

@@ -200,8 +200,80 @@ clock        source               func                  shift
   split by clock domain: chains 0 to 6 on ``core_clk`` and chain 7 on ``ring_clk``. They are stitched
   by placement after the first global placement, and no chain ends on a synchronizer's first stage.
   The scan ports stand in the RTL with their outputs tied low.
-- Clock gates: each resample lane runs on a gated clock that is enabled while a footprint is issued
-  or in flight, and the staged gain table on one enabled by a gain write.
+- Clock gates: every gate is a ``clock_gate`` (a latch gate with a test enable), described in
+  section Clock gating.
+
+Clock gating
+~~~~~~~~~~~~
+
+A group of registers that share a load enable runs on a gated clock and loads on every edge that
+passes its gate, in place of a hold mux on the free clock. What a port or a register does is the
+same as with the mux: a gate only removes edges on which the group would have kept its value.
+
+- Every gate takes ``scan_en`` as its test enable, so in ``shift`` every gate is open and every
+  gated register and macro port shifts or is clocked. In capture (``scan_en = 0``,
+  ``scan_mode = 1``) the gates work as in ``func``.
+- An enable comes from registers, through at most two gate levels in the RTL. A gate is earlier in
+  the clock tree than its registers, so its enable path has that much less of the period.
+- Registers that load on the grant or the issue of their own cycle (the tile store's port-0 address,
+  the scheduler's steppers, issue queue and credits) keep their mux, since a registered copy of the
+  grant would come a cycle late. Three scheduler groups and one front-end group take a registered
+  enable that is a superset of their load enable and keep their mux; a named assertion checks in
+  every cycle that the gate is open whenever the group's load enable is high.
+- The ``pix_*`` input slice and ``pix_ready``, the ``ch_*`` output slice and ``ch_valid``, the
+  counters, the state registers and every group of under eight flops stay on the free clock. An
+  enable on the output slice would need ``ch_ready`` at the gate, which would cut the channel
+  interface's budget.
+- Gates that must let the reset value in (the gain table's staged table and active banks) are also
+  open while ``core_rst_n`` holds the core in reset, so a register loads its reset value on a clock
+  edge even where the reset was low from power-up and never fell.
+
+================  ================================  =========  =======================================
+unit              group                             registers  enable
+================  ================================  =========  =======================================
+resample lanes    each lane                         3,113      footprint issued or in flight
+gain table        staged table                      768        gain write, or reset
+gain table        active bank 0 and 1, one gate     768 each   copy into that bank at a frame start,
+                  each                                         or reset
+output merge      FIFO entry, one gate each (16)    87 each    write into that entry
+tile store        fill beat (address and data)      73         ``fill_valid``
+tile store        row tags                          13         ``fill_valid`` on the last fill of a row
+tile store        port-0 write data, one gate per   64 each    the registered write bank
+                  bank
+gather scheduler  row set-up                        76         phase ``START_ROW``
+gather scheduler  scale mask                        8          phase ``FIND_SCALES`` or ``START_ROW``
+gather scheduler  pending rows (mux kept)           52         superset: row taken or row complete
+gather scheduler  batch and frame tags (mux kept)   48         superset: row taken or last batch row
+gather scheduler  next row by scale (mux kept)      248        superset: first row taken or row step
+pixel front end   column tags (mux kept)            11         superset: second line of the frame
+pixel front end   held column                       135        line-buffer beat
+pixel front end   window                            158        line-buffer beat or drain slot
+SRAM wrappers     each macro port (26)              1 pin      select, or select one cycle earlier,
+                                                               or reset
+================  ================================  =========  =======================================
+
+Register counts are the flops below each gate in the routed netlist of run R5. The gates that pay are chosen by the break-even rule
+derived in ``doc/physical.rst`` (Power).
+
+SRAM ports. The macro registers ``csb`` on the rising edge of its port clock and drives the wordline
+and the sense and write enables from the clock's low phase while that register holds the port as
+selected. A port clock that stopped low right after an access would leave the last row's wordline
+on for the whole idle time, where a write on the other port to the same word would meet it; neither
+the macro's Verilog model nor its Liberty shows this. Each port's gate is therefore enabled by the
+registered select that drives ``csb``, ORed with that select one cycle later, and is open while the
+core is in reset. A port sees one edge in every selected cycle and one more after the last, on which
+the macro registers ``csb`` high and returns to its idle state before the clock stops. Assertions
+in ``sram_512x32`` check both edges for each port in every run. The macro's typical-only Liberty
+charges each clock edge the same whatever the port state, so the gate saves a port's clock power in
+every idle cycle but one.
+
+Clock tree. The gates are nodes of the tree, and skew and insertion delay are measured, as before,
+over every register and macro clock pin. A port gate stands beside its macro pin in place of the
+buffer that an ungated pin has. A gate above more than 500 registers (the lanes and the gain table's
+three tables) is raised to the region level: its registers get plain local drivers, and a copy of
+the gate stands where a region driver would, so that while it is closed, the long region wire and
+the local trees below it are still. Smaller gates are copied into each local clock group that holds
+their registers. Trunk nets below a gate down to the last buffer stage keep to met3 and met4.
 
 Floorplan and clock tree
 ------------------------
@@ -299,13 +371,25 @@ Verification
   ``FIGURE output_rate_pct`` and ``FIGURE input_rate_pct``, which the sign-off goals bound, and gives
   the activity for power.
 - Assertions check the 13-cycle latency in ``output_merge`` and the single-cycle grants in
-  ``gather_scheduler``.
+  ``gather_scheduler``. For the clock gates, each superset gate has an assertion that it is open
+  whenever its group loads, and each SRAM wrapper one per port that a selected cycle and the cycle
+  after it pass an edge to the macro.
+- The bench case ``port_idle`` (``make bench-port-idle``) runs through the testbench as a
+  backpressure run with three seeds. Its input comes in bursts of one to three beats, each held for
+  the previous frame's output, so the line-buffer and partial-sum ports idle right after most
+  accesses, and random ``ch_ready`` stops the lanes right after their tile-store reads.
+- The gated RTL is proved equal to release 1.1's RTL with each gate read as a load enable
+  (``make release-equivalence``, section Clock gating in ``doc/verification.rst``).
 - The project's own scripts cover the floorplan and scan targets, the routed-database check, clock
   skew and insertion delay, the scan shift through every chain and the four-state reset simulation.
   With one level, flat timing across a hierarchy is not needed.
 
 RTL freeze
 ----------
+
+Release 1.2 changes the RTL for power only: the clock gates of section Clock gating, with the hold
+muxes they replace removed. Ports, pipeline, latency and every register's function stay as at
+release 1.1, and the outline stays frozen.
 
 The RTL is frozen at commit 999205d, and the outline with it: core 3,335.46 x 2,382.72 um (1.400),
 die 3,375.70 x 2,424.49 um (8.18 mm2), computed from the measured macro, cell and tap area at 58%
