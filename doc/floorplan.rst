@@ -206,9 +206,12 @@ The derivation gives about 14.1 + 1.2 = 15.3 mV (0.85%) per rail, and at most 28
 whole width, the met5 part would fall to 14.1 x 2.06 / 2.77 = 10.5 mV, so the true figure should lie
 between about 11.7 and 15.3 mV.
 
-Run R4 measures 13.0 mV (0.72%) on ``VDD`` and 12.1 mV (0.67%) on ``VSS``, inside that range. The
-rails carry part of the current between the macro columns, and ``VSS`` has one more strap. Both
-rails are well within the 3% of the specification, so the grid stays as it is.
+Run R4 measured 13.0 mV (0.72%) on ``VDD`` and 12.1 mV (0.67%) on ``VSS`` at 295.3 mW, inside that
+range. The rails carry part of the current between the macro columns, and ``VSS`` has one more
+strap. Run R5, with the clock gates of release 1.2, draws 222.5 mW and measures 11.3 mV (0.63%) and
+10.8 mV (0.60%); the macros' 104 mW of the limits' addition are unchanged, so the drop falls less
+than the power. Both rails are well within the 3% of the specification, so the grid stays as it
+is.
 
 Reserved tracks
 ---------------

@@ -13,8 +13,8 @@ file and the commit it was built from:
 - the map of reserved met4 tracks
 
 The files are described in ``doc/physical.rst`` (section Hand-off views). These notes list what the
-chip must provide around the block. Figures name the run that made them. Release 1.1 rests on run
-R4.
+chip must provide around the block. Figures name the run that made them. Release 1.2 rests on run
+R5.
 
 Pins
 ----
@@ -22,7 +22,7 @@ Pins
 The LEF abstract is the reference for pin shapes. Signal pins sit at the die edge, on met3 on the
 west and east edges (0.3 um wide, 0.8 um deep) and on met2 on the south edge (0.14 um wide,
 0.49 um deep). The die is 3,375.70 x 2,424.49 um. The table gives the position of the pin centres
-along the edge from the die origin, on run R4.
+along the edge from the die origin, on run R5 (the same as on R4).
 
 ==================================================  =====  =====  =====================
 Ports                                               Edge   Layer  Position (um)
@@ -53,10 +53,10 @@ Supply
   squares, on the same y and at least as wide, from both the west and the east edge. Each strap end
   carries about 1 mA at the workload. A strap fed from one edge alone would drop about four times
   as much at its far end, so both edges must be fed.
-- The block's own static drop from its strap ends is 13.0 mV (0.72%) on ``VDD`` and 12.1 mV (0.67%)
-  on ``VSS`` at the workload's 294.6 mW (sign-off, run R4). The derivation in ``doc/floorplan.rst``
+- The block's own static drop from its strap ends is 11.3 mV (0.63%) on ``VDD`` and 10.8 mV (0.60%)
+  on ``VSS`` at the workload's 222.5 mW (sign-off, run R5). The derivation in ``doc/floorplan.rst``
   (section Power grid) gives 0.85%, and 1.6% at most. Of the 3% per rail of the specification, the
-  chip grid's drop to the block's edges may therefore take 2.2%, or 1.4% if the bound is used, since
+  chip grid's drop to the block's edges may therefore take 2.3%, or 1.4% if the bound is used, since
   the two drops add.
 
 Clocks
@@ -72,14 +72,19 @@ Clocks
 - ``ring_clk`` is asynchronous to ``core_clk``. Its ports are budgeted at 16 ns against the mean
   arrival of ``ring_clk`` at the block's ring registers.
 
-The mean arrivals from the clock pin on the views of run R4 (``make view-timing``) are:
+The mean arrivals from the clock pin on the views of run R5 (``make view-timing``) are:
 
 =============  ============  ============  ============
 Clock          ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =============  ============  ============  ============
-``core_clk``   3.904 ns      2.190 ns      1.459 ns
-``ring_clk``   0.617 ns      0.350 ns      0.238 ns
+``core_clk``   4.078 ns      2.264 ns      1.502 ns
+``ring_clk``   0.640 ns      0.366 ns      0.253 ns
 =============  ============  ============  ============
+
+Release 1.2's clock gates sit inside the tree, and the ``core_clk`` arrival is 0.17, 0.07 and
+0.04 ns later than release 1.1's (3.904, 2.190 and 1.459 ns), so the DMA's and the detector's
+clocks must be balanced to the new figures. The ports, their budgets and the models' arcs are
+otherwise as before.
 
 Timing models
 -------------
@@ -142,7 +147,7 @@ Every fourth met4 track outside the macros and their 10 um halos is left to the 
 DRAM buses. The tracks lie at x = 0.46 + 3.68 m um, on the platform's met4 grid of 0.92 um.
 
 - ``channel_pyramid.reserved_tracks.txt`` lists each reserved stretch as one line of x, lower y and
-  upper y in um from the die origin, after one comment line. Run R4 has 3,401 stretches. A track
+  upper y in um from the die origin, after one comment line. Run R5 has 3,401 stretches, as R4 had. A track
   is cut into several stretches where it crosses a macro row.
 - In the LEF abstract, met4 is blocked over the die except for a slot 0.9 um wide along each
   stretch, centred on the track and exactly as long as the stretch. The blockage carries
@@ -198,15 +203,21 @@ ports, clock, length and flops in shift order from ``scan_in``. ``make scan-shif
 scan netlist from this file, so the description is the one checked.
 
 =======  ==================  ==============  ===========
-Chain    Ports               Clock           Flops (R4)
+Chain    Ports               Clock           Flops (R5)
 =======  ==================  ==============  ===========
-0 to 6   ``scan_in[0:6]``,   ``core_clk``    2,026 or
-         ``scan_out[0:6]``                   2,027 each
+0 to 6   ``scan_in[0:6]``,   ``core_clk``    2,030 or
+         ``scan_out[0:6]``                   2,031 each
 7        ``scan_in[7]``,     ``ring_clk``    96
          ``scan_out[7]``
 =======  ==================  ==============  ===========
 
 - During shift ``scan_en``, ``scan_mode``, ``core_rst_n`` and ``ring_rst_n`` must be held at 1, and
   both clocks driven at 25 MHz.
-- In functional mode ``scan_en`` and ``scan_mode`` must be held at 0.
+- In functional mode ``scan_en`` and ``scan_mode`` must be held at 0. ``scan_en`` is also the test
+  enable of every clock gate, and the gates sit early in the block's clock tree, so it may change
+  only while the clocks run at the shift rate: a change within the half period that the
+  specification gives the scan ports in ``func`` does not reach the earliest gates in time (worst
+  setup on run R5 in ``runs/r5_signoff.rst``; listed in ``signoff/pending``). The chip's test
+  controller must therefore settle ``scan_en`` before the first capture edge at the functional
+  rate.
 - Each chain ends on a flop with a reset, so ``scan_out`` is known after reset in functional mode.

@@ -61,7 +61,7 @@ at tt and ff as well, and hold with the fast spread at ss and tt. The macro's ho
 typical value (-0.056 ns). An early derate below 1 on a check would lower the hold requirement of
 a cell whose hold is positive, and sign-off's SDC check fails one as a derate that helps.
 
-``make macro-timing`` gives the worst slack of three path classes on sign-off's own parasitics,
+``make macro-timing`` gives the worst slack of each path class on sign-off's own parasitics,
 one corner a session: paths that start at a macro (read data), paths that end at one (address,
 data and enables), and the rest. Its worst setup on the other paths matches sign-off's setup slack,
 within 2 ps on R3. Before is run R3 with the old derate of 1.10 late and 0.90 early, after is run
@@ -86,6 +86,13 @@ the macros with the same derate, then gained back 0.48 ns on the read data. Ever
 positive slack at every corner in both modes, and hold at the macro inputs is +0.141 ns at the
 fast corner, so no repair beyond the flow's own was needed. ``shift`` has the same hold figures,
 and its setup slack is above 17 ns on every class.
+
+Release 1.2 adds two classes: paths into the clock gates' enables, and ``scan_en`` into their test
+enables in ``func`` (section Ports and scan controls). On run R5 at ss, read data has +1.790 ns,
+macro inputs +3.877 ns, gate enables +0.576 ns and other paths +0.167 ns of setup slack, and hold
+at ff is +0.124 ns at the macro inputs and +0.292 ns at the gate enables. ``scan_en`` into the
+gates misses by 3.437 ns at ss and is listed in ``signoff/pending``, which the table's script reads:
+a listed class is reported as a known miss, and a listed class without a miss fails.
 
 Core clock
 ----------
@@ -121,16 +128,35 @@ small local trees.
   for its free registers and one copy of each clock gate for its gated ones.
 - **Local trees.** The tree builder builds a tree under each local driver, bounded to 0.2 ns of
   skew, usually two or three levels.
-- **Macro clock pins.** Each SRAM clock pin gets a buffer of its own beside the pin. A local tree
-  would reach across the macro to it.
+- **Macro clock pins.** Each SRAM clock pin has a gate of its own (section Clock gating of the
+  specification), which is placed beside the pin and drives it alone. A local tree would reach
+  across the macro to it.
 - **Names.** A new buffer is named after its output net with ``_buffer`` added. A net that has the
   name of an instance reads in a SPEF as pins of that instance, and its parasitics are lost.
 
-The three clock gates (``u_lane_gate0``, ``u_lane_gate1`` and ``u_table_gate``) drive registers
-in every strip. One gate with a tree behind it made its registers some 3 ns later than the gate,
-and the builder then delayed all other registers to match. With a copy of the gate in each group,
-a gated register sits as deep in the tree as a free one. The copies share the enable and test
-enable of their gate, and 154 of them are made on R2. Repair then buffers the enable nets.
+Release 1.2 has 61 clock gates: 26 at the macro ports, 5 above 500 registers each (the two lanes
+and the gain table's staged table and two active banks) and 30 on smaller groups. One gate with a
+tree behind it made its registers some 3 ns later than the gate, and the builder then delayed all
+other registers to match. So a gate never heads a tree of its own:
+
+- **Copied gates.** A gate of up to 500 registers gets a copy in each local group that holds some
+  of its registers, so a gated register sits as deep in the tree as a free one. The copies share
+  the enable and test enable of their gate. On R5 the 30 smaller gates have 260 cells; each merge
+  FIFO entry is spread over 10 to 14 local groups, and has as many copies.
+- **Raised gates.** A gate above 500 registers is raised to the region level. Its registers get
+  plain local drivers, grouped into regions of their own of at most 4, and a copy of the gate
+  (``sdlclkp_4``)
+  stands where the region driver would, beside the fanout buffer, driving one ``clkbuf_16`` that
+  sends the region's long wire out. The gate is then as deep as a region driver, and while it is
+  closed the long wire, the local drivers, their padding and their trees are still. With 8 local
+  drivers under one copy, as an ordinary region has, its buffer drove the long wire and the whole
+  region, and those trees ended 0.2 ns after the rest, so the copies take 4. On R5 lane 1's gate
+  has 20 such copies in place of the 78 leaf copies of R4, lane 0's 21, the staged table's 7 and
+  the active banks' 6 and 8. Each local driver below a raised gate is matched on its own, and its
+  padding goes below the gate: 648 of the 2,027 padding buffers of R5 sit below a gate.
+
+Repair then buffers the enable nets. The gates' test enables have a tree of their own (section
+Ports and scan controls).
 
 Local trees do not end at the same time, because regions lie at different distances from the
 centre. Each local tree is measured from the pin to its latest sink at the slow corner, and those
@@ -163,6 +189,30 @@ on their trees, and repair would leave them alone. For one repair in the clock t
 the slew count and repair in the ECO stage, their case analysis is lifted, and the SDC is read
 again afterwards. The stage checks that ``scan_en`` drives only buffers and that its tree reaches
 every scan enable pin.
+
+In ``func`` the specification gives the scan ports half a period outside the block, counted from
+the registers' mean clock arrival, and ``scan_en`` must reach the clock gates' test enables within
+the rest. The gates sit early in the tree (the raised copies 1.8 to 2.5 ns at ss, the copied gates
+3.3 to 3.9 ns), so only 1.4 to 2.7 ns remain for up to 3 mm from the port at the south edge. The
+scan stitch's tree, built for the flops in chain order, gave -12.3 ns. The gates' test enables
+therefore leave it for a tree of their own, built after the clock tree, when every gate copy
+exists:
+
+- the gate pins are grouped by place under ``buf_4`` leaves of at most 12, and these under
+  ``buf_16`` buffers of at most 6; the raised copies, which sit beside the 8 fanout buffers, get a
+  branch of their own with one ``buf_16`` for each group;
+- a root ``buf_16`` beside the port drives one repeater chain for each top buffer, along an L with a
+  ``buf_16`` every 800 um, so that no net of the tree spans the die with several loads;
+- the chains and the root are kept out of repair, which sees them only while ``scan_en`` is freed,
+  their nets are held to met3 and met4 like the clock trunk, and all cells of the tree are kept from
+  later resizing.
+
+For one repair at the end of the clock tree stage, ``scan_en`` is freed with that half period and
+only its paths into the gates are timed. A tree of the gates' own gave -5.4 ns, and the repeater
+chains -3.44 ns at ss on R5 on sign-off's parasitics (+0.11 ns at tt, +1.69 ns at ff).
+A chain takes about 0.7 ns a mm at ss, so even a perfect tree misses the budget at the far gates,
+and the miss is listed in ``signoff/pending``. ``scan_en`` is held at 0 in ``func`` and changes
+only under the shift clock, so no functional path is affected (``doc/integration.rst``, Scan).
 
 Routing
 -------
@@ -228,111 +278,419 @@ Power
 -----
 
 Sign-off's power check runs the testbench's workload (190.2 us, both lanes, four frames) on the
-final netlist in ``func`` at tt_025C_1v80 and reports 295.3 mW on run R4. ``make power-breakdown``
-shares that figure out by group and by unit from sign-off's own instance table, activity and
-netlist. The tables below are its output on run R4 (``scripts/power_breakdown.py`` writes them),
-in mW. The groups add up to sign-off's total to 0.0001 mW, and the clock, register, logic and
-macro groups take exactly the cells of sign-off's own figures of those names.
+final netlist in ``func`` at tt_025C_1v80. Release 1.2 reports 222.45 mW on run R5, against
+295.34 mW on run R4, and 76.39 mW of clock network and registers against 102.33 mW. The goals of
+the specification are 250 mW and 85 mW, and both are met. ``make power-breakdown`` shares the
+figure out by group and by unit from sign-off's own instance table, activity and netlist; the
+tables under "Power by group" below are its output on R5, written by
+``scripts/power_breakdown.py`` and copied here unchanged.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+In mW, from ``make power-breakdown`` on R4 (release 1.1) and R5 (release 1.2):
+
+==============================  =======  =======  =======
+group                           R4       R5       change
+==============================  =======  =======  =======
+macros (Liberty, estimate)       76.159   29.434  -46.725
+macros (limits addition)        104.000  104.000    0.000
+clock network                    52.932   46.044   -6.888
+registers                        49.395   30.344  -19.051
+combinational logic              12.620   12.400   -0.220
+leakage                           0.231    0.231    0.000
+total                           295.337  222.452  -72.885
+clock network and registers     102.327   76.388  -25.939
+==============================  =======  =======  =======
+
+======================  =======  =======  =======
+unit (total)            R4       R5       change
+======================  =======  =======  =======
+pixel front end          14.985   14.800   -0.185
+line buffer              30.129   24.340   -5.789
+vertical aggregate       47.480   38.077   -9.403
+tile store              124.314   93.660  -30.654
+gather scheduler          5.142    3.556   -1.586
+resample lane 0          26.367   27.098   +0.731
+resample lane 1           3.078    0.789   -2.289
+output merge             14.331    9.979   -4.352
+gain table               13.929    0.128  -13.801
+configuration crossing    0.296    0.359   +0.063
+ring interface            0.091    0.104   +0.013
+top level                 0.012    0.012    0.000
+clock tree (shared)      15.183    9.549   -5.634
+total                   295.337  222.452  -72.885
+======================  =======  =======  =======
+
+- **SRAM ports: 46.7 mW, an estimate.** Each port now sees an edge only in its selected cycles and
+  the one after: 7.7 to 8.0% of the cycles on the tile store's port 0, 56 to 63% on its port 1,
+  32% and 62% on the line buffer's ports and 46% on the partial sums'. The macro's Liberty is
+  typical only and charges every edge the same whatever the port's state, so this part rests on
+  that view alone. The plan expected about 31 mW here (33 less 2 for the extra edges); the
+  workload selects the tile store's port 1 in 51 to 58% of the cycles, not 70%.
+- **Registers: 19.1 mW.** The gain table's 1,536 active flops now see 0.1% of the edges (7.63 to
+  0.03 mW over the whole table), the merge FIFO's 1,392 flops 4.4% (8.33 to 1.06 mW), and the
+  scheduler, tile store and front end lose 1.9, 1.6 and 0.9 mW. The hold muxes that the gates
+  replace go with them.
+- **Clock network: 6.9 mW.** The gain table's clock falls from 6.29 to 0.09 mW, lane 1's from 2.71
+  to 0.43 mW and the shared trunk from 15.18 to 9.55 mW. The merge FIFO's clock rises from 4.61 to
+  7.65 mW: its 16 gates have 10 to 14 copies each, one in every local group that holds some of an
+  entry's flops, and each copy is a local driver with its own padding on the free clock. 2,027
+  padding buffers against about 1,200 on R4 cost the rest; 648 of them sit below a gate.
+- Lane 0's registers and clock rise by 0.7 mW: its gate is now raised, and the region buffers
+  below it run whenever lane 0 works, 70.4% of the cycles.
+
+Power by group
+~~~~~~~~~~~~~~
 
 ========================  =======  ======
 group                     power    share
 ========================  =======  ======
-macros (Liberty)           76.159   25.8%
-macros (limits addition)  104.000   35.2%
-clock network              52.932   17.9%
-registers                  49.395   16.7%
-combinational logic        12.620    4.3%
+macros (Liberty)           29.434   13.2%
+macros (limits addition)  104.000   46.8%
+clock network              46.044   20.7%
+registers                  30.344   13.6%
+combinational logic        12.400    5.6%
 leakage                     0.231    0.1%
-total                     295.337  100.0%
-sign-off ``power_mw``     295.337
-difference                +0.0000
+total                     222.452  100.0%
+sign-off ``power_mw``     222.452
+difference                -0.0000
 ========================  =======  ======
 
-- Macros from Liberty are the 13 SRAMs' own internal and switching power, 5.86 mW each. Their
-  Liberty charges every clock edge on both ports whether the port is selected or not, so this
-  figure hardly depends on the workload. The limits add 8 mW to each macro on top.
-- The clock network is traced from ``core_clk`` and ``ring_clk`` to the register and macro clock
-  pins: 2,616 clock buffers, 163 clock gates and 3 diodes. It carries the switching of the clock
-  wires and of the clock pins. Registers hold the 14,284 flops' internal power, most of it from the
-  clock pin, and the switching of their outputs.
-- Leakage stands in its own row and in no other.
+- The macro rows hold the SRAM macros. Their Liberty gives internal and switching power from the activity on their pins, 1.879 to 2.769 mW for each macro. The limits add 8 mW to each of the 13, which the instance table does not hold but sign-off's total does.
+- The clock network is traced from the clock ports (core_clk, ring_clk) to the clock pins of the registers and macros. It holds 4,158 clock buffers, 348 clock gates and 6 antenna diodes that sit on clock nets, and no other cell sits on a clock net. Switching power is charged to the driving cell, so this row also holds the clock wires and the clock pin loads of the registers and macros.
+- Registers are the 14,310 flip-flops. Their internal power, most of which comes from the clock pin, is counted here together with the switching of their outputs.
+- Combinational logic is every other cell, with the data, hold and port buffers. The 471,350 fill and tap cells are counted here too, and draw no power in the table.
+- Leakage of every cell and macro is in its own row and in no other row.
 
-The clock network and the registers together take 102 of the 115 mW of standard-cell power, and
-most of the registers' share is the internal power of their clock pins. Only 7.5 mW of the clock
-network lies below the three clock gates.
+Sign-off takes the same cells into its own groups, as the table below shows. Its figures include leakage, its clock figure takes the cells with a clock on an output, and its macro figure includes the limits addition. The antenna diodes on clock nets have no output, so sign-off counts them as combinational.
+
+==========================  ===============  ========  ==========
+sign-off figure             same cells here  sign-off  difference
+==========================  ===============  ========  ==========
+``clock_power_mw``                   46.045    46.045     +0.0000
+``sequential_power_mw``              30.344    30.344     -0.0000
+``combinational_power_mw``           12.400    12.400     +0.0000
+``macro_power_mw``                  133.664   133.664     -0.0000
+==========================  ===============  ========  ==========
+
+Clock network
+~~~~~~~~~~~~~
 
 =============================================  =====  ========  =========  ======  =====
 stage                                          cells  internal  switching  total   share
 =============================================  =====  ========  =========  ======  =====
-buffers driving register and macro clock pins  1,213    14.367     11.002  25.369  47.9%
-buffers driving several clock cells              269     3.871      5.441   9.312  17.6%
-buffers driving one clock cell                 1,134     9.566      7.965  17.531  33.1%
-clock gates                                      163     0.570      0.150   0.720   1.4%
-antenna diodes                                     3     0.000      0.000   0.000   0.0%
+buffers driving register and macro clock pins  1,369     9.282      6.832  16.114  35.0%
+buffers driving several clock cells              310     3.070      4.456   7.526  16.3%
+buffers driving one clock cell                 2,479    12.588      8.438  21.027  45.7%
+clock gates                                      348     1.200      0.178   1.378   3.0%
+antenna diodes                                     6     0.000      0.000   0.000   0.0%
 =============================================  =====  ========  =========  ======  =====
+
+The stage of a buffer is found from its loads. A buffer whose only load is another clock cell either drives a long trunk wire or adds delay in front of a local tree that would end early. Switching is charged to the driver of each net. The cells below the clock gates take 11.502 mW, and the rest of the network runs on the free clocks.
+
+Power by unit
+~~~~~~~~~~~~~
 
 ======================  =======  =========  ======  ======  =======  =======  ======
 unit                    macros   registers  clock   logic   leakage  total    share
 ======================  =======  =========  ======  ======  =======  =======  ======
-pixel front end           0.000      9.062   3.059   2.864    0.000   14.985    5.1%
-line buffer              27.724      1.335   0.620   0.414    0.035   30.129   10.2%
-vertical aggregate       41.574      2.905   2.049   0.899    0.053   47.480   16.1%
-tile store              110.861      4.621   7.670   1.020    0.142  124.314   42.1%
-gather scheduler          0.000      3.360   1.415   0.367    0.000    5.142    1.7%
-resample lane 0           0.000     11.455   9.319   5.593    0.000   26.367    8.9%
-resample lane 1           0.000      0.330   2.707   0.041    0.000    3.078    1.0%
-output merge              0.000      8.331   4.608   1.391    0.000   14.331    4.9%
-gain table                0.000      7.631   6.291   0.007    0.000   13.929    4.7%
-configuration crossing    0.000      0.285   0.005   0.006    0.000    0.296    0.1%
-ring interface            0.000      0.069   0.005   0.018    0.000    0.091    0.0%
+pixel front end           0.000      8.137   3.787   2.876    0.000   14.800    6.7%
+line buffer              21.532      1.427   0.828   0.518    0.035   24.340   10.9%
+vertical aggregate       32.107      2.936   2.030   0.951    0.053   38.077   17.1%
+tile store               79.795      2.976   9.640   1.107    0.142   93.660   42.1%
+gather scheduler          0.000      1.416   1.776   0.364    0.000    3.556    1.6%
+resample lane 0           0.000     11.659  10.185   5.254    0.000   27.098   12.2%
+resample lane 1           0.000      0.329   0.427   0.033    0.000    0.789    0.4%
+output merge              0.000      1.063   7.654   1.262    0.000    9.979    4.5%
+gain table                0.000      0.033   0.091   0.004    0.000    0.128    0.1%
+configuration crossing    0.000      0.285   0.069   0.005    0.000    0.359    0.2%
+ring interface            0.000      0.071   0.009   0.025    0.000    0.104    0.0%
 top level                 0.000      0.012   0.000   0.000    0.000    0.012    0.0%
-clock tree (shared)       0.000      0.000  15.183   0.000    0.000   15.183    5.1%
-total                   180.159     49.395  52.932  12.620    0.231  295.337  100.0%
+clock tree (shared)       0.000      0.000   9.549   0.000    0.000    9.549    4.3%
+total                   133.434     30.344  46.044  12.400    0.231  222.452  100.0%
 ======================  =======  =========  ======  ======  =======  =======  ======
 
-A cell belongs to the unit whose instance prefix it carries. Synthesized logic without a prefix
-belongs to the unit whose registers, macros and clock gates its output reaches, and a clock cell
-to a unit only if every sink below it is in that unit. The shared trunk and the buffers that serve
-several units form the row "clock tree (shared)". The tile store's eight macros make it 42% of the
-block.
+- A cell whose name carries a unit's instance prefix belongs to that unit. The lane clock gates belong to their lanes, the table gate to the gain table, and the reset synchronizers to the top level.
+- Synthesis leaves most logic without a prefix. Such a cell belongs to the unit whose registers, macros and clock gates its output reaches, where each load of a net weighs the same and the largest share wins. A cell that reaches no unit (output buffers, antenna diodes) takes the unit that drives it. 3,246 cells with 1.423 mW are driven mostly from another unit than the one they feed, and they are charged to the one they feed.
+- A clock buffer, clock gate or clock-net diode belongs to a unit when every register and macro below it belongs to that unit. The trunk and the buffers that serve several units form the "clock tree (shared)" row.
+- The macro column includes the limits addition, and fill and tap cells are put under the top level.
 
 Load enables
 ~~~~~~~~~~~~
 
-A register has a load enable when, with scan off, its next state is its own output for some values
-of the other inputs (a flop with a DE pin, or a mux or AND-OR gate that feeds Q back to D, up to
-three gate levels back), or when a clock gate sits above it. Counter bits, whose next state can
-invert the output, are not counted. The load duty is the share of cycles in which the enable is
-asserted, from the enable net's duty in the activity file, averaged over the unit's recirculating
-registers. The gate duty is that of the clock gate's enable, and clock active is the share of
-cycles in which the gated registers see an edge.
+======================  =========  =============  ======  ======  ======  =========  =========  ============
+unit                    registers  recirculating  gated   either  share   load duty  gate duty  clock active
+======================  =========  =============  ======  ======  ======  =========  =========  ============
+pixel front end             1,622            124     304     417   25.7%      25.9%      60.0%         60.0%
+line buffer                   244              0       0       0    0.0%          -          -             -
+vertical aggregate            606              0       0       0    0.0%          -          -             -
+tile store                    963              1     342     343   35.6%       0.4%       6.1%          6.1%
+gather scheduler              699            541     432     627   89.7%      33.4%       2.1%          2.1%
+resample lane 0             3,113              0   3,113   3,113  100.0%          -      70.4%         70.4%
+resample lane 1             3,113              0   3,113   3,113  100.0%          -       2.4%          2.4%
+output merge                1,502             95   1,392   1,487   99.0%      95.7%       4.4%          4.4%
+gain table                  2,306            770   2,304   2,306  100.0%       0.0%       0.2%          0.2%
+configuration crossing         88             72       0      72   81.8%       7.8%          -             -
+ring interface                 50             28       0      28   56.0%       1.1%          -             -
+top level                       4              0       0       0    0.0%          -          -             -
+total                      14,310          1,631  11,000  11,506   80.4%      19.0%      23.1%         23.1%
+======================  =========  =============  ======  ======  ======  =========  =========  ============
 
-======================  =========  =============  =====  ======  ======  =========  =========  ============
-unit                    registers  recirculating  gated  either  share   load duty  gate duty  clock active
-======================  =========  =============  =====  ======  ======  =========  =========  ============
-pixel front end             1,622            415      0     415   25.6%      51.5%          -             -
-line buffer                   240              0      0       0    0.0%          -          -             -
-vertical aggregate            600              0      0       0    0.0%          -          -             -
-tile store                    947            343      0     343   36.2%       6.1%          -             -
-gather scheduler              699            607      0     607   86.8%      27.2%          -             -
-resample lane 0             3,113              0  3,113   3,113  100.0%          -      70.4%         70.4%
-resample lane 1             3,113              0  3,113   3,113  100.0%          -       2.4%          2.4%
-output merge                1,502          1,486      0   1,486   98.9%      10.2%          -             -
-gain table                  2,306          2,306    768   2,306  100.0%       0.0%       0.4%          0.4%
-configuration crossing         88             72      0      72   81.8%       9.1%          -             -
-ring interface                 50             29      0      29   58.0%       1.0%          -             -
-top level                       4              0      0       0    0.0%          -          -             -
-total                      14,284          5,258  6,994  11,484   80.4%      10.6%      32.5%         32.5%
-======================  =========  =============  =====  ======  ======  =========  =========  ============
+11,506 of 14,310 registers (80.4%) have a load enable. 1,631 (11.4%) recirculate, 11,000 (76.9%) are gated, and 1,125 are both.
 
-- 11,484 of the 14,284 registers (80.4%) have a load enable. 5,258 recirculate their output,
-  6,994 are gated, and the gain table's 768 staged registers are both.
-- Lane 0's gate is open in 70.4% of the cycles, as ``ch_valid`` is, and lane 1's in 2.4%, since the
-  workload keeps lane 1 mostly idle. Lane 1 still draws 2.7 mW of clock in front of its gate copies.
-- The gain table's 1,536 active registers and the output merge's held outputs run on the free
-  clock and load in 0.0% and 10.2% of the cycles, for 13.9 and 14.3 mW. Gating them would be the
-  largest saving in the standard cells, but it is an RTL change, and no design is changed for power
-  in this release.
+- A register has a recirculating enable when its next state, with scan off, equals its own output for some values of the other inputs and does not depend on its own output for all the rest. The logic in front of D is followed back through up to 3 gate levels, buffers and inverters not counted. This takes in the flip-flops with a DE pin and the muxes and AND-OR gates that feed Q back to D. A counter bit, whose next state can invert its own output, is not counted.
+- A gated register has a clock gate above it in the clock tree.
+- The load duty is the probability that the register loads, averaged over the recirculating registers. It is the duty of the enable net in the activity file (the DE pin or the select of the feedback gate). Where the enable is formed from several nets, they are taken as independent.
+- The gate duty is the duty of the clock gate's enable pin, averaged over the gated registers. Clock active is the toggle rate of the gated clock over that of the gate's input clock, which is the share of cycles in which the gated registers see an edge.
+- The activity file holds one entry for each instance pin (``instance.pin``) and each port, with the transitions per second (rising and falling edges) and the share of time at 1.
+
+Clock gates
+~~~~~~~~~~~
+
+================================================  ==================  =====  =========  ==========  ===========  ============  ======
+gate                                              unit                cells  registers  macro pins  enable duty  clock active  clock
+================================================  ==================  =====  =========  ==========  ===========  ============  ======
+``u_pixel_front_end.u_column_gate``               pixel front end         1         11           0         1.3%          1.3%   0.003
+``u_pixel_front_end.u_held_gate``                 pixel front end        11        135           0        62.2%         62.2%   0.368
+``u_pixel_front_end.u_window_gate``               pixel front end        11        158           0        62.2%         62.2%   0.497
+``u_line_buffer.u_line0.u_port0_gate``            line buffer             1          0           1        31.7%         31.7%   0.005
+``u_line_buffer.u_line0.u_port1_gate``            line buffer             1          0           1        62.4%         62.4%   0.006
+``u_line_buffer.u_line1.u_port0_gate``            line buffer             1          0           1        31.7%         31.7%   0.004
+``u_line_buffer.u_line1.u_port1_gate``            line buffer             1          0           1        62.4%         62.4%   0.006
+``u_vertical_aggregate.u_partial0.u_port0_gate``  vertical aggregate      1          0           1        46.1%         46.1%   0.007
+``u_vertical_aggregate.u_partial0.u_port1_gate``  vertical aggregate      1          0           1        46.1%         46.1%   0.005
+``u_vertical_aggregate.u_partial1.u_port0_gate``  vertical aggregate      1          0           1        46.1%         46.1%   0.008
+``u_vertical_aggregate.u_partial1.u_port1_gate``  vertical aggregate      1          0           1        46.1%         46.1%   0.005
+``u_vertical_aggregate.u_partial2.u_port0_gate``  vertical aggregate      1          0           1        46.1%         46.1%   0.005
+``u_vertical_aggregate.u_partial2.u_port1_gate``  vertical aggregate      1          0           1        46.1%         46.1%   0.005
+``u_tile_store.g_port0_data[0].u_data_gate``      tile store              4         64           0         3.8%          3.8%   0.023
+``u_tile_store.g_port0_data[1].u_data_gate``      tile store              4         64           0         3.8%          3.8%   0.027
+``u_tile_store.g_port0_data[2].u_data_gate``      tile store              4         64           0         3.8%          3.8%   0.019
+``u_tile_store.g_port0_data[3].u_data_gate``      tile store              5         64           0         3.8%          3.8%   0.023
+``u_tile_store.u_bank0_hi.u_port0_gate``          tile store              1          0           1         7.7%          7.7%   0.003
+``u_tile_store.u_bank0_hi.u_port1_gate``          tile store              1          0           1        62.8%         62.8%   0.006
+``u_tile_store.u_bank0_lo.u_port0_gate``          tile store              1          0           1         7.7%          7.7%   0.003
+``u_tile_store.u_bank0_lo.u_port1_gate``          tile store              1          0           1        62.8%         62.8%   0.006
+``u_tile_store.u_bank1_hi.u_port0_gate``          tile store              1          0           1         8.0%          8.0%   0.003
+``u_tile_store.u_bank1_hi.u_port1_gate``          tile store              1          0           1        62.5%         62.5%   0.006
+``u_tile_store.u_bank1_lo.u_port0_gate``          tile store              1          0           1         8.0%          8.0%   0.003
+``u_tile_store.u_bank1_lo.u_port1_gate``          tile store              1          0           1        62.5%         62.5%   0.006
+``u_tile_store.u_bank2_hi.u_port0_gate``          tile store              1          0           1         7.7%          7.7%   0.003
+``u_tile_store.u_bank2_hi.u_port1_gate``          tile store              1          0           1        56.5%         56.5%   0.006
+``u_tile_store.u_bank2_lo.u_port0_gate``          tile store              1          0           1         7.7%          7.7%   0.003
+``u_tile_store.u_bank2_lo.u_port1_gate``          tile store              1          0           1        56.5%         56.5%   0.006
+``u_tile_store.u_bank3_hi.u_port0_gate``          tile store              1          0           1         7.9%          7.9%   0.003
+``u_tile_store.u_bank3_hi.u_port1_gate``          tile store              1          0           1        56.2%         56.2%   0.006
+``u_tile_store.u_bank3_lo.u_port0_gate``          tile store              1          0           1         7.9%          7.9%   0.003
+``u_tile_store.u_bank3_lo.u_port1_gate``          tile store              1          0           1        56.2%         56.2%   0.006
+``u_tile_store.u_fill_gate``                      tile store             14         73           0        15.2%         15.2%   0.109
+``u_tile_store.u_row_tag_gate``                   tile store              2         13           0         0.2%          0.2%   0.006
+``u_gather_scheduler.u_batch_gate``               gather scheduler        2         48           0         1.0%          1.0%   0.007
+``u_gather_scheduler.u_next_gate``                gather scheduler        5        248           0         2.8%          2.8%   0.038
+``u_gather_scheduler.u_pending_gate``             gather scheduler        3         52           0         0.5%          0.5%   0.010
+``u_gather_scheduler.u_row_gate``                 gather scheduler        3         76           0         1.4%          1.4%   0.013
+``u_gather_scheduler.u_scale_gate``               gather scheduler        1          8           0         1.6%          1.6%   0.003
+``u_lane_gate0``                                  resample lane 0        21      3,113           0        70.4%         70.4%  10.185
+``g_lane1.u_lane_gate1``                          resample lane 1        20      3,113           0         2.4%          2.4%   0.427
+``u_output_merge.g_entry[0].u_entry_gate``        output merge           10         87           0         4.4%          4.4%   0.048
+``u_output_merge.g_entry[10].u_entry_gate``       output merge           12         87           0         4.4%          4.4%   0.057
+``u_output_merge.g_entry[11].u_entry_gate``       output merge           10         87           0         4.4%          4.4%   0.048
+``u_output_merge.g_entry[12].u_entry_gate``       output merge           11         87           0         4.4%          4.4%   0.052
+``u_output_merge.g_entry[13].u_entry_gate``       output merge           14         87           0         4.4%          4.4%   0.064
+``u_output_merge.g_entry[14].u_entry_gate``       output merge           12         87           0         4.4%          4.4%   0.056
+``u_output_merge.g_entry[15].u_entry_gate``       output merge           14         87           0         4.4%          4.4%   0.065
+``u_output_merge.g_entry[1].u_entry_gate``        output merge           13         87           0         4.4%          4.4%   0.061
+``u_output_merge.g_entry[2].u_entry_gate``        output merge           12         87           0         4.4%          4.4%   0.056
+``u_output_merge.g_entry[3].u_entry_gate``        output merge           14         87           0         4.4%          4.4%   0.065
+``u_output_merge.g_entry[4].u_entry_gate``        output merge           10         87           0         4.4%          4.4%   0.052
+``u_output_merge.g_entry[5].u_entry_gate``        output merge           12         87           0         4.4%          4.4%   0.057
+``u_output_merge.g_entry[6].u_entry_gate``        output merge           11         87           0         4.4%          4.4%   0.052
+``u_output_merge.g_entry[7].u_entry_gate``        output merge           12         87           0         4.4%          4.4%   0.057
+``u_output_merge.g_entry[8].u_entry_gate``        output merge           11         87           0         4.4%          4.4%   0.052
+``u_output_merge.g_entry[9].u_entry_gate``        output merge           12         87           0         4.4%          4.4%   0.056
+``u_gain_table.g_bank[0].u_bank_gate``            gain table              6        768           0         0.1%          0.1%   0.022
+``u_gain_table.g_bank[1].u_bank_gate``            gain table              8        768           0         0.1%          0.1%   0.028
+``u_table_gate``                                  gain table              7        768           0         0.4%          0.4%   0.041
+total (61 gates)                                                        348     11,000          26        23.2%         23.2%  12.880
+================================================  ==================  =====  =========  ==========  ===========  ============  ======
+
+61 gates of the RTL are built as 348 gate cells, which clock 11,000 registers and 26 macro clock pins.
+
+- The clock tree builder copies a gate into every local clock group and region that its registers fall into, and names each copy after the gate and the group (``GATE_clock_group3_12``, ``GATE_region2``). A row takes the gate and its copies together, and cells counts them all. Every cell of a gate must be driven by the same enable, through buffers and inverters, or the script stops.
+- Registers and macro pins are the clock sinks that have this gate, and no other, as the nearest gate above them.
+- Enable duty is the share of time at 1 of the cells' enable pins, and clock active the toggle rate of their gated clocks over that of their input clocks, each averaged over the cells. The total row weighs each gate by its registers and macro pins.
+- Clock is the power of the gate cells and of the clock buffers below them, which includes the clock wires and the clock pin loads of the sinks.
+
+SRAM macros (estimate)
+~~~~~~~~~~~~~~~~~~~~~~
+
+===========================================  ==================  =======  ==========  =====  ===============  =======
+macro                                        unit                Liberty  clock pins  other  limits addition  total
+===========================================  ==================  =======  ==========  =====  ===============  =======
+``u_line_buffer.u_line0.u_macro``            line buffer           2.769       2.754  0.015            8.000   10.769
+``u_line_buffer.u_line1.u_macro``            line buffer           2.763       2.754  0.009            8.000   10.763
+``u_tile_store.u_bank0_hi.u_macro``          tile store            2.067       2.065  0.002            8.000   10.067
+``u_tile_store.u_bank0_lo.u_macro``          tile store            2.069       2.065  0.004            8.000   10.069
+``u_tile_store.u_bank1_hi.u_macro``          tile store            2.064       2.062  0.003            8.000   10.064
+``u_tile_store.u_bank1_lo.u_macro``          tile store            2.068       2.062  0.006            8.000   10.068
+``u_tile_store.u_bank2_hi.u_macro``          tile store            1.881       1.880  0.001            8.000    9.881
+``u_tile_store.u_bank2_lo.u_macro``          tile store            1.885       1.880  0.005            8.000    9.885
+``u_tile_store.u_bank3_hi.u_macro``          tile store            1.879       1.877  0.002            8.000    9.879
+``u_tile_store.u_bank3_lo.u_macro``          tile store            1.882       1.877  0.005            8.000    9.882
+``u_vertical_aggregate.u_partial0.u_macro``  vertical aggregate    2.705       2.699  0.006            8.000   10.705
+``u_vertical_aggregate.u_partial1.u_macro``  vertical aggregate    2.702       2.699  0.003            8.000   10.702
+``u_vertical_aggregate.u_partial2.u_macro``  vertical aggregate    2.701       2.699  0.002            8.000   10.701
+total                                                             29.434      29.371  0.063          104.000  133.434
+===========================================  ==================  =======  ==========  =====  ===============  =======
+
+===========================================  ====  ================================================  ===========  ========  =========
+macro                                        port  gate                                              clock edges  selected  clock pin
+===========================================  ====  ================================================  ===========  ========  =========
+``u_line_buffer.u_line0.u_macro``            clk0  ``u_line_buffer.u_line0.u_port0_gate``                  31.7%     31.1%      0.928
+``u_line_buffer.u_line0.u_macro``            clk1  ``u_line_buffer.u_line0.u_port1_gate``                  62.4%     62.2%      1.826
+``u_line_buffer.u_line1.u_macro``            clk0  ``u_line_buffer.u_line1.u_port0_gate``                  31.7%     31.1%      0.928
+``u_line_buffer.u_line1.u_macro``            clk1  ``u_line_buffer.u_line1.u_port1_gate``                  62.4%     62.2%      1.826
+``u_tile_store.u_bank0_hi.u_macro``          clk0  ``u_tile_store.u_bank0_hi.u_port0_gate``                 7.7%      3.8%      0.226
+``u_tile_store.u_bank0_hi.u_macro``          clk1  ``u_tile_store.u_bank0_hi.u_port1_gate``                62.8%     58.1%      1.839
+``u_tile_store.u_bank0_lo.u_macro``          clk0  ``u_tile_store.u_bank0_lo.u_port0_gate``                 7.7%      3.8%      0.226
+``u_tile_store.u_bank0_lo.u_macro``          clk1  ``u_tile_store.u_bank0_lo.u_port1_gate``                62.8%     58.1%      1.839
+``u_tile_store.u_bank1_hi.u_macro``          clk0  ``u_tile_store.u_bank1_hi.u_port0_gate``                 8.0%      3.9%      0.233
+``u_tile_store.u_bank1_hi.u_macro``          clk1  ``u_tile_store.u_bank1_hi.u_port1_gate``                62.5%     57.2%      1.829
+``u_tile_store.u_bank1_lo.u_macro``          clk0  ``u_tile_store.u_bank1_lo.u_port0_gate``                 8.0%      3.9%      0.233
+``u_tile_store.u_bank1_lo.u_macro``          clk1  ``u_tile_store.u_bank1_lo.u_port1_gate``                62.5%     57.2%      1.829
+``u_tile_store.u_bank2_hi.u_macro``          clk0  ``u_tile_store.u_bank2_hi.u_port0_gate``                 7.7%      3.8%      0.226
+``u_tile_store.u_bank2_hi.u_macro``          clk1  ``u_tile_store.u_bank2_hi.u_port1_gate``                56.5%     51.9%      1.654
+``u_tile_store.u_bank2_lo.u_macro``          clk0  ``u_tile_store.u_bank2_lo.u_port0_gate``                 7.7%      3.8%      0.226
+``u_tile_store.u_bank2_lo.u_macro``          clk1  ``u_tile_store.u_bank2_lo.u_port1_gate``                56.5%     51.9%      1.654
+``u_tile_store.u_bank3_hi.u_macro``          clk0  ``u_tile_store.u_bank3_hi.u_port0_gate``                 7.9%      3.9%      0.232
+``u_tile_store.u_bank3_hi.u_macro``          clk1  ``u_tile_store.u_bank3_hi.u_port1_gate``                56.2%     51.1%      1.646
+``u_tile_store.u_bank3_lo.u_macro``          clk0  ``u_tile_store.u_bank3_lo.u_port0_gate``                 7.9%      3.9%      0.232
+``u_tile_store.u_bank3_lo.u_macro``          clk1  ``u_tile_store.u_bank3_lo.u_port1_gate``                56.2%     51.1%      1.646
+``u_vertical_aggregate.u_partial0.u_macro``  clk0  ``u_vertical_aggregate.u_partial0.u_port0_gate``        46.1%     45.7%      1.349
+``u_vertical_aggregate.u_partial0.u_macro``  clk1  ``u_vertical_aggregate.u_partial0.u_port1_gate``        46.1%     45.7%      1.349
+``u_vertical_aggregate.u_partial1.u_macro``  clk0  ``u_vertical_aggregate.u_partial1.u_port0_gate``        46.1%     45.7%      1.349
+``u_vertical_aggregate.u_partial1.u_macro``  clk1  ``u_vertical_aggregate.u_partial1.u_port1_gate``        46.1%     45.7%      1.349
+``u_vertical_aggregate.u_partial2.u_macro``  clk0  ``u_vertical_aggregate.u_partial2.u_port0_gate``        46.1%     45.7%      1.349
+``u_vertical_aggregate.u_partial2.u_macro``  clk1  ``u_vertical_aggregate.u_partial2.u_port1_gate``        46.1%     45.7%      1.349
+total                                                                                                                          29.371
+===========================================  ====  ================================================  ===========  ========  =========
+
+The SRAM figures are estimates. The macro's Liberty is typical only, and it charges 13.81 pJ on every edge of a port's clock, whatever the port's select and write enable are. A port's power therefore follows its clock edges alone, and an idle cycle costs as much as a selected one.
+
+- Liberty is the macro's internal and switching power in sign-off's instance table. Clock pins is the Liberty's clock pin energy times the edges at each port in the activity, and other is the rest, mostly the switching of the read data outputs.
+- Clock edges is the share of cycles in which the port's clock pin sees an edge, against the clock at its gate's input, and selected the share of time in which the port's chip select is asserted (low). Where the Liberty makes the energy depend on the pin states, the states are taken as independent.
+- The limits addition is charged to each macro whatever its ports do.
+
+Clock gate break-even
+~~~~~~~~~~~~~~~~~~~~~
+
+A group of registers that shares a load enable gets a clock gate only where the gate saves more
+than it costs. While the gate is closed, its registers' clock pins and the leaf wire to them see no
+edge. The gate's own clock pin switches in every cycle, its output switches while it is open, and
+its enable wire switches whenever the enable changes. With ``d`` the share of cycles in which the
+group loads and ``n`` the registers under one gate cell, that cell pays when::
+
+    (1 - d) x n x E_register  >  E_gate + d x E_output + 2 x d x (1 - d) x E_enable
+
+The last term takes the enable as independent from cycle to cycle, so that it changes in
+2d(1 - d) of the cycles. The energies come from the kit's tt_025C_1v80 library of
+sky130_fd_sc_hd. The synthesized flops are swapped for their scan versions, so the registers are
+``sdfxtp_1`` (8,463 in R4), ``sedfxtp_1`` (2,488) and ``sdfrtp_1`` (2,337), and the project's gate is
+``sdlclkp_1``. Slews are the medians that R4 shows at tt: 0.066 ns rising and 0.049 ns falling at the
+register clock pins, 0.034 ns and 0.029 ns at the gate clock pins, and 0.39 ns and 0.22 ns at the
+gate enable pins. Switched capacitance costs C x V\ :sup:`2` per cycle for a clock (two edges) and
+half that per enable change, at 1.8 V. At 106 MHz, 1 fJ per cycle is 0.106 uW.
+
+=================================  ==========================================================  =========  =======
+Term                               Liberty table or source                                     fJ/cycle   uW
+=================================  ==========================================================  =========  =======
+register clock pin, internal       ``sdfxtp_1`` pin CLK, internal_power rise_power 17.54 and   39.75      4.21
+                                   fall_power 22.21 fJ (power_inputs_1, index_1
+                                   input_transition_time)
+register clock pin, load           ``sdfxtp_1`` pin CLK, capacitance 1.78 fF                   5.75       0.61
+leaf wire                          R4, 20.84 pF on 1,187 leaf nets over 14,284 registers,      4.73       0.50
+                                   1.46 fF a register
+E_register (``sdfxtp_1``)                                                                      50.2       5.33
+E_register (``dfxtp_1``)           pin CLK, rise_power 17.42, fall_power 22.37 fJ, 1.79 fF     50.3       5.34
+E_register (``sdfrtp_1``)          pin CLK, rise_power 18.06, fall_power 29.14 fJ, 2.44 fF     59.8       6.34
+gate clock pin, internal           ``sdlclkp_1`` pin CLK, internal_power rise_power 8.48 and   27.28      2.89
+                                   fall_power 18.80 fJ (power_inputs_1, index_1
+                                   input_transition_time)
+gate clock pin, load               ``sdlclkp_1`` pin CLK, capacitance 3.65 fF                  11.81      1.25
+gate clock input wire              R4, 1.70 fF a gate cell                                     5.51       0.58
+E_gate                                                                                         44.6       4.73
+E_output, per open cycle           ``sdlclkp_1`` pin GCLK, internal_power related_pin CLK,     19.9       2.11
+                                   rise_power 24.85 and fall_power -4.95 fJ at 9.5 fF
+                                   (power_outputs_1, index_1 input_transition_time, index_2
+                                   total_output_net_capacitance)
+E_enable, per change               ``sdlclkp_1`` pin GATE, rise_power 14.85 and fall_power     63.3
+                                   23.57 fJ (power_inputs_1), mean 19.2 fJ, and half of
+                                   1.90 fF of pin and 25.3 fF of wire (R4, 4.12 pF of
+                                   enable wire over 163 gate cells)
+=================================  ==========================================================  =========  =======
+
+The table lookups interpolate linearly in index_1 between its points 0.0231, 0.0531, 0.1225, 0.2823
+and 0.6507 ns, and for GCLK in index_2 between 8.8 and 22.9 fF. The 9.5 fF on GCLK is the R4 median,
+one ``clkbuf_16`` input and 1.6 fF of wire. As a check, R4's power table gives 5.00 uW of internal
+power to each ``sdfrtp_1`` of the gain table's active half, whose outputs never change, and the
+Liberty's clock pin gives 5.00 uW at the slews above.
+
+The gate clock pin costs less than one register's clock pin and leaf wire, so a gate cell pays
+with very few registers under it:
+
+=====  ===================  =====================  ===========================
+Duty   gate cell cost (fJ)  saved a register (fJ)  least registers a gate cell
+=====  ===================  =====================  ===========================
+0%     44.6                 50.2                   1
+25%    73.3                 37.7                   2
+50%    86.2                 25.1                   4
+=====  ===================  =====================  ===========================
+
+The count that matters is the registers under each cell, not under the RTL gate. The clock tree
+builder copies a gate into every local clock group that its registers fall into (20 to 40 sinks
+each), so a group of registers spread over k local groups costs k gate clock pins and k enable
+wires. A compact group of 8 or 16 registers usually lands in one or two local groups, and 64 in two
+to four. The largest duty at which a group pays is then:
+
+=========  =======  ========  ========
+Registers  1 cell   2 cells   4 cells
+=========  =======  ========  ========
+8          79.9%    56.7%     26.1%
+16         90.9%    79.9%     56.7%
+64         97.9%    95.7%     90.9%
+=========  =======  ========  ========
+
+Hold mux and padding
+^^^^^^^^^^^^^^^^^^^^
+
+The rule leaves out two effects of opposite sign, both from R4's layout.
+
+- The hold mux goes away with the gate, and the rule does not count it. A ``mux2_1`` select costs
+  9.7 fJ for each change of the enable at each register (pin S, rise_power -2.62 and fall_power
+  11.08 fJ, 3.40 fF). A D-enable flop costs more. ``sedfxtp_1`` takes 49.29 fJ a cycle at pin CLK
+  against 39.75 fJ for ``sdfxtp_1``, so a register that becomes a plain flop saves 9.5 fJ
+  (1.0 uW) in every cycle whatever its duty, and 10.6 fJ more at pin DE for each change of the
+  enable. R4 has 2,488 such flops, 1,478 of them in the output merge. A group of 16 of them with one
+  gate cell pays at any duty.
+- In R4 every local tree was padded to the latest one. Each gate cell sat behind 2.4 padding
+  buffers (``clkbuf_4``) on average, 14.1 uW a cell, and each local driver without a gate behind
+  2.5. A gate cell is an extra local driver, so it brings its own padding. In return the gate also
+  stops the leaf buffers below it, 1.49 uW a register on R4's free leaf nets (589 ``clkbuf_16``
+  over 7,258 registers). With both in, the least registers a gate cell are 3, 5 and 7 at 0%, 25%
+  and 50% duty, and groups of 8, 16 and 64 in one cell pay below 57%, 79% and 95%.
+
+The rule stays the criterion, and a group near the limit is judged by the number of gate cells that
+the tree will make, since padding depends on the tree and not on the RTL.
+
+SRAM ports
+^^^^^^^^^^
+
+``sky130_sram_2kbyte_1rw1r_32x512_8`` charges 13.81 pJ on each rising and each falling edge of
+``clk0`` and of ``clk1`` (scalar rise_power and fall_power of each pin, the same in every ``when``
+state of ``csb0``, ``web0`` and ``csb1``), 27.6 pJ a cycle or 2.93 mW a port at 106 MHz. A gate on one
+port pays below 99% duty. The macro's Liberty is typical only and does not depend on the port's
+state, so the SRAM part of any saving is an estimate.
 
 Hand-off views
 --------------
@@ -434,7 +792,7 @@ Times are in ns from the clock edge at the clock port, worst over the bits of ea
 hold are what data at the input port must meet around that edge, and clock-to-output is the late and
 early delay to the output port. The report is written to ``build/check/view_timing/``.
 
-The table is from the views of run R4. Each cell gives the
+The table is from the views of run R5. Each cell gives the
 model's figure, then the flat one. The last rows give the mean arrival of each clock at the block's
 registers. The port budgets count from it, so the DMA's and the detector's clocks must be balanced
 to the ``core_clk`` arrival at each corner. No model differs from the flat timing by more than
@@ -443,30 +801,30 @@ to the ``core_clk`` arrival at each corner. No model differs from the flat timin
 =====  ========================  ======================  =================  =================  =================
 Mode   Port                      Figure                  ss_100C_1v60 (ns)  tt_025C_1v80 (ns)  ff_n40C_1v95 (ns)
 =====  ========================  ======================  =================  =================  =================
-func   ``ch_data`` (core_clk)    clock to output, late   7.030 / 7.023      3.782 / 3.779      2.469 / 2.469
-func   ``ch_data`` (core_clk)    clock to output, early  5.432 / 5.436      2.923 / 2.926      1.912 / 1.913
-func   ``ch_ready`` (core_clk)   setup                   -0.513 / -0.513    -0.486 / -0.486    -0.442 / -0.442
-func   ``ch_ready`` (core_clk)   hold                    2.615 / 2.615      1.550 / 1.550      1.069 / 1.069
-func   ``pix_data`` (core_clk)   setup                   -0.536 / -0.536    -0.570 / -0.570    -0.471 / -0.471
-func   ``pix_data`` (core_clk)   hold                    2.572 / 2.572      1.495 / 1.495      1.021 / 1.021
-func   ``pix_ready`` (core_clk)  clock to output, late   5.675 / 5.668      3.123 / 3.123      2.041 / 2.041
-func   ``pix_ready`` (core_clk)  clock to output, early  5.028 / 5.029      2.750 / 2.751      1.803 / 1.803
-shift  ``scan_in`` (core_clk)    setup                   -1.568 / -1.568    -0.885 / -0.885    -0.619 / -0.619
-shift  ``scan_in`` (core_clk)    hold                    3.081 / 3.081      1.746 / 1.746      1.146 / 1.146
-shift  ``scan_in`` (ring_clk)    setup                   1.002 / 1.002      0.488 / 0.488      0.270 / 0.270
-shift  ``scan_in`` (ring_clk)    hold                    -0.545 / -0.545    -0.270 / -0.270    -0.148 / -0.148
-shift  ``scan_out`` (core_clk)   clock to output, late   7.202 / 7.195      3.906 / 3.902      2.519 / 2.518
-shift  ``scan_out`` (core_clk)   clock to output, early  5.291 / 5.292      2.932 / 2.933      1.940 / 1.941
-shift  ``scan_out`` (ring_clk)   clock to output, late   3.320 / 3.320      1.746 / 1.746      1.121 / 1.121
-shift  ``scan_out`` (ring_clk)   clock to output, early  2.785 / 2.786      1.468 / 1.468      0.952 / 0.952
-       ``core_clk``              mean arrival            3.904              2.190              1.459
-       ``ring_clk``              mean arrival            0.617              0.350              0.238
+func   ``ch_data`` (core_clk)    clock to output, late   7.425 / 7.419      4.011 / 4.008      2.606 / 2.606
+func   ``ch_data`` (core_clk)    clock to output, early  5.328 / 5.332      2.873 / 2.873      1.872 / 1.872
+func   ``ch_ready`` (core_clk)   setup                   -0.873 / -0.873    -0.641 / -0.641    -0.495 / -0.495
+func   ``ch_ready`` (core_clk)   hold                    2.949 / 2.949      1.679 / 1.679      1.132 / 1.132
+func   ``pix_data`` (core_clk)   setup                   -1.254 / -1.254    -0.946 / -0.946    -0.700 / -0.700
+func   ``pix_data`` (core_clk)   hold                    2.922 / 2.922      1.760 / 1.760      1.224 / 1.224
+func   ``pix_ready`` (core_clk)  clock to output, late   6.549 / 6.542      3.558 / 3.558      2.316 / 2.315
+func   ``pix_ready`` (core_clk)  clock to output, early  5.736 / 5.740      3.101 / 3.103      2.030 / 2.031
+shift  ``scan_in`` (core_clk)    setup                   -1.410 / -1.410    -0.872 / -0.872    -0.637 / -0.637
+shift  ``scan_in`` (core_clk)    hold                    3.189 / 3.189      1.838 / 1.838      1.232 / 1.232
+shift  ``scan_in`` (ring_clk)    setup                   0.692 / 0.692      0.310 / 0.310      0.160 / 0.160
+shift  ``scan_in`` (ring_clk)    hold                    -0.273 / -0.273    -0.107 / -0.107    -0.045 / -0.045
+shift  ``scan_out`` (core_clk)   clock to output, late   7.415 / 7.408      4.008 / 4.004      2.612 / 2.611
+shift  ``scan_out`` (core_clk)   clock to output, early  5.635 / 5.639      3.069 / 3.072      2.021 / 2.023
+shift  ``scan_out`` (ring_clk)   clock to output, late   3.394 / 3.394      1.806 / 1.806      1.158 / 1.157
+shift  ``scan_out`` (ring_clk)   clock to output, early  2.870 / 2.871      1.498 / 1.498      0.972 / 0.973
+       ``core_clk``              mean arrival            4.078              2.264              1.502
+       ``ring_clk``              mean arrival            0.640              0.366              0.253
 =====  ========================  ======================  =================  =================  =================
 
 Results
 -------
 
-The figures below are from run R4, the release build of release 1.1. Slack is at the slow corner
+The figures below are from run R5, the release build of release 1.2. Slack is at the slow corner
 for setup and the fast corner for hold. Timing through the SRAMs rests on their typical view and
 the derate above, and is an estimate.
 
@@ -474,34 +832,36 @@ the derate above, and is an estimate.
 Stage                 WNS (ns)  TNS      Hold (ns)  Overflow         Router     Wire (m)
                                 (ns)                (gcell edges)    DRC
 ====================  ========  =======  =========  ===============  =========  ============
-Placed                -0.334    -1.793
-Clock tree            +0.107    0        +0.100
-Global route          +0.329    0        +0.101     85                          4.46
-Detailed route, est.  +0.309    0        +0.101
-Detailed route, ext.  +0.201    0        +0.069                      0          4.51
-ECO                   +0.203    0        +0.096                      0          4.51
+Placed                -0.143    -0.321
+Clock tree            +0.089    0        +0.100
+Global route          +0.161    0        +0.100     36
+Detailed route, est.  +0.168    0        +0.093
+Detailed route, ext.  +0.054    0        +0.076                      0
+ECO                   +0.053    0        +0.097                      0          4.49
 ====================  ========  =======  =========  ===============  =========  ============
 
-Global routing leaves 85 edges over capacity by one or two tracks, most of them on met1 and met2
-beside the lanes, and detailed routing clears them with no violation. Sign-off's own extraction
-reads setup 0.04 ns better than the ECO stage:
+Global routing leaves 36 edges over capacity by one or two tracks, and detailed routing clears
+them with no violation. The ECO stage routes 10 nets again that were over their slew limit after
+detailed routing, and one round clears them. Sign-off's own extraction reads setup 0.11 ns better
+than the ECO stage:
 
 ========================================  ==============
 Figure                                    Value
 ========================================  ==============
-setup slack, func, ss_100C_1v60           +0.241 ns
-hold slack, func, ff_n40C_1v95            +0.092 ns
-hold slack, func, ss_100C_1v60            +0.351 ns
-clock latency                             4.08 ns
-clock skew                                0.52 ns
-port register skew                        0.14 ns
+setup slack, func, ss_100C_1v60           +0.167 ns
+hold slack, func, ff_n40C_1v95            +0.091 ns
+hold slack, func, ss_100C_1v60            +0.331 ns
+clock latency                             4.21 ns
+clock skew                                0.40 ns
+port register skew                        0.16 ns
 router violations                         0
-wire length                               4,511,055 um
-vias                                      631,066
-cells as placed (no fill or tap)          70,769
+wire length                               4,487,243 um
+vias                                      625,715
+cells as placed (no fill or tap)          72,282
 utilization                               58.4%
 ========================================  ==============
 
-The clock tree leaves 160 instances of the three clock gates, 291 local drivers and 129 regions,
-and adds 109 hold buffers. Global routing adds 567 hold buffers, and antenna repair 106 diodes
-and 71 repeaters. DRC (236 rules of the kit's deck) and LVS pass on the GDS.
+The clock tree leaves 348 cells of the 61 clock gates (287 copies), 562 local drivers, 166 regions
+and 2,027 padding buffers, and the gates' test enables take 14 repeater chains with 54 repeaters.
+Global routing adds 1,824 hold buffers, and antenna repair 98 diodes and 67 repeaters. DRC (236
+rules of the kit's deck) and LVS pass on the GDS.

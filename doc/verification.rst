@@ -76,9 +76,16 @@ make target                 checks                                              
                             in R0, MX, MY and R180, every net routed, no router     a pitch off the grid, MY at the R0
                             violation, no met4 outside a slot over the block        origin, a bus net cut in two, a
                                                                                     missing router report
-``macro-timing``            worst setup and hold of macro read data, macro inputs   a figure line cut short, a negative
-                            and other paths at each mode and corner, on sign-off's  slack
-                            parasitics
+``macro-timing``            worst setup and hold of macro read data, macro inputs,  a figure line cut short, a negative
+                            clock gate enables and other paths at each mode and     slack, a file without the scan_en
+                            corner, and of ``scan_en`` into the gates' test         class, a pending row for a class
+                            enables in ``func``, on sign-off's parasitics           without a miss
+``bench-port-idle``         case ``port_idle`` through the testbench as a           (a changed expected word, run by
+                            backpressure run, seeds 11, 23 and 47                   hand; see Clock gating)
+``mutant-tests``            the four unit benches of section Mutants pass on the    each bench must fail on its mutant
+                            RTL                                                     (``mutant-kills``)
+``release-equivalence``     the gated RTL equals release 1.1's RTL, gates read as   the front end's window gate and
+                            load enables                                            every port-0 gate with AND for OR
 ``power-breakdown``         power by group and unit sums to sign-off's total        a power table cut short, a row
                             within 0.05 mW, every instance assigned                 without its total, a report total
                                                                                     0.1 mW higher
@@ -100,6 +107,38 @@ with registers paired by name, scan included, and the clock gate copies of the t
 copies. A direct proof of the routed netlist against the RTL ends without an answer after
 1,800 s, because the copied clock gates leave 667 registers of the RTL side without a partner.
 Only a proof counts as a pass, and a proof that ends without an answer fails.
+
+Clock gating
+~~~~~~~~~~~~
+
+``make release-equivalence`` proves the gated RTL equal to the RTL of release 1.1 (commit
+3ab89ae, taken from the checkout; a checkout without that commit fails). Both sides are read as
+simple gates with registers kept by name. Each clock gate is read as the load enable of its
+registers, and each macro port behind a gate is read as deselected while its gate is closed. The
+proof runs from reset with registers matched freely, ``scan_en`` and ``scan_mode`` held at 0 and
+both clocks, and only a proof counts: no answer fails. It takes about 15 s.
+
+- Covered: every register pin (33,603 compare points), all outputs and all 767 pins of the 13
+  macros in every cycle, and that each port gate is open in every cycle in which its port is
+  selected.
+- Not covered: the extra edge after a deselect, which release 1.1 does not have and which only
+  clears the macro's own select register (the ``port*_return`` assertions and ``make mutant-tests``
+  cover it); the macro clock pins as waveforms; glitches on the gated clocks, the gates' latch
+  timing, the cycles in reset and scan. A register-by-register proof in strict mode ends without
+  an answer, because the gain table's bank gates are open in reset, where release 1.1 holds the
+  value.
+- A gate changed so that its first difference needs a register write from the ring (the staged
+  gain table's gate) is found only after about 7 to 15 minutes, so the self-test uses the front
+  end's window gate and the port gates, which fail within a minute.
+
+``make bench-port-idle`` runs the case ``port_idle`` through the testbench as a backpressure run
+with three seeds. The testbench takes a test's behaviour and case files from its name, so
+``tb/run_case.sh`` stages the case under the backpressure names in a folder of its own. Counted in a
+copy of the SRAM wrapper on seed 11, a selected cycle is followed by an idle one 1,154 times on the
+line buffers' write ports, 2,228 on their read ports, 1,962 and 1,653 on the partial sums and 8,668
+on the tile store's lane-0 ports, four to six times as often as in the backpressure case for the
+line and partial-sum ports; the tile store's port 0 (fill writes) gets no more than there. A copy of
+the expected file with one word changed fails the run.
 
 Routed database
 ~~~~~~~~~~~~~~~
@@ -217,9 +256,14 @@ Mutants
 -------
 
 The mutation check of sign-off draws 30 mutants over all modules and 20 more in control logic.
-With the bench runs of ``design.json`` it catches 28 of the first 30 and all 20 of the second. The
-two survivors cannot change an output, for the reasons given in the table. The last column names
-the run that catches a mutant, or the reason why no input sequence can.
+On the gated RTL of release 1.2 (run R5) the bench runs of ``design.json`` catch 28 of the first
+30 and 18 of the second. Sign-off sets mutant 4 aside by its rule for a RAM's idle pins and draws
+another in its place; on commit 58b06f2, before the merge FIFO became one packed array, the same
+mutant was drawn and survived. Unit benches catch mutant 4 and two of the four survivors, and two
+survivors cannot change an output. ``make mutant-tests`` runs the four benches on the RTL, and
+``make mutant-kills`` applies each mutant to a copy of the RTL and passes only if its bench fails
+on it. The benches are not locked and run outside sign-off's own mutation check, which still
+reports the survivors.
 
 .. list-table::
    :header-rows: 1
@@ -228,17 +272,14 @@ the run that catches a mutant, or the reason why no input sequence can.
    * - mutant
      - change
      - caught by, or reason
-   * - 2
-     - ``gather_scheduler.sv`` line 122: bit 1 of ``frac_x`` inverted in the bank mask of the
-       second footprint that the scheduler queues in a cycle. A footprint with ``frac_x = 2``
-       loses its ``x1`` samples.
-     - Run ``lane_refusal``, fourth step. Two footprints are queued in one cycle only when the queue
-       holds two or fewer, and past the first columns of a row that happens only when lane 1
-       issues. Lane 1 issues only after an issue bubble, so in the other runs every such pair lies
-       in the first columns of scale 0 (where ``frac_x`` is always 0) or is column 1 of another
-       scale. This run refuses lane 1 from the start of a frame until a fill line ends in the
-       frame's scale 1 row, and one of its steps queues the pair that ends on column 133, the
-       first with ``frac_x = 2``.
+   * - 4 (set aside)
+     - ``sram_512x32.sv`` line 41: ``!reset_n`` inverted in the port 0 gate enable. The gate is
+       open in every cycle out of reset and closed in reset.
+     - Bench ``tb/sram_port_gate_tb.sv``: it counts the edges at each macro clock pin against the
+       rule (an edge in every selected cycle and one after the last, none otherwise, every edge in
+       reset and in scan shift) and checks read data. Only the macro clock pin shows this mutant;
+       with the gate closed in reset, a port selected just before a reset stays selected in the
+       macro for the whole reset, which is the idle-state hazard of review row 15.
    * - 20
      - ``resample_lane.sv`` line 149: lane 1 reads its table select from tag stage 6 instead of
        stage 7, that is, the ``active_select`` of the cycle after its issue.
@@ -248,20 +289,37 @@ the run that catches a mutant, or the reason why no input sequence can.
        one cycle later always equals its own. A core reset clears the lane valid bits, and lane 1
        reaches ``ch_data`` only through merge queue entries, which are written for valid results
        alone.
-   * - 27
+   * - 26
      - ``resample_half.sv`` line 78: bit 7 of the partial sum of ``gain_part[0]`` and
        ``gain_part[1] << 4`` stuck at 0 in the low half of lane 0.
      - Not observable. The other two addends, ``gain_part[2] << 8`` and 8192, have their low eight
        bits at zero, so bit 7 of the partial sum goes to bit 7 of ``scaled`` without a carry. The
-       result is taken from bits 14 to 23. The equivalence proof of the check does not finish
-       within its time limit.
+       result is taken from bits 14 to 23.
    * - 98
-     - ``pixel_front_end.sv`` line 351: the condition that captures the stream and width of a
-       frame at the start of its second line is inverted, so both are captured in every cycle but
-       that one.
-     - Run ``back_to_back``, last two frames. The first has a single map row, which completes while
-       the next frame's first line is in the front end. That frame has the other stream, so the
-       row's locations come out with the wrong ``ch_stream``.
+     - ``pixel_front_end.sv`` line 364: the load condition of the frame's width and stream tags,
+       under their superset gate, inverted. They then load in every cycle of the second line but
+       the first beat.
+     - Bench ``tb/front_end_tags_tb.sv``: the tags must change exactly with the first line-buffer
+       beat of a frame's second line. The values loaded are the same and only their timing moves,
+       in a window in which no valid column is in flight, so no port, ring register or macro pin
+       shows it; in release 1.1 the same mutant loaded in every line and ``back_to_back`` caught it.
+   * - 106
+     - ``output_merge.sv`` line 176: ``!ch_ready`` stuck at 1 in ``output_stalled``, so the
+       scheduler counts every cycle with a location as stalled.
+     - Bench ``tb/output_rate_tb.sv``: one location a cycle within a frame while ``ch_ready`` is 1,
+       as the interface note states. The mutant halves the output rate (the workload run's figure
+       falls from 100% to 50%), which the testbench prints but does not fail on.
+
+A weakness found by reasoning is listed with them: without the ``two_more`` term in the
+scheduler's next-row gate, a row that ends on a double push would leave that scale's next-row
+registers unchanged. The testbench never ends a row on a double push (4,246 row ends in the ten
+runs, all single pushes), so it passes. Bench ``tb/scheduler_order_tb.sv`` drives the scheduler
+with fill writes that make lane 1 yield, ends 81 to 114 rows on a double push, checks every
+footprint against the specification's output order, and fails on that change.
+
+Release 1.1's draw had a survivor in the scheduler's bank mask (bit 1 of ``frac_x`` inverted in the
+second footprint queued in a cycle), which only run ``lane_refusal`` catches, at the present
+alignment of fill and issue.
 
 The refusal run does not rest on the present pipeline timing. It begins with a frame of one line,
 2,048 pixels wide, whose batch lets the input run ahead of the output. Eight steps follow. Each is
@@ -281,7 +339,7 @@ writes start before the first issue of A and end in the scale 1 row of A or just
   cycles later against the issue of A. A step reaches column 133 over three consecutive cycles of
   alignment, and the eight steps together cover 24.
 
-We measured that range on a copy of the RTL with mutant 2 applied, with the fill writes delayed by
+We measured that range on a copy of the RTL with that mutant applied, with the fill writes delayed by
 added register stages or the frame start by added idle cycles. The run fails for every fill timing
 from 12 cycles earlier to 11 cycles later than at present, and it passes at 13 cycles earlier and
 at 12 later, in Verilator and in the project's simulator alike. Without the mutant, the delayed
@@ -297,5 +355,5 @@ two simulators.
 This range is wide enough for a change of a few register stages in the fill path or in the issue
 pipeline. The issue-to-output latency, for example, can grow by only two cycles before it reaches
 its limit of 13. A larger change would end the refusal outside the scale 1 row, and the mutation
-check would report mutant 2 again. The base hold in ``tests/make_cases.py`` then moves all eight
+check would report that mutant again. The base hold in ``tests/make_cases.py`` then moves all eight
 steps together.
