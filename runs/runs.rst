@@ -88,3 +88,13 @@ database.
      - 0 router, 0 deck
      - 878,153 cells, 3,699,000 macros
      - ``r4_signoff.rst``
+   * - R5
+     - a1a5c32
+     - GDS, views and whole sign-off from a clean checkout, clock gating of release 1.2
+     - +0.167 (sign-off)
+     - 0.0
+     - +0.091 (ff)
+     - 36 edges at global route
+     - 0 router, 0 deck
+     - 879,360 cells, 3,699,000 macros
+     - ``r5_signoff.rst``
