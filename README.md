@@ -8,33 +8,34 @@ It is one flat block in sky130hd at 106 MHz with 13 SRAM macros.
 
 ![Layout](doc/layout.png)
 
-The picture shows the layout of release 1.1 (run R4) without its filler cells, drawn by
+The picture shows the layout of release 1.2 (run R5) without its filler cells, drawn by
 `make picture`: the tile-store banks in two rows at the top, the line and
 partial-sum macros at the south-west, the lanes in the strips between the macro rows and the front
 end east of the lower macros.
 
 ## Targets and results
 
-Figures are sign-off's on run R4 (`make signoff` from a clean checkout of commit 3ab89ae, RTL
-frozen at commit 999205d) unless the row names the project's own check. Run records are in
-[runs/](runs/runs.rst).
+Figures are sign-off's on run R5 (`make signoff` from a clean checkout of commit a1a5c32)
+unless the row names the project's own check. Run records are in [runs/](runs/runs.rst).
 
 | target | limit | measured | check |
 |---|---|---|---|
-| core clock | 106 MHz (9.433 ns) at ss_100C_1v60, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.241 ns (func), +6.80 ns (shift); macro read data +1.765 ns with the macro derated 2.70 late | sign-off `slack` |
-| hold | ff_n40C_1v95, 50 ps uncertainty | +0.092 ns; macro inputs +0.141 ns with the macro derated 0.65 early | sign-off `slack` |
+| core clock | 106 MHz (9.433 ns) at ss_100C_1v60, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.167 ns (func), +6.23 ns (shift); macro read data +1.790 ns with the macro derated 2.70 late; clock gate enables +0.576 ns | sign-off `slack`, own `make macro-timing` |
+| hold | ff_n40C_1v95, 50 ps uncertainty | +0.091 ns; macro inputs +0.124 ns with the macro derated 0.65 early | sign-off `slack` |
+| power | at most 250 mW on the workload, 8 mW per macro included | 222.45 mW (295.34 on R4); the SRAM share is an estimate | sign-off `power`, `goals`, own `make power-breakdown` |
+| clock network and registers | at most 85 mW on the workload | 76.39 mW (46.04 clock network, 30.34 registers; 102.33 on R4) | sign-off `goals` |
 | ring clock | 25 MHz, asynchronous | met; crossings bounded by 9.433 ns | sign-off `slack`, `crossings`, `constrained` |
-| port budgets | pix 3.4 ns, ch 5.1 ns, ring 16 ns, scan 4.7 / 16 ns | met; port register skew 0.137 ns | sign-off `sdc`, `clocks` |
+| port budgets | pix 3.4 ns, ch 5.1 ns, ring 16 ns, scan 4.7 / 16 ns | met; port register skew 0.158 ns. Missed: `scan_en` into the clock gates' test enables within its half period in func, -3.437 ns at ss (listed in signoff/pending) | sign-off `sdc`, `clocks`, own `make macro-timing` |
 | modes and corners | func and shift, ss / tt / ff | 42 of 42 slack items pass | sign-off `slack`, `corners` |
-| clock insertion delay | 4.5 ns | 4.25 ns at ss, 2.37 at tt, 1.57 at ff | own `make check-clock-tree` |
-| clock skew | 0.6 ns over registers and macro clock pins | 0.446 ns at ss, 0.248 at tt, 0.159 at ff | own `make check-clock-tree` |
+| clock insertion delay | 4.5 ns | 4.36 ns at ss, 2.42 at tt, 1.60 at ff | own `make check-clock-tree` |
+| clock skew | 0.6 ns over registers and macro clock pins, gates in the tree | 0.405 ns at ss, 0.208 at tt, 0.139 at ff | own `make check-clock-tree` |
 | outline | 1.4:1 at 58%, die at most 8,184,400 um2 (frozen) | core 3,335.46 x 2,382.72 um, die 3,375.70 x 2,424.49 um (8,184,351 um2), 58.4% | sign-off `placement`, `goals`, own `make check-floorplan` |
-| size | about 93,000 instances, 13 macros (estimate) | 70,769 cells as placed, 60,515 synthesized, 13 macros (by unit in doc/specification.rst, Size) | sign-off `size`, `placement`, `make unit-cells` |
+| size | about 93,000 instances, 13 macros (estimate) | 72,282 cells as placed, 58,863 synthesized, 13 macros (by unit for the RTL of release 1.1 in doc/specification.rst, Size) | sign-off `size`, `placement`, `make unit-cells` |
 | layers | signals met1 to met4, met5 for power | met5 signal wire 0 um | sign-off `routing` |
 | reserved met4 tracks | no block shape on every fourth track | 0 shapes on 3,401 stretches; abstract open in a 0.9 um slot on each; a 40-bit chip bus routed across the abstract in R0, MX, MY and R180 with 0 violations | own `make check-routed`, `make check-abstract`, `make abstract-route` |
-| clock trunks | met3 and met4 only | 0 segments below met3 on 1,566 trunk nets | own `make check-routed` |
-| padding | one site beside scan flops and cells of 4+ inputs | 0 of 22,195 listed cells without it | own `make check-routed` |
-| static IR drop | 3% per rail, 8 mW per macro | 0.72% (13.0 mV) on VDD, 0.67% (12.1 mV) on VSS at 295.3 mW, fed from the strap ends on the west and east edges (0.85% derived in doc/floorplan.rst); estimates, since the SRAM view is typical only | sign-off `power`, `ir` |
+| clock trunks | met3 and met4 only, also below the clock gates | 0 segments below met3 on 3,113 trunk nets | own `make check-routed` |
+| padding | one site beside scan flops and cells of 4+ inputs | 0 of 20,620 listed cells without it | own `make check-routed` |
+| static IR drop | 3% per rail, 8 mW per macro | 0.63% (11.3 mV) on VDD, 0.60% (10.8 mV) on VSS at 222.5 mW, fed from the strap ends on the west and east edges (0.85% derived in doc/floorplan.rst); estimates, since the SRAM view is typical only | sign-off `power`, `ir` |
 | routing | no DRC marker, no open or short | 0 router violations, 0 opens, 0 shorts | sign-off `routing` |
 | antennas | kit rules | 0 nets | sign-off `antenna` |
 | DRC | kit deck, no marker | 0 markers over 236 rules | sign-off `drc` |
@@ -42,35 +43,48 @@ frozen at commit 999205d) unless the row names the project's own check. Run reco
 | latency | 13 cycles issue to `ch_valid` | assertion held in every bench run | RTL assertion in `output_merge` |
 | output rate | 98% from first to last output of a frame | 100% | bench workload, sign-off `goals` |
 | input rate | 99% over the first 8 lines | 100% | bench workload, sign-off `goals` |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26/30 and 14/20 | 10 runs pass; 99.8% / 99.1%; 28/30 and 20/20 | sign-off `bench`, `coverage`, `mutants` |
-| equivalence | netlists equal to the RTL | final = synthesized (sign-off `equiv`); placed = RTL and routed = placed (own, in CI) | sign-off `equiv`, `make equivalence` |
-| scan | full scan, 8 chains split by clock domain | 14,284 flops on 8 chains; every chain shifts its length | own `make check-floorplan`, `make scan-shift` |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26/30 and 14/20 | 10 runs pass; 99.8% / 98.8%; 28/30 and 18/20; case `port_idle` passes with three seeds; four unit benches kill mutant 4 and survivors 98 and 106 | sign-off `bench`, `coverage`, `mutants`, own `make bench-port-idle`, `make mutant-kills` |
+| equivalence | netlists equal to the RTL | final = synthesized (sign-off `equiv`); placed = RTL and routed = placed (own, in CI); gated RTL = release 1.1's RTL with gates read as load enables | sign-off `equiv`, `make equivalence`, `make release-equivalence` |
+| scan | full scan, 8 chains split by clock domain, every gate with `scan_en` as test enable | 14,310 flops on 8 chains; every chain shifts its length | own `make check-floorplan`, `make scan-shift` |
 | reset | no control output unknown after reset | RTL and scan netlist pass | own `make reset-sim`, `make reset-sim-netlist` |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, reserved-track map | all built by `make views`; models of both modes within 7 ps of the routed block | `make views`, `make view-timing` |
 
 ## Status
 
-Release 1.1 rests on commit 3ab89ae. Run R4, one `make signoff` from a clean checkout of that
+Release 1.2 rests on commit a1a5c32. Run R5, one `make signoff` from a clean checkout of that
 commit into an empty build folder, ended in SIGNOFF PASS with all 30 applicable checks passed in
-both modes and at the three corners, and all 14 steps of that run passed, the project's own checks
-among them ([runs/r4_signoff.rst](runs/r4_signoff.rst)). The RTL and the outline are frozen (RTL at
-commit 999205d), and no item is pending. Release 1.0 stays reproducible from its own commit.
+both modes and at the three corners, the goals of 250 mW and 85 mW among them, and all 18 steps of
+that run passed, the project's own checks among them ([runs/r5_signoff.rst](runs/r5_signoff.rst)).
+One item of the project's own is open and listed in signoff/pending: `scan_en` does not reach the
+clock gates' test enables within the half period that the scan ports have in func (-3.437 ns at
+ss), since the gates sit early in the tree; `scan_en` is held at 0 in func, and the chip must
+settle it before capture at the functional rate (doc/integration.rst, Scan). Releases 1.0 and 1.1
+stay reproducible from their own commits.
 
 | version | commit | sign-off run | what changed |
 |---|---|---|---|
 | 1.0 | 18545b9 | R3, SIGNOFF PASS | first release: the layout of R2; abstract with met4 slots on the reserved tracks; timing models of `func` and `shift` at three corners; scan description; one hand-off folder with a manifest |
 | 1.1 | 3ab89ae | R4, SIGNOFF PASS | macro derated like the kit's cells (2.70 late, 0.65 early); supply pins only at the met5 strap ends, so sign-off measures the drop from the edges (0.72%); trial route of a chip bus through the abstract; power by group and unit; a new layout from the same RTL and floorplan |
+| 1.2 | a1a5c32 | R5, SIGNOFF PASS | clock gating for power: 61 gates (26 SRAM ports, register groups of the gain table, merge FIFO, tile store, scheduler and front end), lanes and gain table raised to the region level of the tree; 222.45 mW from 295.34; proof against release 1.1's RTL; new case `port_idle` and four unit benches; `scan_en` into the gates listed as a miss |
 
 Estimates and limits of what was checked:
 
 - Timing, power and IR drop through the SRAMs rest on the macro's typical-only Liberty and are
   estimates. The SDC derates the macro by the kit's own spread between corners
-  (doc/physical.rst, Macro derate), and its hold checks keep their typical value.
+  (doc/physical.rst, Macro derate), and its hold checks keep their typical value. Of the 72.9 mW
+  that release 1.2 saves, 46.7 mW are the SRAM ports' clock edges in that view, which charges
+  every edge the same whatever the port's state.
 - The routed netlist is proved equal to the placed one, and the placed one to the RTL. A direct
-  proof of the routed netlist against the RTL ends without an answer (doc/verification.rst).
-- Mutants 20 and 27 survive and cannot change an output (doc/verification.rst). Run `lane_refusal`
-  catches mutant 2 for any fill or issue timing from 12 cycles earlier to 11 cycles later.
-- The design holds 70,769 cells as placed against an estimate of 93,000 with `LANES` at its
+  proof of the routed netlist against the RTL ends without an answer (doc/verification.rst). The
+  proof of the gated RTL against release 1.1 leaves out the extra edge after a deselect and the
+  macro clock pins as waveforms, which the assertions and the unit bench of the SRAM wrapper cover.
+- Survivors 20 and 26 cannot change an output; survivors 98 and 106 and mutant 4 are caught only by
+  unit benches outside the locked testbench (doc/verification.rst). Run `lane_refusal` catches
+  release 1.1's `frac_x` mutant at the present alignment of fill and issue.
+- The merge FIFO's 16 gates take 10 to 14 copies each in the tree, and its clock rose from 4.6 to
+  7.7 mW; the tree's padding (2,027 buffers) is a fifth of the clock network (doc/physical.rst,
+  Power).
+- The design holds 72,282 cells as placed against an estimate of 93,000 with `LANES` at its
   maximum of 2 (doc/specification.rst, Size).
 - Only 44 reserved stretches run over the whole height of the block, so at most 44 chip nets can
   cross it on met4; the others end at macro halos (doc/integration.rst, Reserved met4 tracks). The
@@ -86,7 +100,8 @@ The test command, which CI runs from a clean checkout through `.ci/run`, is
 
     make ci
 
-It runs the function checks of sign-off (design, bench, coverage and mutants), the flow at full
+It runs the function checks of sign-off (design, bench, coverage and mutants), the case
+`port_idle` and the unit benches with their mutants, the flow at full
 size through the GDS and the hand-off views, sign-off's layout and timing checks on the routed
 design, the routed-database, abstract and clock-tree checks, the floorplan and scan check and its
 self-test, the trial route of a chip bus through the abstract, the early sign-off on the placed
@@ -96,13 +111,14 @@ ends with a count of passed and failed steps.
 `make signoff` rebuilds the block from the RTL to the GDS and the hand-off views, tables the
 models against the routed block, runs the whole sign-off, then the slack by path class
 (`make macro-timing`) and the power breakdown (`make power-breakdown`) on sign-off's own outputs,
-and the project's own checks. It runs outside CI.
+and the project's own checks, the proof against release 1.1's RTL among them. It runs outside CI.
 
 Other targets: `make place`, `make route`, `make final` (GDS and views), `make views`,
 `make view-timing`, `make unit-cells`, `make check-floorplan`, `make check-routed`,
 `make check-abstract`, `make abstract-route`, `make macro-timing`, `make power-breakdown`,
 `make check-clock-tree`, `make scan-shift`, `make reset-sim`,
-`make reset-sim-netlist`, `make equivalence`, `make targets` and `make checks-selftest`. `build/`
+`make reset-sim-netlist`, `make equivalence`, `make release-equivalence`, `make bench-port-idle`,
+`make mutant-tests`, `make mutant-kills`, `make targets` and `make checks-selftest`. `build/`
 may be a link to a cache folder; every stage reruns when the content of its inputs changes.
 
 ## Hand-off
