@@ -80,8 +80,8 @@ make target                 checks                                              
                             clock gate enables and other paths at each mode and     slack, a file without the scan_en
                             corner, and of ``scan_en`` into the gates' test         class, a pending row for a class
                             enables in ``func``, on sign-off's parasitics           without a miss
-``bench-port-idle``         case ``port_idle`` through the testbench as a           (a changed expected word, run by
-                            backpressure run, seeds 11, 23 and 47                   hand; see Clock gating)
+``bench-port-idle``         case ``port_idle`` through the testbench as a           the expected file with one data bit
+                            backpressure run, seeds 11, 23 and 47                   changed
 ``mutant-tests``            the four unit benches of section Mutants pass on the    each bench must fail on its mutant
                             RTL                                                     (``mutant-kills``)
 ``release-equivalence``     the gated RTL equals release 1.1's RTL, gates read as   the front end's window gate and
@@ -137,8 +137,9 @@ with three seeds. The testbench takes a test's behaviour and case files from its
 copy of the SRAM wrapper on seed 11, a selected cycle is followed by an idle one 1,154 times on the
 line buffers' write ports, 2,228 on their read ports, 1,962 and 1,653 on the partial sums and 8,668
 on the tile store's lane-0 ports, four to six times as often as in the backpressure case for the
-line and partial-sum ports; the tile store's port 0 (fill writes) gets no more than there. A copy of
-the expected file with one word changed fails the run.
+line and partial-sum ports; the tile store's port 0 (fill writes) gets no more than there. Its
+self-test changes one data bit of location 1999 in a copy of the expected file, and the run must
+fail on that location.
 
 Routed database
 ~~~~~~~~~~~~~~~
