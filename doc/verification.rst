@@ -118,7 +118,7 @@ registers, and each macro port behind a gate is read as deselected while its gat
 proof runs from reset with registers matched freely, ``scan_en`` and ``scan_mode`` held at 0 and
 both clocks, and only a proof counts: no answer fails. It takes about 15 s.
 
-- Covered: every register pin (33,603 compare points), all outputs and all 767 pins of the 13
+- Covered: every register pin (34,476 compare points on run R5), all outputs and all 767 pins of the 13
   macros in every cycle, and that each port gate is open in every cycle in which its port is
   selected.
 - Not covered: the extra edge after a deselect, which release 1.1 does not have and which only
