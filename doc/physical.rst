@@ -50,10 +50,10 @@ Cell           Arc          Load (pF)  tt (ns)      ss (ns)    ff (ns)      ss/t
 
 The slow corner is 1.9 to 2.7 times slower than typical, and the fast corner takes 0.66 to 0.87 of
 the typical delay. We take the worst of each, rounded outwards: a late derate of 2.70 and an early
-derate of 0.65 on the macro's arcs, and the late derate on its setup checks. The ratios grow with slew and
-load (at the next table point the nand2 fall reaches 3.1), but the macro's pins see slews below
-0.3 ns and its outputs drive short wires to their capture flops, so the middle point stands for
-them.
+derate of 0.65 on the macro's arcs, and the late derate on its setup checks. The ratios grow with
+slew and load (at the next table point the nand2 fall reaches 3.1), but the macro's pins see slews
+below 0.3 ns and its outputs drive short wires to their capture flops, so the middle point stands
+for them.
 
 One SDC serves every corner, and the timer cannot tell them apart, so both derates apply at each
 corner. That is pessimistic on both sides: setup through a macro is judged with the slow spread
@@ -212,7 +212,8 @@ only its paths into the gates are timed. A tree of the gates' own gave -5.4 ns, 
 chains -3.44 ns at ss on R5 on sign-off's parasitics (+0.11 ns at tt, +1.69 ns at ff).
 A chain takes about 0.7 ns a mm at ss, so even a perfect tree misses the budget at the far gates,
 and the miss is listed in ``signoff/pending``. ``scan_en`` is held at 0 in ``func`` and changes
-only under the shift clock, so no functional path is affected (``doc/integration.rst``, Scan).
+only under the shift clock, so no functional path is affected (``doc/integration.rst``, section
+Scan chains).
 
 Routing
 -------
@@ -357,13 +358,23 @@ sign-off ``power_mw``     222.452
 difference                -0.0000
 ========================  =======  ======
 
-- The macro rows hold the SRAM macros. Their Liberty gives internal and switching power from the activity on their pins, 1.879 to 2.769 mW for each macro. The limits add 8 mW to each of the 13, which the instance table does not hold but sign-off's total does.
-- The clock network is traced from the clock ports (core_clk, ring_clk) to the clock pins of the registers and macros. It holds 4,158 clock buffers, 348 clock gates and 6 antenna diodes that sit on clock nets, and no other cell sits on a clock net. Switching power is charged to the driving cell, so this row also holds the clock wires and the clock pin loads of the registers and macros.
-- Registers are the 14,310 flip-flops. Their internal power, most of which comes from the clock pin, is counted here together with the switching of their outputs.
-- Combinational logic is every other cell, with the data, hold and port buffers. The 471,350 fill and tap cells are counted here too, and draw no power in the table.
+- The macro rows hold the SRAM macros. Their Liberty gives internal and switching power from the
+  activity on their pins, 1.879 to 2.769 mW for each macro. The limits add 8 mW to each of the 13,
+  which the instance table does not hold but sign-off's total does.
+- The clock network is traced from the clock ports (core_clk, ring_clk) to the clock pins of the
+  registers and macros. It holds 4,158 clock buffers, 348 clock gates and 6 antenna diodes that sit
+  on clock nets, and no other cell sits on a clock net. Switching power is charged to the driving
+  cell, so this row also holds the clock wires and the clock pin loads of the registers and macros.
+- Registers are the 14,310 flip-flops. Their internal power, most of which comes from the clock pin,
+  is counted here together with the switching of their outputs.
+- Combinational logic is every other cell, with the data, hold and port buffers. The 471,350 fill
+  and tap cells are counted here too, and draw no power in the table.
 - Leakage of every cell and macro is in its own row and in no other row.
 
-Sign-off takes the same cells into its own groups, as the table below shows. Its figures include leakage, its clock figure takes the cells with a clock on an output, and its macro figure includes the limits addition. The antenna diodes on clock nets have no output, so sign-off counts them as combinational.
+Sign-off takes the same cells into its own groups, as the table below shows. Its figures include
+leakage, its clock figure takes the cells with a clock on an output, and its macro figure includes
+the limits addition. The antenna diodes on clock nets have no output, so sign-off counts them as
+combinational.
 
 ==========================  ===============  ========  ==========
 sign-off figure             same cells here  sign-off  difference
@@ -387,7 +398,10 @@ clock gates                                      348     1.200      0.178   1.37
 antenna diodes                                     6     0.000      0.000   0.000   0.0%
 =============================================  =====  ========  =========  ======  =====
 
-The stage of a buffer is found from its loads. A buffer whose only load is another clock cell either drives a long trunk wire or adds delay in front of a local tree that would end early. Switching is charged to the driver of each net. The cells below the clock gates take 11.502 mW, and the rest of the network runs on the free clocks.
+The stage of a buffer is found from its loads. A buffer whose only load is another clock cell either
+drives a long trunk wire or adds delay in front of a local tree that would end early. Switching is
+charged to the driver of each net. The cells below the clock gates take 11.502 mW, and the rest of
+the network runs on the free clocks.
 
 Power by unit
 ~~~~~~~~~~~~~
@@ -411,9 +425,17 @@ clock tree (shared)       0.000      0.000   9.549   0.000    0.000    9.549    
 total                   133.434     30.344  46.044  12.400    0.231  222.452  100.0%
 ======================  =======  =========  ======  ======  =======  =======  ======
 
-- A cell whose name carries a unit's instance prefix belongs to that unit. The lane clock gates belong to their lanes, the table gate to the gain table, and the reset synchronizers to the top level.
-- Synthesis leaves most logic without a prefix. Such a cell belongs to the unit whose registers, macros and clock gates its output reaches, where each load of a net weighs the same and the largest share wins. A cell that reaches no unit (output buffers, antenna diodes) takes the unit that drives it. 3,246 cells with 1.423 mW are driven mostly from another unit than the one they feed, and they are charged to the one they feed.
-- A clock buffer, clock gate or clock-net diode belongs to a unit when every register and macro below it belongs to that unit. The trunk and the buffers that serve several units form the "clock tree (shared)" row.
+- A cell whose name carries a unit's instance prefix belongs to that unit. The lane clock gates
+  belong to their lanes, the table gate to the gain table, and the reset synchronizers to the top
+  level.
+- Synthesis leaves most logic without a prefix. Such a cell belongs to the unit whose registers,
+  macros and clock gates its output reaches, where each load of a net weighs the same and the
+  largest share wins. A cell that reaches no unit (output buffers, antenna diodes) takes the unit
+  that drives it. 3,246 cells with 1.423 mW are driven mostly from another unit than the one they
+  feed, and they are charged to the one they feed.
+- A clock buffer, clock gate or clock-net diode belongs to a unit when every register and macro
+  below it belongs to that unit. The trunk and the buffers that serve several units form the "clock
+  tree (shared)" row.
 - The macro column includes the limits addition, and fill and tap cells are put under the top level.
 
 Load enables
@@ -437,13 +459,23 @@ top level                       4              0       0       0    0.0%        
 total                      14,310          1,631  11,000  11,506   80.4%      19.0%      23.1%         23.1%
 ======================  =========  =============  ======  ======  ======  =========  =========  ============
 
-11,506 of 14,310 registers (80.4%) have a load enable. 1,631 (11.4%) recirculate, 11,000 (76.9%) are gated, and 1,125 are both.
+11,506 of 14,310 registers (80.4%) have a load enable. 1,631 (11.4%) recirculate, 11,000 (76.9%) are
+gated, and 1,125 are both.
 
-- A register has a recirculating enable when its next state, with scan off, equals its own output for some values of the other inputs and does not depend on its own output for all the rest. The logic in front of D is followed back through up to 3 gate levels, buffers and inverters not counted. This takes in the flip-flops with a DE pin and the muxes and AND-OR gates that feed Q back to D. A counter bit, whose next state can invert its own output, is not counted.
+- A register has a recirculating enable when its next state, with scan off, equals its own output
+  for some values of the other inputs and does not depend on its own output for all the rest. The
+  logic in front of D is followed back through up to 3 gate levels, buffers and inverters not
+  counted. This takes in the flip-flops with a DE pin and the muxes and AND-OR gates that feed Q
+  back to D. A counter bit, whose next state can invert its own output, is not counted.
 - A gated register has a clock gate above it in the clock tree.
-- The load duty is the probability that the register loads, averaged over the recirculating registers. It is the duty of the enable net in the activity file (the DE pin or the select of the feedback gate). Where the enable is formed from several nets, they are taken as independent.
-- The gate duty is the duty of the clock gate's enable pin, averaged over the gated registers. Clock active is the toggle rate of the gated clock over that of the gate's input clock, which is the share of cycles in which the gated registers see an edge.
-- The activity file holds one entry for each instance pin (``instance.pin``) and each port, with the transitions per second (rising and falling edges) and the share of time at 1.
+- The load duty is the probability that the register loads, averaged over the recirculating
+  registers. It is the duty of the enable net in the activity file (the DE pin or the select of the
+  feedback gate). Where the enable is formed from several nets, they are taken as independent.
+- The gate duty is the duty of the clock gate's enable pin, averaged over the gated registers. Clock
+  active is the toggle rate of the gated clock over that of the gate's input clock, which is the
+  share of cycles in which the gated registers see an edge.
+- The activity file holds one entry for each instance pin (``instance.pin``) and each port, with the
+  transitions per second (rising and falling edges) and the share of time at 1.
 
 Clock gates
 ~~~~~~~~~~~
@@ -515,12 +547,21 @@ gate                                              unit                cells  reg
 total (61 gates)                                                        348     11,000          26        23.2%         23.2%  12.880
 ================================================  ==================  =====  =========  ==========  ===========  ============  ======
 
-61 gates of the RTL are built as 348 gate cells, which clock 11,000 registers and 26 macro clock pins.
+61 gates of the RTL are built as 348 gate cells, which clock 11,000 registers and 26 macro clock
+pins.
 
-- The clock tree builder copies a gate into every local clock group and region that its registers fall into, and names each copy after the gate and the group (``GATE_clock_group3_12``, ``GATE_region2``). A row takes the gate and its copies together, and cells counts them all. Every cell of a gate must be driven by the same enable, through buffers and inverters, or the script stops.
-- Registers and macro pins are the clock sinks that have this gate, and no other, as the nearest gate above them.
-- Enable duty is the share of time at 1 of the cells' enable pins, and clock active the toggle rate of their gated clocks over that of their input clocks, each averaged over the cells. The total row weighs each gate by its registers and macro pins.
-- Clock is the power of the gate cells and of the clock buffers below them, which includes the clock wires and the clock pin loads of the sinks.
+- The clock tree builder copies a gate into every local clock group and region that its registers
+  fall into, and names each copy after the gate and the group (``GATE_clock_group3_12``,
+  ``GATE_region2``). A row takes the gate and its copies together, and cells counts them all. Every
+  cell of a gate must be driven by the same enable, through buffers and inverters, or the script
+  stops.
+- Registers and macro pins are the clock sinks that have this gate, and no other, as the nearest
+  gate above them.
+- Enable duty is the share of time at 1 of the cells' enable pins, and clock active the toggle rate
+  of their gated clocks over that of their input clocks, each averaged over the cells. The total row
+  weighs each gate by its registers and macro pins.
+- Clock is the power of the gate cells and of the clock buffers below them, which includes the clock
+  wires and the clock pin loads of the sinks.
 
 SRAM macros (estimate)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -576,10 +617,17 @@ macro                                        port  gate                         
 total                                                                                                                          29.371
 ===========================================  ====  ================================================  ===========  ========  =========
 
-The SRAM figures are estimates. The macro's Liberty is typical only, and it charges 13.81 pJ on every edge of a port's clock, whatever the port's select and write enable are. A port's power therefore follows its clock edges alone, and an idle cycle costs as much as a selected one.
+The SRAM figures are estimates. The macro's Liberty is typical only, and it charges 13.81 pJ on
+every edge of a port's clock, whatever the port's select and write enable are. A port's power
+therefore follows its clock edges alone, and an idle cycle costs as much as a selected one.
 
-- Liberty is the macro's internal and switching power in sign-off's instance table. Clock pins is the Liberty's clock pin energy times the edges at each port in the activity, and other is the rest, mostly the switching of the read data outputs.
-- Clock edges is the share of cycles in which the port's clock pin sees an edge, against the clock at its gate's input, and selected the share of time in which the port's chip select is asserted (low). Where the Liberty makes the energy depend on the pin states, the states are taken as independent.
+- Liberty is the macro's internal and switching power in sign-off's instance table. Clock pins is
+  the Liberty's clock pin energy times the edges at each port in the activity, and other is the
+  rest, mostly the switching of the read data outputs.
+- Clock edges is the share of cycles in which the port's clock pin sees an edge, against the clock
+  at its gate's input, and selected the share of time in which the port's chip select is asserted
+  (low). Where the Liberty makes the energy depend on the pin states, the states are taken as
+  independent.
 - The limits addition is charged to each macro whatever its ports do.
 
 Clock gate break-even
@@ -688,7 +736,8 @@ SRAM ports
 
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` charges 13.81 pJ on each rising and each falling edge of
 ``clk0`` and of ``clk1`` (scalar rise_power and fall_power of each pin, the same in every ``when``
-state of ``csb0``, ``web0`` and ``csb1``), 27.6 pJ a cycle or 2.93 mW a port at 106 MHz. A gate on one
+state of ``csb0``, ``web0`` and ``csb1``), 27.6 pJ a cycle or 2.93 mW a port at 106 MHz. A gate on
+one
 port pays below 99% duty. The macro's Liberty is typical only and does not depend on the port's
 state, so the SRAM part of any saving is an estimate.
 
@@ -740,7 +789,8 @@ That is true of the block, whose nearest wide met4 (in the SRAM) is over 10 um f
 Each of the six timing models is written in a session with only its own corner loaded, since a
 session with several corners gives the fast model the slow clock-to-output and hides hold misses at
 the chip. The SPEF of a corner is extracted once, and both models of that corner read it. A model
-is written from its mode's SDC without the ``set_driving_cell`` line, which would otherwise count the
+is written from its mode's SDC without the ``set_driving_cell`` line, which would otherwise count
+the
 driver into every arc from an input, and its library is named after the mode and corner
 (``channel_pyramid_shift_ff_n40C_1v95``, for example). The models of both modes carry every port.
 In shift the ports that count are ``scan_in``, with setup and hold, and ``scan_out``, with
@@ -753,7 +803,8 @@ own cells, and must not derate its checks again.
 
 The scan description is traced in the routed database, from each ``scan_in`` port through the scan
 data pins of the flops to its ``scan_out`` port, past the hold buffers on the way. Tracing stops the
-build if a chain branches, inverts, ends elsewhere or holds a flop of another clock, or if a scan flop
+build if a chain branches, inverts, ends elsewhere or holds a flop of another clock, or if a scan
+flop
 is on no chain. The settings are the ports that the shift constraints hold by case analysis, which
 are ``scan_en``, ``scan_mode``, ``core_rst_n`` and ``ring_rst_n``, all at 1. ``make scan-shift``
 takes its chain lengths from this file. Lines that start with ``#`` are comments, and the other

@@ -58,7 +58,7 @@ that run passed, the project's own checks among them ([runs/r5_signoff.rst](runs
 One item of the project's own is open and listed in signoff/pending: `scan_en` does not reach the
 clock gates' test enables within the half period that the scan ports have in func (-3.437 ns at
 ss), since the gates sit early in the tree; `scan_en` is held at 0 in func, and the chip must
-settle it before capture at the functional rate (doc/integration.rst, Scan). Releases 1.0 and 1.1
+settle it before capture at the functional rate (doc/integration.rst, Scan chains). Releases 1.0 and 1.1
 stay reproducible from their own commits.
 
 | version | commit | sign-off run | what changed |
