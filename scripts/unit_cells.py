@@ -17,7 +17,7 @@ ROWS = [
     ("output merge", ["output_merge"]),
     ("gain table", ["gain_table"]),
     ("ring interface and configuration crossing", ["ring_interface", "config_crossing"]),
-    ("wrappers (SRAM, clock gate, synchronizer)", ["sram_512x32*", "clock_gate", "bit_synchronizer",
+    ("wrappers (SRAM, clock gate, synchronizer)", ["sram_512x32*", "clock_gate*", "bit_synchronizer*",
                                                    "reset_synchronizer*"]),
     ("top level", ["channel_pyramid"]),
 ]
