@@ -175,8 +175,9 @@ targets-selftest:
 ABSTRACT ?= $(VIEW_DIR)/$(DESIGN_TOP).lef
 RESERVED_MAP ?= $(VIEW_DIR)/$(DESIGN_TOP).reserved_tracks.txt
 ABSTRACT_SELFTEST_DIR = $(SELFTEST_DIR)/abstract
+FULL_HEIGHT_MINIMUM ?= 300
 check_abstract = timeout $(CHECK_TIMEOUT) python3 scripts/check_abstract.py --abstract $(1) --map $(2) \
-    --tech-lef $(TECH_LEF) --report $(3)
+    --tech-lef $(TECH_LEF) --full-height-minimum $(FULL_HEIGHT_MINIMUM) --report $(3)
 abstract_must_fail = if $(call check_abstract,$(2),$(3),$(ABSTRACT_SELFTEST_DIR)/$(1).rpt) \
     > $(ABSTRACT_SELFTEST_DIR)/$(1).log 2>&1; then echo "selftest: the abstract check passed $(1)"; exit 1; fi
 
@@ -188,7 +189,8 @@ check-abstract:
 
 # The abstract written as before the slots, with every used layer blocked, must fail on every
 # stretch. A copy of the abstract with one slot narrowed, one cut, one holding a rectangle, one a pin
-# and one blockage removed must fail on each, and so must missing or empty inputs.
+# and one blockage removed must fail on each, and so must missing or empty inputs. A map with every
+# stretch split at mid-height must fail on the full-height count.
 check-abstract-selftest:
 	@mkdir -p $(ABSTRACT_SELFTEST_DIR)
 	INPUT_DB=$(CHECK_DB) OUTPUT_LEF=$(ABSTRACT_SELFTEST_DIR)/blocked.lef timeout $(CHECK_TIMEOUT) \
@@ -207,14 +209,16 @@ check-abstract-selftest:
 	grep -q '^FAIL input: .*no met4 obstruction' $(ABSTRACT_SELFTEST_DIR)/no_met4.rpt
 	$(call abstract_must_fail,empty_map,$(ABSTRACT),$(ABSTRACT_SELFTEST_DIR)/empty_map.txt)
 	grep -q '^FAIL input: .*holds no stretch' $(ABSTRACT_SELFTEST_DIR)/empty_map.rpt
+	$(call abstract_must_fail,split_map,$(ABSTRACT),$(ABSTRACT_SELFTEST_DIR)/split_map.txt)
+	grep -q '^FAIL full-height stretches: 0 of [1-9]' $(ABSTRACT_SELFTEST_DIR)/split_map.rpt
 	$(call abstract_must_fail,missing,$(ABSTRACT_SELFTEST_DIR)/missing.lef,$(RESERVED_MAP))
 	grep -q '^FAIL input: cannot read' $(ABSTRACT_SELFTEST_DIR)/missing.rpt
-	@grep -H '^FAIL' $(addprefix $(ABSTRACT_SELFTEST_DIR)/,$(addsuffix .rpt,blocked damaged no_met4 empty_map missing))
+	@grep -H '^FAIL' $(addprefix $(ABSTRACT_SELFTEST_DIR)/,$(addsuffix .rpt,blocked damaged no_met4 empty_map split_map missing))
 	@echo "selftest: the abstract check failed the blocked abstract and every damaged input as it should"
 
 checks-selftest: check-routed-selftest check-clock-tree-selftest scan-shift-selftest reset-sim-selftest targets-selftest \
     equivalence-selftest check-abstract-selftest abstract-route-selftest macro-timing-selftest power-breakdown-selftest \
-    release-equivalence-selftest bench-port-idle-selftest
+    release-equivalence-selftest bench-port-idle-selftest grid-current-selftest
 
 # POWER BREAKDOWN
 # The instance table, activity and report are those of sign-off's power check. The netlist is the one
@@ -280,6 +284,7 @@ ROUTE_DIR = $(CHECK_DIR)/abstract_route
 ROUTE_SELFTEST_DIR = $(ROUTE_DIR)/selftest
 ROUTE_TIMEOUT ?= 600
 ROUTE_PLACEMENTS := r0 mx my r180
+ROUTE_BUS_WIDTH := 256
 abstract_route = mkdir -p $(ROUTE_DIR)/$(1) && ROUTE_PLACEMENT=$(2) ABSTRACT_LEF=$(3) RESERVED_MAP=$(RESERVED_MAP) \
     ROUTE_NETLIST=tests/cases/abstract_route.v ROUTE_SETTINGS=tests/cases/abstract_route.tcl \
     OUTPUT_DEF=$(ROUTE_DIR)/$(1)/route.def DRC_REPORT=$(ROUTE_DIR)/$(1)/drc.rpt ROUTE_SUMMARY=$(ROUTE_DIR)/$(1)/summary.txt \
@@ -287,7 +292,7 @@ abstract_route = mkdir -p $(ROUTE_DIR)/$(1) && ROUTE_PLACEMENT=$(2) ABSTRACT_LEF
     || { tail -n 20 $(ROUTE_DIR)/$(1)/route.log; false; }
 check_route = timeout $(CHECK_TIMEOUT) python3 scripts/check_abstract_route.py --def $(ROUTE_DIR)/$(1)/route.def \
     --abstract $(2) --map $(RESERVED_MAP) --tech-lef $(TECH_LEF) --drc-report $(ROUTE_DIR)/$(1)/drc.rpt \
-    --route-summary $(ROUTE_DIR)/$(1)/summary.txt --report $(ROUTE_DIR)/$(1)/check.rpt
+    --route-summary $(ROUTE_DIR)/$(1)/summary.txt --bus-width $(ROUTE_BUS_WIDTH) --report $(ROUTE_DIR)/$(1)/check.rpt
 route_must_fail = if $(call check_route,$(1),$(2)) > $(ROUTE_DIR)/$(1)/check.log 2>&1; then \
     echo "selftest: the abstract route check passed $(1)"; exit 1; fi
 
@@ -324,7 +329,7 @@ abstract-route-selftest:
 	grep -q '^FAIL input: cannot read .*drc.rpt' $(ROUTE_SELFTEST_DIR)/missing/check.rpt
 	sed -i '0,/( \* [0-9]* ) ;/s//( * 1300000 ) ;/' $(ROUTE_SELFTEST_DIR)/cut/route.def
 	$(call route_must_fail,selftest/cut,$(ABSTRACT))
-	grep -q '^FAIL bus nets: 39 of 40' $(ROUTE_SELFTEST_DIR)/cut/check.rpt
+	grep -q "^FAIL bus nets: $$(($(ROUTE_BUS_WIDTH) - 1)) of $(ROUTE_BUS_WIDTH) " $(ROUTE_SELFTEST_DIR)/cut/check.rpt
 	grep -q '^  bus_north\[[0-9]*\]: open between' $(ROUTE_SELFTEST_DIR)/cut/check.rpt
 	@grep -H '^FAIL' $(addprefix $(ROUTE_SELFTEST_DIR)/,$(addsuffix /check.rpt,blocked r0_off_grid my_at_r0_origin cut missing))
 	@echo "selftest: the abstract route check failed the blocked abstract, both placements off the grid and the damaged route as it should"

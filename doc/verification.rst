@@ -67,15 +67,17 @@ make target                 checks                                              
 ``equivalence``             the placed netlist equals the RTL, and the routed       a routed netlist with one ``nand2_1``
                             netlist equals the placed one register by register      turned into a ``nor2_1``
 ``check-abstract``          met4 of the LEF abstract is open along every stretch    the abstract written with every used
-                            of the reserved-track map and blocked elsewhere         layer blocked, a copy with slots
-                                                                                    narrowed, cut and holding a
+                            of the reserved-track map and blocked elsewhere, and    layer blocked, a copy with slots
+                            at least 300 stretches run the full height              narrowed, cut and holding a
                                                                                     rectangle or a pin and one blockage
                                                                                     removed, a missing abstract, one
-                                                                                    without met4 blockage, an empty map
-``abstract-route``          a 40-bit chip bus crosses the abstract in its slots     the fully blocked abstract, R0 half
-                            in R0, MX, MY and R180, every net routed, no router     a pitch off the grid, MY at the R0
-                            violation, no met4 outside a slot over the block        origin, a bus net cut in two, a
-                                                                                    missing router report
+                                                                                    without met4 blockage, an empty map,
+                                                                                    a map with every stretch split at
+                                                                                    mid-height
+``abstract-route``          a 256-bit chip bus crosses the abstract in R0, MX, MY   the fully blocked abstract, R0 half
+                            and R180, each net routed in one full-height slot,      a pitch off the grid, MY at the R0
+                            with no router violation and no met4 outside a slot     origin, a bus net cut in two, a
+                            over the block                                          missing router report
 ``macro-timing``            worst setup and hold of macro read data, macro inputs,  a figure line cut short, a negative
                             clock gate enables and other paths at each mode and     slack, a file without the scan_en
                             corner, and of ``scan_en`` into the gates' test         class, a pending row for a class
@@ -185,8 +187,19 @@ the technology LEF. We count five kinds of fault, and each count must be zero.
 - A met4 pin shape inside a slot.
 - Met4 left open outside the slots, which would let the chip route over the block.
 
+A chip net can cross the block only on a stretch from the south edge to the north edge, because the
+other stretches end at a macro halo and every other layer is blocked. The check counts the tracks
+that have such a stretch, with the height taken from the abstract's ``SIZE``, and fails when fewer
+than 300 do. The report groups them into corridors of neighbouring reserved tracks. Run R5 has 44
+in three corridors, so it fails this count.
+
 The check fails as well on a missing or unreadable file, an abstract without met4 obstruction and
 a map without stretches. It runs in under a second.
+
+The trial route puts one bus net on each of the full-height stretches farthest from the block's
+west and east edges, and its check passes a net only when the net's met4 over the block lies in one
+full-height slot. With fewer such stretches than bus nets the route script stops before routing,
+and ``make abstract-route`` fails for every placement.
 
 Clock tree
 ~~~~~~~~~~

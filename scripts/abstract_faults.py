@@ -68,6 +68,18 @@ damaged[obstruction:obstruction] = pin
 print(f"fault: {layer} pin on the track at x = {pinned[0]:.3f} um")
 (output / "damaged.lef").write_text("\n".join(damaged) + "\n")
 
+# MAP WITH EVERY STRETCH SPLIT
+# The two halves meet at mid-height, so every slot stays open and only the full-height count changes.
+split = [map_lines[0]]
+for text in map_lines[1:]:
+    if not text.strip():
+        continue
+    x, low, high = map(float, text.split())
+    middle = round((low + high) / 2, 3)
+    split += [f"{x:.3f} {low:.3f} {middle:.3f}", f"{x:.3f} {middle:.3f} {high:.3f}"]
+(output / "split_map.txt").write_text("\n".join(split) + "\n")
+print(f"fault: map with each of its {(len(split) - 1) // 2} stretches split at mid-height")
+
 # COPY WITHOUT MET4 OBSTRUCTION AND EMPTY MAP
 (output / "no_met4.lef").write_text("\n".join(lines[:first] + lines[last:]) + "\n")
 (output / "empty_map.txt").write_text(map_lines[0] + "\n")

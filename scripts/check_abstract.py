@@ -172,6 +172,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--abstract", required=True)
 parser.add_argument("--map", required=True)
 parser.add_argument("--tech-lef", required=True)
+parser.add_argument("--full-height-minimum", type=int, required=True)
 parser.add_argument("--report", required=True)
 arguments = parser.parse_args()
 
@@ -255,7 +256,25 @@ slots = [(x - half, low, x + half, high) for x, low, high in stretches]
 area, places = open_area(width, height, [r[:4] for r in obstructions] + slots)
 verdict(area == 0, f"{layer} outside the slots: {area / NM_PER_UM ** 2:.3f} um2 open", places)
 
+# FULL-HEIGHT STRETCHES
+# Only a stretch from the south edge to the north edge lets a chip net cross the block, since the
+# other stretches end at a macro halo and every other layer is blocked.
+tracks = {x: position for position, x in enumerate(sorted({x for x, low, high in stretches}))}
+full_height = sorted({x for x, low, high in stretches if low <= 0 and high >= height})
+corridors = []
+for x in full_height:
+    if corridors and tracks[x] == tracks[corridors[-1][1]] + 1:
+        corridors[-1][1] = x
+        corridors[-1][2] += 1
+    else:
+        corridors.append([x, x, 1])
+verdict(len(full_height) >= arguments.full_height_minimum,
+        f"full-height stretches: {len(full_height)} of {len(tracks)} tracks "
+        f"(at least {arguments.full_height_minimum}), {um(height)} um high, in {len(corridors)} corridors",
+        [f"corridor x {um(first)} to {um(last)} um: {count} tracks"
+         for first, last, count in sorted(corridors, key=lambda corridor: -corridor[2])])
+
 line(f"abstract check: {failures} failures ({stretch_count} stretches checked, {open_slots} with an open slot, "
-     f"{len(obstructions)} {layer} obstruction rectangles)")
+     f"{len(full_height)} full height, {len(obstructions)} {layer} obstruction rectangles)")
 report.close()
 sys.exit(1 if failures else 0)

@@ -341,6 +341,7 @@ parser.add_argument("--map", required=True)
 parser.add_argument("--tech-lef", required=True)
 parser.add_argument("--drc-report", required=True)
 parser.add_argument("--route-summary", required=True)
+parser.add_argument("--bus-width", type=int, required=True)
 parser.add_argument("--report", required=True)
 arguments = parser.parse_args()
 
@@ -453,9 +454,9 @@ for name, (net_pins, wires, shapes) in sorted(bus.items()):
         problems.append(f"{name}: not routed")
     elif not connected([pins[pin] for pin in net_pins], wires, shapes):
         problems.append(f"{name}: open between {' and '.join(net_pins)}")
-verdict(bool(bus) and not problems,
-        f"bus nets: {len(bus) - len(problems)} of {len(bus)} routed from a north pin to a south pin without an open",
-        problems)
+verdict(bool(bus) and not problems and len(bus) == arguments.bus_width,
+        f"bus nets: {len(bus) - len(problems)} of {len(bus)} routed from a north pin to a south pin without an open "
+        f"({arguments.bus_width} in the bus)", problems)
 
 # ROUTER VIOLATIONS
 verdict(not violations and router_count == 0,
@@ -469,6 +470,7 @@ segments, outside, other_layers, used = 0, [], [], set()
 crossing = {}
 for name, (net_pins, wires, shapes) in sorted(bus.items()):
     spans = []
+    holders = set()
     for layer, box, is_wire in [(layer, box, True) for layer, box in wires] + \
             [(layer, box, False) for layer, box, _ in shapes]:
         if not overlap(box, outline):
@@ -485,20 +487,29 @@ for name, (net_pins, wires, shapes) in sorted(bus.items()):
             outside.append(place)
         else:
             used.add(holder)
+            holders.add(holder)
             spans.append((inner[1], inner[3]))
     reach = outline[1]
     for low, high in sorted(spans):
         if low <= reach:
             reach = max(reach, high)
-    crossing[name] = reach >= outline[3]
+    # A net that spans the block's height within one slot lies on a full-height stretch.
+    if reach < outline[3]:
+        crossing[name] = "does not cross the block"
+    elif len(holders) > 1:
+        crossing[name] = f"crosses the block through {len(holders)} slots, not one full-height slot"
+    else:
+        crossing[name] = None
 
 verdict(segments > 0 and not outside,
         f"{slot_layer} over the block: {segments} segments through {len(used)} slots, "
         f"{len(outside)} shapes outside the slots", outside)
 verdict(not other_layers, f"other layers over the block: {len(other_layers)} shapes", other_layers)
-crossed = sum(crossing.values())
-verdict(bool(bus) and crossed == len(bus), f"crossings: {crossed} of {len(bus)} bus nets cross the block on {slot_layer}",
-        [f"{name} does not cross the block" for name, crossed_block in sorted(crossing.items()) if not crossed_block])
+crossed = sum(problem is None for problem in crossing.values())
+verdict(bool(bus) and crossed == len(bus) == arguments.bus_width,
+        f"crossings: {crossed} of {len(bus)} bus nets cross the block on {slot_layer} in one full-height slot each "
+        f"({arguments.bus_width} in the bus)",
+        [f"{name} {problem}" for name, problem in sorted(crossing.items()) if problem])
 
 line(f"abstract route check: {failures} failures ({len(bus)} bus nets, {segments} {slot_layer} segments over the block "
      f"through {len(used)} slots, {len(violations)} router violations)")

@@ -1,7 +1,7 @@
 // A chip bus that crosses the channel_pyramid abstract from its north edge to its south edge.
 module abstract_route_top (
-    input  wire [39:0] bus_north,
-    output wire [39:0] bus_south
+    input  wire [255:0] bus_north,
+    output wire [255:0] bus_south
 );
 
     channel_pyramid u_block ();
