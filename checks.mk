@@ -277,6 +277,47 @@ power-breakdown-selftest:
 	    a_higher_total.log a_renamed_gate.log a_macro_energy.log)
 	@echo "selftest: the power breakdown failed every damaged input as it should"
 
+# GRID CURRENT
+# The currents are those of sign-off's IR analysis, and the layout is the DEF that sign-off wrote from
+# the database it analysed.
+GRID_DIR = $(CHECK_DIR)/grid_current
+GRID_CURRENTS ?= $(SIGNOFF_OUT)/ir
+GRID_DEF ?= $(SIGNOFF_OUT)/layout/final.def
+GRID_SELFTEST_DIR = $(SELFTEST_DIR)/grid_current
+grid_current = timeout $(CHECK_TIMEOUT) python3 scripts/grid_current.py --tech-lef $(TECH_LEF) \
+    --def $(or $(3),$(GRID_DEF)) --macro-lef $(SRAM_LEF) --ir-dir $(1) --report $(2)
+grid_must_fail = if $(call grid_current,$(GRID_SELFTEST_DIR)/$(2),$(GRID_SELFTEST_DIR)/$(1).rst,$(3)) \
+    > $(GRID_SELFTEST_DIR)/$(1).log 2>&1; then echo "selftest: the grid current check passed $(1)"; exit 1; fi
+
+.PHONY: grid-current grid-current-selftest
+
+grid-current:
+	@mkdir -p $(GRID_DIR)
+	$(call grid_current,$(GRID_CURRENTS),$(GRID_DIR)/grid_current.rst)
+
+# One met5 segment of VDD raised to 2 A, a VDD table with a line cut short, a missing VSS table and a
+# DEF without one VDD met4 strap must all fail.
+grid-current-selftest:
+	rm -rf $(GRID_SELFTEST_DIR)
+	mkdir -p $(addprefix $(GRID_SELFTEST_DIR)/,raised cut missing whole)
+	awk -F, -v OFS=, 'NR > 1 && !done && $$1 == "met5" && $$4 == "met5" { $$7 = "2.0"; done = 1 } 1' \
+	    $(GRID_CURRENTS)/VDD.current.csv > $(GRID_SELFTEST_DIR)/raised/VDD.current.csv
+	sed '1000 s/,[^,]*$$//' $(GRID_CURRENTS)/VDD.current.csv > $(GRID_SELFTEST_DIR)/cut/VDD.current.csv
+	for case in missing whole; do ln -s $(abspath $(GRID_CURRENTS))/VDD.current.csv $(GRID_SELFTEST_DIR)/$$case/; done
+	for case in raised cut whole; do ln -s $(abspath $(GRID_CURRENTS))/VSS.current.csv $(GRID_SELFTEST_DIR)/$$case/; done
+	sed '0,/^ *NEW met4 1600 + SHAPE STRIPE /{//d}' $(GRID_DEF) > $(GRID_SELFTEST_DIR)/no_strap.def
+	$(call grid_must_fail,a_raised_segment,raised)
+	grep -q '^- worst segment on special wires: met5 .*, 2000.000 mA over ' $(GRID_SELFTEST_DIR)/a_raised_segment.rst
+	$(call grid_must_fail,a_cut_line,cut)
+	grep -q '^grid current: FAIL input: VDD: .*VDD.current.csv line 1000: expected 7 fields' $(GRID_SELFTEST_DIR)/a_cut_line.log
+	$(call grid_must_fail,a_missing_table,missing)
+	grep -q '^grid current: FAIL input: VSS: cannot read current table' $(GRID_SELFTEST_DIR)/a_missing_table.log
+	$(call grid_must_fail,a_missing_strap,whole,$(GRID_SELFTEST_DIR)/no_strap.def)
+	grep -q '^- on no special wire, macro supply pin or via of the layout: [1-9]' $(GRID_SELFTEST_DIR)/a_missing_strap.rst
+	@grep -h '^grid current: FAIL' $(addprefix $(GRID_SELFTEST_DIR)/,$(addsuffix .log,a_raised_segment a_cut_line \
+	    a_missing_table a_missing_strap))
+	@echo "selftest: the grid current check failed every damaged input as it should"
+
 # CHIP ROUTE THROUGH THE ABSTRACT
 # A chip bus crosses the abstract on its reserved met4 tracks, with the block placed in each
 # orientation that keeps met4 vertical. The placements are defined in tests/cases/abstract_route.tcl.

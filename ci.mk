@@ -65,8 +65,8 @@ signoff-full: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_ALL_JOBS)
 
 signoff:
-	scripts/ci_steps.sh final view-timing signoff-full macro-timing power-breakdown check-floorplan check-routed \
-	    check-abstract abstract-route check-clock-tree scan-shift reset-sim reset-sim-netlist bench-port-idle \
+	scripts/ci_steps.sh final view-timing signoff-full macro-timing power-breakdown grid-current check-floorplan \
+	    check-routed check-abstract abstract-route check-clock-tree scan-shift reset-sim reset-sim-netlist bench-port-idle \
 	    mutant-tests mutant-kills release-equivalence targets
 
 .PHONY: signoff-full signoff

@@ -741,6 +741,65 @@ one
 port pays below 99% duty. The macro's Liberty is typical only and does not depend on the port's
 state, so the SRAM part of any saving is an estimate.
 
+Grid current density
+~~~~~~~~~~~~~~~~~~~~
+
+``make grid-current`` holds every piece of the supply grid against the average current limits of the
+kit's technology LEF. The currents are those of sign-off's IR analysis, which writes for each rail
+the current in every resistor of its grid model at the workload's power, with the 8 mW for each
+macro. The layout is the DEF that sign-off wrote from the database it analysed.
+
+- A segment joins two nodes on one layer. Its width is that of the special wire of the DEF that
+  holds both nodes and runs the same way.
+- The met4 sides of each SRAM's own supply rings (``vccd1``, ``vssd1``) are not special wires but
+  pins of the macro, and carry current in the model too. Their width is taken from the macro's LEF
+  as placed in the DEF, and they are reported as a class of their own.
+- A via joins two layers, and the analysis can put its nodes a few um away from the cut. It is
+  matched to the via of the DEF at the crossing of the two wires that hold its nodes, and its cut
+  count comes from that via's definition (``ROWCOL`` of a generated via). The current is taken as
+  shared evenly between the cuts.
+- A segment or via that lies on no wire, pin or via of the layout fails the check, and so do a
+  missing table, a line that cannot be read and a layer without a limit.
+
+The limits are read from the technology LEF, whose comment on each line gives the unit and the
+junction temperature of 90 C:
+
+===========================  ================
+Layer                        Average limit
+===========================  ================
+met1, met2                   2.8 mA/um
+met3, met4                   6.8 mA/um
+met5                         10.17 mA/um
+via (met1 to met2)           0.29 mA per cut
+via2, via3                   0.48 mA per cut
+via4 (met4 to met5)          2.49 mA per cut
+===========================  ================
+
+On run R5 the check finds every segment and via of both rails on the layout (294,660 segments and
+79,335 vias on VDD, 295,591 and 80,472 on VSS) and fails on 7 vias. Positions are in um, and
+margins are the share of the limit left over. The currents rest on the power of the SRAM's
+typical-only view, so they are estimates.
+
+====  ========================  =================================  ============  ========  ===========  ======
+Rail  Worst                     Place (um)                         Current (mA)  Width     Load         Margin
+====  ========================  =================================  ============  ========  ===========  ======
+VDD   segment on special wires  met5, y 783.36, x 15.00 to 25.00   3.386         1.600 um  2.116 mA/um  +79.2%
+VDD   segment on macro rings    met4, x 25.87, y 772.33 to 783.36  5.078         1.740 um  2.918 mA/um  +57.1%
+VDD   via                       via4 at (25.87 783.36)             3.074         1 cut     3.074 mA     -23.5%
+VSS   segment on special wires  met5, y 769.76, x 15.00 to 22.47   4.782         1.600 um  2.989 mA/um  +70.6%
+VSS   segment on macro rings    met4, x 22.47, y 275.53 to 280.16  5.200         1.740 um  2.989 mA/um  +56.1%
+VSS   via                       via4 at (22.47 769.76)             4.575         1 cut     4.575 mA     -83.7%
+====  ========================  =================================  ============  ========  ===========  ======
+
+Every layer other than via4 keeps at least 56% of its limit. The 7 vias over the limit (3 on VDD,
+4 on VSS) are all single via4 cuts that join a met5 strap to the met4 side of an SRAM ring. They
+sit on the macros nearest the strap ends that feed the block, those of
+``u_vertical_aggregate.u_partial0`` and ``u_partial1`` on the west side and of
+``u_tile_store.u_bank3_lo`` and ``u_bank3_hi`` on the east side, and carry 2.56 to 4.58 mA against
+2.49 mA. Only one 0.8 um cut fits where a 1.6 um strap
+crosses a 1.74 um ring side, so a fix has to spread that current over more crossings or give those
+crossings wider straps.
+
 Hand-off views
 --------------
 

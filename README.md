@@ -89,7 +89,10 @@ Estimates and limits of what was checked:
 - Only 44 reserved stretches run over the whole height of the block, so at most 44 chip nets can
   cross it on met4; the others end at macro halos (doc/integration.rst, Reserved met4 tracks). The
   trial route needs the global router without capacity limits to keep the bus in the slots.
-- Current density on the grid is not judged by sign-off and has no check of the project's own.
+- Current density on the grid is not judged by sign-off. `make grid-current` holds sign-off's IR
+  currents against the kit's limits at 90 C. On R5 it fails on 7 single via4 cuts into the SRAM
+  rings nearest the west and east edges, at up to 4.58 mA against 2.49 mA (Clock tree and routing,
+  section Grid current density).
 
 CI (`make ci`) runs the flow at full size to the GDS and the views on every landing; its figures
 are the ones above, since the flow repeats exactly.
