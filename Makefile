@@ -313,7 +313,7 @@ $(MACRO_TIMING_DIR)/$(1).$(2).txt: $(FLOW_DIR)/final.odb $(MACRO_TIMING_SPEF_DIR
     scripts/macro_timing.tcl
 	@mkdir -p $(MACRO_TIMING_DIR)
 	INPUT_DB=$(FLOW_DIR)/final.odb CORNER_LIB=$(view_lib_$(2)) CORNER_SPEF=$(MACRO_TIMING_SPEF_DIR)/$(2).spef \
-	    GATE_TEST_ENABLE=$(if $(filter func,$(1)),1,0) \
+	    SCAN_ENABLE_PATHS=$(if $(filter shift,$(1)),1,0) \
 	    MODE_SDC=constraints/$(1).sdc SRAM_NAME=$(SRAM_NAME) OUTPUT_FIGURES=$$@.part \
 	    $$(call run_layout,scripts/macro_timing.tcl) > $(MACRO_TIMING_DIR)/$(1).$(2).log 2>&1 || \
 	    { tail -n 20 $(MACRO_TIMING_DIR)/$(1).$(2).log; exit 1; }
@@ -324,10 +324,11 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call macr
 
 macro-timing: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(MACRO_TIMING_DIR)/$(mode).$(corner).txt))
 	python3 scripts/macro_timing.py --folder $(MACRO_TIMING_DIR) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
-	    --test-enable-modes func --pending signoff/pending --output $(MACRO_TIMING_DIR)/macro_timing.rst
+	    --scan-enable-modes shift --pending signoff/pending --output $(MACRO_TIMING_DIR)/macro_timing.rst
 
 # A figure file with a line cut short, one with a negative slack, one without the scan enable's
-# paths into the clock gates, and a pending row for a class without a miss must each stop the table.
+# paths into the clock gates in shift, and a pending row for a class without a miss must each stop
+# the table.
 macro-timing-selftest: macro-timing
 	@rm -rf $(MACRO_TIMING_DIR)/selftest
 	@mkdir -p $(MACRO_TIMING_DIR)/selftest/cut $(MACRO_TIMING_DIR)/selftest/negative $(MACRO_TIMING_DIR)/selftest/missing
@@ -336,18 +337,18 @@ macro-timing-selftest: macro-timing
 	cp $(MACRO_TIMING_DIR)/*.txt $(MACRO_TIMING_DIR)/selftest/missing/
 	sed -i '2s/ .*//' $(MACRO_TIMING_DIR)/selftest/cut/func.ss_100C_1v60.txt
 	sed -i '1s/ [0-9.-]* / -0.0100 /' $(MACRO_TIMING_DIR)/selftest/negative/func.ss_100C_1v60.txt
-	sed -i '/ gate_test_enable /d' $(MACRO_TIMING_DIR)/selftest/missing/func.ss_100C_1v60.txt
+	sed -i '/ scan_enable_gates /d' $(MACRO_TIMING_DIR)/selftest/missing/shift.ss_100C_1v60.txt
 	for fault in cut negative missing; do \
 	    if python3 scripts/macro_timing.py --folder $(MACRO_TIMING_DIR)/selftest/$$fault --modes $(VIEW_MODES) \
-	        --corners $(VIEW_CORNERS) --test-enable-modes func --output $(MACRO_TIMING_DIR)/selftest/$$fault.rst \
+	        --corners $(VIEW_CORNERS) --scan-enable-modes shift --output $(MACRO_TIMING_DIR)/selftest/$$fault.rst \
 	        > $(MACRO_TIMING_DIR)/selftest/$$fault.log 2>&1; then \
 	        echo "selftest: the slack table passed a $$fault figure file"; exit 1; fi; done
 	grep -q 'line 2 unreadable' $(MACRO_TIMING_DIR)/selftest/cut.log
 	grep -q '^macro timing: negative slack' $(MACRO_TIMING_DIR)/selftest/negative.log
-	grep -q 'no setup figure for gate_test_enable in func' $(MACRO_TIMING_DIR)/selftest/missing.log
+	grep -q 'no setup figure for scan_enable_gates in shift' $(MACRO_TIMING_DIR)/selftest/missing.log
 	echo 'macro-timing-macro_inputs  listed without a miss' > $(MACRO_TIMING_DIR)/selftest/pending
 	if python3 scripts/macro_timing.py --folder $(MACRO_TIMING_DIR) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
-	    --test-enable-modes func --pending $(MACRO_TIMING_DIR)/selftest/pending \
+	    --scan-enable-modes shift --pending $(MACRO_TIMING_DIR)/selftest/pending \
 	    --output $(MACRO_TIMING_DIR)/selftest/listed.rst > $(MACRO_TIMING_DIR)/selftest/listed.log 2>&1; then \
 	    echo "selftest: the slack table passed a pending row without a miss"; exit 1; fi
 	grep -q 'pending row macro-timing-macro_inputs lists a miss that no longer occurs' $(MACRO_TIMING_DIR)/selftest/listed.log

@@ -6,8 +6,8 @@ set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # MODE
-# Shift holds the scan enable and test mode high and both resets inactive
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free. It falls for each capture and rises for the next shift, both at 25 MHz,
+# so it is timed as an input (PORT BUDGETS).
 # Test mode passes the reset ports straight to the registers
 set_case_analysis 1 [get_ports scan_mode]
 # Core reset inactive while shifting
@@ -50,6 +50,12 @@ set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ring_outside -max 16.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[7]}]
 
+# Scan enable, into every scan flop and every clock gate's test enable. It counts from core_clk like
+# the ports of chains 0 to 6. The flops of chain 7 take it on ring_clk, which runs in phase with
+# core_clk while the chip tests the block, so those paths are timed as synchronous ones.
+set_input_delay {*}$core_outside -max 16.0 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+
 # Functional ports keep their clocks so that nothing is unconstrained in this mode
 set core_inputs [get_ports {pix_valid pix_data[*] pix_sof pix_eol pix_eof pix_stream ch_ready}]
 set core_outputs [get_ports {pix_ready ch_valid ch_data[*] ch_scale[*] ch_x[*] ch_y[*] ch_stream ch_eof}]
@@ -65,9 +71,11 @@ set_output_delay {*}$ring_outside -min 0.0 [get_ports {ring_out_valid ring_out_d
 # CROSSINGS
 # The chains are split by clock domain, so only the functional crossings remain, bounded as in func
 set_max_delay 9.433 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# Core status snapshot, acknowledges and the core-ready flag into the ring domain, same bound
-set_max_delay 9.433 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# Core status snapshot, acknowledges and the core-ready flag into the ring domain, same bound. It
+# starts at the core registers, not at core_clk, so that it leaves out scan_en. Its paths into
+# chain 7 are no crossing, and 9.433 ns would replace their 16 ns budget.
+set_max_delay 9.433 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks ring_clk]
 # Hold is ordered by the handshake, not by the unrelated clock edges
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# Same for the return direction
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# Same for the return direction, where scan_en keeps its hold check into chain 7
+set_false_path -hold -from [all_registers -clock core_clk] -to [get_clocks ring_clk]

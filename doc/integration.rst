@@ -211,13 +211,14 @@ Chain    Ports               Clock           Flops (R5)
          ``scan_out[7]``
 =======  ==================  ==============  ===========
 
-- During shift ``scan_en``, ``scan_mode``, ``core_rst_n`` and ``ring_rst_n`` must be held at 1, and
-  both clocks driven at 25 MHz.
-- In functional mode ``scan_en`` and ``scan_mode`` must be held at 0. ``scan_en`` is also the test
-  enable of every clock gate, and the gates sit early in the block's clock tree, so it may change
-  only while the clocks run at the shift rate: a change within the half period that the
-  specification gives the scan ports in ``func`` does not reach the earliest gates in time (worst
-  setup on run R5 in ``runs/r5_signoff.rst``; listed in ``signoff/pending``). The chip's test
-  controller must therefore settle ``scan_en`` before the first capture edge at the functional
-  rate.
+- In test mode ``scan_mode``, ``core_rst_n`` and ``ring_rst_n`` must be held at 1, and both clocks
+  driven at 25 MHz in phase. ``scan_en`` is 1 while the chains shift and 0 for each capture cycle,
+  which runs at the same rate.
+- ``scan_en`` may change only while the clocks run at 25 MHz. It must change no earlier than a
+  rising edge of ``core_clk`` and settle within 16 ns of it, both counted from the mean clock
+  arrival at the core registers, as for the ports of chains 0 to 6. The block's ``shift``
+  constraints time it into every scan flop and every clock gate's test enable, those of chain 7 on
+  ``ring_clk`` included. On run R5's layout the worst setup slack is 3.49 ns at ss, at a flop of
+  chain 7, so ``ring_clk`` may lead ``core_clk`` at the block's ports by at most that much.
+- In functional mode ``scan_en`` and ``scan_mode`` must be held at 0.
 - Each chain ends on a flop with a reset, so ``scan_out`` is known after reset in functional mode.

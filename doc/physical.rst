@@ -87,12 +87,12 @@ positive slack at every corner in both modes, and hold at the macro inputs is +0
 fast corner, so no repair beyond the flow's own was needed. ``shift`` has the same hold figures,
 and its setup slack is above 17 ns on every class.
 
-Release 1.2 adds two classes: paths into the clock gates' enables, and ``scan_en`` into their test
-enables in ``func`` (section Ports and scan controls). On run R5 at ss, read data has +1.790 ns,
-macro inputs +3.877 ns, gate enables +0.576 ns and other paths +0.167 ns of setup slack, and hold
-at ff is +0.124 ns at the macro inputs and +0.292 ns at the gate enables. ``scan_en`` into the
-gates misses by 3.437 ns at ss and is listed in ``signoff/pending``, which the table's script reads:
-a listed class is reported as a known miss, and a listed class without a miss fails.
+Release 1.2 added paths into the clock gates' enables as a class. On run R5 at ss, read data had
++1.790 ns, macro inputs +3.877 ns, gate enables +0.576 ns and other paths +0.167 ns of setup
+slack, and hold at ff was +0.124 ns at the macro inputs and +0.292 ns at the gate enables. Two
+classes in ``shift`` give ``scan_en`` into the clock gates' test enables and into the scan flops'
+enables, from the shift constraints' own budget. The table's script reads ``signoff/pending``: a
+listed class is reported as a known miss, and a listed class without a miss fails.
 
 Core clock
 ----------
@@ -184,36 +184,28 @@ Every port that switches gets a buffer of its own at the start of the clock tree
 data ports go straight to registers. The clock ports are left to the trunk's entry buffer and the
 ring tree.
 
-``scan_en`` and ``scan_mode`` are held by case analysis in both modes, so the timer carries no slew
-on their trees, and repair would leave them alone. For one repair in the clock tree stage, and for
-the slew count and repair in the ECO stage, their case analysis is lifted, and the SDC is read
-again afterwards. The stage checks that ``scan_en`` drives only buffers and that its tree reaches
+``scan_en`` and ``scan_mode`` are held by case analysis in the functional constraints that the flow
+times with, so the timer carries no slew on their trees, and repair would leave them alone. For
+one repair in the clock tree stage, and for the slew count and repair in the ECO stage, their case
+analysis is lifted, and the SDC is read again afterwards. The stage checks that ``scan_en`` drives only buffers and that its tree reaches
 every scan enable pin.
 
-In ``func`` the specification gives the scan ports half a period outside the block, counted from
-the registers' mean clock arrival, and ``scan_en`` must reach the clock gates' test enables within
-the rest. The gates sit early in the tree (the raised copies 1.8 to 2.5 ns at ss, the copied gates
-3.3 to 3.9 ns), so only 1.4 to 2.7 ns remain for up to 3 mm from the port at the south edge. The
-scan stitch's tree, built for the flops in chain order, gave -12.3 ns. The gates' test enables
-therefore leave it for a tree of their own, built after the clock tree, when every gate copy
-exists:
+The gates' test enables leave the scan stitch's tree for a tree of their own, built after the clock
+tree, when every gate copy exists, so that these pins, spread over the whole die, get short nets
+with strong drivers:
 
 - the gate pins are grouped by place under ``buf_4`` leaves of at most 12, and these under
-  ``buf_16`` buffers of at most 6; the raised copies, which sit beside the 8 fanout buffers, get a
+  ``buf_16`` buffers of at most 6; the raised copies, which sit beside the fanout buffers, get a
   branch of their own with one ``buf_16`` for each group;
 - a root ``buf_16`` beside the port drives one repeater chain for each top buffer, along an L with a
   ``buf_16`` every 800 um, so that no net of the tree spans the die with several loads;
-- the chains and the root are kept out of repair, which sees them only while ``scan_en`` is freed,
-  their nets are held to met3 and met4 like the clock trunk, and all cells of the tree are kept from
-  later resizing.
+- the chains and the root are kept out of repair, their nets are held to met3 and met4 like the
+  clock trunk, and all cells of the tree are kept from later resizing.
 
-For one repair at the end of the clock tree stage, ``scan_en`` is freed with that half period and
-only its paths into the gates are timed. A tree of the gates' own gave -5.4 ns, and the repeater
-chains -3.44 ns at ss on R5 on sign-off's parasitics (+0.11 ns at tt, +1.69 ns at ff).
-A chain takes about 0.7 ns a mm at ss, so even a perfect tree misses the budget at the far gates,
-and the miss is listed in ``signoff/pending``. ``scan_en`` is held at 0 in ``func`` and changes
-only under the shift clock, so no functional path is affected (``doc/integration.rst``, section
-Scan chains).
+``scan_en`` is held at 0 in ``func``, and in ``shift`` it is an input with 16 ns from ``core_clk``
+into every scan flop and every gate's test enable (``doc/integration.rst``, section Scan chains).
+Release 1.2 also held it to half a core period into the test enables in ``func``, which no mode
+asks for. That budget was missed by 3.44 ns, and the repair stage that chased it is gone.
 
 Routing
 -------

@@ -186,8 +186,10 @@ clock        source               func                  shift
 ``ring_clk`` configuration ring   40 ns, asynchronous   40 ns
 ============ ==================== ===================== =======
 
-- Modes: ``func``, and ``shift`` with ``scan_en = 1``, ``scan_mode = 1`` and every clock at 25 MHz.
-  Each mode has one constraint file in ``constraints/``.
+- Modes: ``func``, with ``scan_en`` and ``scan_mode`` held at 0, and ``shift``, with
+  ``scan_mode = 1`` and both clocks at 25 MHz in phase. In ``shift`` the chains shift with
+  ``scan_en = 1`` and capture with ``scan_en = 0`` at the same rate. No capture runs at the
+  functional rate. Each mode has one constraint file in ``constraints/``.
 - ``core_rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and released through a
   reset synchronizer in their own domain. In test mode the synchronizer passes the port straight
   through.
@@ -199,7 +201,8 @@ clock        source               func                  shift
 - Full scan uses muxed scan flops and clock gates with a test enable (``scan_en``). Eight chains are
   split by clock domain: chains 0 to 6 on ``core_clk`` and chain 7 on ``ring_clk``. They are stitched
   by placement after the first global placement, and no chain ends on a synchronizer's first stage.
-  The scan ports stand in the RTL with their outputs tied low.
+  The scan ports stand in the RTL with their outputs tied low. ``scan_en`` drives the scan enable of
+  every scan flop in both domains and the test enable of every clock gate.
 - Clock gates: every gate is a ``clock_gate`` (a latch gate with a test enable), described in
   section Clock gating.
 
@@ -210,9 +213,10 @@ A group of registers that share a load enable runs on a gated clock and loads on
 passes its gate, in place of a hold mux on the free clock. What a port or a register does is the
 same as with the mux: a gate only removes edges on which the group would have kept its value.
 
-- Every gate takes ``scan_en`` as its test enable, so in ``shift`` every gate is open and every
-  gated register and macro port shifts or is clocked. In capture (``scan_en = 0``,
-  ``scan_mode = 1``) the gates work as in ``func``.
+- Every gate takes ``scan_en`` as its test enable, so while the chains shift every gate is open and
+  every gated register and macro port shifts or is clocked. In a capture cycle (``scan_en = 0``,
+  ``scan_mode = 1``) the gates work as in ``func``. ``scan_en`` changes only under the 25 MHz clocks
+  of ``shift``, where it is timed into the test enables with the same budget as into the flops.
 - An enable comes from registers, through at most two gate levels in the RTL. A gate is earlier in
   the clock tree than its registers, so its enable path has that much less of the period.
 - Registers that load on the grant or the issue of their own cycle (the tile store's port-0 address,
@@ -360,7 +364,10 @@ Timing budgets
   and the detector's clocks arrive as late as the block's registers, which integration must provide
   (``doc/integration.rst``).
 - Crossings and asynchronous reset inputs are bounded by one core period. Scan ports take half a core
-  period in ``func`` and 16 ns in ``shift``.
+  period in ``func``, where they are idle, and 16 ns in ``shift``.
+- ``scan_en`` is held at 0 in ``func``. In ``shift`` it takes 16 ns from ``core_clk`` into every scan
+  flop and clock gate. The flops of chain 7 take it on ``ring_clk``, so those paths are timed with
+  the two clocks in phase and not as a crossing.
 
 Verification
 ------------

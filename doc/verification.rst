@@ -81,7 +81,8 @@ make target                 checks                                              
 ``macro-timing``            worst setup and hold of macro read data, macro inputs,  a figure line cut short, a negative
                             clock gate enables and other paths at each mode and     slack, a file without the scan_en
                             corner, and of ``scan_en`` into the gates' test         class, a pending row for a class
-                            enables in ``func``, on sign-off's parasitics           without a miss
+                            enables and the scan flops in ``shift``, on sign-off's  without a miss
+                            parasitics
 ``bench-port-idle``         case ``port_idle`` through the testbench as a           the expected file with one data bit
                             backpressure run, seeds 11, 23 and 47                   changed
 ``mutant-tests``            the four unit benches of section Mutants pass on the    each bench must fail on its mutant

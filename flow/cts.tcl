@@ -497,11 +497,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TEST ENABLE TREE OF THE CLOCK GATES
-# In the functional mode scan_en must reach every clock gate's test enable within the half period
-# that the specification gives the scan ports, and the raised gates sit early in the clock tree.
-# The gates, copies included, therefore leave the scan stitch's tree for one of their own: the
-# pins are grouped by place under a buffer each, those buffers again in groups under stronger
-# ones, up to one buffer beside the port. Stitch buffers left without loads are removed.
+# The gates, copies included, leave the scan stitch's tree for one of their own, so that their
+# test enables, spread over the whole die and early in the clock tree, get short nets with strong
+# drivers: the pins are grouped by place under a buffer each, those buffers again in groups under
+# stronger ones, up to one buffer beside the port. Stitch buffers left without loads are removed.
 proc enable_level {nodes fanout master_name prefix} {
     global block db clock_cluster_rounds
     set master [$db findMaster $master_name]
@@ -555,8 +554,8 @@ while {[llength $nodes] > $gate_enable_fanout} {
 lappend nodes {*}[enable_level $raised_enables $gate_enable_raised_fanout $gate_enable_buffer gate_test_enable_raised]
 # Beside the port a root buffer drives one chain of repeaters for each top node, along an L from
 # the root to the node, one repeater a set span, so that no net of the tree spans the die with
-# several loads and every long wire has a strong driver. The chains are built here rather than left
-# to repair, which sees them only while scan_en is freed.
+# several loads and every long wire has a strong driver. The chains are built here, since the
+# functional constraints hold scan_en and repair never sees them.
 lassign [box_centre [[$block findBTerm $scan_enable_port] getBBox]] port_x port_y
 set root_point [list $port_x [expr {$port_y + $clock_entry_offset}]]
 proc along_l {from to distance} {
@@ -630,9 +629,10 @@ set_dont_touch [lmap name $chain_cells { get_cells $name }]
 
 # REPAIR
 # The enables of the gate copies are now long nets with many loads, which repair_design buffers.
-# The scan controls are held by case analysis in every mode, so the timer carries no slew on their
-# trees and repair would leave them alone. Their case analysis is lifted for one repair, which
-# holds those nets to the slew and load limits too, and the SDC is then read again.
+# The scan controls are held by case analysis in the functional constraints that the flow times
+# with, so the timer carries no slew on their trees and repair would leave them alone. Their case
+# analysis is lifted for one repair, which holds those nets to the slew and load limits too, and
+# the SDC is then read again.
 unset_case_analysis [get_ports $scan_control_ports]
 repair_design -slew_margin $scan_control_slew_margin
 read_sdc $::env(SDC_FILE)
@@ -641,40 +641,6 @@ estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
-
-# The functional mode holds scan_en by case analysis, so the timer sees no path from it. For one
-# repair it is freed with the scan ports' half period, and only its paths into the clock gates'
-# test enables are timed; the scan flops' enables are cut for this repair alone.
-unset_case_analysis [get_ports $scan_enable_port]
-set_input_delay {*}[at_mean_arrival core_clk] -max [expr {[get_property [get_clocks core_clk] period] / 2.0}] \
-    [get_ports $scan_enable_port]
-set flop_enables [get_pins -of_objects [get_cells * -filter "is_sequential == 1"] -filter "lib_pin_name == SCE"]
-set flop_enables [lmap pin $flop_enables { expr {[llength [get_pins -quiet -of_objects [get_cells -of_objects $pin] \
-    -filter "lib_pin_name == GCLK"]] ? [continue] : $pin} }]
-set_false_path -to $flop_enables
-# The scan stitch's tree and the port net stay as they are in this repair.
-set stitch_nets [list [[$block findBTerm $scan_enable_port] getNet]]
-set stitch_cells {}
-foreach net [$block getNets] {
-    if {[string match scan_enable_* [$net getName]]} {
-        lappend stitch_nets $net
-    }
-}
-foreach inst [$block getInsts] {
-    if {[string match scan_enable_* [$inst getName]]} {
-        lappend stitch_cells $inst
-    }
-}
-set_dont_touch [lmap net $stitch_nets { sta::db_net_to_sta $net }]
-set_dont_touch [lmap inst $stitch_cells { sta::db_inst_to_sta $inst }]
-repair_timing -setup -setup_margin $setup_margin
-unset_dont_touch [lmap net $stitch_nets { sta::db_net_to_sta $net }]
-unset_dont_touch [lmap inst $stitch_cells { sta::db_inst_to_sta $inst }]
-report_checks -from [get_ports $scan_enable_port] -path_delay max -format end -digits 3
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -20,6 +20,9 @@ close $channel
 if {![llength $settings]} {
     error "no port held by set_case_analysis in $::env(SHIFT_SDC)"
 }
+# The shift constraints time scan_en as an input, since it changes at the shift rate around each
+# capture. It is high while the chains shift.
+set settings [linsert $settings 0 $scan_enable_port 1]
 
 # BUFFERS
 # Hold and repair buffers sit on the shift paths, so a chain is followed through any cell with one

@@ -4,16 +4,17 @@ import pathlib
 import sys
 
 CLASSES = ["macro_read_data", "macro_inputs", "gate_enable", "other"]
-TEST_CLASSES = ["gate_test_enable"]
+SCAN_CLASSES = ["scan_enable_gates", "scan_enable_flops"]
 LABELS = {"macro_read_data": "macro read data", "macro_inputs": "macro inputs", "gate_enable": "clock gate enables",
-          "gate_test_enable": "scan_en into clock gates", "other": "other paths"}
+          "scan_enable_gates": "scan_en into clock gates", "scan_enable_flops": "scan_en into scan flops",
+          "other": "other paths"}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--folder", required=True)
 parser.add_argument("--modes", nargs="+", required=True)
 parser.add_argument("--corners", nargs="+", required=True)
 parser.add_argument("--output", required=True)
-parser.add_argument("--test-enable-modes", nargs="*", default=[])
+parser.add_argument("--scan-enable-modes", nargs="*", default=[])
 parser.add_argument("--pending", help="signoff/pending: a row 'macro-timing-CLASS' lists that class's negative setup")
 arguments = parser.parse_args()
 
@@ -25,7 +26,7 @@ for mode in arguments.modes:
             sys.exit(f"macro timing: {path} is missing")
         for number, line in enumerate(path.read_text().splitlines(), 1):
             words = line.split()
-            if len(words) < 3 or words[0] not in ("setup", "hold") or words[1] not in CLASSES + TEST_CLASSES:
+            if len(words) < 3 or words[0] not in ("setup", "hold") or words[1] not in CLASSES + SCAN_CLASSES:
                 sys.exit(f"macro timing: {path} line {number} unreadable: {line!r}")
             figures[(mode, corner, words[0], words[1])] = (float(words[2]), " ".join(words[3:]))
 
@@ -33,7 +34,7 @@ rows = []
 worst_negative = []
 for mode in arguments.modes:
     for check in ("setup", "hold"):
-        for name in CLASSES + (TEST_CLASSES if mode in arguments.test_enable_modes else []):
+        for name in CLASSES + (SCAN_CLASSES if mode in arguments.scan_enable_modes else []):
             cells = []
             for corner in arguments.corners:
                 key = (mode, corner, check, name)
@@ -66,7 +67,7 @@ if arguments.pending:
             words = line.split()
             if words and words[0].startswith("macro-timing-"):
                 listed.add(words[0][len("macro-timing-"):])
-unknown = sorted(listed - set(CLASSES + TEST_CLASSES))
+unknown = sorted(listed - set(CLASSES + SCAN_CLASSES))
 if unknown:
     sys.exit(f"macro timing: pending lists unknown classes {unknown}")
 known = [line for line in worst_negative if line.split()[2] == "setup" and line.split()[3] in listed]

@@ -27,12 +27,22 @@ if {[llength $gate_enables] == 0} {
 }
 group_path -name gate_enables -to $gate_enables
 
+# In shift scan_en is an input with the scan ports' budget. Its own group keeps its paths out of the
+# clock groups, so that the other paths of the mode are still reported.
+if {$::env(SCAN_ENABLE_PATHS)} {
+    set scan_enable [get_ports scan_en]
+    group_path -name scan_enable -from $scan_enable
+}
+
 # A path that ends at a clock gate's enable is timed against the gate's clock pin, which sits above
 # its registers in the tree, so it has its own class as well.
 proc path_class {end} {
     set path [$end path]
     set start_pin [[$path start_path] pin]
     set end_pin [$path pin]
+    if {[get_full_name $start_pin] eq "scan_en"} {
+        return scan_enable
+    }
     if {[get_property $end_pin lib_pin_name] eq "GATE" && [llength [get_pins -quiet -of_objects \
         [get_cells -of_objects $end_pin] -filter "lib_pin_name == GCLK"]]} {
         return gate_enable
@@ -56,6 +66,9 @@ foreach {delay_type check} {max setup min hold} {
             continue
         }
         set class [path_class $end]
+        if {$class eq "scan_enable"} {
+            continue
+        }
         set slack [expr {[$end slack] * 1e9}]
         if {![dict exists $worst $class] || $slack < [dict get $worst $class]} {
             dict set worst $class $slack
@@ -72,39 +85,32 @@ foreach {delay_type check} {max setup min hold} {
     }
 }
 
-# SCAN ENABLE INTO THE GATES
-# The functional mode holds scan_en low by case analysis, so no path starts there. For this report
-# alone the case analysis is lifted and scan_en takes the half period that the scan ports take in
-# the functional mode, counted from the registers' mean clock arrival, so that its paths into the
-# gates' test enables are timed against gates that sit early in the tree.
-if {$::env(GATE_TEST_ENABLE)} {
-    set gate_cells [get_cells * -filter "ref_name =~ *sdlclkp*"]
-    set test_pins [get_pins -of_objects $gate_cells -filter "lib_pin_name == SCE"]
-    if {[llength $test_pins] == 0} {
-        puts "macro timing: no clock gate test enable found"
-        exit 1
-    }
-    set scan_enable [get_ports scan_en]
-    set half_period [expr {[get_property [get_clocks core_clk] period] / 2.0}]
-    unset_case_analysis $scan_enable
-    set outside [at_mean_arrival core_clk]
-    set_input_delay {*}$outside -max $half_period $scan_enable
-    set_input_delay {*}$outside -min 0.0 $scan_enable
-    foreach {delay_type check} {max setup min hold} {
-        set worst ""
-        foreach end [find_timing_paths -path_delay $delay_type -from $scan_enable -to $test_pins \
-            -group_path_count 1 -endpoint_path_count 1] {
-            set slack [expr {[$end slack] * 1e9}]
-            if {$worst eq "" || $slack < $worst} {
-                set worst $slack
-                set where "scan_en [get_full_name [[$end path] pin]]"
-            }
-        }
-        if {$worst eq ""} {
-            puts "macro timing: no $check path from scan_en to a clock gate"
+# SCAN ENABLE
+# The worst path from scan_en into the clock gates' test enables and into the scan flops' enables
+if {$::env(SCAN_ENABLE_PATHS)} {
+    set test_pins [get_pins -of_objects [get_cells * -filter "ref_name =~ *sdlclkp*"] -filter "lib_pin_name == SCE"]
+    set flop_pins [get_pins -of_objects [get_cells * -filter "ref_name !~ *sdlclkp*"] -filter "lib_pin_name == SCE"]
+    foreach {class pins} [list scan_enable_gates $test_pins scan_enable_flops $flop_pins] {
+        if {[llength $pins] == 0} {
+            puts "macro timing: no pin for class $class"
             exit 1
         }
-        puts $output [format "%s gate_test_enable %.4f %s" $check $worst $where]
+        foreach {delay_type check} {max setup min hold} {
+            set worst ""
+            foreach end [find_timing_paths -path_delay $delay_type -from $scan_enable -to $pins \
+                -group_path_count 1 -endpoint_path_count 1] {
+                set slack [expr {[$end slack] * 1e9}]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                    set where "scan_en [get_full_name [[$end path] pin]]"
+                }
+            }
+            if {$worst eq ""} {
+                puts "macro timing: no $check path in class $class"
+                exit 1
+            }
+            puts $output [format "%s %s %.4f %s" $check $class $worst $where]
+        }
     }
 }
 close $output
