@@ -379,7 +379,8 @@ check-floorplan: $(FLOW_DIR)/placed.odb
 	INPUT_DB=$< CHECK_REPORT=$(REPORT_DIR)/check_floorplan.rpt \
 	    $(call run_layout,scripts/check_floorplan.tcl) 2>&1 | tee $(LOG_DIR)/check_floorplan.log
 
-# The check must fail on a copy of the placed design with one macro turned and one pin moved.
+# The check must fail on a copy of the placed design with one macro turned, one moved out of its
+# column and off the row grid, one pin moved and a supply pin along a whole strap.
 check-floorplan-selftest: $(FLOW_DIR)/placed.odb
 	@mkdir -p $(CHECK_DIR)
 	INPUT_DB=$< OUTPUT_DB=$(CHECK_DIR)/faulty.odb \
@@ -388,6 +389,8 @@ check-floorplan-selftest: $(FLOW_DIR)/placed.odb
 	    $(call run_layout,scripts/check_floorplan.tcl) > $(CHECK_DIR)/check.log 2>&1; then \
 	    echo "selftest: the check passed a faulty floorplan"; exit 1; fi
 	grep -q '^FAIL .*orientation' $(CHECK_DIR)/check_floorplan.rpt
+	grep -q '^FAIL macro u_bank3_lo at x = .*, column tile_b at x' $(CHECK_DIR)/check_floorplan.rpt
+	grep -q '^FAIL macro u_bank3_lo top edge .* off its row grid' $(CHECK_DIR)/check_floorplan.rpt
 	grep -q '^FAIL .*pin' $(CHECK_DIR)/check_floorplan.rpt
 	grep -q '^FAIL VDD supply pins: .* [1-9][0-9]* longer than a strap end' $(CHECK_DIR)/check_floorplan.rpt
 	@grep '^FAIL' $(CHECK_DIR)/check_floorplan.rpt

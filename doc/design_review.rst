@@ -6,7 +6,9 @@ below was shown with a failing case, the plan was then fixed, and the test or ru
 column covers it. A second round of cases on the fixed plan follows in the same table (rows 11 to
 13). The clock gating of release 1.2 changed the architecture and had a review of its own, on the
 requirements, the plan with its gating section, the SRAM's Liberty, Verilog model and netlist and
-the cell Liberty at three corners (rows 14 to 17).
+the cell Liberty at three corners (rows 14 to 17). The macro columns of release 1.3 had a review
+on the requirements, the plan with its column section, the floorplan, integration and run notes,
+the macro LEF and Liberty and the technology LEF (rows 18 to 20).
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +161,40 @@ the cell Liberty at three corners (rows 14 to 17).
        estimate.
      - Sign-off's ``goals`` on run R5; ``make power-breakdown`` before and after (doc/physical.rst,
        Power).
+   * - 18
+     - The five-macro front-end column has no room at its ends: 5 x 416.54 + 4 x 75 = 2,382.7 um, the
+       whole core height, so two port faces sit on the core edge. The 6.9 um row rule makes the
+       channels 73.36 um (108 met3 tracks). Flush with the west edge, every net leaves eastwards:
+       405 macro nets and 38 ``pix_*`` nets against 432 tracks (103%). A ``dout1`` face on the core
+       edge is 40 to 550 um from the nearest row, against about 125 um of met3 that its capacitance
+       limit allows.
+     - high
+     - The column stands one strip in from the west edge, behind a west strip of 121.84 um for the
+       input slice. Its pitch is 476.1 um (59.56 um channels, end strips of 30.08 and 31.70 um), and
+       its orientations are FS, N, FS, N, N from north to south, so both end faces are write ports
+       and every read face lies in a channel.
+     - Channel net count in doc/floorplan.rst before the first placement; global-route overflow
+       and congestion map of run R6; sign-off ``electrical`` (capacitance) and read-data setup by
+       ``make macro-timing`` on R6.
+   * - 19
+     - A branch point in the middle of the lane strip, at about (2,016, 1,212) um, lies about
+       3,144 um from the front-end macros' ``clk0`` pins on their west edges, against R5's longest
+       2,770 um from the die centre. That adds about 0.13 to 0.19 ns at ss to R5's 4.36 ns of
+       insertion delay, 4.49 to 4.55 ns against the limit of 4.5 ns.
+     - medium
+     - The root stands at the lane strip's west edge, straight north of ``core_clk``, which moves
+       under it. The longest path from the pin to a sink stays about that of R5 (3,980 um).
+     - ``make check-clock-tree`` at three corners on R6; the path from the pin to the farthest sink
+       in the run record of R6.
+   * - 20
+     - Side-edge and split macro pins are missing from the channel budgets. Sixteen of 123 signal
+       pins of each macro sit on its side edges. Column B's east-edge port-1 pins face the east
+       strip, 703 um from lane 0 (24 nets across the column). ``addr1[8:7]`` sit on the port-0 face,
+       so lane 0's addresses enter every port-0 channel (26 nets). A bank's ``hi`` and ``lo`` macros
+       share an address about 1,000 um apart.
+     - low
+     - Side and split pins are counted with the channel nets. Each bank's port address registers
+       are moved into the lane strip after global placement, so the fork to the two macros starts
+       there.
+     - Channel net count in doc/floorplan.rst; macro-input setup by ``make macro-timing`` on R6
+       (R5 +3.877 ns).

@@ -2,10 +2,15 @@ Floorplan
 =========
 
 The block is one flat level in sky130hd. Its 13 SRAM macros
-(``sky130_sram_2kbyte_1rw1r_32x512_8``, 683.10 x 416.54 um each) stand in four rows across the core,
-and the logic lives in the horizontal strips between the rows. The macros block met1 to met4 over
-almost all their area, and met5 carries only power, so every signal runs in the strips, in the 60 um
-gaps between macros, in the free column west of the tile rows and in the passage east of them.
+(``sky130_sram_2kbyte_1rw1r_32x512_8``, 683.10 x 416.54 um each) stand in three columns that run
+from the south to the north edge of the core, and the logic lives in the four strips between and
+beside the columns and in the channels between the macros of a column. The macros block met1 to met4
+over almost all their area, and met5 carries only power, so every signal runs in the strips, the
+channels and the end strips above and below the columns.
+
+The columns leave every reserved met4 track between them free from the south to the north edge of
+the die, so that the chip's camera and DRAM buses can cross the block there. Release 1.2 had the
+macros in four rows across the core, and only 44 of its reserved stretches ran the full height.
 
 The floorplan is built by script from the synthesized netlist. Macros are found by master name and
 by a pattern on their instance name (such as ``*u_bank2_hi*``), so the scripts hold no instance
@@ -34,110 +39,170 @@ carries it for the floorplan check. Width is rounded to the 0.46 um site and hei
 row. The core starts 20.24 um from the west edge of the die and 21.76 um from the south edge, so
 that its origin lies on the site and row grid, and the die adds about 20 um on the other two sides.
 
-Two sizes bound the outline from below.
+The outline is that of release 1.2 and did not change with the columns.
 
-- A tile row is 4 x 683.10 + 3 x 60 = 2,912.4 um wide, and the east passage adds 100 um. What is
-  left of the width is the west column, about 640 um at the first cut.
-- Four macro rows take 4 x 416.54 = 1,666.2 um of the height. The strips share the rest, 934 um at
-  the first cut.
+Corridors
+---------
 
-At the planned 93,000 instances the cells take about 1.0 mm2 (estimate), which gives a measured
-core of about 8.2 mm2, or 3,390 x 2,420 um. The strips then share about 760 um instead of 934, and
-the west column shrinks to about 380 um. The floorplan step stops with an error if the core is too
-narrow for a tile row or leaves the strips less than half their planned height.
+The die holds 918 reserved met4 tracks, at x = 0.46 + 3.68 m um. A column of macros with its two
+10 um halos is 703.10 um wide and takes about 191 of them. Three columns take 573 and leave about
+345 that run the full height; four would leave about 153. Six macros do not fit the core height in
+one column (6 x 416.54 = 2,499 um against 2,382.72 um), so the 13 macros need three columns, one of
+them with five macros. The specification asks for at least 300 full-height stretches, and the
+trial route of ``make abstract-route`` carries a bus of 256 nets north to south across the
+abstract. The layout gives 344 full-height stretches in four corridors (the west strip, the
+front-end strip, the lane strip and the east strip), since one track at a column edge falls to
+rounding of the column positions to the site grid.
 
-Bands
------
+Columns and strips
+------------------
 
-From north to south the core holds these bands. Strip heights are weights that share out the height
-left by the macro rows, so the table gives them at the first cut and at a measured core of 8.2 mm2.
+========================  ============  ==========================================================
+Column or strip           Width (um)    Contents
+========================  ============  ==========================================================
+west strip                121.84        input slice at the ``pix_*`` pins, routing to the west
+                                        edges of the front-end macros
+front-end column          703.10        ``u_line0``, ``u_line1``, ``u_partial0``, ``u_partial1``,
+                                        ``u_partial2``, north to south
+front-end strip           240.00        pixel front end, vertical aggregate, line buffer control,
+                                        fill write ports of both tile columns
+tile column A             703.10        banks 0 and 1, ``hi`` macros in the north half, ``lo``
+                                        macros in the south half
+lane strip                770.00        both lanes, gather scheduler, gain table, ring interface,
+                                        output merge, port address registers of every bank
+tile column B             703.10        banks 2 and 3, arranged as column A
+east strip                94.32         ``ch_*`` outputs and routing to the east edges of
+                                        column B
+========================  ============  ==========================================================
 
-======  ==============  ===============  ===========================================================
-Band    First cut (um)  Measured (um)    Contents
-======  ==============  ===============  ===========================================================
-N       192             157              lane 1 channels 4-7, fill write port of row U
-U       416.54          416.54           ``u_bank0_hi`` to ``u_bank3_hi``, west to east, FS
-C       273             222              scheduler, lane 0, output merge at the east end
-L       416.54          416.54           ``u_bank0_lo`` to ``u_bank3_lo``, west to east, N
-F       308             247              lane 1 channels 0-3, fill write port of row L, quantize,
-                                         write ports of row A
-A       416.54          416.54           ``u_partial0``, ``u_line0``, ``u_line1`` at the west, FS
-E       101             82               read capture and partial-sum read-modify-write
-B       416.54          416.54           ``u_partial1``, ``u_partial2`` at the west, N
-S       59              49               write ports of row B, routing to the south pins
-======  ==============  ===============  ===========================================================
+Strip widths come from the cell area of each unit at a local density of about 50%. The areas are
+those of ``make unit-cells`` (a synthesis of the RTL with the units kept apart, before scan), scaled
+by 1.34, the ratio of placed to synthesized cell area on run R5 (scan flops, the clock tree,
+repair and padding). A strip is as tall as the core, 2,382.72 um.
 
-The plan had 300 um for C and 270 um for F. The long-net count below showed F short of tracks and
-C with room to spare, so we moved 30 um of weight from C to F.
+===================  ==================================  ==============  ===========  ===========
+Strip                Units                               Synthesized     As placed    Width at
+                                                         (um2)           (um2)        50% (um)
+===================  ==================================  ==============  ===========  ===========
+front-end strip      front end, vertical aggregate,      92,900          124,000      104
+                     line buffer
+lane strip           lanes, gain table, scheduler,       563,500         755,000      634
+                     tile store, output merge, ring
+===================  ==================================  ==============  ===========  ===========
 
-The tile rows end 100 um short of the east core edge, which leaves the passage for the lane 1 halves
-to reach the output merge. Rows A and B sit flush with the west core edge, so no row sliver is left
-between them and the edge, since a row piece under 14 um would get no tap. Macros in a row stand
-60 um apart, which carries their side pins.
+- The front-end strip is given 240 um, more than its cells need, because every channel of the
+  front-end column opens into it, and the fill write ports of both tile columns (8 x 40 nets) leave
+  from it. At the first placement its logic crowded the mouth of the column's second channel.
+- The plan had the output merge in a strip of about 296 um east of column B and the lane strip at
+  about 560 um. At the first placements the merge queue stood in column B's middle channel, and
+  once its entries were held in the east strip the placer pulled the lanes' last stages across
+  column B after it: global routing overflowed by 6,267 and then 1,929 tracks, and the gain path
+  missed by 4.6 ns. With the queue at the east side of the lane strip, global routing left an
+  overflow of 297 tracks, all of it cleared by detailed routing, and setup met. The merge therefore
+  stands in the lane strip, which grows to 770 um (about 41% dense), and the east strip keeps only
+  the routing to the ``ch_*`` pins and to column B's east pins.
+- The west strip holds the input slice and carries the west edge pins of the front-end macros
+  (addresses and controls of port 0, ``clk0``) round to the front-end strip.
 
-Each row's top edge lies 0.8 um above a multiple of 6.9 um from the die origin. SRAM rows placed so
-have routed cleanly in this kit, and offsets of 2.5 and 3.6 um overflowed the global router. The
-strip above a row absorbs the shift of up to 3.45 um.
+Column heights and channels
+---------------------------
+
+Each macro's top edge lies 0.8 um above a multiple of 6.9 um from the die origin, where SRAM rows of
+this kit route cleanly, and every pitch between macros of a column is a multiple of 6.9 um. Each
+column is centred in the core height.
+
+- The front-end column holds five macros at a pitch of 476.1 um (69 x 6.9). That leaves four
+  channels of 59.56 um and end strips of 30.08 um (north) and 31.70 um (south) inside the core, with
+  the die margin of about 20 um beyond.
+- The tile columns hold four macros at pitches of 552.0, 621.0 and 552.0 um. The channels are
+  135.46, 204.46 and 135.46 um, and the end strips 119.78 um (north) and 121.40 um (south). The middle
+  channel, which takes two port-0 faces, is the widest.
+
+Before the first placement we counted, for each channel, the nets that cross its worst vertical
+cut, and held them against its met3 tracks at 0.68 um. The faces come from the macro LEF with the
+orientations below: a port-0 face has 72 signal pins in a tile macro (``din0``, ``dout0``,
+``wmask0``, ``addr0[1:0]``, ``addr1[8:7]``) and 40 connected ones in a front-end macro, whose
+``dout0`` is unused. A port-1 face has 35 (``dout1``, ``addr1[1:0]``, ``clk1``). Ten pins sit on
+the west edge of each macro (``addr0[8:2]``, ``csb0``, ``web0``, ``clk0``) and six on the east edge
+(``addr1[6:2]``, ``csb1``). A side pin counts in the channel or end strip next to it, since its net
+runs round the macro through that channel. Where the logic stands is our expectation, so the counts
+are estimates.
+
+================  ===============================================  =====  ======  =====
+Channel           Nets at the worst cut                            Nets   Tracks  Share
+================  ===============================================  =====  ======  =====
+front end, 1      port 1 of ``u_line0`` and ``u_line1`` (70)       70     87      80%
+front end, 2      port 0 of ``u_line1`` and ``u_partial0`` (80),   100    87      115%
+                  their west pins (20)
+front end, 3      port 1 of ``u_partial0`` and ``u_partial1``      110    87      126%
+                  (70), input slice to the front end (40)
+front end, 4      port 0 of ``u_partial1`` (40), port 1 of         85     87      98%
+                  ``u_partial2`` (35), west pins (10)
+tile A, north     port 0 of ``u_bank0_hi`` (72), its west pins     122    176     69%
+end               (10), fill of ``u_bank2_hi`` (40)
+tile A, 1         port 1 of two macros (70)                        70     199     35%
+tile A, 2         port 0 of two macros (144), west pins (20), fill 236     300     79%
+                  of column B's middle macros (72)
+tile A, 3         port 1 of two macros (70)                        70     199     35%
+tile A, south     port 0 (72), west pins (10), fill of             122    178     69%
+end               ``u_bank3_lo`` (40)
+tile B, north     port 0 (72), east pins (6)                       78     176     44%
+end
+tile B, 1         port 1 of two macros (70), ``ch_*`` outputs      160    199     80%
+                  (89), an east pin (1)
+tile B, 2         port 0 of two macros (144), east pins (10)       154    300     51%
+tile B, 3         port 1 of two macros (70), an east pin (1)       71     199     36%
+tile B, south     port 0 (72), east pins (6)                       78     178     44%
+end
+================  ===============================================  =====  ======  =====
+
+- The front-end channels are fixed at 59.56 um by the pitch, and two of them pass their met3.
+  met1 also runs east to west there, with few cells to take it, which is where the excess goes.
+  Channel 2 holds only write ports, so it gets a soft placement blockage and no logic. The first
+  placement without it overflowed at its east mouth, where the window logic had gathered.
+- Channel 3 is where the input slice reaches the front end. The review planned the front-end
+  column one strip in from the west edge, so that its channel nets leave on both sides; with only
+  the input slice in the west strip, most still leave eastwards.
+- Across column B's west edge the count is about 540 nets against 1,054 met3 tracks (51%).
+- Long nets run north to south in the strips on met2 and met4 (three of every four met4 tracks),
+  and east to west only in the channels and end strips, on met1 and met3.
+
+The first global route of the column floorplan is in the run record of R6, with its congestion map.
 
 Macro orientations
 ------------------
 
 In orientation N the macro has port 0 (``clk0``, ``csb0``, ``web0``, ``wmask0``, ``addr0``,
 ``din0``, ``dout0``) on its south edge and port 1 (``clk1``, ``csb1``, ``addr1``, ``dout1``) on its
-north edge. Some address and control pins of port 0 sit on the west edge and some of port 1 on the
-east edge, all on met3. FS mirrors the macro about its horizontal axis, which swaps the north and
-south edges and keeps the side pins where they were.
+north edge, with the side pins above. FS mirrors the macro about its horizontal axis, which swaps
+the north and south edges and keeps the side pins on their sides. No macro is turned by a quarter,
+since its met4 supply rings would then run parallel to the met5 straps.
 
-=====  ======  ======================  ======================
-Row    Orient  Port 0 faces            Port 1 faces
-=====  ======  ======================  ======================
-U      FS      N strip (lane 1, fill)  C strip (lane 0)
-L      N       F strip (lane 1, fill)  C strip (lane 0)
-A      FS      F strip (writes)        E strip (read capture)
-B      N       S strip (writes)        E strip (read capture)
-=====  ======  ======================  ======================
+=================  ========================  ===========================================
+Column             Orientations, N to S      Faces
+=================  ========================  ===========================================
+front end          FS, N, FS, N, N           both end faces are port 0 (writes only); every
+                                             ``dout1`` face lies in a channel
+tile A and B       FS, N, FS, N              port 0 faces on the end strips and the middle
+                                             channel, port 1 faces in channels 1 and 3
+=================  ========================  ===========================================
 
-Lane 0 reads every bank on port 1, so both tile rows turn port 1 towards the C strip that holds it.
-Lane 1 reads on port 0, which it shares with the fill writes, so each tile row's port 0 faces the
-strip that holds the lane 1 half for that row's channels. The front-end rows face their read ports
-into the E strip, where the read data is captured.
+No read face stands on a core edge, because a read pin drives about 125 um of met3 at most before
+its capacitance limit. Read data is captured in flops at the ``dout`` pins, in the channels and end
+strips.
 
-Long nets per strip
--------------------
+Placement guides
+----------------
 
-Before the first placement we counted, for each strip, the nets that cross its worst vertical cut,
-and held them against its met3 tracks at 0.68 um. The widths come from the ports of the RTL. Where
-the logic will sit is our expectation, so the counts are estimates.
-
-- In N and F, with the lane 1 half at the middle of the row, the cut carries fill data (32), the
-  fill address and controls (21), read addresses and enables (22), steered weights (26, that is
-  13 bits to each of two banks) and channel sums (88, four channels of about 22 bits), with about
-  10 control nets. That makes about 200.
-- F also carries the write ports of row A (line buffer and partial sum, about 90) and the fill bus
-  to the west riser for row U (about 45), about 335 in all.
-- In C, lane 0 at the middle of the row needs read addresses (22), weights (26), channel sums for
-  eight channels (176) and about 25 control and issue nets, about 250 in all.
-- In E the worst cut lies at the gap between the partial-sum macros. It carries the column sums for
-  the two western macros (about 53), their addresses and controls (about 24) and about 10 others.
-  The line reads leave the E strip eastwards where row B has no macro, which widens the channel
-  there.
-- In S the write port of ``u_partial1`` (about 47 nets) runs beside the south pins.
-
-======  ===========  ===========  ==========  =============  =============
-Strip   Long nets    Tracks,      Share,      Tracks,        Share,
-                     first cut    first cut   measured core  measured core
-======  ===========  ===========  ==========  =============  =============
-N       200          282          71%         230            87%
-C       250          401          62%         326            77%
-F       335          453          74%         363            92%
-E       90           148          61%         120            75%
-S       47           87           54%         72             65%
-======  ===========  ===========  ==========  =============  =============
-
-At the measured core N and F use close to nine tenths of their met3. Met1 also runs east to west and
-adds some capacity between the rails, which is our margin. The first global routes of the real
-netlist will show whether the strips need more weight or the outline more height, and the run
-records say so.
+- Each bank's ``hi`` and ``lo`` macros share its port addresses and stand 1,173 um apart. The port
+  address registers of every bank are moved into the lane strip after global placement, if the
+  placer left them in a column's channel, so that the fork to the two macros starts there.
+- The 16 entries of the output merge's queue each have a clock gate of their own. Left to the
+  placer, the entries lay bit by bit across the queue, so every gate had registers in 10 to 14 local
+  clock groups. Before global placement the queue's registers are placed in a box at the east side
+  of the lane strip, level with the ``ch_*`` pins, one band for each entry, with every bit in the
+  same column of its band and every other row free for the read mux. They are held while the rest is
+  placed around them.
 
 Pins
 ----
@@ -145,18 +210,20 @@ Pins
 ========================  ======  ======  ==================================================
 Ports                     Edge    Layer   Place
 ========================  ======  ======  ==================================================
-``pix_*`` (38)            west    met3    west column, from the F strip up to the top of row L
-``ch_*`` (89)             east    met3    C strip, beside the output merge
-``core_clk``              south   met2    within 2 um of the middle of the die
-``core_rst_n``            south   met2    10 to 40 um west of ``core_clk``
-``ring_*`` (20)           south   met2    150 to 650 um east of ``core_clk``
-``scan_*`` (18)           south   met2    150 to 850 um west of ``core_clk``
+``pix_*`` (38)            west    met3    y = 982.0 to 1,033.0 um, beside front-end channel 3
+``ch_*`` (89)             east    met3    y = 1,630.0 to 1,752.0 um, beside column B's upper
+                                          ``hi`` macro
+``core_clk``              south   met2    x = 1,795 um, at the lane strip's west edge
+``core_rst_n``            south   met2    x = 1,659.0 to 1,660.0 um, below tile column A
+``ring_*`` (20)           south   met2    x = 2,319.5 to 2,338.0 um, in the lane strip
+``scan_*`` (18)           south   met2    x = 837.5 to 1,537.5 um
 ========================  ======  ======  ==================================================
 
-Pins stand at least two tracks apart. The 89 channel outputs need about 121 um of the east edge,
-well inside the C strip. Rows A and B are flush with the west edge, so the pixel inputs go to the
-west column above them, where the input slice sits. No pin uses met4, so the reserved tracks are
-not touched at the edges.
+Pins stand at least two tracks apart. Every pin keeps the range it had in release 1.2 but
+``core_clk``, which moves from x = 1,689.8 um to below the clock root at the lane strip's west
+edge. The south pins under tile column A and the first scan pin under the front-end column's halo
+leave through the end strips below the columns, which are 121.40 and 31.70 um high. No pin uses
+met4, so the reserved tracks are not touched at the edges.
 
 Power grid
 ----------
@@ -165,53 +232,45 @@ Power grid
 - met4 straps are 1.6 um wide at a pitch of 29.44 um (32 tracks), with power and ground 14.72 um
   apart. Each strap is centred between two reserved tracks, 1.84 um from each, which leaves 0.89 um
   to the reserved wire on either side against a spacing rule of 0.3 um. The floorplan step checks
-  every met4 supply shape against the reserved stretches and stops if one comes too close.
-- met5 straps are 1.6 um wide at a pitch of 27.2 um and run east to west over the whole core,
+  every met4 supply shape against the reserved stretches and stops if one comes too close. The
+  straps stop at the macro halos, so in the columns they stand only in the channels and end strips.
+- met5 straps are 3.2 um wide at a pitch of 27.2 um and run east to west over the whole core,
   macros included, out to the die edges. Over each macro they join its met4 supply rings
-  (``vccd1``, ``vssd1``) through a macro grid.
-- Supply pins are squares of 1.6 x 1.6 um at the ends of the met5 straps, on the west and east die
+  (``vccd1``, ``vssd1``) through a macro grid. Release 1.2 had 1.6 um straps, where each crossing
+  with a 1.74 um ring side holds one via4 cut. Sign-off's currents then gave up to 2.6 mA a cut at
+  the ring sides nearest the supply pins, against the 2.49 mA of the kit's limit (``make
+  grid-current``); at 3.2 um each crossing holds two cuts.
+- Supply pins are squares of 3.2 x 3.2 um at the ends of the met5 straps, on the west and east die
   edges: 174 on ``VDD`` and 176 on ``VSS``. The straps themselves are special wires. The grid
   generator also makes each whole strap a pin, and the floorplan step removes those shapes, so the
   chip can join the grid only where met5, the top metal, meets the block's edges. The floorplan
   check fails a supply pin shape off those edges or longer than a strap end.
 
 Static drop is judged by sign-off against the limit of the specification, with 8 mW for each macro.
-Sign-off feeds each net over its block pins on met5, so it now measures the drop from the strap
-ends. We derive the same figure by hand from the kit's sheet resistance:
+Sign-off feeds each net over its block pins on met5, so it measures the drop from the strap ends.
+We derive the same figure by hand from the kit's sheet resistance, at release 1.2's power:
 
 ==========================================  ======================================
 Quantity                                    Value
 ==========================================  ======================================
-current per rail                            294.6 mW / 1.8 V = 164 mA
-straps per rail                             87 (VDD), 88 (VSS), 1.6 um wide
+current per rail                            222.5 mW / 1.8 V = 124 mA
+straps per rail                             87 (VDD), 88 (VSS), 3.2 um wide
 strap length                                3,375.7 um, the die width
-strap resistance (met5, 0.0285 ohm/sq)      0.0285 x 3,375.7 / 1.6 = 60.1 ohm
-current per strap                           164 mA / 87 = 1.88 mA
-drop at the centre, load spread evenly      I R / 8 = 1.88 mA x 60.1 / 8 = 14.1 mV
-drop at the centre, load all at the centre  I R / 4 = 28.3 mV
+strap resistance (met5, 0.0285 ohm/sq)      0.0285 x 3,375.7 / 3.2 = 30.1 ohm
+current per strap                           124 mA / 87 = 1.42 mA
+drop at the centre, load spread evenly      I R / 8 = 1.42 mA x 30.1 / 8 = 5.3 mV
+drop at the centre, load all at the centre  I R / 4 = 10.7 mV
 ==========================================  ======================================
 
 - The met4 straps run north to south and join every met5 strap they cross, so they even out the
   current between met5 straps but carry none from the edges.
-- The met1 rails run east to west as well. Per um of height they conduct 0.48 / 5.44 / 0.125 =
-  0.71 S against 1.6 / 27.2 / 0.0285 = 2.06 S for met5, so where the rows are unbroken they carry
-  a quarter of the current. They stop at every macro column, and the derivation leaves them out.
-- The macros draw 180 mW of the 294.6 mW in the power run, more than the 8 mW for each macro that
-  the limit takes, so the current is not understated.
-- The drop from met5 down through met4 and met1 to the cells is 1.2 mV. Sign-off measured it on
-  run R3, whose block pins still covered every strap.
+- The met1 rails run east to west as well and carry part of the current where the rows are
+  unbroken. They stop at every macro column, and the derivation leaves them out.
+- The drop from met5 down through met4 and met1 to the cells was 1.2 mV on run R3.
 
-The derivation gives about 14.1 + 1.2 = 15.3 mV (0.85%) per rail, and at most 28.3 + 1.2 = 29.5 mV
-(1.6%) if every strap drew its whole current at its midpoint. With the met1 rails unbroken over the
-whole width, the met5 part would fall to 14.1 x 2.06 / 2.77 = 10.5 mV, so the true figure should lie
-between about 11.7 and 15.3 mV.
-
-Run R4 measured 13.0 mV (0.72%) on ``VDD`` and 12.1 mV (0.67%) on ``VSS`` at 295.3 mW, inside that
-range. The rails carry part of the current between the macro columns, and ``VSS`` has one more
-strap. Run R5, with the clock gates of release 1.2, draws 222.5 mW and measures 11.3 mV (0.63%) and
-10.8 mV (0.60%); the macros' 104 mW of the limits' addition are unchanged, so the drop falls less
-than the power. Both rails are well within the 3% of the specification, so the grid stays as it
-is.
+The derivation gives about 5.3 + 1.2 = 6.5 mV (0.36%) per rail, and at most 10.7 + 1.2 = 11.9 mV
+(0.66%). Run R5, with 1.6 um straps and the macros in rows, measured 11.3 mV (0.63%) on ``VDD``.
+The figures of the column floorplan are in the run record of R6. The limit is 3% per rail.
 
 Reserved tracks
 ---------------
@@ -221,7 +280,8 @@ x = 0.46 + 3.68 m um, is kept free of the block's shapes, except over the macros
 of them. The floorplan step reads the track definition from the installed platform, puts a routing
 obstruction of one minimum-width wire (0.3 um) on each reserved stretch, and writes the same
 stretches to ``build/flow/reserved_tracks.txt`` as the reserved-track map for hand-off (x, lower y
-and upper y in um from the die origin).
+and upper y in um from the die origin). ``make check-abstract`` counts the stretches that run the
+full height of the die and fails below 300.
 
 The LEF abstract shows the same stretches. Its met4 is blocked over the die except for a slot along
 each stretch of the map, and the obstructions of the floorplan are left out of it (Clock tree and
@@ -235,11 +295,10 @@ Halos, channels and padding
 
 - Each macro has a halo of 10 um, made by cutting the rows around it, so no standard cell stands
   within 10 um of a macro edge.
-- The 60 um gaps between macros of a row get soft placement blockages. The global placer then keeps
-  logic out of them and global routes do not overflow at their mouths, while buffers can still go
-  there.
+- The front-end column's second channel has a soft placement blockage (section Column heights and
+  channels). The global placer keeps logic out of it, while buffers can still go there.
 - Taps (``sky130_fd_sc_hd__tapvpwrvgnd_1``) stand every 14 um in a checkerboard, as the platform
-  asks.
+  asks. The end strips of the front-end column leave 20 um of rows, enough for a tap.
 - Scan flops and cells of four or more inputs keep one free site on each side. The list of such
   cells is made at build time from the slow-corner Liberty of the installed kit: cells with a scan
   model and cells with four or more input pins, 177 in all.
@@ -280,8 +339,9 @@ Floorplan and scan check
 - Utilization off 58% by more than 1.5 points. On the first-cut core the figure is reported and not
   enforced, unless ``ENFORCE_UTILIZATION=1`` is given.
 - Core aspect ratio off 1.4 by more than 2%.
-- A macro missing, outside the core, not in its planned orientation or not fixed, or a standard
-  cell inside a macro halo.
+- A macro missing, outside the core, not in its planned orientation or not fixed, a macro off the
+  x position of its column's first macro, a macro top edge off its row grid, or a standard cell
+  inside a macro halo.
 - A signal pin off its edge, or a supply pin off the west and east edges or not on met5.
 - A signal or clock routing layer above met4 in the settings.
 - A stretch of the reserved-track map without its obstruction.
@@ -290,6 +350,7 @@ Floorplan and scan check
   flop of the other domain, a chain that ends on a synchronizer's first stage, or core chains whose
   lengths differ by more than two.
 
-``make check-floorplan-selftest`` turns ``u_bank2_hi`` to N and moves ``pix_valid`` to the east
-edge in a copy of the placed database under ``build/check``, and passes only if the check fails on
-both faults.
+``make check-floorplan-selftest`` turns ``u_bank2_hi`` to N, moves ``u_bank3_lo`` 9.2 um east and
+1 um north, moves ``pix_valid`` to the east edge and makes a ``VDD`` pin shape as long as its strap,
+in a copy of the placed database under ``build/check``, and passes only if the check fails on each
+fault.

@@ -145,6 +145,75 @@ proc cluster_sinks {sinks parts rounds} {
     return $groups
 }
 
+# FLOORPLAN SPACES
+# A sink belongs to the strip or the column channel that it stands in. Groups and regions never
+# mix two spaces, so that no local or region wire has to find its way round a macro column.
+set spaces {}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+}
+foreach item $columns {
+    lassign $item kind name
+    set property [odb::dbStringProperty_find $block ${kind}_$name]
+    if {$property eq "NULL"} {
+        error "the floorplan left no $kind $name in the database"
+    }
+    lappend spaces [list ${kind}_$name {*}[$property getValue]]
+}
+
+proc space_of {x y} {
+    global spaces macro_boxes
+    foreach space $spaces {
+        lassign $space name left right
+        if {$x >= $left && $x < $right} {
+            if {[string match strip_* $name]} {
+                return $name
+            }
+            set above 0
+            foreach box $macro_boxes {
+                lassign $box box_left box_bottom box_right
+                if {$box_left >= $left && $box_right <= $right && $box_bottom > $y} {
+                    incr above
+                }
+            }
+            return ${name}_$above
+        }
+    }
+    return outside
+}
+
+proc by_space {points} {
+    set found [dict create]
+    foreach point $points {
+        dict lappend found [space_of {*}[lrange $point 0 1]] $point
+    }
+    dict values $found
+}
+
+# A point inside a macro or its halo moves to the nearest place outside them.
+proc free_point {point} {
+    global macro_boxes macro_halo
+    lassign $point x y
+    foreach box $macro_boxes {
+        lassign $box left bottom right top
+        set left [expr {$left - $macro_halo - 1}]
+        set bottom [expr {$bottom - $macro_halo - 1}]
+        set right [expr {$right + $macro_halo + 1}]
+        set top [expr {$top + $macro_halo + 1}]
+        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+            set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+                [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+            lassign [lindex [lsort -real -index 0 $moves] 0] - x y
+        }
+    }
+    list $x $y
+}
+
 # RAISED GATES
 # A gate above more registers than a set count is raised to the region level: its registers get
 # plain local drivers, grouped into regions of their own, and a copy of the gate stands in place
@@ -256,7 +325,7 @@ foreach area_sinks [split_sinks $sinks $clock_areas] {
         }
     }
     set group 0
-    foreach band [split_bands $registers $clock_band_gap] {
+    foreach band [concat {*}[lmap space [by_space $registers] { split_bands $space $clock_band_gap }]] {
         set xs [lsort -real [lmap sink $band { lindex $sink 0 }]]
         set parts [expr {int(ceil(max([llength $band] / double($clock_group_sinks), \
             ([lindex $xs end] - [lindex $xs 0]) / $clock_group_span)))}]
@@ -267,7 +336,7 @@ foreach area_sinks [split_sinks $sinks $clock_areas] {
 
     set points [lmap input $inputs { list {*}[box_centre [[$input getInst] getBBox]] $input }]
     set region 0
-    foreach band [split_bands $points $clock_band_gap] {
+    foreach band [concat {*}[lmap space [by_space $points] { split_bands $space $clock_band_gap }]] {
         set parts [expr {int(ceil([llength $band] / double($clock_region_drivers)))}]
         foreach cluster [cluster_sinks $band $parts $clock_cluster_rounds] {
             lappend region_plans [list clock_region${area}_[incr region] [centroid $cluster] \
@@ -302,7 +371,7 @@ set raised_copies {}
 dict for {gate inputs} $raised_gates {
     set points [lmap input $inputs { list {*}[box_centre [[$input getInst] getBBox]] $input }]
     set region 0
-    foreach band [split_bands $points $clock_band_gap] {
+    foreach band [concat {*}[lmap space [by_space $points] { split_bands $space $clock_band_gap }]] {
         set parts [expr {int(ceil([llength $band] / double($clock_raised_region_drivers)))}]
         foreach cluster [cluster_sinks $band $parts $clock_cluster_rounds] {
             set point [centroid $cluster]
@@ -338,8 +407,9 @@ puts "clock gates: $copies copies, [dict size $raised_gates] raised in $raised_r
     [llength $local_nets] local drivers in [llength $region_plans] regions"
 
 # TRUNK
-# The entry buffer stands just north of the core_clk pin at the south centre and drives the root
-# at the die centre. The root feeds a driver for each group of nearby regions, which sends one long
+# The entry buffer stands just north of the core_clk pin and drives the root straight north of it,
+# at the die's middle height. The pin sits at the lane strip's west edge, so the root is as far
+# from the front-end column's west edge as from the east corners. The root feeds a driver for each group of nearby regions, which sends one long
 # wire out to the group's fanout buffer. Beside that, each region has a driver with a wire of its
 # own out to the region buffer. Every buffer so drives either one long wire or short ones, and
 # only one wire for each group leaves the centre through the gaps of the macro rows.
@@ -347,7 +417,7 @@ set all_inputs [concat {*}[lmap plan $region_plans { lindex $plan 2 }]]
 lassign [box_centre [$clock_port getBBox]] pin_x pin_y
 set entry [lindex [drive_with_buffer $clock_net $all_inputs $clock_trunk_buffer clock_entry \
     [list $pin_x [expr {$pin_y + $clock_entry_offset}]]] 1]
-set centre [box_centre [$block getDieArea]]
+set centre [list $pin_x [lindex [box_centre [$block getDieArea]] 1]]
 set root [lindex [drive_with_buffer $entry $all_inputs $clock_trunk_buffer clock_root $centre] 1]
 
 proc toward {from to distance} {
@@ -362,14 +432,14 @@ for {set fanout 0} {$fanout < $clock_fanouts} {incr fanout} {
     set first [expr {$fanout * $per_fanout}]
     set plans [lrange $region_plans $first [expr {$first + $per_fanout - 1}]]
     set inputs [concat {*}[lmap plan $plans { lindex $plan 2 }]]
-    set fanout_point [centroid [lmap plan $plans { lindex $plan 1 }]]
+    set fanout_point [free_point [centroid [lmap plan $plans { lindex $plan 1 }]]]
     set driver_net [lindex [drive_with_buffer $root $inputs $clock_trunk_buffer \
-        clock_fanout${fanout}_driver [toward $centre $fanout_point $clock_driver_offset]] 1]
+        clock_fanout${fanout}_driver [free_point [toward $centre $fanout_point $clock_driver_offset]]] 1]
     set fanout_net [lindex [drive_with_buffer $driver_net $inputs $clock_trunk_buffer clock_fanout$fanout \
         $fanout_point] 1]
     foreach plan $plans {
         lassign $plan name point inputs kind
-        set driver_point [toward $fanout_point $point $clock_driver_offset]
+        set driver_point [free_point [toward $fanout_point $point $clock_driver_offset]]
         if {$kind eq "raised"} {
             # A raised gate's copy stands where the region driver would, beside the fanout buffer,
             # and drives only a buffer of the driver's size next to it. That buffer sends the long

@@ -34,49 +34,25 @@ initialize_floorplan -site [$site getName] \
 source $::env(PLATFORM_DIR)/make_tracks.tcl
 odb::dbStringProperty_create $block core_outline $outline_source
 
-# BAND HEIGHTS
+# COLUMN POSITIONS
 set macro [$db findMaster $macro_master]
 set macro_width [expr {[$macro getWidth] / double($dbu)}]
 set macro_height [expr {[$macro getHeight] / double($dbu)}]
 
-set row_count 0
-set weight_sum 0.0
-foreach band $bands {
-    if {[lindex $band 0] eq "row"} {
-        incr row_count
-    } else {
-        set weight_sum [expr {$weight_sum + [lindex $band 2]}]
+set fixed_width 0.0
+foreach item $columns {
+    lassign $item kind name size
+    if {$kind eq "column"} {
+        set fixed_width [expr {$fixed_width + $macro_width + 2 * $macro_halo}]
+    } elseif {$size ne ""} {
+        set fixed_width [expr {$fixed_width + $size}]
     }
 }
-set strip_scale [expr {($core_height - $row_count * $macro_height) / $weight_sum}]
-if {$strip_scale < 0.5} {
-    error [format "core height %.1f um leaves the strips %.0f%% of their planned height" $core_height [expr {100 * $strip_scale}]]
+set last_strip [expr {$core_width - $fixed_width}]
+if {$last_strip < 0} {
+    error [format "columns and strips need %.1f um more core width" [expr {-$last_strip}]]
 }
 
-# Bands are stacked from the south edge. A row's top edge moves to the nearest point of the 6.9 um
-# grid, and the strip above it takes up the difference.
-set y $core_bottom
-foreach band [lreverse $bands] {
-    lassign $band kind name
-    if {$kind eq "strip"} {
-        set band_bottom($name) $y
-        set y [expr {$y + [lindex $band 2] * $strip_scale}]
-        continue
-    }
-    set top [expr {$y + $macro_height}]
-    set top [expr {round(($top - $macro_top_offset) / $macro_top_grid) * $macro_top_grid + $macro_top_offset}]
-    set band_bottom($name) [expr {$top - $macro_height}]
-    set y $top
-}
-set band_bottom(top) $core_top
-set previous top
-foreach band $bands {
-    set name [lindex $band 1]
-    set band_top($name) $band_bottom($previous)
-    set previous $name
-}
-
-# MACRO PLACEMENT
 proc find_macro {key} {
     global block macro_master
     set found {}
@@ -91,46 +67,59 @@ proc find_macro {key} {
     return [lindex $found 0]
 }
 
+# MACRO PLACEMENT
+# A column is centred in the core height, with its top macro's top edge moved to the nearest point
+# of the 6.9 um grid. The pitches are multiples of 6.9 um, so every top edge stays on the grid.
+set x $core_left
 set macro_boxes {}
-foreach band $bands {
-    lassign $band kind name orientation edge keys
-    if {$kind ne "row"} {
+set spans {}
+foreach item $columns {
+    lassign $item kind name size
+    if {$kind eq "strip"} {
+        set width [expr {$size eq "" ? $last_strip : $size}]
+        lappend spans [list strip $name $x [expr {$x + $width}]]
+        set x [expr {$x + $width}]
         continue
     }
-    set count [llength $keys]
-    if {$edge eq "west"} {
-        set x $core_left
-    } else {
-        set x [expr {$core_right - $east_passage - $count * $macro_width - ($count - 1) * $macro_gap}]
+    set pitches [lindex $item 3]
+    set macros [lindex $item 2]
+    set height [expr {$macro_height}]
+    foreach pitch $pitches {
+        set height [expr {$height + $pitch}]
     }
-    if {$x < $core_left} {
-        error [format "row %s needs %.1f um more core width" $name [expr {$core_left - $x}]]
-    }
-    foreach key $keys {
+    set top [expr {$core_bottom + ($core_height + $height) / 2}]
+    set top [expr {round(($top - $macro_top_offset) / $macro_top_grid) * $macro_top_grid + $macro_top_offset}]
+    set left [expr {round(($x + $macro_halo) / $site_width) * $site_width}]
+    lappend spans [list column $name [expr {$left - $macro_halo}] [expr {$left + $macro_width + $macro_halo}]]
+    foreach {key orientation} $macros pitch [concat $pitches 0] {
         set inst [find_macro $key]
-        place_macro -macro_name [$inst getName] -location [list $x $band_bottom($name)] \
-            -orientation $orientation -exact
+        set bottom [expr {$top - $macro_height}]
+        place_macro -macro_name [$inst getName] -location [list $left $bottom] -orientation $orientation -exact
         $inst setPlacementStatus FIRM
-        lappend macro_boxes [list $x $band_bottom($name) [expr {$x + $macro_width}] $band_top($name)]
-        puts [format "macro %-40s row %s %s at (%.2f, %.2f)" [$inst getName] $name $orientation $x $band_bottom($name)]
-        set x [expr {$x + $macro_width + $macro_gap}]
+        lappend macro_boxes [list $left $bottom [expr {$left + $macro_width}] $top]
+        puts [format "macro %-40s column %s %s at (%.2f, %.2f)" [$inst getName] $name $orientation $left $bottom]
+        set top [expr {$top - $pitch}]
     }
+    set x [expr {$left + $macro_width + $macro_halo}]
+    set column_boxes($name) [lrange $macro_boxes end-[expr {[llength $macros] / 2 - 1}] end]
 }
 
 # CHANNEL BLOCKAGES
-# The placer fills the gaps between macros of a row, and global routes then overflow at their
-# mouths. Soft blockages keep the global placer out and still let buffers in.
-foreach box $macro_boxes {
-    lassign $box left bottom right top
-    foreach other $macro_boxes {
-        lassign $other other_left other_bottom
-        if {$other_bottom == $bottom && $other_left > $right && $other_left - $right <= 2 * $macro_gap} {
-            set blockage [odb::dbBlockage_create $block \
-                [expr {round($right * $dbu)}] [expr {round($bottom * $dbu)}] \
-                [expr {round($other_left * $dbu)}] [expr {round($top * $dbu)}]]
-            $blockage setSoft
-        }
-    }
+# Soft blockages keep the global placer out of the listed channels and still let buffers in.
+foreach channel $soft_channels {
+    lassign $channel name number
+    lassign [lindex $column_boxes($name) [expr {$number - 1}]] left upper_bottom right
+    lassign [lindex $column_boxes($name) $number] - - - lower_top
+    set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($lower_top * $dbu)}] \
+        [expr {round($right * $dbu)}] [expr {round($upper_bottom * $dbu)}]]
+    $blockage setSoft
+    puts [format "soft blockage over channel %d of column %s, y %.2f to %.2f um" $number $name $lower_top $upper_bottom]
+}
+
+# Strips and columns are kept in the database for the later stages.
+foreach span $spans {
+    lassign $span kind name left right
+    odb::dbStringProperty_create $block "${kind}_${name}" [format "%.3f %.3f" $left $right]
 }
 
 # TAPS
@@ -139,7 +128,6 @@ tapcell -tapcell_master $tap_master -distance $tap_distance \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-set core_clock_x [expr {$die_width / 2}]
 set west_pins {}
 set east_pins {}
 set ring_pins {}
@@ -153,14 +141,12 @@ foreach bterm [$block getBTerms] {
         scan_* { lappend scan_pins $name }
     }
 }
-set_io_pin_constraint -pin_names $west_pins -region [format "left:%.2f-%.2f" $band_bottom(F) $band_top(L)]
-set_io_pin_constraint -pin_names $east_pins -region [format "right:%.2f-%.2f" $band_bottom(C) $band_top(C)]
-set_io_pin_constraint -pin_names core_clk -region [format "bottom:%.2f-%.2f" [expr {$core_clock_x - 2}] [expr {$core_clock_x + 2}]]
-set_io_pin_constraint -pin_names core_rst_n -region [format "bottom:%.2f-%.2f" [expr {$core_clock_x - 40}] [expr {$core_clock_x - 10}]]
-lassign $ring_pin_span from to
-set_io_pin_constraint -pin_names $ring_pins -region [format "bottom:%.2f-%.2f" [expr {$core_clock_x + $from}] [expr {$core_clock_x + $to}]]
-lassign $scan_pin_span from to
-set_io_pin_constraint -pin_names $scan_pins -region [format "bottom:%.2f-%.2f" [expr {$core_clock_x + $from}] [expr {$core_clock_x + $to}]]
+set_io_pin_constraint -pin_names $west_pins -region [format "left:%.2f-%.2f" {*}$west_pin_span]
+set_io_pin_constraint -pin_names $east_pins -region [format "right:%.2f-%.2f" {*}$east_pin_span]
+set_io_pin_constraint -pin_names core_clk -region [format "bottom:%.2f-%.2f" [expr {$core_clock_pin_x - 2}] [expr {$core_clock_pin_x + 2}]]
+set_io_pin_constraint -pin_names core_rst_n -region [format "bottom:%.2f-%.2f" {*}$reset_pin_span]
+set_io_pin_constraint -pin_names $ring_pins -region [format "bottom:%.2f-%.2f" {*}$ring_pin_span]
+set_io_pin_constraint -pin_names $scan_pins -region [format "bottom:%.2f-%.2f" {*}$scan_pin_span]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 
 # POWER GRID
@@ -176,10 +162,14 @@ puts $report [format "die           %.2f x %.2f um" $die_width $die_height]
 puts $report [format "core          %.2f x %.2f um at (%.2f, %.2f)" $core_width $core_height $core_left $core_bottom]
 puts $report [format "aspect ratio  %.3f" [expr {$core_width / $core_height}]]
 puts $report ""
-foreach band $bands {
-    set name [lindex $band 1]
-    puts $report [format "%-5s %-2s %8.2f to %8.2f um, %7.2f um" [lindex $band 0] $name \
-        $band_bottom($name) $band_top($name) [expr {$band_top($name) - $band_bottom($name)}]]
+foreach span $spans {
+    lassign $span kind name left right
+    puts $report [format "%-6s %-10s x %8.2f to %8.2f um, %7.2f um" $kind $name $left $right [expr {$right - $left}]]
+}
+puts $report ""
+foreach box [lsort -real -index 0 $macro_boxes] {
+    lassign $box left bottom right top
+    puts $report [format "macro  x %8.2f to %8.2f  y %8.2f to %8.2f um" $left $right $bottom $top]
 }
 close $report
 

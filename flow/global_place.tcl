@@ -1,6 +1,132 @@
 source flow/load.tcl
 source flow/padding.tcl
 
+
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+
+proc listed {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc move_to {inst x y} {
+    global dbu
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+}
+
+# REGISTERS OF A GATE TOGETHER
+# The registers behind the listed gates (the merge queue's entries) go into a box at the east side
+# of their strip, centred on the height of the east pins, with one band for each gate, stacked
+# north to south in gate order.
+# A band is filled row by row in the order of the register names, every other row, so that each
+# bit of every entry lands in the same column of its band. Each gate then drives one compact
+# group, which the clock tree reaches with one or two copies of the gate, and each bit's read mux
+# gathers along one column, with the free rows between for its cells. The registers are held
+# while the rest of the design is placed around them. Left to the placer, the entries lay bit by
+# bit across the queue, and each gate was copied into 10 to 14 groups.
+proc by_name {insts} {
+    lmap pair [lsort -dictionary -index 0 [lmap inst $insts { list [$inst getName] $inst }]] { lindex $pair 1 }
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[listed [$inst getName] $grouped_gates]} {
+        lappend gates $inst
+    }
+}
+set gates [by_name $gates]
+set members [dict create]
+set area 0.0
+set held {}
+foreach gate $gates {
+    set registers {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set inst [$iterm getInst]
+            lappend registers $inst
+            set width [expr {[[$inst getMaster] getWidth] / double($dbu) + 2 * $padding_sites * $site_width}]
+            set area [expr {$area + $width * $row_height}]
+        }
+    }
+    dict set members $gate [by_name $registers]
+}
+if {[llength $gates]} {
+    lassign [[odb::dbStringProperty_find $block strip_$grouped_strip] getValue] strip_left strip_right
+    lassign $grouped_pin_span pin_low pin_high
+    set right [expr {$strip_right - $grouped_inset}]
+    set left [expr {max($strip_left + $grouped_inset, $right - $grouped_width)}]
+    set core [$block getCoreArea]
+    set core_bottom [expr {[$core yMin] / double($dbu)}]
+    set band_rows 0
+    foreach gate $gates {
+        set x $left
+        set rows 1
+        foreach inst [dict get $members $gate] {
+            set step [expr {([[$inst getMaster] getWidth] / double($dbu) + 2 * $padding_sites * $site_width) / $grouped_row_fill}]
+            if {$x + $step > $right} {
+                set x $left
+                incr rows
+            }
+            set x [expr {$x + $step}]
+        }
+        set band_rows [expr {max($band_rows, $rows)}]
+    }
+    set band_height [expr {2 * $band_rows * $row_height}]
+    set middle [expr {($pin_low + $pin_high) / 2}]
+    set top [expr {$core_bottom + round(($middle + [llength $gates] * $band_height / 2 - $core_bottom) / $row_height) * $row_height}]
+    foreach gate $gates {
+        set x $left
+        set y [expr {$top - $row_height}]
+        foreach inst [dict get $members $gate] {
+            set step [expr {([[$inst getMaster] getWidth] / double($dbu) + 2 * $padding_sites * $site_width) / $grouped_row_fill}]
+            if {$x + $step > $right} {
+                set x $left
+                set y [expr {$y - 2 * $row_height}]
+            }
+            move_to $inst [expr {$x + $padding_sites * $site_width}] $y
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+            set x [expr {$x + $step}]
+        }
+        set top [expr {$top - $band_height}]
+    }
+    puts [format "grouped gates: %d gates, %d registers in bands of %d rows, x %.0f to %.0f, y %.0f to %.0f um" \
+        [llength $gates] [llength $held] [expr {2 * $band_rows}] $left $right $top [expr {$top + [llength $gates] * $band_height}]]
+}
+
+# The rest of the design is placed around the held registers.
 global_placement -timing_driven -routability_driven -density $place_density
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
+# REGISTERS IN THE LANE STRIP
+# A bank's hi and lo macros share its port addresses and stand about 1,100 um apart in a tile
+# column. The address registers are held in the lane strip, beside the lanes that drive them, so
+# that the fork to the two macros starts there and not inside the column.
+lassign [[odb::dbStringProperty_find $block strip_lane] getValue] lane_left lane_right
+set inset 5.0
+set moved 0
+foreach inst [$block getInsts] {
+    if {![listed [$inst getName] $lane_strip_registers]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] / double($dbu)}]
+    set width [expr {[$box getDX] / double($dbu)}]
+    set target [expr {min(max($left, $lane_left + $inset), $lane_right - $inset - $width)}]
+    if {$target != $left} {
+        move_to $inst $target [expr {[$box yMin] / double($dbu)}]
+        incr moved
+    }
+}
+puts "lane strip: $moved address registers moved in from the tile columns"
+
 
 write_db $::env(OUTPUT_DB)

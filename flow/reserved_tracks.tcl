@@ -76,6 +76,9 @@ foreach net [$block getNets] {
                     lassign $stretch low high
                     if {$low < $top && $high > $bottom} {
                         incr clashes
+                        puts [format "met4 %s shape x %.2f to %.2f, y %.2f to %.2f against the stretch at x = %.2f" \
+                            [$net getName] [expr {[$wire xMin] / double($dbu)}] [expr {[$wire xMax] / double($dbu)}] \
+                            $bottom $top [expr {$first_reserved + $track * $reserve_pitch}]]
                     }
                 }
             }

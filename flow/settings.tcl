@@ -9,22 +9,25 @@ set aspect_tolerance 0.02
 set first_cut_core {3650 2600}            ;# width and height, um
 set die_margin 20.0
 
-# Bands north to south. A strip has a weight by which it shares the height that the macro rows
-# leave. A row has its orientation, the core edge that it keeps to and its macros west to east.
-set bands {
-    {strip N 190}
-    {row U MX east {u_bank0_hi u_bank1_hi u_bank2_hi u_bank3_hi}}
-    {strip C 270}
-    {row L R0 east {u_bank0_lo u_bank1_lo u_bank2_lo u_bank3_lo}}
-    {strip F 300}
-    {row A MX west {u_partial0 u_line0 u_line1}}
-    {strip E 100}
-    {row B R0 west {u_partial1 u_partial2}}
-    {strip S 60}
+# Columns and strips west to east. A strip has its width in um, and the last one takes what the
+# columns leave. A column has its macros north to south with their orientations, and the pitches
+# from one macro's top edge to the next, which set its channels. Every column is centred in the
+# core height, and all macros of a column share its x range.
+set columns {
+    {strip west 121.84}
+    {column front_end {u_line0 MX u_line1 R0 u_partial0 MX u_partial1 R0 u_partial2 R0} {476.1 476.1 476.1 476.1}}
+    {strip front_end 240}
+    {column tile_a {u_bank0_hi MX u_bank1_hi R0 u_bank0_lo MX u_bank1_lo R0} {552.0 621.0 552.0}}
+    {strip lane 770}
+    {column tile_b {u_bank2_hi MX u_bank3_hi R0 u_bank2_lo MX u_bank3_lo R0} {552.0 621.0 552.0}}
+    {strip east}
 }
-set macro_gap 60.0
-set east_passage 100.0                    ;# between the tile rows and the east core edge
 set macro_halo 10.0
+
+# Channels, counted from the north in their column, that the global placer keeps free of logic.
+# The front-end column's second channel holds only the write ports of u_line1 and u_partial0, and
+# its 59.56 um filled with the window logic at its mouth and overflowed in global routing.
+set soft_channels {{front_end 2}}
 
 # Macro top edges sit 0.8 um above a multiple of 6.9 um from the die origin, where SRAM rows of this
 # kit route cleanly. Offsets of 2.5 and 3.6 um overflowed the global router.
@@ -39,14 +42,23 @@ set pin_groups {
 }
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
-set ring_pin_span {150 650}               ;# east of the core clock pin, um
-set scan_pin_span {-850 -150}             ;# west of it
+# Pins keep the places they had in the row floorplan of release 1.2, but for core_clk, which moves
+# under the clock root at the lane strip's west edge.
+set west_pin_span {982.0 1033.0}          ;# y on the west edge, um
+set east_pin_span {1630.0 1752.0}         ;# y on the east edge
+set core_clock_pin_x 1795.0               ;# x on the south edge
+set reset_pin_span {1659.0 1660.0}        ;# x on the south edge
+set ring_pin_span {2319.5 2338.0}
+set scan_pin_span {837.5 1537.5}
 
 # POWER GRID
 set rail_width 0.48
 set met4_strap_width 1.6
 set met4_strap_tracks 32                  ;# strap pitch in met4 tracks, a multiple of the reserve step
-set met5_strap_width 1.6
+# A 1.6 um met5 strap meets a macro's 1.74 um met4 ring side with one via4 cut, and the ring sides
+# nearest the supply pins carried up to 2.6 mA a cut against the 2.49 mA of the kit's limit. At
+# 3.2 um two cuts fit.
+set met5_strap_width 3.2
 set met5_strap_pitch 27.2
 
 # RESERVED TRACKS
@@ -66,6 +78,13 @@ set supply_layer met5
 # PLACEMENT
 set padding_sites 1
 set place_density 0.60
+set lane_strip_registers {u_tile_store.port0_address* u_tile_store.port1_address*}   ;# a bank's two macros fork there
+set grouped_gates {u_output_merge.g_entry*.u_entry_gate.u_cell}   ;# each gate's registers stand together
+set grouped_strip lane                    ;# at its east side, level with the east pins
+set grouped_pin_span $east_pin_span
+set grouped_width 214.0
+set grouped_row_fill 0.6                 ;# share of a register row taken, with every other row left free
+set grouped_inset 15.0                    ;# um from the strip's edges
 
 # SCAN
 set scan_domains {
@@ -93,7 +112,7 @@ set clock_pad_buffer sky130_fd_sc_hd__clkbuf_4
 set clock_entry_offset 30.0               ;# first trunk buffer north of the core_clk pin, um
 set clock_areas 48                        ;# equal shares of the sinks, each grouped on its own
 set clock_region_drivers 8                ;# local drivers under one region buffer, which has its own wire from the centre
-set clock_fanouts 8                       ;# buffers between the root and the region drivers
+set clock_fanouts 12                      ;# buffers between the root and the region drivers
 set clock_group_sinks 150                 ;# most registers under one local driver
 set clock_group_span 300.0                ;# widest group along its band, um
 set clock_cluster_rounds 8
@@ -104,7 +123,7 @@ set clock_pad_delay 0.22                  ;# ns, one padding buffer at the slow 
 set clock_match_rounds 6
 set clock_raised_gate_sinks 500           ;# a gate above this many registers drives whole regions
 set clock_raised_gate_master sky130_fd_sc_hd__sdlclkp_4   ;# its copies at the region level
-set clock_raised_region_drivers 4         ;# local drivers under one raised gate copy, whose buffer also drives the long wire
+set clock_raised_region_drivers 2         ;# local drivers under one raised gate copy, whose buffer also drives the long wire
 
 # TIMING REPAIR
 set hold_margin 0.10                      ;# ns at every corner

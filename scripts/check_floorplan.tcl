@@ -49,13 +49,16 @@ verdict [expr {abs($aspect / $target_aspect - 1) <= $aspect_tolerance}] \
     [format "core aspect ratio %.3f against %.1f +- %.0f%%" $aspect $target_aspect [expr {100 * $aspect_tolerance}]]
 
 # MACROS
+# Every macro stands in its planned column and orientation. The macros of a column share one x
+# range, so that the reserved tracks outside the columns run the full height.
 set macro_boxes {}
-foreach band $bands {
-    lassign $band kind name orientation edge keys
-    if {$kind ne "row"} {
+foreach item $columns {
+    lassign $item kind name macros
+    if {$kind ne "column"} {
         continue
     }
-    foreach key $keys {
+    set column_left {}
+    foreach {key orientation} $macros {
         set found {}
         foreach inst [$block getInsts] {
             if {[[$inst getMaster] getName] eq $macro_master && [string match "*$key*" [$inst getName]]} {
@@ -73,11 +76,24 @@ foreach band $bands {
                           [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
         verdict $inside "macro $key inside the core"
         verdict [expr {[$inst getOrient] eq $orientation}] \
-            "macro $key orientation [$inst getOrient], planned $orientation in row $name"
+            "macro $key orientation [$inst getOrient], planned $orientation in column $name"
         verdict [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] \
             "macro $key placement [$inst getPlacementStatus]"
+        if {$column_left eq ""} {
+            set column_left [$box xMin]
+        }
+        verdict [expr {[$box xMin] == $column_left}] \
+            [format "macro %s at x = %.2f um, column %s at x = %.2f um" $key [microns [$box xMin]] $name [microns $column_left]]
+        set offset [expr {fmod([microns [$box yMax]] - $macro_top_offset, $macro_top_grid)}]
+        if {$offset > $macro_top_grid / 2} {
+            set offset [expr {$offset - $macro_top_grid}]
+        }
+        verdict [expr {abs($offset) < 0.005}] \
+            [format "macro %s top edge at y = %.2f um, %.3f um off its row grid (%.1f um above a multiple of %.1f um)" \
+                $key [microns [$box yMax]] $offset $macro_top_offset $macro_top_grid]
     }
 }
+
 set macro_count 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

@@ -15,6 +15,22 @@ $turned setOrient R0
 $turned setPlacementStatus FIRM
 puts "fault: [$turned getName] turned to R0"
 
+# MACRO OUT OF ITS COLUMN
+set shifted ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $macro_master && [string match "*u_bank3_lo*" [$inst getName]]} {
+        set shifted $inst
+    }
+}
+if {$shifted eq ""} {
+    error "no u_bank3_lo macro to shift"
+}
+lassign [$shifted getLocation] x y
+$shifted setPlacementStatus PLACED
+$shifted setLocation [expr {$x + round(9.2 * $dbu)}] [expr {$y + $dbu}]
+$shifted setPlacementStatus FIRM
+puts "fault: [$shifted getName] shifted 9.2 um east and 1 um north"
+
 # MOVED PIN
 set bterm [$block findBTerm pix_valid]
 set die [$block getDieArea]
