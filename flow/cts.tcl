@@ -298,11 +298,103 @@ proc local_drivers {name sinks} {
     return $inputs
 }
 
+# The registers of a small gate that stand within one group's span count as one unit when the
+# sinks are cut into areas, weighted by their number, so that no area boundary runs through them.
+proc unit_sinks {sinks} {
+    global raised_gates clock_group_sinks clock_group_span
+    set by_gate [dict create]
+    set units {}
+    foreach sink $sinks {
+        lassign $sink x y iterm gate
+        if {$gate ne "" && ![dict exists $raised_gates $gate] && ![[[$iterm getInst] getMaster] isBlock]} {
+            dict lappend by_gate $gate $sink
+        } else {
+            lappend units [list $x $y [list $sink]]
+        }
+    }
+    dict for {gate members} $by_gate {
+        set xs [lsort -real [lmap sink $members { lindex $sink 0 }]]
+        set ys [lsort -real [lmap sink $members { lindex $sink 1 }]]
+        set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+        if {[llength $members] <= $clock_group_sinks && $span <= $clock_group_span} {
+            lappend units [list {*}[centroid $members] $members]
+        } else {
+            foreach sink $members {
+                lappend units [list {*}[lrange $sink 0 1] [list $sink]]
+            }
+        }
+    }
+    return $units
+}
+
+proc split_units {units parts} {
+    if {$parts <= 1} {
+        return [list [concat {*}[lmap unit $units { lindex $unit 2 }]]]
+    }
+    set xs [lsort -real [lmap unit $units { lindex $unit 0 }]]
+    set ys [lsort -real [lmap unit $units { lindex $unit 1 }]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set sorted [lsort -real -index $axis $units]
+    set total 0
+    foreach unit $sorted {
+        incr total [llength [lindex $unit 2]]
+    }
+    set low_parts [expr {$parts / 2}]
+    set target [expr {$total * $low_parts / double($parts)}]
+    set weight 0
+    set cut 0
+    foreach unit $sorted {
+        if {$weight >= $target} {
+            break
+        }
+        incr weight [llength [lindex $unit 2]]
+        incr cut
+    }
+    concat [split_units [lrange $sorted 0 $cut-1] $low_parts] \
+        [split_units [lrange $sorted $cut end] [expr {$parts - $low_parts}]]
+}
+
+# A small gate whose registers fell into several groups of a band has them all moved to the group
+# that holds most of them, so that it gets one copy there. The merge queue's entries stand in
+# compact bands, and each entry's registers would otherwise be cut among the groups that cover it.
+proc gather_gates {groups} {
+    global raised_gates
+    set counts [dict create]
+    set index 0
+    foreach group $groups {
+        foreach sink $group {
+            set gate [lindex $sink 3]
+            if {$gate ne "" && ![dict exists $raised_gates $gate]} {
+                dict incr counts [list $gate $index]
+            }
+        }
+        incr index
+    }
+    set home [dict create]
+    dict for {key count} $counts {
+        lassign $key gate index
+        if {![dict exists $home $gate] || $count > [lindex [dict get $home $gate] 1]} {
+            dict set home $gate [list $index $count]
+        }
+    }
+    set gathered [lrepeat [llength $groups] {}]
+    set index 0
+    foreach group $groups {
+        foreach sink $group {
+            set gate [lindex $sink 3]
+            set target [expr {[dict exists $home $gate] ? [lindex [dict get $home $gate] 0] : $index}]
+            lset gathered $target [linsert [lindex $gathered $target] end $sink]
+        }
+        incr index
+    }
+    lsearch -all -inline -not -exact $gathered {}
+}
+
 # Each area's local drivers are cut into bands again and grouped by place into regions of a few
 # drivers, so that one region buffer never drives wires across a macro row.
 set region_plans {}
 set area 0
-foreach area_sinks [split_sinks $sinks $clock_areas] {
+foreach area_sinks [split_units [unit_sinks $sinks] $clock_areas] {
     incr area
     set registers {}
     set inputs {}
@@ -329,7 +421,7 @@ foreach area_sinks [split_sinks $sinks $clock_areas] {
         set xs [lsort -real [lmap sink $band { lindex $sink 0 }]]
         set parts [expr {int(ceil(max([llength $band] / double($clock_group_sinks), \
             ([lindex $xs end] - [lindex $xs 0]) / $clock_group_span)))}]
-        foreach group_sinks [cluster_sinks $band $parts $clock_cluster_rounds] {
+        foreach group_sinks [gather_gates [cluster_sinks $band $parts $clock_cluster_rounds]] {
             lappend inputs {*}[local_drivers clock_group${area}_[incr group] $group_sinks]
         }
     }
