@@ -118,7 +118,7 @@ unit-cells: $(NETLIST) $(CHECK_DIR)/routed/check_routed.rpt tools/synth_units.tc
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 
 $(STAMP_DIR)/floorplan.sha: $(NETLIST) $(LISTS) FORCE
-	$(call stamp,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/outline.tcl flow/pdn.tcl \
+	$(call stamp,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/outline.tcl flow/pdn.tcl flow/pin_places.tcl \
 	    flow/reserved_tracks.tcl $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(PLATFORM_DIR)/make_tracks.tcl \
 	    $(SDC_INPUTS),$(NUM_THREADS) $(CORE_OUTLINE) $(DONT_USE_CELLS) $(tool_versions))
 

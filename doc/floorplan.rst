@@ -210,20 +210,25 @@ Pins
 ========================  ======  ======  ==================================================
 Ports                     Edge    Layer   Place
 ========================  ======  ======  ==================================================
-``pix_*`` (38)            west    met3    y = 982.0 to 1,033.0 um, beside front-end channel 3
-``ch_*`` (89)             east    met3    y = 1,630.0 to 1,752.0 um, beside column B's upper
+``pix_*`` (38)            west    met3    y = 993.1 to 1,043.5 um, beside front-end channel 3
+``ch_*`` (89)             east    met3    y = 1,629.6 to 1,749.3 um, beside column B's upper
                                           ``hi`` macro
 ``core_clk``              south   met2    x = 1,795 um, at the lane strip's west edge
-``core_rst_n``            south   met2    x = 1,659.0 to 1,660.0 um, below tile column A
-``ring_*`` (20)           south   met2    x = 2,319.5 to 2,338.0 um, in the lane strip
-``scan_*`` (18)           south   met2    x = 837.5 to 1,537.5 um
+``core_rst_n``            south   met2    x = 1,663.1 um, below tile column A
+``ring_*`` (20)           south   met2    x = 2,319.1 to 2,337.5 um, in the lane strip
+``scan_*`` (18)           south   met2    x = 837.9 to 1,537.1 um
 ========================  ======  ======  ==================================================
 
-Pins stand at least two tracks apart. Every pin keeps the range it had in release 1.2 but
-``core_clk``, which moves from x = 1,689.8 um to below the clock root at the lane strip's west
-edge. The south pins under tile column A and the first scan pin under the front-end column's halo
-leave through the end strips below the columns, which are 121.40 and 31.70 um high. No pin uses
-met4, so the reserved tracks are not touched at the edges.
+Every port but ``core_clk`` keeps the place it had in release 1.2, so that the chip's wiring to the
+block stays as it was. ``flow/pin_places.tcl`` holds one ``place_pin`` for each, written by
+``scripts/pin_places.py`` from the final DEF of release 1.2 (run R5), with each shape's edges on
+the manufacturing grid. A first try that passed the pin centres as they stood in the DEF put the
+south pins' edges 2 nm off the grid, and detailed routing ended with 82 off-grid markers there.
+``core_clk``
+moves from x = 1,686.1 um to below the clock root at the lane strip's west edge. The south pins
+under tile column A and the first scan pins under the front-end column's halo leave through the end
+strips below the columns, which are 121.40 and 31.70 um high. No pin uses met4, so the reserved
+tracks are not touched at the edges.
 
 Power grid
 ----------
@@ -240,8 +245,8 @@ Power grid
   with a 1.74 um ring side holds one via4 cut. Sign-off's currents then gave up to 2.6 mA a cut at
   the ring sides nearest the supply pins, against the 2.49 mA of the kit's limit (``make
   grid-current``); at 3.2 um each crossing holds two cuts.
-- Supply pins are squares of 3.2 x 3.2 um at the ends of the met5 straps, on the west and east die
-  edges: 174 on ``VDD`` and 176 on ``VSS``. The straps themselves are special wires. The grid
+- Supply pins are rectangles 1.6 um deep and 3.2 um wide at the ends of the met5 straps, on the
+  west and east die edges: 174 on ``VDD`` and 176 on ``VSS``. The straps themselves are special wires. The grid
   generator also makes each whole strap a pin, and the floorplan step removes those shapes, so the
   chip can join the grid only where met5, the top metal, meets the block's edges. The floorplan
   check fails a supply pin shape off those edges or longer than a strap end.

@@ -13,8 +13,8 @@ file and the commit it was built from:
 - the map of reserved met4 tracks
 
 The files are described in ``doc/physical.rst`` (section Hand-off views). These notes list what the
-chip must provide around the block. Figures name the run that made them. Release 1.2 rests on run
-R5.
+chip must provide around the block. Figures name the run that made them. Release 1.3 rests on run
+R6.
 
 Pins
 ----
@@ -22,24 +22,29 @@ Pins
 The LEF abstract is the reference for pin shapes. Signal pins sit at the die edge, on met3 on the
 west and east edges (0.3 um wide, 0.8 um deep) and on met2 on the south edge (0.14 um wide,
 0.49 um deep). The die is 3,375.70 x 2,424.49 um. The table gives the position of the pin centres
-along the edge from the die origin, on run R5 (the same as on R4).
+along the edge from the die origin, on run R6.
 
 ==================================================  =====  =====  =====================
 Ports                                               Edge   Layer  Position (um)
 ==================================================  =====  =====  =====================
-``pix_valid``, ``pix_ready``, ``pix_eol``,          west   met3   y = 982.3 to 1,032.6
+``pix_valid``, ``pix_ready``, ``pix_eol``,          west   met3   y = 993.1 to 1,043.5
 ``pix_data``, ``pix_sof``, ``pix_eof``,
 ``pix_stream``
-``ch_data``, ``ch_eof``, ``ch_ready``,              east   met3   y = 1,631.0 to 1,749.3
+``ch_data``, ``ch_eof``, ``ch_ready``,              east   met3   y = 1,629.6 to 1,749.3
 ``ch_scale``, ``ch_stream``, ``ch_valid``,
 ``ch_x``, ``ch_y``
-``core_clk``                                        south  met2   x = 1,689.8
-``core_rst_n``                                      south  met2   x = 1,659.5
+``core_clk``                                        south  met2   x = 1,793.8
+``core_rst_n``                                      south  met2   x = 1,663.1
 ``scan_in``, ``scan_out``, ``scan_en``,             south  met2   x = 837.9 to 1,537.1
 ``scan_mode``
-``ring_clk``, ``ring_rst_n``, ``ring_in_*``,        south  met2   x = 2,320.0 to 2,337.5
+``ring_clk``, ``ring_rst_n``, ``ring_in_*``,        south  met2   x = 2,319.1 to 2,337.5
 ``ring_out_*``
 ==================================================  =====  =====  =====================
+
+Every pin keeps the place it had in release 1.2 (run R5) but ``core_clk``, which moved from
+x = 1,686.1 um to 1,793.8 um, below the clock root at the west edge of the lane strip. The table of
+release 1.2 gave some ranges up to 11 um off the pins of R5; the figures above are read from the
+DEF.
 
 Supply
 ------
@@ -147,8 +152,20 @@ Every fourth met4 track outside the macros and their 10 um halos is left to the 
 DRAM buses. The tracks lie at x = 0.46 + 3.68 m um, on the platform's met4 grid of 0.92 um.
 
 - ``channel_pyramid.reserved_tracks.txt`` lists each reserved stretch as one line of x, lower y and
-  upper y in um from the die origin, after one comment line. Run R5 has 3,401 stretches, as R4 had. A track
-  is cut into several stretches where it crosses a macro row.
+  upper y in um from the die origin, after one comment line. Run R6 has 3,405 stretches. A track
+  that crosses a macro column is cut into short stretches in the column's end strips and channels.
+- 344 stretches run the full height of the block, from y = 0 to 2,424.49 um, in four corridors
+  between and beside the macro columns. The chip's buses should cross the block there.
+
+  ===============  =========================  ======
+  Corridor         x (um)                     Tracks
+  ===============  =========================  ======
+  west strip       0.46 to 140.30             39
+  front-end strip  846.86 to 1,082.38         65
+  lane strip       1,788.94 to 2,554.38       209
+  east strip       3,264.62 to 3,375.02       31
+  ===============  =========================  ======
+
 - In the LEF abstract, met4 is blocked over the die except for a slot 0.9 um wide along each
   stretch, centred on the track and exactly as long as the stretch. The blockage carries
   ``DESIGNRULEWIDTH 0.3``.
@@ -175,25 +192,19 @@ other turns
 =============  ============================================  =================================
 
 The y origin is free, since met4 runs north to south. ``make abstract-route`` places the abstract
-in a test top 73.6 um larger on each side, on the kit's tracks, and routes a 40-bit bus from pins
-on the north edge to pins on the south edge. In R0 and MX at x = 73.60 um, and in MY and R180 at
-x = 74.30 um, every net crosses the block as one met4 wire in a slot, with no router violation.
-R0 at x = 74.06 um (half a pitch off) and MY at x = 73.60 um do not cross the block, and the
-self-test checks that both fail.
+in a test top 73.6 um larger on each side, on the kit's tracks, and routes a bus of 256 nets from
+pins on the north edge to pins on the south edge. In R0 and MX at x = 73.60 um, and in MY and R180
+at x = 74.30 um, every net crosses the block as one met4 wire in one full-height slot, with no
+router violation (run R6). R0 at x = 74.06 um (half a pitch off) and MY at x = 73.60 um do not cross
+the block, and the self-test checks that both fail. The stretches in the columns' channels and end
+strips end at macro halos, where a chip wire would have no layer to leave by, so they serve no chip
+net.
 
-Two limits follow from the trial route:
-
-- Only 44 reserved stretches run over the whole height of the block: 3 at the west edge, 11 in the
-  gap between the macro columns (x = 2,524.94 to 2,561.74 um) and 30 in the east passage
-  (x = 3,268.30 to 3,375.02 um). The other stretches end at macro halos, and every other layer is
-  blocked over the block, so at most 44 bus nets can cross it from north to south. A wire on one of
-  the other stretches would end inside the block with no layer to leave by, so those stretches
-  serve no chip net as the floorplan stands.
-- With its capacity limits the global router gives a 6.9 um gcell over two slots a capacity of one
-  track in some columns, and sent 19 of the 40 nets round the block. The trial route therefore
-  routes the bus globally without capacity limits and lets the detailed router keep it to the
-  rules. The chip should route its buses over the block in the same way, or pre-route them on the
-  tracks.
+With its capacity limits the global router gives a 6.9 um gcell over two slots a capacity of one
+track in some columns, and sent nets of the earlier 40-net bus round the block. The trial route
+therefore routes the bus globally without capacity limits and lets the detailed router keep it to
+the rules. The chip should route its buses over the block in the same way, or pre-route them on the
+tracks.
 
 Scan chains
 -----------

@@ -128,25 +128,19 @@ tapcell -tapcell_master $tap_master -distance $tap_distance \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-set west_pins {}
-set east_pins {}
-set ring_pins {}
-set scan_pins {}
+# Every port but core_clk keeps the place it had in release 1.2, from the generated list. core_clk
+# moves under the clock root at the lane strip's west edge.
+source flow/pin_places.tcl
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    switch -glob -- $name {
-        pix_* { lappend west_pins $name }
-        ch_* { lappend east_pins $name }
-        ring_* { lappend ring_pins $name }
-        scan_* { lappend scan_pins $name }
+    if {[$bterm getSigType] in {POWER GROUND} || $name eq "core_clk"} {
+        continue
+    }
+    if {[$bterm getFirstPinPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+        error "port $name has no place in flow/pin_places.tcl"
     }
 }
-set_io_pin_constraint -pin_names $west_pins -region [format "left:%.2f-%.2f" {*}$west_pin_span]
-set_io_pin_constraint -pin_names $east_pins -region [format "right:%.2f-%.2f" {*}$east_pin_span]
 set_io_pin_constraint -pin_names core_clk -region [format "bottom:%.2f-%.2f" [expr {$core_clock_pin_x - 2}] [expr {$core_clock_pin_x + 2}]]
-set_io_pin_constraint -pin_names core_rst_n -region [format "bottom:%.2f-%.2f" {*}$reset_pin_span]
-set_io_pin_constraint -pin_names $ring_pins -region [format "bottom:%.2f-%.2f" {*}$ring_pin_span]
-set_io_pin_constraint -pin_names $scan_pins -region [format "bottom:%.2f-%.2f" {*}$scan_pin_span]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 
 # POWER GRID

@@ -58,7 +58,15 @@ foreach gate $gates {
 }
 if {[llength $gates]} {
     lassign [[odb::dbStringProperty_find $block strip_$grouped_strip] getValue] strip_left strip_right
-    lassign $grouped_pin_span pin_low pin_high
+    set pin_ys {}
+    foreach bterm [$block getBTerms] {
+        if {[string match ch_* [$bterm getName]]} {
+            lassign [$bterm getFirstPinLocation] found x y
+            lappend pin_ys [expr {$y / double($dbu)}]
+        }
+    }
+    set pin_low [tcl::mathfunc::min {*}$pin_ys]
+    set pin_high [tcl::mathfunc::max {*}$pin_ys]
     set right [expr {$strip_right - $grouped_inset}]
     set left [expr {max($strip_left + $grouped_inset, $right - $grouped_width)}]
     set core [$block getCoreArea]

@@ -42,14 +42,7 @@ set pin_groups {
 }
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
-# Pins keep the places they had in the row floorplan of release 1.2, but for core_clk, which moves
-# under the clock root at the lane strip's west edge.
-set west_pin_span {982.0 1033.0}          ;# y on the west edge, um
-set east_pin_span {1630.0 1752.0}         ;# y on the east edge
-set core_clock_pin_x 1795.0               ;# x on the south edge
-set reset_pin_span {1659.0 1660.0}        ;# x on the south edge
-set ring_pin_span {2319.5 2338.0}
-set scan_pin_span {837.5 1537.5}
+set core_clock_pin_x 1795.0               ;# x on the south edge, under the clock root
 
 # POWER GRID
 set rail_width 0.48
@@ -80,8 +73,7 @@ set padding_sites 1
 set place_density 0.60
 set lane_strip_registers {u_tile_store.port0_address* u_tile_store.port1_address*}   ;# a bank's two macros fork there
 set grouped_gates {u_output_merge.g_entry*.u_entry_gate.u_cell}   ;# each gate's registers stand together
-set grouped_strip lane                    ;# at its east side, level with the east pins
-set grouped_pin_span $east_pin_span
+set grouped_strip lane                    ;# at its east side, level with the ch_* pins
 set grouped_width 214.0
 set grouped_row_fill 0.6                 ;# share of a register row taken, with every other row left free
 set grouped_inset 15.0                    ;# um from the strip's edges
