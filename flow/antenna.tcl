@@ -21,8 +21,14 @@ if {[llength $pins]} {
         set box [$iterm getBBox]
         set point [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
             [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        # The cells of the test enable tree are kept from resizing. A repeater in front of one leaves
+        # the cell as it is, so the hold is lifted for the insertion alone.
+        set inst [$iterm getInst]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         insert_buffer -buffer_cell $antenna_repeater -load_pins [sta::db_to_sta_pin $iterm] \
             -location $point -buffer_name antenna_repeater[incr index] -net_name antenna_stub$index
+        $inst setDoNotTouch $held
     }
     detailed_placement
     check_placement -verbose
