@@ -282,12 +282,19 @@ $(VIEW_TIMING_DIR)/wrapper.v: $(VIEW_DIR)/$(DESIGN_TOP).v scripts/view_timing.py
 	@mkdir -p $(VIEW_TIMING_DIR)
 	python3 scripts/view_timing.py wrapper --netlist $< --top $(DESIGN_TOP)_wrapper --output $@
 
+# Both sides read the mode SDC without the bounds that start at the block's registers of one clock.
+# In the wrapper the model counts as such a register itself, and the core-to-ring bound of shift
+# would then take over the paths of the ring domain's outputs. A model has no inner path to bound.
+$(VIEW_TIMING_DIR)/%.sdc: $(VIEW_WORK)/%.sdc
+	@mkdir -p $(VIEW_TIMING_DIR)
+	grep -v -e '-from \[all_registers ' $< > $@
+
 define view_timing_side
 $(VIEW_TIMING_DIR)/$(1).$(2).$(3).txt: $(FLOW_DIR)/final.odb $(VIEW_DIR)/$(DESIGN_TOP).$(2).spef \
-    $(VIEW_DIR)/$(DESIGN_TOP).$(1).$(2).lib $(VIEW_WORK)/$(1).sdc $(VIEW_TIMING_DIR)/wrapper.v flow/view_timing.tcl
+    $(VIEW_DIR)/$(DESIGN_TOP).$(1).$(2).lib $(VIEW_TIMING_DIR)/$(1).sdc $(VIEW_TIMING_DIR)/wrapper.v flow/view_timing.tcl
 	VIEW_SIDE=$(3) INPUT_DB=$(FLOW_DIR)/final.odb VIEW_LIB=$(view_lib_$(2)) VIEW_SPEF=$(VIEW_DIR)/$(DESIGN_TOP).$(2).spef \
 	    VIEW_MODEL=$(VIEW_DIR)/$(DESIGN_TOP).$(1).$(2).lib VIEW_WRAPPER=$(VIEW_TIMING_DIR)/wrapper.v \
-	    VIEW_WRAPPER_TOP=$(DESIGN_TOP)_wrapper MODEL_SDC=$(VIEW_WORK)/$(1).sdc VIEW_INPUTS="$(view_inputs_$(1))" \
+	    VIEW_WRAPPER_TOP=$(DESIGN_TOP)_wrapper MODEL_SDC=$(VIEW_TIMING_DIR)/$(1).sdc VIEW_INPUTS="$(view_inputs_$(1))" \
 	    VIEW_OUTPUTS="$(view_outputs_$(1))" OUTPUT_FIGURES=$$@ $$(call run_layout,flow/view_timing.tcl) \
 	    > $(VIEW_TIMING_DIR)/$(1).$(2).$(3).log 2>&1 || { tail -n 20 $(VIEW_TIMING_DIR)/$(1).$(2).$(3).log; exit 1; }
 endef

@@ -98,9 +98,12 @@ Core clock
 ----------
 
 The core clock reaches about 14,200 sinks: the registers and the 26 clock pins of the SRAMs. The
-``core_clk`` pin sits at the south centre, so the farthest registers, at the north corners, lie
-about 4 mm away along the wires. The targets are a skew of 0.6 ns and an insertion delay of 4.5 ns
-at each corner, over every register and macro clock pin.
+``core_clk`` pin sits on the south edge at the lane strip's west edge (x = 1,793.8 um), and the
+root stands straight north of it at the die's middle height. The farthest sinks are the ``clk0``
+pins on the west edges of the front-end macros, 1,641 um west and up to 1,121 um north or south of
+the root, so the longest path from the pin to a sink is about 1,212 + 2,762 = 3,974 um along the
+wires (R5, with the root at the die centre: about 3,980 um). The targets are a skew of 0.6 ns and
+an insertion delay of 4.5 ns at each corner, over every register and macro clock pin.
 
 At the slow corner a ``clkbuf_16`` costs about 0.2 ns plus 0.85 ns for each pF that it drives,
 and 1 mm of met3 is about 0.2 pF. A trunk stage that drives 1 mm therefore takes about 0.4 ns,
@@ -113,19 +116,24 @@ twos and threes through 13 to 19 levels, its upper levels cross the die several 
 every branch to the latest one. We therefore build the trunk by script and give the builder only
 small local trees.
 
-- **Entry and root.** A buffer stands 30 um north of the pin and drives one wire to the root at
-  the die centre.
-- **Fanout groups.** Beside the root, one driver for each of 8 groups of regions sends a single wire
-  out to the group's fanout buffer. Only 8 trunk wires leave the centre through the gaps of the
-  macro rows. An earlier cut with one wire from the centre for each region gave 0.4 ns less
-  latency, but put over 100 clock wires through the gap between ``u_bank1_lo`` and ``u_bank2_lo``,
-  which overflowed there.
+- **Entry and root.** A buffer stands 30 um north of the pin and drives one wire up the lane strip
+  to the root. A root in the middle of the lane strip would put the front-end macros' clock pins
+  about 0.15 ns further out, past 4.5 ns (design review, row 19).
+- **Fanout groups.** Beside the root, one driver for each of 12 groups of regions sends a single
+  wire out to the group's fanout buffer, so that only 12 trunk wires leave the root. With 8 groups,
+  each fanout buffer drove about 40 regions and the latest trees ended 0.06 ns later.
 - **Regions.** Beside the fanout buffer, each region has a driver with its own wire out to the
   region buffer. A region holds at most 8 local drivers.
-- **Local drivers.** The sinks are split into 48 areas of equal count. In each area, registers are
-  cut into bands wherever their rows leave a gap of over 40 um, which is where a macro row lies,
-  and each band into groups of at most 150 registers and 300 um width. Each group has one buffer
-  for its free registers and one copy of each clock gate for its gated ones.
+- **Spaces.** Every sink belongs to a strip or to one channel or end strip of a column. No local
+  group and no region mixes two of them, so that no local or region wire has to find its way round
+  a macro column. A buffer whose place would fall in a macro or its halo moves to the nearest free
+  place outside.
+- **Local drivers.** The sinks are split into 48 areas of equal count. The registers of a small
+  gate that lie within one group's span count as one unit there, so no area boundary runs through
+  them. In each area, registers are cut into bands wherever their rows leave a gap of over 40 um,
+  and each band into groups of at most 150 registers and 300 um width. A small gate whose registers
+  still fall into several groups of a band has them moved to the group that holds most of them. Each
+  group has one buffer for its free registers and one copy of each clock gate for its gated ones.
 - **Local trees.** The tree builder builds a tree under each local driver, bounded to 0.2 ns of
   skew, usually two or three levels.
 - **Macro clock pins.** Each SRAM clock pin has a gate of its own (section Clock gating of the
@@ -141,19 +149,20 @@ other registers to match. So a gate never heads a tree of its own:
 
 - **Copied gates.** A gate of up to 500 registers gets a copy in each local group that holds some
   of its registers, so a gated register sits as deep in the tree as a free one. The copies share
-  the enable and test enable of their gate. On R5 the 30 smaller gates have 260 cells; each merge
-  FIFO entry is spread over 10 to 14 local groups, and has as many copies.
+  the enable and test enable of their gate. On R5 the 30 smaller gates had 260 cells, and each
+  merge queue entry, spread over 10 to 14 local groups, as many copies. With the entries placed in
+  bands (``doc/floorplan.rst``, section Placement guides) and the small gates kept together here,
+  each entry's gate drives its 87 registers alone, and the 30 gates have 83 cells.
 - **Raised gates.** A gate above 500 registers is raised to the region level. Its registers get
-  plain local drivers, grouped into regions of their own of at most 4, and a copy of the gate
-  (``sdlclkp_4``)
-  stands where the region driver would, beside the fanout buffer, driving one ``clkbuf_16`` that
-  sends the region's long wire out. The gate is then as deep as a region driver, and while it is
-  closed the long wire, the local drivers, their padding and their trees are still. With 8 local
-  drivers under one copy, as an ordinary region has, its buffer drove the long wire and the whole
-  region, and those trees ended 0.2 ns after the rest, so the copies take 4. On R5 lane 1's gate
-  has 20 such copies in place of the 78 leaf copies of R4, lane 0's 21, the staged table's 7 and
-  the active banks' 6 and 8. Each local driver below a raised gate is matched on its own, and its
-  padding goes below the gate: 648 of the 2,027 padding buffers of R5 sit below a gate.
+  plain local drivers, grouped into regions of their own of at most 2, and a copy of the gate
+  (``sdlclkp_4``) stands where the region driver would, beside the fanout buffer, driving one
+  ``clkbuf_16`` that sends the region's long wire out. The gate is then as deep as a region driver,
+  and while it is closed the long wire, the local drivers, their padding and their trees are still.
+  With 8 local drivers under one copy, its buffer drove the long wire and the whole region, and those
+  trees ended 0.2 ns after the rest. R5 took 4; with 2, the lanes' trees, the latest ones, end
+  0.08 ns earlier. Lane 1's gate has 40 copies, lane 0's 46, the staged table's 15 and the active
+  banks' 14 each. Each local driver below a raised gate is matched on its own, and its padding
+  goes below the gate.
 
 Repair then buffers the enable nets. The gates' test enables have a tree of their own (section
 Ports and scan controls).
@@ -162,7 +171,7 @@ Local trees do not end at the same time, because regions lie at different distan
 centre. Each local tree is measured from the pin to its latest sink at the slow corner, and those
 that end early get ``clkbuf_4`` padding buffers (about 0.22 ns each) in front of their local driver,
 until every tree ends within 0.1 ns of the latest one as first built. Padding at the local drivers
-keeps the trunk itself short. About 1,200 padding buffers are placed.
+keeps the trunk itself short. Run R6 places 1,415 padding buffers (R5 2,027).
 
 The ring clock (96 registers at 25 MHz) gets a tree of its own from the builder.
 
@@ -894,39 +903,44 @@ Times are in ns from the clock edge at the clock port, worst over the bits of ea
 hold are what data at the input port must meet around that edge, and clock-to-output is the late and
 early delay to the output port. The report is written to ``build/check/view_timing/``.
 
-The table is from the views of run R5. Each cell gives the
+The table is from the views of run R6. Each cell gives the
 model's figure, then the flat one. The last rows give the mean arrival of each clock at the block's
 registers. The port budgets count from it, so the DMA's and the detector's clocks must be balanced
 to the ``core_clk`` arrival at each corner. No model differs from the flat timing by more than
-7 ps, and each corner's figures are its own.
+9 ps, and each corner's figures are its own.
 
 =====  ========================  ======================  =================  =================  =================
 Mode   Port                      Figure                  ss_100C_1v60 (ns)  tt_025C_1v80 (ns)  ff_n40C_1v95 (ns)
 =====  ========================  ======================  =================  =================  =================
-func   ``ch_data`` (core_clk)    clock to output, late   7.425 / 7.419      4.011 / 4.008      2.606 / 2.606
-func   ``ch_data`` (core_clk)    clock to output, early  5.328 / 5.332      2.873 / 2.873      1.872 / 1.872
-func   ``ch_ready`` (core_clk)   setup                   -0.873 / -0.873    -0.641 / -0.641    -0.495 / -0.495
-func   ``ch_ready`` (core_clk)   hold                    2.949 / 2.949      1.679 / 1.679      1.132 / 1.132
-func   ``pix_data`` (core_clk)   setup                   -1.254 / -1.254    -0.946 / -0.946    -0.700 / -0.700
-func   ``pix_data`` (core_clk)   hold                    2.922 / 2.922      1.760 / 1.760      1.224 / 1.224
-func   ``pix_ready`` (core_clk)  clock to output, late   6.549 / 6.542      3.558 / 3.558      2.316 / 2.315
-func   ``pix_ready`` (core_clk)  clock to output, early  5.736 / 5.740      3.101 / 3.103      2.030 / 2.031
-shift  ``scan_in`` (core_clk)    setup                   -1.410 / -1.410    -0.872 / -0.872    -0.637 / -0.637
-shift  ``scan_in`` (core_clk)    hold                    3.189 / 3.189      1.838 / 1.838      1.232 / 1.232
-shift  ``scan_in`` (ring_clk)    setup                   0.692 / 0.692      0.310 / 0.310      0.160 / 0.160
-shift  ``scan_in`` (ring_clk)    hold                    -0.273 / -0.273    -0.107 / -0.107    -0.045 / -0.045
-shift  ``scan_out`` (core_clk)   clock to output, late   7.415 / 7.408      4.008 / 4.004      2.612 / 2.611
-shift  ``scan_out`` (core_clk)   clock to output, early  5.635 / 5.639      3.069 / 3.072      2.021 / 2.023
-shift  ``scan_out`` (ring_clk)   clock to output, late   3.394 / 3.394      1.806 / 1.806      1.158 / 1.157
-shift  ``scan_out`` (ring_clk)   clock to output, early  2.870 / 2.871      1.498 / 1.498      0.972 / 0.973
-       ``core_clk``              mean arrival            4.078              2.264              1.502
-       ``ring_clk``              mean arrival            0.640              0.366              0.253
+func   ``ch_data`` (core_clk)    clock to output, late   7.472 / 7.463      3.954 / 3.950      2.563 / 2.562
+func   ``ch_data`` (core_clk)    clock to output, early  5.544 / 5.545      2.982 / 2.983      1.950 / 1.951
+func   ``ch_ready`` (core_clk)   setup                   -0.886 / -0.886    -0.616 / -0.616    -0.477 / -0.477
+func   ``ch_ready`` (core_clk)   hold                    2.973 / 2.973      1.736 / 1.736      1.112 / 1.112
+func   ``pix_data`` (core_clk)   setup                   -0.451 / -0.451    -0.506 / -0.506    -0.429 / -0.429
+func   ``pix_data`` (core_clk)   hold                    2.609 / 2.609      1.597 / 1.597      1.111 / 1.111
+func   ``pix_ready`` (core_clk)  clock to output, late   5.295 / 5.293      2.921 / 2.921      1.930 / 1.929
+func   ``pix_ready`` (core_clk)  clock to output, early  4.771 / 4.775      2.614 / 2.616      1.727 / 1.728
+shift  ``scan_in`` (core_clk)    setup                   -1.967 / -1.967    -1.048 / -1.048    -0.718 / -0.718
+shift  ``scan_in`` (core_clk)    hold                    3.145 / 3.145      1.781 / 1.781      1.189 / 1.189
+shift  ``scan_in`` (ring_clk)    setup                   0.714 / 0.714      0.307 / 0.307      0.151 / 0.151
+shift  ``scan_in`` (ring_clk)    hold                    -0.200 / -0.200    -0.052 / -0.052    -0.003 / -0.003
+shift  ``scan_out`` (core_clk)   clock to output, late   7.000 / 6.994      3.804 / 3.800      2.484 / 2.484
+shift  ``scan_out`` (core_clk)   clock to output, early  5.085 / 5.090      2.779 / 2.781      1.849 / 1.849
+shift  ``scan_out`` (ring_clk)   clock to output, late   3.780 / 3.780      1.990 / 1.990      1.286 / 1.286
+shift  ``scan_out`` (ring_clk)   clock to output, early  3.207 / 3.208      1.678 / 1.679      1.098 / 1.098
+       ``core_clk``              mean arrival            3.949              2.194              1.462
+       ``ring_clk``              mean arrival            1.127              0.631              0.427
 =====  ========================  ======================  =================  =================  =================
+
+In ``shift`` the core-to-ring bound starts at the block's ``core_clk`` registers, so that it leaves
+``scan_en`` out. In the wrapper the model counts as such a register itself, and the bound would take
+over the paths to the ring domain's ``scan_out[7]``, so both sides read the SDC without the lines
+that start at registers. A model has no inner path that they would bound.
 
 Results
 -------
 
-The figures below are from run R5, the release build of release 1.2. Slack is at the slow corner
+The figures below are from run R6, the release build of release 1.3. Slack is at the slow corner
 for setup and the fast corner for hold. Timing through the SRAMs rests on their typical view and
 the derate above, and is an estimate.
 
@@ -934,36 +948,24 @@ the derate above, and is an estimate.
 Stage                 WNS (ns)  TNS      Hold (ns)  Overflow         Router     Wire (m)
                                 (ns)                (gcell edges)    DRC
 ====================  ========  =======  =========  ===============  =========  ============
-Placed                -0.143    -0.321
-Clock tree            +0.089    0        +0.100
-Global route          +0.161    0        +0.100     36
-Detailed route, est.  +0.168    0        +0.093
-Detailed route, ext.  +0.054    0        +0.076                      0
-ECO                   +0.053    0        +0.097                      0          4.49
+Placed                +0.169    0
+Clock tree            +0.094    0        +0.100
+Global route          +0.172    0        +0.104     274
+Detailed route, est.  +0.159    0        +0.104
+Detailed route, ext.  +0.120    0        +0.080                      0
+ECO                   +0.347    0        +0.093                      0          4.75
 ====================  ========  =======  =========  ===============  =========  ============
 
-Global routing leaves 36 edges over capacity by one or two tracks, and detailed routing clears
-them with no violation. The ECO stage routes 10 nets again that were over their slew limit after
-detailed routing, and one round clears them. Sign-off's own extraction reads setup 0.11 ns better
-than the ECO stage:
+Global routing leaves 274 edges over capacity by one or two tracks, most of them at the merge
+queue's box and the mouths of column B's channels, and detailed routing clears them with no
+violation. The ECO stage routes 22 nets again that were over their slew limit after detailed
+routing, and one round clears them. The figures of sign-off are in the run record of R6.
 
-========================================  ==============
-Figure                                    Value
-========================================  ==============
-setup slack, func, ss_100C_1v60           +0.167 ns
-hold slack, func, ff_n40C_1v95            +0.091 ns
-hold slack, func, ss_100C_1v60            +0.331 ns
-clock latency                             4.21 ns
-clock skew                                0.40 ns
-port register skew                        0.16 ns
-router violations                         0
-wire length                               4,487,243 um
-vias                                      625,715
-cells as placed (no fill or tap)          72,282
-utilization                               58.4%
-========================================  ==============
-
-The clock tree leaves 348 cells of the 61 clock gates (287 copies), 562 local drivers, 166 regions
-and 2,027 padding buffers, and the gates' test enables take 14 repeater chains with 54 repeaters.
-Global routing adds 1,824 hold buffers, and antenna repair 98 diodes and 67 repeaters. DRC (236
-rules of the kit's deck) and LVS pass on the GDS.
+The clock tree leaves 83 cells of the 30 smaller gates, 129 of the 5 raised gates, 411 local
+drivers, 259 regions and 1,415 padding buffers, and the gates' test enables take repeater chains
+from the ``scan_en`` port. Global routing adds 1,325 hold buffers at 148 endpoints. None of those
+endpoints missed hold: after the clock tree they were all held to 0.1 ns of margin on placement
+parasitics, and on the global routes 148 fell to between +0.024 and +0.1 ns at ff (41 in the front
+end, most at the input slice behind ``pix_*``, 68 in the lanes, 16 in the gain table and 13 in the
+scheduler). The repair restores the margin. DRC (236 rules of the kit's deck) and LVS pass on the
+GDS.
