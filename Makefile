@@ -15,7 +15,8 @@ include tools/tools.mk
 
 # KIT
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
-TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+KIT_TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+KIT_DRC_DECK := $(PDK_ROOT)/sky130A/libs.tech/klayout/drc/sky130A.lydrc
 CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 LIB_SLOW := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 LIB_FAST := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
@@ -42,9 +43,10 @@ LOG_DIR := $(FLOW_DIR)/logs
 CHECK_DIR := build/check
 
 SRAM_LIB := $(LIST_DIR)/$(SRAM_NAME)_TT_1p8V_25C.lib
+TECH_LEF := $(LIST_DIR)/sky130_fd_sc_hd.tlef
 SRAM_LEF := $(LIST_DIR)/$(SRAM_NAME).lef
 LISTS := $(LIST_DIR)/padded_masters.txt $(LIST_DIR)/scan_equivalents.txt $(LIST_DIR)/met4_tracks.tcl \
-    $(SRAM_LIB) $(SRAM_LEF)
+    $(SRAM_LIB) $(SRAM_LEF) $(TECH_LEF)
 NETLIST := $(FLOW_DIR)/1_synth.v
 SYNTH_STAGES := $(FLOW_DIR)/synth_stages
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
@@ -78,13 +80,14 @@ FORCE:
 lists: $(LISTS)
 
 $(STAMP_DIR)/lists.sha: FORCE
-	$(call stamp,scripts/sram_views.tcl scripts/liberty_lists.tcl scripts/met4_tracks.tcl \
-	    $(LIB_SLOW) $(SRAM_KIT_LIB) $(SRAM_KIT_LEF) $(PLATFORM_DIR)/make_tracks.tcl)
+	$(call stamp,scripts/sram_views.tcl scripts/liberty_lists.tcl scripts/met4_tracks.tcl scripts/tech_rules.tcl \
+	    $(LIB_SLOW) $(SRAM_KIT_LIB) $(SRAM_KIT_LEF) $(PLATFORM_DIR)/make_tracks.tcl $(KIT_TECH_LEF) $(KIT_DRC_DECK))
 
 $(LISTS) &: $(STAMP_DIR)/lists.sha
 	tclsh scripts/sram_views.tcl $(SRAM_KIT_LIB) $(SRAM_KIT_LEF) $(LIST_DIR)
 	tclsh scripts/liberty_lists.tcl $(LIB_SLOW) $(LIST_DIR)
 	tclsh scripts/met4_tracks.tcl $(PLATFORM_DIR)/make_tracks.tcl $(LIST_DIR)/met4_tracks.tcl
+	tclsh scripts/tech_rules.tcl $(KIT_TECH_LEF) $(KIT_DRC_DECK) $(LIST_DIR)
 
 # SYNTHESIS
 # Setup margin in ns that synthesis adds to the core clock for the wires it cannot see

@@ -244,6 +244,13 @@ Antennas are repaired on the global routes with diodes, keeping 30% below the ra
 run-time copy of the SRAM LEF gives each macro input a gate area of 0.06 um2, so nets into the
 macros are judged as well. The router mends what remains with metal bridges.
 
+The platform's technology LEF gives met1 and met2 a smallest enclosed area but not met3 and met4,
+so the router could close a ring of met3 round a hole of 0.096 um2, which sign-off's deck failed
+(m3.7, 0.2 um2) on a working layout of the column floorplan. The flow therefore reads a run-time
+copy of the technology LEF that adds the deck's figures for met3 and met4 (0.2 um2 each), read from
+the installed deck at build time. The same layout, rebuilt with the copy, has no hole on met1 to
+met4, and the layout of run R6 is the same with and without it.
+
 After antenna repair, the design is timed on the global routes and repaired again. Detailed
 routing then runs to zero violations. Timing is reported twice, with estimates from the routes
 and with parasitics extracted by the kit's calibre-derived rules: the maximum rules for the slow
