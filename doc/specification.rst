@@ -282,9 +282,14 @@ their registers. Trunk nets below a gate down to the last buffer stage keep to m
 Floorplan and clock tree
 ------------------------
 
-The floorplan is derived in ``doc/floorplan.rst``. In short, the macros sit in four rows with the
-lanes in the strips between them, so every 256-bit footprint is read within one strip and never
-crosses a macro row.
+The floorplan is derived in ``doc/floorplan.rst``. In short, the macros stand in three columns
+that share their x ranges, west to east the front-end column (line buffers and partial sums), tile
+column A (banks 0 and 1) and tile column B (banks 2 and 3), with the ``hi`` macros of each bank in
+the north half and the ``lo`` macros in the south half. The lanes sit in the strip between the two
+tile columns, so each half-lane reads two macros on either side of it and no footprint crosses a
+column. The front-end logic fills the strip between the front-end column and column A, and the
+input slice a narrow strip west of the front-end column. Every reserved met4 track outside the
+columns then runs from the south to the north edge, 344 in all, for the chip's buses.
 
 - The macro is 683.1 x 416.54 um (0.2845 mm2), so the 13 macros take 3.70 mm2, not the 2.6 mm2 of
   the first estimate of 0.2 mm2 each. The cells as placed take 0.878 mm2 on run R2, so the block is
@@ -295,12 +300,14 @@ crosses a macro row.
 - Signals route on met1 to met4, and met5 carries power only. Every fourth met4 track outside the
   macros and their halos is kept free for the chip's camera and DRAM buses by routing blockages made
   from the kit's track definition at build time.
-- The clock root sits at the die centre, fed from the south-centre pin. Trunk nets down to the last
-  buffer stage route on met3 and met4 only. Macro clock pins are balanced with the registers. The
+- The clock root sits at the lane strip's west edge at the die's middle height, fed from the
+  ``core_clk`` pin straight south of it. Trunk nets down to the last buffer stage route on met3 and
+  met4 only. Macro clock pins are balanced with the registers. The
   limits are 0.6 ns of skew and 4.5 ns of insertion delay at each corner, over every register and
   macro clock pin.
-- Power: met1 rails, met4 straps between the reserved tracks, met5 straps over the whole die. The
-  supply pins are met5 strap ends on the west and east edges, where the chip grid meets the block.
+- Power: met1 rails, met4 straps between the reserved tracks, met5 straps of 3.2 um over the whole
+  die. The supply pins are met5 strap ends on the west and east edges, where the chip grid meets
+  the block.
   The static drop limit is 3% per rail with 8 mW per macro.
 - Scan flops and cells with four or more inputs get one site of padding on each side, from a list
   built from the kit's Liberty at build time.
