@@ -324,7 +324,7 @@ $(MACRO_TIMING_DIR)/$(1).$(2).txt: $(FLOW_DIR)/final.odb $(MACRO_TIMING_SPEF_DIR
 	@mkdir -p $(MACRO_TIMING_DIR)
 	INPUT_DB=$(FLOW_DIR)/final.odb CORNER_LIB=$(view_lib_$(2)) CORNER_SPEF=$(MACRO_TIMING_SPEF_DIR)/$(2).spef \
 	    SCAN_ENABLE_PATHS=$(if $(filter shift,$(1)),1,0) \
-	    MODE_SDC=constraints/$(1).sdc SRAM_NAME=$(SRAM_NAME) OUTPUT_FIGURES=$$@.part \
+	    MODE_SDC=constraints/$(1).sdc SRAM_NAME=$(SRAM_NAME) OUTPUT_FIGURES=$$@.part OUTPUT_PATHS=$$(@:.txt=.paths) \
 	    $$(call run_layout,scripts/macro_timing.tcl) > $(MACRO_TIMING_DIR)/$(1).$(2).log 2>&1 || \
 	    { tail -n 20 $(MACRO_TIMING_DIR)/$(1).$(2).log; exit 1; }
 	mv $$@.part $$@
@@ -335,6 +335,8 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call macr
 macro-timing: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(MACRO_TIMING_DIR)/$(mode).$(corner).txt))
 	python3 scripts/macro_timing.py --folder $(MACRO_TIMING_DIR) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
 	    --scan-enable-modes shift --pending signoff/pending --output $(MACRO_TIMING_DIR)/macro_timing.rst
+	python3 scripts/worst_paths.py --setup $(MACRO_TIMING_DIR)/func.ss_100C_1v60.paths \
+	    --hold $(MACRO_TIMING_DIR)/func.ff_n40C_1v95.paths --output $(MACRO_TIMING_DIR)/worst_paths.rst
 
 # A figure file with a line cut short, one with a negative slack, one without the scan enable's
 # paths into the clock gates in shift, and a pending row for a class without a miss must each stop

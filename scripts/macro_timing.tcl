@@ -114,3 +114,20 @@ if {$::env(SCAN_ENABLE_PATHS)} {
     }
 }
 close $output
+
+# WORST PATHS
+# The five worst paths of each group, with every cell input listed, so that the wire delay on each
+# path can be told from the cell delay.
+if {[info exists ::env(OUTPUT_PATHS)]} {
+    set groups {macro_read_data macro_inputs gate_enables core_clk}
+    close [open $::env(OUTPUT_PATHS) w]
+    foreach {delay_type check} {max setup min hold} {
+        foreach group $groups {
+            set channel [open $::env(OUTPUT_PATHS) a]
+            puts $channel "PATHS $check $group"
+            close $channel
+            report_checks -path_delay $delay_type -path_group $group -group_path_count 5 \
+                -endpoint_path_count 1 -fields {input_pins} -digits 4 >> $::env(OUTPUT_PATHS)
+        }
+    }
+}
