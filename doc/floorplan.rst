@@ -167,7 +167,10 @@ end
 - Long nets run north to south in the strips on met2 and met4 (three of every four met4 tracks),
   and east to west only in the channels and end strips, on met1 and met3.
 
-The first global route of the column floorplan is in the run record of R6, with its congestion map.
+Global routing of run R6 leaves 274 gcell edges over capacity by one or two tracks, most at the
+merge queue's box in the lane strip and at the west mouths of column B's upper channels, and a few
+at the mouths of front-end channel 3 and of column A's middle channel. Detailed routing clears them
+all (``build/flow/congestion.png`` marks them).
 
 Macro orientations
 ------------------
@@ -275,7 +278,8 @@ drop at the centre, load all at the centre  I R / 4 = 10.7 mV
 
 The derivation gives about 5.3 + 1.2 = 6.5 mV (0.36%) per rail, and at most 10.7 + 1.2 = 11.9 mV
 (0.66%). Run R5, with 1.6 um straps and the macros in rows, measured 11.3 mV (0.63%) on ``VDD``.
-The figures of the column floorplan are in the run record of R6. The limit is 3% per rail.
+Run R6 measures 5.97 mV (0.33%) on ``VDD`` and 5.77 mV (0.32%) on ``VSS`` at 221.0 mW, inside the
+derived range. The limit is 3% per rail.
 
 Reserved tracks
 ---------------

@@ -49,25 +49,29 @@ DEF.
 Supply
 ------
 
-- ``VDD`` and ``VSS`` are met5 straps 1.6 um wide, running east to west over the whole die at a
+- ``VDD`` and ``VSS`` are met5 straps 3.2 um wide, running east to west over the whole die at a
   pitch of 27.2 um for each net (87 on ``VDD``, 88 on ``VSS``). The first ``VSS`` strap is centred
   at y = 35.36 um and the first ``VDD`` strap 13.6 um above it, at y = 48.96 um. The block pins are
-  the strap ends, squares of 1.6 x 1.6 um at x = 0 and at the east die edge, in the LEF as in the
-  GDS.
+  the strap ends, 1.6 um deep and 3.2 um wide, at x = 0 and at the east die edge, in the LEF as in
+  the GDS. Release 1.2's straps and pins were 1.6 um wide, on the same centres.
 - met5 is the top metal, so the chip joins the block by continuing its own met5 straps into those
-  squares, on the same y and at least as wide, from both the west and the east edge. Each strap end
+  pins, on the same y and at least as wide, from both the west and the east edge. Each strap end
   carries about 1 mA at the workload. A strap fed from one edge alone would drop about four times
   as much at its far end, so both edges must be fed.
-- The block's own static drop from its strap ends is 11.3 mV (0.63%) on ``VDD`` and 10.8 mV (0.60%)
-  on ``VSS`` at the workload's 222.5 mW (sign-off, run R5). The derivation in ``doc/floorplan.rst``
-  (section Power grid) gives 0.85%, and 1.6% at most. Of the 3% per rail of the specification, the
-  chip grid's drop to the block's edges may therefore take 2.3%, or 1.4% if the bound is used, since
-  the two drops add.
+- The block's own static drop from its strap ends is 5.97 mV (0.33%) on ``VDD`` and 5.77 mV
+  (0.32%) on ``VSS`` at the workload's 221.0 mW (sign-off, run R6). The derivation in
+  ``doc/floorplan.rst`` (section Power grid) gives 0.36%, and 0.66% at most. Of the 3% per rail of
+  the specification, the chip grid's drop to the block's edges may therefore take 2.6%, or 2.3% if
+  the bound is used, since the two drops add.
+- The grid's current density on run R6 is within the technology LEF's average limits at 90 C on
+  every layer, the via4 cuts into the SRAM rings with the least margin (39% on ``VSS``, ``make
+  grid-current``). A chip that feeds the block at more than the workload's power should keep this
+  margin in mind.
 
 Clocks
 ------
 
-- ``core_clk`` enters at the south edge near the centre. The block's own tree takes it to every
+- ``core_clk`` enters at the south edge, at x = 1,793.8 um. The block's own tree takes it to every
   register and macro clock pin, with at most 4.5 ns of insertion delay and 0.6 ns of skew at each
   corner.
 - The port budgets (3.4 ns on ``pix_*``, 5.1 ns on ``ch_*``) count from the mean arrival of
@@ -77,19 +81,20 @@ Clocks
 - ``ring_clk`` is asynchronous to ``core_clk``. Its ports are budgeted at 16 ns against the mean
   arrival of ``ring_clk`` at the block's ring registers.
 
-The mean arrivals from the clock pin on the views of run R5 (``make view-timing``) are:
+The mean arrivals from the clock pin on the views of run R6 (``make view-timing``) are:
 
 =============  ============  ============  ============
 Clock          ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =============  ============  ============  ============
-``core_clk``   4.078 ns      2.264 ns      1.502 ns
-``ring_clk``   0.640 ns      0.366 ns      0.253 ns
+``core_clk``   3.949 ns      2.194 ns      1.462 ns
+``ring_clk``   1.127 ns      0.631 ns      0.427 ns
 =============  ============  ============  ============
 
-Release 1.2's clock gates sit inside the tree, and the ``core_clk`` arrival is 0.17, 0.07 and
-0.04 ns later than release 1.1's (3.904, 2.190 and 1.459 ns), so the DMA's and the detector's
-clocks must be balanced to the new figures. The ports, their budgets and the models' arcs are
-otherwise as before.
+With the clock root at the lane strip's west edge, the ``core_clk`` arrival is 0.13, 0.07 and
+0.04 ns earlier than release 1.2's (4.078, 2.264 and 1.502 ns). The ring domain's registers stand
+further from the ``ring_clk`` pin than before, and its arrival is 0.49, 0.27 and 0.17 ns later. The
+DMA's, the detector's and the ring's clocks must be balanced to the new figures. The ports, their
+budgets and the models' arcs are otherwise as before.
 
 Timing models
 -------------
@@ -214,7 +219,7 @@ ports, clock, length and flops in shift order from ``scan_in``. ``make scan-shif
 scan netlist from this file, so the description is the one checked.
 
 =======  ==================  ==============  ===========
-Chain    Ports               Clock           Flops (R5)
+Chain    Ports               Clock           Flops (R6)
 =======  ==================  ==============  ===========
 0 to 6   ``scan_in[0:6]``,   ``core_clk``    2,030 or
          ``scan_out[0:6]``                   2,031 each
@@ -229,7 +234,8 @@ Chain    Ports               Clock           Flops (R5)
   rising edge of ``core_clk`` and settle within 16 ns of it, both counted from the mean clock
   arrival at the core registers, as for the ports of chains 0 to 6. The block's ``shift``
   constraints time it into every scan flop and every clock gate's test enable, those of chain 7 on
-  ``ring_clk`` included. On run R5's layout the worst setup slack is 3.49 ns at ss, at a flop of
-  chain 7, so ``ring_clk`` may lead ``core_clk`` at the block's ports by at most that much.
+  ``ring_clk`` included. On run R6 its worst setup slack is 9.04 ns at ss, at a ``core_clk`` flop,
+  and the paths into chain 7 have at least as much, so ``ring_clk`` may lead ``core_clk`` at the
+  block's ports by up to 9 ns.
 - In functional mode ``scan_en`` and ``scan_mode`` must be held at 0.
 - Each chain ends on a flop with a reset, so ``scan_out`` is known after reset in functional mode.

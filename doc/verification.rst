@@ -92,11 +92,14 @@ make target                 checks                                              
 ``power-breakdown``         power by group and unit sums to sign-off's total        a power table cut short, a row
                             within 0.05 mW, every instance assigned                 without its total, a report total
                                                                                     0.1 mW higher
+``grid-current``            every supply segment and via of sign-off's IR currents  one segment raised to 2 A, a current
+                            within the technology LEF's average limits, widths and  table cut short, a missing table, a
+                            cuts taken from the layout                              DEF without one met4 strap
 =========================== ======================================================= ====================================
 
 Each check has a target of the same name with ``-selftest`` appended, and ``checks-selftest`` runs
-them all. ``macro-timing`` and ``power-breakdown`` read sign-off's own outputs, so they and their
-self-tests run after a whole sign-off. A self-test passes only when the check fails on its damaged copy for the damage made,
+them all. ``macro-timing``, ``power-breakdown`` and ``grid-current`` read sign-off's own outputs,
+so they and their self-tests run after a whole sign-off. A self-test passes only when the check fails on its damaged copy for the damage made,
 which it finds in the check's report. ``reset-sim-netlist`` runs the reset simulation on the scan
 netlist as well.
 
