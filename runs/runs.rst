@@ -98,3 +98,13 @@ database.
      - 0 router, 0 deck
      - 879,360 cells, 3,699,000 macros
      - ``r5_signoff.rst``
+   * - R6
+     - bd14b08
+     - GDS, views and whole sign-off from a clean checkout, macro columns of release 1.3
+     - +0.161 (sign-off)
+     - 0.0
+     - +0.095 (ff)
+     - 274 edges at global route
+     - 0 router, 0 deck
+     - 878,874 cells, 3,699,000 macros
+     - ``r6_signoff.rst``
