@@ -292,7 +292,10 @@ final netlist in ``func`` at tt_025C_1v80. Release 1.2 reports 222.45 mW on run 
 the specification are 250 mW and 85 mW, and both are met. ``make power-breakdown`` shares the
 figure out by group and by unit from sign-off's own instance table, activity and netlist; the
 tables under "Power by group" below are its output on R5, written by
-``scripts/power_breakdown.py`` and copied here unchanged.
+``scripts/power_breakdown.py`` and copied here unchanged. Release 1.3 (run R6) reports 220.95 mW,
+74.29 mW of it in the clock network (43.98 mW) and registers (30.31 mW); the merge queue's entries
+stand together there, and the output merge's clock falls from 7.7 to 2.5 mW. Its figures by group
+are in the run record of R6.
 
 Before and after
 ~~~~~~~~~~~~~~~~
@@ -807,6 +810,21 @@ sit on the macros nearest the strap ends that feed the block, those of
 2.49 mA. Only one 0.8 um cut fits where a 1.6 um strap
 crosses a 1.74 um ring side, so a fix has to spread that current over more crossings or give those
 crossings wider straps.
+
+Release 1.3 widens the met5 straps to 3.2 um, so that two cuts fit at each crossing, and moves the
+macros off the core's west edge. On run R6 the check passes on both rails, with 294,938 segments
+and 78,713 vias on VDD and 296,551 and 82,538 on VSS:
+
+====  ========================  ====================================  ============  ========  ===========  ======
+Rail  Worst                     Place (um)                            Current (mA)  Width     Load         Margin
+====  ========================  ====================================  ============  ========  ===========  ======
+VDD   segment on special wires  met5, y 1218.56, x 145.00 to 155.00   2.801         3.200 um  0.875 mA/um  +91.4%
+VDD   segment on macro rings    met4, x 157.89, y 1213.93 to 1218.56  4.235         1.740 um  2.434 mA/um  +64.2%
+VDD   via                       via4 at (157.89 2170.56)              2.624         2 cuts    1.312 mA     +47.3%
+VSS   segment on special wires  met5, y 905.76, x 3255.00 to 3262.78  3.161         3.200 um  0.988 mA/um  +90.3%
+VSS   segment on macro rings    met4, x 154.49, y 737.83 to 742.56    3.799         1.740 um  2.183 mA/um  +67.9%
+VSS   via                       via4 at (3249.05 905.76)              3.048         2 cuts    1.524 mA     +38.8%
+====  ========================  ====================================  ============  ========  ===========  ======
 
 Hand-off views
 --------------
