@@ -53,7 +53,8 @@ equivalence-selftest: $(EQUIVALENCE_DIR)/placed.v $(EQUIVALENCE_DIR)/routed.v
 ci:
 	scripts/ci_steps.sh signoff-function bench-port-idle mutant-tests mutant-kills final check-floorplan \
 	    check-floorplan-selftest signoff-early equivalence equivalence-selftest signoff-layout check-routed check-abstract \
-	    abstract-route check-clock-tree
+	    abstract-route check-clock-tree eco1-signoff-function eco1-test-release eco1-test eco1-directed eco1-stage \
+	    eco1-signoff-layout eco1-check-routed eco1-equivalence eco1-equivalence-release
 
 .PHONY: signoff-function signoff-early signoff-layout equivalence equivalence-selftest ci
 
@@ -67,7 +68,11 @@ signoff-full: final
 signoff:
 	scripts/ci_steps.sh final view-timing signoff-full macro-timing power-breakdown grid-current check-floorplan \
 	    check-routed check-abstract abstract-route check-clock-tree scan-shift reset-sim reset-sim-netlist bench-port-idle \
-	    mutant-tests mutant-kills release-equivalence targets
+	    mutant-tests mutant-kills release-equivalence targets eco1-stage eco1-views eco1-view-timing eco1-signoff-full \
+	    eco1-macro-timing eco1-power-breakdown eco1-grid-current eco1-check-floorplan eco1-check-routed eco1-check-abstract \
+	    eco1-abstract-route eco1-check-clock-tree eco1-scan-shift eco1-reset-sim eco1-reset-sim-netlist eco1-bench-port-idle \
+	    eco1-mutant-tests eco1-test-release eco1-test eco1-test-netlist-release eco1-test-netlist eco1-directed \
+	    eco1-equivalence eco1-equivalence-release eco1-targets
 
 .PHONY: signoff-full signoff
 

@@ -28,9 +28,13 @@ set core [$block getCoreArea]
 
 # UTILIZATION AND ASPECT RATIO
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+# Fill cells are left out, so that a routed database reads as placed.
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    }
     set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set utilization [expr {$used / $core_area}]
@@ -227,7 +231,7 @@ close $channel
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set rows [dict create]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
         continue
     }
     set box [$inst getBBox]

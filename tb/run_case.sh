@@ -33,7 +33,7 @@ cp "$case_dir/$case_name.exp.hex" "$run_dir/tests/cases/$test.exp.hex"
 cp tests/cases/gains.hex "$run_dir/tests/cases/gains.hex"
 
 # BUILD
-mapfile -t design_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+mapfile -t design_files < <(python3 -c 'import json; print("\n".join(json.load(open("'"${DESIGN_JSON:-design.json}"'"))["files"]))')
 bench_files=(tb/models/*.v tb/channel_pyramid_tb.sv)
 verilator --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --top-module channel_pyramid_tb -Mdir "$build" -o channel_pyramid_tb \
