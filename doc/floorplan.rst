@@ -141,8 +141,8 @@ front end, 4      port 0 of ``u_partial1`` (40), port 1 of         85     87    
 tile A, north     port 0 of ``u_bank0_hi`` (72), its west pins     122    176     69%
 end               (10), fill of ``u_bank2_hi`` (40)
 tile A, 1         port 1 of two macros (70)                        70     199     35%
-tile A, 2         port 0 of two macros (144), west pins (20), fill 236     300     79%
-                  of column B's middle macros (72)
+tile A, 2         port 0 of two macros (144), west pins (20),      236     300     79%
+                  fill of column B's middle macros (72)
 tile A, 3         port 1 of two macros (70)                        70     199     35%
 tile A, south     port 0 (72), west pins (10), fill of             122    178     69%
 end               ``u_bank3_lo`` (40)

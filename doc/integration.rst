@@ -14,7 +14,15 @@ file and the commit it was built from:
 
 The files are described in ``doc/physical.rst`` (section Hand-off views). These notes list what the
 chip must provide around the block. Figures name the run that made them. Release 1.3 rests on run
-R6.
+R6, and release 1.4 on run R7.
+
+Release 1.4 is ECO 1 on release 1.3's layout. STATUS now reads 0 during a core reset (the
+interface note, Register ring). No port, pin, pin shape, outline, budget, reserved track or supply
+changes, and every cell of release 1.3 keeps its place. The new gates stand beside the ring-domain registers,
+about 750 um north of the ring pins. The views are written again from the ECO's database and must replace
+release 1.3's as a set: the GDS, the netlist, the SPEF and the timing models differ from release
+1.3's, while the LEF abstract, the reserved-track map, the mode SDCs and the scan description are
+byte for byte the same as release 1.3's.
 
 Pins
 ----
@@ -149,6 +157,9 @@ Register ring
   block's COMMAND or GAIN registers, or the later write is dropped and counted in DROPPED.
 - To change gains, write all 64 entries, then COMMAND bit 0, and do not write gains again until
   STATUS bit 0 has fallen. A gain write after the commit cancels it.
+- Software that polls STATUS during a core reset reads 0 from release 1.4 on. Release 1.3 returns
+  the word from before the reset, with a commit armed and old sticky bits, until the first status
+  handshake after the release.
 
 Reserved met4 tracks
 --------------------

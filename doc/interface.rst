@@ -158,6 +158,12 @@ while the ring side sees the core in reset. A crossing write must start at least
 cycles after the previous one, and is then never dropped for being early. Writes to DROPPED are
 handled in the ring domain and are never dropped. STATUS crosses the other way under its own
 handshake, repeated continuously, so a read returns a value at most 16 ``ring_clk`` cycles old.
+While the ring side sees the core in reset, its copy of STATUS is held at 0.
+
+Release 1.3 misses this rule during a core reset. Its copy of STATUS keeps the last word taken
+before the reset, with the commit-armed and sticky bits and the old frame count, until the first
+status handshake after the release. Release 1.4 corrects it (ECO 1 in the specification's change
+record).
 
 Gains
 -----
@@ -214,10 +220,16 @@ Core reset (``core_rst_n``) alone:
   with a ``pix_sof`` beat.
 - The ring keeps forwarding packets. Crossing writes that complete while the ring side sees the core
   in reset are dropped and counted. A crossing write whose last byte arrived up to 8 ``ring_clk``
-  cycles before the assertion, or up to 2 after it, may be applied once the core leaves reset (to
+  cycles before the assertion, or up to 1 after it, may be applied once the core leaves reset (to
   the reset tables), possibly more than once, which has the same effect as once. Such a write is
-  not counted in DROPPED. Near the release edge, a write whose last byte arrives within three
+  not counted in DROPPED. A write whose last byte arrives later than 1 ``ring_clk`` cycle after the
+  assertion is dropped and counted, because the ring side's core-ready synchronizer has fallen by
+  the edge that decides it. Releases up to 1.3 gave this bound as 2 cycles. Near the release edge, a write whose last byte arrives within three
   ``ring_clk`` plus three ``core_clk`` cycles may be applied or dropped, and DROPPED shows which.
+- A STATUS read returns 0 from at most 4 ``ring_clk`` cycles after the assertion, because the ring
+  side's copy is cleared as soon as its synchronized core-ready flag falls. After the release it
+  returns the core's status from the first status handshake on, about 6 ``ring_clk`` cycles after
+  the ring side sees the core ready. ID and DROPPED are ring-domain registers and read as before.
 
 Ring reset (``ring_rst_n``) alone:
 

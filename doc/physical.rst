@@ -283,6 +283,75 @@ check reported as 14 misplaced cells. The block pins are written on the pin data
 copied to the drawing datatype of the same metal, so that the decks count them as metal and the
 chip's wires can land on them.
 
+ECO 1
+-----
+
+Release 1.4 changes the next state of the 16 ``ring_status`` registers (the specification's change
+record). Release 1.3 has no spare cells, so ECO 1 is an all-layer change: new cells are placed on
+the sites of fill cells, and every cell of release 1.3 keeps its place. Its RTL and scripts stay as
+they are, and make rebuilds its routed database byte for byte (final DEF 5a7aaf6e...) before the
+ECO stage starts on it. ``make eco1-stage`` runs the stage into ``build/eco1/flow/``, one database
+per step, in about 2.5 minutes on 8 threads:
+
+#. ``scripts/eco1_cone.py`` takes the fan-in cone of the registers in ``ECO_REGISTERS`` from the
+   patched copy's synthesized netlist, cut at registers, ports and macro pins. The list comes from
+   the patch, and the equivalence proofs show that it is complete.
+#. ``flow/eco1_cone.tcl`` adds the cone's gates (``eco1_cone_*``), finds each boundary signal as
+   the net of the register, macro pin or port of the same name in the database, connects the
+   cone's outputs to the registers' D pins, and sweeps the gates and nets that this left without
+   a load. It stops if a register or a boundary driver is missing.
+#. ``flow/eco1_place.tcl`` aims each new cell at the weighted mean of its pins and looks for a run
+   of fill sites there with two free sites on each side, so that padding holds without moving a
+   neighbour. Only the fill cells on those sites are taken out. Every other cell is locked while
+   the new cells are legalized, and no start cell may move.
+#. ``flow/eco1_route.tcl`` reroutes the nets whose pins changed with an incremental global route
+   and the detailed router, with the trunk layers, reserved tracks and routing layers of the main
+   flow in force. It stops on any router violation or unrouted net.
+#. ``flow/eco1_antenna.tcl`` and ``flow/eco1_timing.tcl`` repeat the main flow's antenna check on
+   the DEF and its timing, slew, load and fanout check on the extracted design, and repair only
+   what fails. ``flow/eco1_fill.tcl`` fills the gaps with new fill cells (``eco1_filler_*``).
+#. The GDS is merged as in the main flow, and ``scripts/eco1_report.py`` compares the final DEF with
+   release 1.3's.
+
+The cone has 19 gates (16 a22o_1, and2_2, and3_2, nand2_1) against 19 cells in the old one (16
+a22o_1, and2_4, inv_1 and a repair buffer). Its boundary signals are 35 register outputs
+(``held_status``, ``ring_status``, ``status_pending`` and the two synchronizer outputs). The stage's
+report (``build/eco1/flow/reports/eco_changes.rpt``) gives:
+
+=================================== ======================================================
+figure                              ECO 1 (R7)
+=================================== ======================================================
+cells added                         19 gates, 25 fill cells
+cells removed                       19 gates of the old cone, 7 fill cells
+cells resized, cells moved          0, 0
+nets with changed pins              73 (19 new, 19 removed, 35 with new loads)
+nets moved by the router            4 (one of them the ring clock's leaf net ``clknet_leaf_3_ring_clk``)
+router violations                   0
+antenna and timing repair           none needed
+=================================== ======================================================
+
+Shapes changed on met1 to met4 and their vias only, all of them signal wires. Supply nets, pins,
+the outline and met5 are unchanged.
+
+===== ======= =====
+layer removed added
+===== ======= =====
+mcon  106     109
+met1  192     217
+via   155     167
+met2  132     133
+via2  21      20
+met3  32      28
+via3  2       0
+met4  1       0
+===== ======= =====
+
+Thirteen of the new a22o gates stand on the sites of the gates they replace. The cells lie beside the
+``ring_status`` registers (x 2,220 to 2,362 um, y 729 to 786 um), on the 25 MHz clock, so the core clock's paths, the clock tree
+and the chip's bus corridors are untouched. The routed-database, abstract and clock tree checks
+are run again on the ECO's database, since the router may move neighbours. Sign-off's figures for
+the ECO's database are in the run record of R7.
+
 Power
 -----
 

@@ -409,3 +409,30 @@ The RTL is frozen at commit 999205d, and the outline with it: core 3,335.46 x 2,
 die 3,375.70 x 2,424.49 um (8.18 mm2), computed from the measured macro, cell and tap area at 58%
 utilization and set as the flow's ``CORE_OUTLINE``. From here on an RTL change needs a reason from a
 report, a review or a failing test.
+
+Change record
+-------------
+
+Changes after release 1.3 go in as ECOs on the routed database of the release before. The RTL of
+the released design stays as it is, and the change is a patch in ``eco/`` that make applies to a
+copy (``doc/physical.rst``, ECO 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 36 10
+
+   * - change
+     - cause
+     - fix
+     - release
+   * - ECO 1
+     - During a core reset, a STATUS read returns the last word copied before the reset, with the
+       commit-armed and sticky bits and the old frame count, until the first status handshake after
+       the release. The ring side's copy (``ring_status`` in ``config_crossing``) is loaded only at
+       the end of a handshake, a handshake starts only while the synchronized core-ready flag is 1,
+       and the copy is cleared only by the ring reset. The interface note's 16-cycle bound and the
+       core reset's zero status are missed.
+     - The copy is cleared while the synchronized core-ready flag is 0, which is already a
+       ring-domain signal, so no flop and no crossing are added. Patch
+       ``eco/status_reset_rtl.patch``.
+     - 1.4

@@ -32,8 +32,9 @@ lane_refusal        fill writes refusing lane 1 from the start of a frame to a c
 =================== ===================================================================
 
 Not covered: a 2,048 x 2,048 frame (its case files would be about 50 MB; the largest width and the
-largest height are run separately), a gain write in the very cycle of the copy (not controllable
-from the ports), and the scan ports, which only the scan-shift check exercises.
+largest height are run separately) and the scan ports, which only the scan-shift check exercises.
+A gain write and a commit in the very cycle of the copy cannot be set up from the ports by this
+bench, and are covered by the directed tests of ECO 1 below.
 
 Project checks
 --------------
@@ -375,3 +376,130 @@ pipeline. The issue-to-output latency, for example, can grow by only two cycles 
 its limit of 13. A larger change would end the refusal outside the scale 1 row, and the mutation
 check would report that mutant again. The base hold in ``tests/make_cases.py`` then moves all eight
 steps together.
+
+ECO 1
+-----
+
+Release 1.3 returns a stale STATUS word for as long as the core is held in reset. The interface
+note bounds a read's age at 16 ``ring_clk`` cycles and makes the status bits and the frame count 0
+in a core reset. In release 1.3 the ring side's copy of the status is cleared only by the ring
+reset, and it is loaded only by a handshake, which cannot start while the core is in reset. After
+one beat outside a frame and a commit, STATUS reads 0x0021, and it still reads 0x0021 200
+``ring_clk`` cycles into a held core reset. No locked run reads STATUS during a core reset, so the
+locked testbench passes on release 1.3. The fix and its place in the flow are in the
+specification's change record and in ``doc/physical.rst`` (ECO 1).
+
+The tests of ECO 1 are testbenches in patches (``eco/*_test.patch``). ``make eco1-sources`` applies
+them to two copies under ``build/eco1/``: release 1.3's RTL, and the RTL with the fix. Both
+testbenches drive the ports only, and their expected values come from the interface note.
+
+Fault test
+~~~~~~~~~~
+
+``tb/status_reset_tb.sv`` holds four core resets of 256 ``ring_clk`` cycles, the first from the
+idle case above and three with pixels flowing, a read and a write in flight. STATUS is read back to
+back through each reset, and each read must return a core status of the last 16 ``ring_clk``
+cycles, or 0 from 4 cycles after the assertion. The assertion moves by one cycle from round to
+round, so the 4-cycle bound itself is reached. The first packet after each release is sampled at
+the first ring edge after the core's reset synchronizer releases, and reads STATUS, ID or DROPPED
+in turn, then the other two. A crossing write in the held reset must be dropped and counted. Three
+ring resets alone follow, with frames running, a write in its handshake and a read cut off: frames
+and locations keep flowing, and ID, DROPPED and STATUS are read at the third edge after the
+release. Throughout, ``pix_ready`` and ``ch_valid`` are 0 in a core reset and the ring forwards
+every byte two cycles late.
+
+=============================== ================================ =======================
+target                          design                           result
+=============================== ================================ =======================
+``eco1-test-release``           release 1.3 RTL                  fails, as it must
+``eco1-test``                   patched RTL                      passes
+``eco1-test-netlist-release``   release 1.3 routed netlist       fails, as it must
+``eco1-test-netlist``           the ECO's routed netlist         passes
+=============================== ================================ =======================
+
+On release 1.3 the RTL and the routed netlist print the same lines::
+
+    ERROR ring cycle 92 (3693.7 ns), core reset 1: STATUS read 20 ring cycles after core_rst_n fell (held low) gives 0021, expected 0000
+    core reset 1: 62 STATUS reads from 8 to 256 ring cycles after core_rst_n fell fail, the last gives 0021
+
+ID and DROPPED behave as the note says in both releases and in both resets alone. The fault
+reaches STATUS only.
+
+Directed tests
+~~~~~~~~~~~~~~
+
+``tb/directed_tb.sv`` covers three corners that no earlier run reached. ``make eco1-directed`` runs
+each on both copies.
+
+============== ===============================================================================
+run            covers
+============== ===============================================================================
+gain_copy      a GAIN write landing in the core cycle of the frame-start copy: the copy takes the
+               table as before the write, the write lands, the commit stays armed
+commit_copy    a COMMAND commit landing in the cycle of the copy: the copy is made and the new
+               commit arms the next one
+long_stall     ``ch_ready`` low for 3,000 cycles, twice (mid-frame and on a frame's last
+               location), with the input offered; the largest frame has 1,143 locations
+reset_windows  a crossing write whose last byte lands on either side of each window edge that the
+               note gives for a core reset, with DROPPED read after each
+============== ===============================================================================
+
+The copy cycle cannot be set from the ports, so ``gain_copy`` and ``commit_copy`` move the frame
+start until the write or the commit lands in the copy cycle, and use references into the design
+only to find that offset and to print it. The outcome is judged at the ports, by STATUS bits 0 and
+6 and by the channel values of that frame and the next, against a run of the same 64 x 8 frame at
+unity gains, not against the reference model. ``long_stall`` compares every location of the
+``backpressure`` case with the model's expectation, checks that the held output does not change
+and that ``pix_ready`` falls only at the start of fill lines.
+
+``reset_windows`` found the interface note's window after a core reset's assertion one
+``ring_clk`` cycle too long, on both releases. The note allowed a write whose last byte arrived up
+to 2 cycles after the assertion to be applied and not counted. A write whose last byte is sampled
+1.5 cycles after the assertion is dropped and counted instead::
+
+    inside the window after assertion: the write with its last byte 60.0 ns after the assertion gives STATUS 0000 and DROPPED 0001
+
+The ring side decides a write at the edge after its last byte, and its two-flop core-ready
+synchronizer has fallen by then for any byte sampled more than one cycle after the assertion, so
+1 cycle is the bound that the design holds. Software loses nothing, since DROPPED counts the write.
+The note now gives 1 cycle, and the test tries each edge a quarter cycle to either side: at
+0.75 cycles after the assertion the write is applied and not counted, at 1.25 it is dropped and
+counted. Every other window edge behaved as the note says.
+
+Not covered: a write 7.5 cycles before the assertion was never seen applied a second time, so the
+"possibly more than once" case of the note was not reached.
+
+Self-tests
+~~~~~~~~~~
+
+``make eco1-tests-selftest`` runs the testbenches on copies of the patched RTL with one fault each:
+ID changed, DROPPED not cleared by the ring reset, drops in a core reset not counted (in both
+testbenches), the copy blocked by a gain write, the copy blocked by a commit, the output FIFO
+popping while stalled, the input slice always ready and its ready halved. Each copy must fail with
+its own error. The fault test's STATUS check is shown failing by release 1.3 itself.
+``make eco1-stage-selftest`` gives the ECO stage a patched netlist whose cone names a register that
+the database lacks, and one whose changed register is renamed, and the stage must stop on each.
+
+Equivalence
+~~~~~~~~~~~
+
+``make eco1-equivalence`` proves the ECO's routed netlist equal to the patched RTL in two steps, as
+the base flow does through its placed netlist: the patched synthesized netlist against the patched
+RTL, then the ECO's netlist against that netlist with registers paired by name, clock gate copies
+allowed, ``scan_en`` and ``scan_mode`` held at 0 and ``scan_out`` taken off. The second step is one
+to one, so every start state of the ECO's netlist behaves as one of the synthesized netlist, which
+the first step ties to the RTL after reset.
+
+``make eco1-equivalence-release`` proves the ECO's netlist equal to release 1.3's routed netlist
+outside the changed registers' cones. Registers and clock gate copies are paired by name and the
+scan chains are compared. In copies of both netlists the D pin of each of the 16 ``ring_status``
+registers is cut and driven by the same new input, so only their next state is left out; their
+outputs, scan, clock and reset pins are still compared. The script checks that exactly 16 such
+registers exist on each side.
+
+Each proof has a self-test. The first must fail when one gate of the new cone is changed (it ends
+without an answer and names ``ring_status[3]``); the second must fail without its cut (at exactly
+the 16 registers) and with a changed gate outside the cone. Not proved: clock and reset glitches
+and the crossings (``control_rule`` is off, as in the base proof), and scan against the RTL, which
+only the proof against release 1.3 covers.
+
