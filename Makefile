@@ -62,10 +62,12 @@ export LEF_FILES := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 # CONTENT STAMPS
 # A stamp holds the checksum of a stage's inputs and settings, and is rewritten only when that
 # changes. Stages depend on stamps, so they are redone on new content and never on new dates.
+# The new checksum goes to a file of the shell's own, so that makes running side by side in CI never
+# share one.
 define stamp
 @mkdir -p $(@D)
-@{ sha256sum $(1); printf '%s\n' '$(2)'; } | sha256sum > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(@F)"; fi
+@new=$@.new.$$$$; { sha256sum $(1); printf '%s\n' '$(2)'; } | sha256sum > $$new; \
+    if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs changed: $(@F)"; fi
 endef
 
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/timing.tcl $(PLATFORM_DIR)/setRC.tcl \

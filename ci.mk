@@ -50,11 +50,18 @@ equivalence-selftest: $(EQUIVALENCE_DIR)/placed.v $(EQUIVALENCE_DIR)/routed.v
 	grep '^equivalence: difference at ' $(EQUIVALENCE_DIR)/selftest/proof.log
 	@echo "selftest: the routed proof found the changed gate as it should"
 
+# Lanes of CI, run side by side by scripts/ci_lanes.sh. The prelude makes the kit lists and the ECO's
+# source copies once, so that no two lanes build them at the same time.
+CI_PRELUDE := lists eco1-sources
+CI_FUNCTION := signoff-function bench-port-idle mutant-tests mutant-kills eco1-signoff-function eco1-test-release \
+    eco1-test eco1-directed
+CI_FLOW := final check-floorplan check-floorplan-selftest
+CI_RELEASE := signoff-early equivalence equivalence-selftest signoff-layout check-routed check-abstract abstract-route \
+    check-clock-tree
+CI_ECO := eco1-stage eco1-signoff-layout eco1-check-routed eco1-equivalence eco1-equivalence-release
+
 ci:
-	scripts/ci_steps.sh signoff-function bench-port-idle mutant-tests mutant-kills final check-floorplan \
-	    check-floorplan-selftest signoff-early equivalence equivalence-selftest signoff-layout check-routed check-abstract \
-	    abstract-route check-clock-tree eco1-signoff-function eco1-test-release eco1-test eco1-directed eco1-stage \
-	    eco1-signoff-layout eco1-check-routed eco1-equivalence eco1-equivalence-release
+	scripts/ci_lanes.sh "$(CI_PRELUDE)" "$(CI_FUNCTION)" "$(CI_FLOW)" "$(CI_RELEASE)" "$(CI_ECO)"
 
 .PHONY: signoff-function signoff-early signoff-layout equivalence equivalence-selftest ci
 
