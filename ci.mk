@@ -51,13 +51,14 @@ equivalence-selftest: $(EQUIVALENCE_DIR)/placed.v $(EQUIVALENCE_DIR)/routed.v
 	@echo "selftest: the routed proof found the changed gate as it should"
 
 # Lanes of CI, run side by side by scripts/ci_lanes.sh. The prelude makes the kit lists and the ECO's
-# source copies once, so that no two lanes build them at the same time.
+# source copies once, so that no two lanes build them at the same time. Sign-off's layout and timing
+# checks run on the ECO's database, the last of the flow; release 1.3's database, which the flow
+# rebuilds from the unchanged scripts, has them in the whole sign-off of make signoff.
 CI_PRELUDE := lists eco1-sources
 CI_FUNCTION := signoff-function bench-port-idle mutant-tests mutant-kills eco1-signoff-function eco1-test-release \
     eco1-test eco1-directed
 CI_FLOW := final check-floorplan check-floorplan-selftest
-CI_RELEASE := signoff-early equivalence equivalence-selftest signoff-layout check-routed check-abstract abstract-route \
-    check-clock-tree
+CI_RELEASE := signoff-early equivalence equivalence-selftest check-routed check-abstract abstract-route check-clock-tree
 CI_ECO := eco1-stage eco1-signoff-layout eco1-check-routed eco1-equivalence eco1-equivalence-release
 
 ci:

@@ -79,9 +79,12 @@ eco1-signoff-full: $(ECO_DATABASE) eco1-views
 eco1-signoff-function: eco1-sources
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/eco1_function
 
+# In CI this runs after the function lane has ended, so it takes eight jobs.
+ECO_LAYOUT_JOBS ?= 8
+
 eco1-signoff-layout: $(ECO_DATABASE)
 	signoff run $(ECO_SIGNOFF_CONFIG) \
 	    --only placement,macros,grid,routing,antenna,slack,clocks,electrical,sdc,constrained,exceptions,frozen \
-	    -j $(SIGNOFF_JOBS) --out build/signoff/eco1_layout
+	    -j $(ECO_LAYOUT_JOBS) --out build/signoff/eco1_layout
 
 .PHONY: eco1-signoff-function eco1-signoff-layout
