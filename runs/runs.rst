@@ -108,3 +108,14 @@ database.
      - 0 router, 0 deck
      - 878,874 cells, 3,699,000 macros
      - ``r6_signoff.rst``
+   * - R7
+     - 5fda226
+     - release 1.3 rebuilt, ECO 1 on its routed database, views and both whole sign-offs from a clean
+       checkout
+     - +0.161 (sign-off)
+     - 0.0
+     - +0.095 (ff)
+     - no new global route (incremental)
+     - 0 router, 0 deck
+     - 878,877 cells, 3,699,000 macros
+     - ``r7_eco1.rst``

@@ -8,20 +8,22 @@ It is one flat block in sky130hd at 106 MHz with 13 SRAM macros.
 
 ![Layout](doc/layout.png)
 
-The picture shows the layout of release 1.3 (run R6) without its filler cells, drawn by
-`make picture`: the line and partial-sum macros in the column at the west, the tile-store banks in
+The picture shows the layout of release 1.4 (run R7, the ECO's database) without its filler cells,
+drawn by `make picture`; it looks the same as release 1.3's, since ECO 1 adds 19 gates in the ring
+domain. It shows the line and partial-sum macros in the column at the west, the tile-store banks in
 two columns, the lanes in the strip between them and the front end in the strip west of the first
 tile column. Every reserved met4 track between and beside the columns runs the full height for the
 chip's buses.
 
 ## Targets and results
 
-Figures are sign-off's on run R6 (`make signoff` from a clean checkout of commit bd14b08)
-unless the row names the project's own check. Run records are in [runs/](runs/runs.rst).
+Figures are sign-off's on run R7 (`make signoff` from a clean checkout of commit 5fda226) with the
+ECO configuration on the ECO's database, unless the row names the project's own check, which ran on
+the same database. Run records are in [runs/](runs/runs.rst).
 
 | target | limit | measured | check |
 |---|---|---|---|
-| core clock | 106 MHz (9.433 ns) at ss_100C_1v60, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.161 ns (func), +5.406 ns (shift); macro read data +1.720 ns with the macro derated 2.70 late; clock gate enables +0.631 ns | sign-off `slack`, own `make macro-timing` |
+| core clock | 106 MHz (9.433 ns) at ss_100C_1v60, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.161 ns (func), +5.401 ns (shift); macro read data +1.720 ns with the macro derated 2.70 late; clock gate enables +0.631 ns | sign-off `slack`, own `make macro-timing` |
 | hold | ff_n40C_1v95, 50 ps uncertainty | +0.095 ns; macro inputs +0.124 ns with the macro derated 0.65 early | sign-off `slack` |
 | power | at most 250 mW on the workload, 8 mW per macro included | 220.95 mW (222.45 on R5); the SRAM share is an estimate | sign-off `power`, `goals`, own `make power-breakdown` |
 | clock network and registers | at most 85 mW on the workload | 74.29 mW (43.98 clock network, 30.31 registers; 76.39 on R5) | sign-off `goals` |
@@ -31,7 +33,7 @@ unless the row names the project's own check. Run records are in [runs/](runs/ru
 | clock insertion delay | 4.5 ns | 4.42 ns at ss, 2.44 at tt, 1.62 at ff | own `make check-clock-tree` |
 | clock skew | 0.6 ns over registers and macro clock pins, gates in the tree | 0.499 ns at ss, 0.244 at tt, 0.160 at ff | own `make check-clock-tree` |
 | outline | 1.4:1 at 58%, die at most 8,184,400 um2 (frozen) | core 3,335.46 x 2,382.72 um, die 3,375.70 x 2,424.49 um (8,184,351 um2), 58.4% | sign-off `placement`, `goals`, own `make check-floorplan` |
-| size | about 93,000 instances, 13 macros (estimate) | 72,388 cells as placed, 58,863 synthesized, 13 macros (by unit in doc/specification.rst, Size) | sign-off `size`, `placement`, `make unit-cells` |
+| size | about 93,000 instances, 13 macros (estimate) | 72,388 cells as placed, 58,690 in the patched copy's synthesis (58,863 in release 1.3's), 13 macros (by unit in doc/specification.rst, Size) | sign-off `size`, `placement`, `make unit-cells` |
 | layers | signals met1 to met4, met5 for power | met5 signal wire 0 um | sign-off `routing` |
 | reserved met4 tracks | no block shape on every fourth track; at least 300 running the full height | 0 shapes on 3,405 stretches, 344 of them full height in four corridors; abstract open in a 0.9 um slot on each; a 256-net chip bus routed across the abstract in R0, MX, MY and R180 with 0 violations | own `make check-routed`, `make check-abstract`, `make abstract-route` |
 | clock trunks | met3 and met4 only, also below the clock gates | 0 segments below met3 on 2,867 trunk nets | own `make check-routed` |
@@ -45,23 +47,41 @@ unless the row names the project's own check. Run records are in [runs/](runs/ru
 | latency | 13 cycles issue to `ch_valid` | assertion held in every bench run | RTL assertion in `output_merge` |
 | output rate | 98% from first to last output of a frame | 100% | bench workload, sign-off `goals` |
 | input rate | 99% over the first 8 lines | 100% | bench workload, sign-off `goals` |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26/30 and 14/20 | 10 runs pass; 99.8% / 98.8%; 28/30 and 18/20; case `port_idle` passes with three seeds; four unit benches kill mutant 4 and survivors 98 and 106 | sign-off `bench`, `coverage`, `mutants`, own `make bench-port-idle`, `make mutant-kills` |
-| equivalence | netlists equal to the RTL | final = synthesized (sign-off `equiv`); placed = RTL and routed = placed (own, in CI); gated RTL = release 1.1's RTL with gates read as load enables | sign-off `equiv`, `make equivalence`, `make release-equivalence` |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26/30 and 14/20 | 10 runs pass on the patched RTL; 99.8% / 98.8%; 27/30 and 18/20 on both RTLs (28/30 on R6, where mutant 4 was set aside); case `port_idle` passes with three seeds; four unit benches kill survivors 4, 98 and 106 | sign-off `bench`, `coverage`, `mutants`, own `make bench-port-idle`, `make mutant-kills` |
+| equivalence | netlists equal to the RTL | ECO netlist = patched synthesis (sign-off `equiv`, own) and patched synthesis = patched RTL (own, in CI); ECO netlist = release 1.3's routed netlist outside the 16 changed registers' next state (own, in CI); release 1.3: placed = RTL and routed = placed; gated RTL = release 1.1's RTL with gates read as load enables | sign-off `equiv`, `make eco1-equivalence`, `make eco1-equivalence-release`, `make equivalence`, `make release-equivalence` |
+| ECO 1 | the frozen layout kept; STATUS 0 in a core reset | pins, pin order, outline, placement and clock tree unchanged; 19 cells added and 19 removed (the old cone, listed), 0 resized, 0 moved, 73 nets rerouted, against bounds set from the patch; the fault test fails on release 1.3's RTL and routed netlist and passes on the patched RTL and the ECO's netlist; 4 directed tests pass on both copies | sign-off `frozen`, `goals`, own `make eco1-test*`, `make eco1-directed` |
 | scan | full scan, 8 chains split by clock domain, every gate with `scan_en` as test enable | 14,310 flops on 8 chains; every chain shifts its length | own `make check-floorplan`, `make scan-shift` |
-| reset | no control output unknown after reset | RTL and scan netlist pass | own `make reset-sim`, `make reset-sim-netlist` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, reserved-track map | all built by `make views`; models of both modes within 9 ps of the routed block | `make views`, `make view-timing` |
+| reset | no control output unknown after reset | patched RTL and the ECO's scan netlist pass | own `make reset-sim`, `make reset-sim-netlist` (`eco1-` on the ECO) |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, reserved-track map | all built by `make eco1-views` from the ECO's database; models of both modes within 9 ps of the routed block | `make eco1-views`, `make eco1-view-timing` |
 
 ## Status
 
-Release 1.3 rests on commit bd14b08. Run R6, one `make signoff` from a clean checkout of that
-commit into an empty build folder, ended in SIGNOFF PASS with all 30 applicable checks passed in
-both modes and at the three corners, the goals of 250 mW and 85 mW among them, and all 19
-steps of that run passed, the project's own checks among them
-([runs/r6_signoff.rst](runs/r6_signoff.rst)). Nothing is listed in signoff/pending. `scan_en` is
-held at 0 in func and timed in shift with its 16 ns budget into every scan flop and clock gate
-(doc/integration.rst, Scan chains); release 1.2 held it to half a core period in func, which no
-mode asks for, and listed that as a miss. Releases 1.0, 1.1 and 1.2 stay reproducible from their
-own commits.
+Release 1.4 rests on commit 5fda226. It is ECO 1 on release 1.3's routed database: release 1.3
+returns a stale STATUS word for as long as the core is held in reset, against the interface note's
+16-cycle bound and zero status in a core reset (doc/specification.rst, Change record). The RTL and
+the flow scripts of release 1.3 are unchanged, so make rebuilds its database byte for byte (final
+DEF 5a7aaf6e...), and the fix is a patch in `eco/` that a scripted ECO stage takes into that
+database (doc/physical.rst, ECO 1).
+
+Run R7, one `make signoff` from a clean checkout of commit 5fda226 into an empty build folder,
+ended in SIGNOFF PASS under both configurations, with all 44 steps of that run passed in 2 h 35 min
+([runs/r7_eco1.rst](runs/r7_eco1.rst)):
+
+| configuration | database | result |
+|---|---|---|
+| `signoff/channel_pyramid.toml` | release 1.3's, rebuilt by `make final` (`build/flow/final.def`) | SIGNOFF PASS, 29 checks passed, the figures of R6 |
+| `signoff/channel_pyramid_eco1.toml` | the ECO's (`build/eco1/flow/final.def`), with a `[frozen]` table against release 1.3's | SIGNOFF PASS, 30 checks passed (`frozen` among them) |
+
+Every own check of the project also ran on the ECO's database and passed. The clean checkout had no
+locked files beside it, so sign-off's `lock` was not applicable in R7; run beside them on a
+checkout of the same files, it passes for both configurations, and rtl/ and the locked testbench
+are unchanged. Nothing is listed in signoff/pending. The commits after 5fda226 change documents, the
+lanes of CI and the name of the stamps' temporary file only.
+
+The directed tests of ECO 1 found the interface note's window after a core reset's assertion one `ring_clk` cycle too long on both releases (a write 1.5 cycles after the
+assertion is dropped and counted, where the note allowed up to 2 cycles); the design drops and
+counts such a write correctly, and the note now gives 1 cycle (doc/verification.rst, ECO 1).
+Releases 1.0 to 1.3 stay reproducible from their own commits.
 
 | version | commit | sign-off run | what changed |
 |---|---|---|---|
@@ -69,6 +89,7 @@ own commits.
 | 1.1 | 3ab89ae | R4, SIGNOFF PASS | macro derated like the kit's cells (2.70 late, 0.65 early); supply pins only at the met5 strap ends, so sign-off measures the drop from the edges (0.72%); trial route of a chip bus through the abstract; power by group and unit; a new layout from the same RTL and floorplan |
 | 1.2 | a1a5c32 | R5, SIGNOFF PASS | clock gating for power: 61 gates (26 SRAM ports, register groups of the gain table, merge FIFO, tile store, scheduler and front end), lanes and gain table raised to the region level of the tree; 222.45 mW from 295.34; proof against release 1.1's RTL; new case `port_idle` and four unit benches; `scan_en` into the gates listed as a miss |
 | 1.3 | bd14b08 | R6, SIGNOFF PASS | macros in three columns, so that 344 reserved met4 tracks run the full height (44 on R5) and a 256-net chip bus crosses the abstract; merge queue entries placed in bands, each gate without copies; met5 straps of 3.2 um and a grid current density check; `scan_en` timed in shift; pins at release 1.2's places but `core_clk`; same RTL |
+| 1.4 | 5fda226 | R7, SIGNOFF PASS under both configurations | ECO 1: STATUS reads 0 while the core is held in reset; 19 gates replace the 19 cells of the old cone of the 16 `ring_status` registers, on release 1.3's routed database with every other cell in place; same pins, outline, placement and clock tree; views rebuilt from the ECO's database |
 
 Estimates and limits of what was checked:
 
@@ -93,9 +114,22 @@ Estimates and limits of what was checked:
   global router without capacity limits to keep the bus in the slots.
 - `make grid-current` holds sign-off's IR currents against the average limits only, not the RMS
   ones, and the currents through the macro rings rest on sign-off's model of the macros.
+- The ECO's netlist is proved equal to the patched RTL through the patched synthesized netlist,
+  with `scan_en` and `scan_mode` at 0; its scan logic is proved only against release 1.3's routed
+  netlist. Clock and reset glitches and the crossings are left out of both proofs, as in the base
+  proof.
+- In R7 sign-off's mutant check left mutant 4 a survivor on both RTLs (27 of 30), where R6 had set
+  it aside by its rule for a RAM's idle pins (28 of 30). It lies in `sram_512x32.sv`, which the
+  patch does not touch, and `make mutant-kills` catches it.
+- The ECO stage needed neither antenna nor timing repair. Its antenna repair was tried only on a
+  made-up pin list, and its timing repair, forced once on a scratch copy with a tighter slew margin,
+  ended over the margin, so the stage stopped with an error as it should.
+- The gain-copy tests judge the outputs against a unity-gain run of the same frame, not against the
+  reference model, and no write before a core reset was seen applied twice, so the note's "possibly
+  more than once" case was not reached.
 
-CI (`make ci`) runs the flow at full size to the GDS and the views on every landing; its figures
-are the ones above, since the flow repeats exactly.
+CI (`make ci`) runs the flow at full size to the GDS and the views on every landing, then the ECO
+stage on the routed database; its figures are the ones above, since the flow repeats exactly.
 
 ## Building and testing
 
@@ -103,19 +137,26 @@ The test command, which CI runs from a clean checkout through `.ci/run`, is
 
     make ci
 
-It runs the function checks of sign-off (design, bench, coverage and mutants), the case
-`port_idle` and the unit benches with their mutants, the flow at full
-size through the GDS and the hand-off views, sign-off's layout and timing checks on the routed
-design, the routed-database, abstract and clock-tree checks, the floorplan and scan check and its
-self-test, the trial route of a chip bus through the abstract, the early sign-off on the placed
-design, and the equivalence proofs from the RTL to the routed netlist with their self-test, and
-ends with a count of passed and failed steps.
+It runs in lanes side by side. Beside the flow at full size through the GDS, one lane runs the
+function checks of sign-off (design, bench, coverage and mutants) on release 1.3's RTL and the
+bench on the patched RTL, the case `port_idle`,
+the unit benches with their mutants, the fault test of ECO 1 on both copies of the RTL and the
+directed tests. After the flow, one lane runs the floorplan and scan check with its self-test, the
+early sign-off on the placed design, the equivalence proofs from the RTL to release 1.3's routed
+netlist with their self-test, and the routed-database, abstract and clock-tree checks and the trial
+route of a chip bus. Beside it the ECO lane applies ECO 1, runs sign-off's layout, timing and frozen
+checks and the routed-database check on the ECO's database, and proves the ECO's netlist against
+the patched RTL and against release 1.3's. It ends with a count of passed and failed steps over all
+lanes.
 
 `make signoff` rebuilds the block from the RTL to the GDS and the hand-off views, tables the
 models against the routed block, runs the whole sign-off, then the slack by path class
 (`make macro-timing`), the power breakdown (`make power-breakdown`) and the grid current density
 (`make grid-current`) on sign-off's own outputs, and the project's own checks, the proof against
-release 1.1's RTL among them. It runs outside CI.
+release 1.1's RTL among them. It then applies ECO 1 (`make eco1-stage`), writes the views from the
+ECO's database, runs the whole sign-off with `signoff/channel_pyramid_eco1.toml`, and repeats the
+project's own checks on the ECO's database, with the fault and directed tests and the ECO's proofs.
+It runs outside CI and took 2 h 35 min in R7.
 
 Other targets: `make place`, `make route`, `make final` (GDS and views), `make views`,
 `make view-timing`, `make unit-cells`, `make check-floorplan`, `make check-routed`,
@@ -123,13 +164,18 @@ Other targets: `make place`, `make route`, `make final` (GDS and views), `make v
 `make grid-current`,
 `make check-clock-tree`, `make scan-shift`, `make reset-sim`,
 `make reset-sim-netlist`, `make equivalence`, `make release-equivalence`, `make bench-port-idle`,
-`make mutant-tests`, `make mutant-kills`, `make targets` and `make checks-selftest`. `build/`
+`make mutant-tests`, `make mutant-kills`, `make targets` and `make checks-selftest`. The ECO has
+`make eco1-sources` (both patched copies), `make eco1-synth`, `make eco1-stage`, `make eco1-views`,
+`make eco1-test`, `make eco1-test-release`, `make eco1-test-netlist`, `make eco1-test-netlist-release`,
+`make eco1-directed`, `make eco1-equivalence`, `make eco1-equivalence-release`, and `eco1-` before
+each own check to run it on the ECO's database. `build/`
 may be a link to a cache folder; every stage reruns when the content of its inputs changes.
 
 ## Hand-off
 
-`make views` writes the files that chip integration takes into `build/views/`, described in
-doc/physical.rst (Hand-off views) and doc/integration.rst:
+The hand-off of release 1.4 is the ECO's: `make eco1-views` writes the files that chip integration
+takes into `build/eco1/views/`, from the ECO's database, as `make views` writes release 1.3's into
+`build/views/`. They are described in doc/physical.rst (Hand-off views) and doc/integration.rst:
 
 | file | contents |
 |---|---|
