@@ -418,7 +418,4 @@ include checks.mk
 include checks_stall.mk
 include checks_release.mk
 include checks_mutants.mk
-include eco.mk
-include eco_stage.mk
-include eco_tests.mk
-include eco_equivalence.mk
+include checks_status.mk

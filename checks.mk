@@ -218,8 +218,8 @@ check-abstract-selftest:
 
 checks-selftest: check-routed-selftest check-clock-tree-selftest scan-shift-selftest reset-sim-selftest targets-selftest \
     equivalence-selftest check-abstract-selftest abstract-route-selftest macro-timing-selftest power-breakdown-selftest \
-    release-equivalence-selftest bench-port-idle-selftest grid-current-selftest eco1-stage-selftest eco1-tests-selftest \
-    eco1-equivalence-selftest eco1-equivalence-release-selftest
+    release-equivalence-selftest bench-port-idle-selftest grid-current-selftest status-tests-selftest \
+    release13-equivalence-selftest
 
 # POWER BREAKDOWN
 # The instance table, activity and report are those of sign-off's power check. The netlist is the one

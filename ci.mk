@@ -50,19 +50,18 @@ equivalence-selftest: $(EQUIVALENCE_DIR)/placed.v $(EQUIVALENCE_DIR)/routed.v
 	grep '^equivalence: difference at ' $(EQUIVALENCE_DIR)/selftest/proof.log
 	@echo "selftest: the routed proof found the changed gate as it should"
 
-# Lanes of CI, run side by side by scripts/ci_lanes.sh. The prelude makes the kit lists and the ECO's
-# source copies once, so that no two lanes build them at the same time. Sign-off's layout and timing
-# checks run on the ECO's database, the last of the flow; release 1.3's database, which the flow
-# rebuilds from the unchanged scripts, has them in the whole sign-off of make signoff.
-CI_PRELUDE := lists eco1-sources
-CI_FUNCTION := signoff-function bench-port-idle mutant-tests mutant-kills eco1-signoff-function eco1-test-release \
-    eco1-test eco1-directed
+# Lanes of CI, run side by side by scripts/ci_lanes.sh. The prelude makes the kit lists once, so that
+# no two lanes build them at the same time. The function lane runs beside the flow, and the checks of
+# the routed database follow the flow.
+CI_PRELUDE := lists
+CI_FUNCTION := signoff-function bench-port-idle mutant-tests mutant-kills status-reset-test directed-tests \
+    status-reset-release13 status-tests-selftest
 CI_FLOW := final check-floorplan check-floorplan-selftest
-CI_RELEASE := signoff-early equivalence equivalence-selftest check-routed check-abstract abstract-route check-clock-tree
-CI_ECO := eco1-stage eco1-signoff-layout eco1-check-routed eco1-equivalence eco1-equivalence-release
+CI_ROUTED := signoff-early equivalence equivalence-selftest check-routed check-abstract abstract-route \
+    check-clock-tree signoff-layout
 
 ci:
-	scripts/ci_lanes.sh "$(CI_PRELUDE)" "$(CI_FUNCTION)" "$(CI_FLOW)" "$(CI_RELEASE)" "$(CI_ECO)"
+	scripts/ci_lanes.sh "$(CI_PRELUDE)" "$(CI_FUNCTION)" "$(CI_FLOW)" "$(CI_ROUTED)"
 
 .PHONY: signoff-function signoff-early signoff-layout equivalence equivalence-selftest ci
 
@@ -73,14 +72,14 @@ SIGNOFF_ALL_JOBS ?= 8
 signoff-full: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_ALL_JOBS)
 
+SIGNOFF_FLOW := final view-timing signoff-full macro-timing power-breakdown grid-current
+SIGNOFF_LAYOUT := check-floorplan check-routed check-abstract abstract-route check-clock-tree scan-shift
+SIGNOFF_FUNCTION := reset-sim reset-sim-netlist bench-port-idle mutant-tests mutant-kills status-reset-test-netlist \
+    directed-tests-netlist
+SIGNOFF_EQUIVALENCE := release-equivalence release13-equivalence release13-equivalence-selftest
+
 signoff:
-	scripts/ci_steps.sh final view-timing signoff-full macro-timing power-breakdown grid-current check-floorplan \
-	    check-routed check-abstract abstract-route check-clock-tree scan-shift reset-sim reset-sim-netlist bench-port-idle \
-	    mutant-tests mutant-kills release-equivalence targets eco1-stage eco1-views eco1-view-timing eco1-signoff-full \
-	    eco1-macro-timing eco1-power-breakdown eco1-grid-current eco1-check-floorplan eco1-check-routed eco1-check-abstract \
-	    eco1-abstract-route eco1-check-clock-tree eco1-scan-shift eco1-reset-sim eco1-reset-sim-netlist eco1-bench-port-idle \
-	    eco1-mutant-tests eco1-test-release eco1-test eco1-test-netlist-release eco1-test-netlist eco1-directed \
-	    eco1-equivalence eco1-equivalence-release eco1-targets
+	scripts/ci_steps.sh $(SIGNOFF_FLOW) $(SIGNOFF_LAYOUT) $(SIGNOFF_FUNCTION) $(SIGNOFF_EQUIVALENCE) targets
 
 .PHONY: signoff-full signoff
 

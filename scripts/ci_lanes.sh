@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
 # Runs the CI steps in lanes side by side, each lane in order through ci_steps.sh, and ends with the
 # count over all lanes.
-# Usage: scripts/ci_lanes.sh PRELUDE FUNCTION FLOW RELEASE ECO (each a list of make targets)
+# Usage: scripts/ci_lanes.sh PRELUDE FUNCTION FLOW ROUTED (each a list of make targets)
 # The prelude runs first and alone. The function lane then runs beside the flow lane, and once the
-# flow lane has ended, the release and ECO lanes run beside each other.
+# flow lane has ended, the routed lane runs on its database beside what is left of the function lane.
 set -uo pipefail
 mkdir -p build/ci
-names=(prelude function flow release eco)
+names=(prelude function flow routed)
 
 run_lane() {
     scripts/ci_steps.sh $2 > "build/ci/lane_$1.txt" 2>&1
@@ -16,11 +16,8 @@ run_lane prelude "$1"
 run_lane function "$2" &
 function_lane=$!
 run_lane flow "$3"
-run_lane release "$4" &
-release_lane=$!
-run_lane eco "$5" &
-eco_lane=$!
-wait $function_lane $release_lane $eco_lane
+run_lane routed "$4"
+wait $function_lane
 
 # REPORT
 # A lane whose summary line is missing counts as a failed step.
