@@ -70,10 +70,10 @@ define stamp
     if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs changed: $(@F)"; fi
 endef
 
-FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/timing.tcl $(PLATFORM_DIR)/setRC.tcl \
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/timing.tcl flow/spare_list.tcl $(PLATFORM_DIR)/setRC.tcl \
     $(LIB_SLOW) $(SRAM_LIB) $(LISTS) tools/tools.mk
 
-.PHONY: FORCE lists synth floorplan scan_swap global_place scan_stitch detail_place place \
+.PHONY: FORCE lists synth floorplan scan_swap global_place scan_stitch spare_cells detail_place place \
     cts global_route detail_route antenna eco fill route final views check-floorplan \
     check-floorplan-selftest clean
 FORCE:
@@ -148,7 +148,8 @@ endef
 $(eval $(call layout_stage,scan_swap,3_scan_swap,2_floorplan,floorplan,))
 $(eval $(call layout_stage,global_place,4_global_place,3_scan_swap,scan_swap,flow/padding.tcl))
 $(eval $(call layout_stage,scan_stitch,5_scan_stitch,4_global_place,global_place,))
-$(eval $(call layout_stage,detail_place,6_detail_place,5_scan_stitch,scan_stitch,flow/padding.tcl))
+$(eval $(call layout_stage,spare_cells,5_1_spare_cells,5_scan_stitch,scan_stitch,flow/padding.tcl flow/spare_list.tcl))
+$(eval $(call layout_stage,detail_place,6_detail_place,5_1_spare_cells,spare_cells,flow/padding.tcl flow/spare_list.tcl))
 
 # Stages from the clock tree on time the slow and fast corners together.
 CORNER_COMMON := flow/load_corners.tcl flow/report_timing.tcl flow/clock_nets.tcl $(TRUNK_LAYER_HOOK) \

@@ -39,3 +39,5 @@ if {[llength $pins]} {
 
 write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)
+
+write_stage_spare_list

@@ -817,7 +817,7 @@ hold_trunk_layers
 
 # SCAN ENABLE TREE
 # The scan stitch built a buffer tree on scan_en. Repair must have kept it: the port drives only
-# buffers, and every scan flop and clock gate is reached through them.
+# buffers, and every chained scan flop and clock gate is reached through them.
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
 set enable_loads 0
 set enable_ends 0
@@ -848,15 +848,32 @@ while {[llength $pending]} {
 }
 set enable_pins 0
 set missed {}
+set spare_flops 0
+set loose_spares {}
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCE] ne "NULL"} {
-        incr enable_pins
-        if {![dict exists $reached [$inst getName]]} {
-            lappend missed "[$inst getName] ([[[$inst findITerm SCE] getNet] getName])"
+    if {[$inst findITerm SCE] eq "NULL"} {
+        continue
+    }
+    set group [spare_group $inst]
+    if {$group ne ""} {
+        # A spare flop is on no chain, and its scan enable stays on its group's tie net.
+        incr spare_flops
+        set net [[$inst findITerm SCE] getNet]
+        if {$net eq "NULL" || [$net getName] ne "${group}_low"} {
+            lappend loose_spares [$inst getName]
         }
+        continue
+    }
+    incr enable_pins
+    if {![dict exists $reached [$inst getName]]} {
+        lappend missed "[$inst getName] ([[[$inst findITerm SCE] getNet] getName])"
     }
 }
 puts "scan enable: port drives $enable_loads loads, tree reaches $enable_ends of $enable_pins enable pins"
+puts "scan enable: $spare_flops spare flops, [llength $loose_spares] of them off their group's tie net"
+if {[llength $loose_spares]} {
+    error "spare flops without a tied scan enable: [lrange $loose_spares 0 5]"
+}
 if {[llength $missed]} {
     puts "scan enable: not reached [lrange $missed 0 5]"
 }
@@ -879,3 +896,5 @@ source flow/report_timing.tcl
 report_stage cts
 
 write_db $::env(OUTPUT_DB)
+
+write_stage_spare_list

@@ -11,6 +11,11 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Spares keep their legal places from here on, so later legalizations move other cells round them.
+foreach inst [spare_insts $block] {
+    $inst setPlacementStatus FIRM
+}
+
 # TIMING AT THE SLOW CORNER
 estimate_parasitics -placement
 set report $::env(REPORT_DIR)/placed_timing.rpt
@@ -24,3 +29,5 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
 
 write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)
+
+write_stage_spare_list

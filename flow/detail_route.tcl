@@ -21,3 +21,5 @@ report_stage detail_route_estimated
 source flow/extract.tcl
 report_stage detail_route
 report_wire_length -summary -detailed_route > $::env(REPORT_DIR)/detail_route_wire.rpt
+
+write_stage_spare_list

@@ -96,3 +96,5 @@ check_antennas -report_file $::env(REPORT_DIR)/antenna_eco.rpt
 
 report_stage eco
 report_wire_length -summary -detailed_route > $::env(REPORT_DIR)/eco_wire.rpt
+
+write_stage_spare_list

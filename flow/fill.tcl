@@ -8,3 +8,5 @@ check_placement -verbose
 
 write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)
+
+write_stage_spare_list

@@ -36,3 +36,5 @@ report_wire_length -summary -global_route > $::env(REPORT_DIR)/global_route_wire
 
 write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)
+
+write_stage_spare_list

@@ -11,3 +11,4 @@ source flow/timing.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+source flow/spare_list.tcl

@@ -27,9 +27,10 @@ foreach {clock chains} $scan_domains {
         dict set domain_of $inst $clock
     }
 }
+# Spare flops, unclocked and on no chain, are not counted.
 set unclocked {}
 foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst] && ![dict exists $domain_of $inst]} {
+    if {[is_scan_flop $inst] && ![dict exists $domain_of $inst] && [spare_group $inst] eq ""} {
         lappend unclocked [$inst getName]
     }
 }

@@ -97,6 +97,44 @@ set gate_enable_buffer sky130_fd_sc_hd__buf_16
 set gate_enable_repeater_span 800.0       ;# um between repeaters of the test enable chains
 set gate_enable_raised_fanout 6           ;# raised gate copies under one buffer, about one group a fanout buffer
 
+# SPARE CELLS
+# Groups on a grid over the strips, a number of columns in each strip and rows evenly over the core
+# height, and two groups in each space of a tile column. Gates are the smallest drive whose
+# capacitance limit at ss holds 0.075 pF, about 200 um of met3 and a few pins.
+set spare_strip_columns {west 1 front_end 2 lane 4 east 1}
+set spare_rows 12
+set spare_channel_columns {tile_a tile_b}
+# Places of a space's groups along the span of its dout pins, from the end away from the lane strip.
+# A space up to spare_wide_space high takes two, nearer the lane side, where the lane strip's groups
+# stand over 100 um off. The wide channels between a bank's macros hold two rows of capture flops
+# about 200 um apart and take three.
+set spare_space_places {0.25 0.9}
+set spare_wide_space 150.0                ;# um
+set spare_wide_space_places {0.1 0.5 0.9}
+set spare_mouth_clearance 20.0            ;# um from a channel mouth that a grid point keeps
+set spare_row_width 26.0                  ;# um of cells in one row of a group
+set spare_cells {
+    sky130_fd_sc_hd__inv_1 2
+    sky130_fd_sc_hd__nand2_1 3
+    sky130_fd_sc_hd__nor2_2 1
+    sky130_fd_sc_hd__a21oi_2 1
+    sky130_fd_sc_hd__o21ai_2 1
+    sky130_fd_sc_hd__a22o_1 1
+    sky130_fd_sc_hd__mux2_1 1
+    sky130_fd_sc_hd__xor2_2 1
+    sky130_fd_sc_hd__buf_2 1
+    sky130_fd_sc_hd__sdfrtp_1 2
+}
+# Groups within this distance (x plus y) of a crossing or ring register also carry these
+set spare_ring_registers {u_config_crossing.* u_ring_interface.*}
+set spare_ring_reach 200.0
+set spare_ring_cells {
+    sky130_fd_sc_hd__a22o_1 5
+    sky130_fd_sc_hd__and2_1 2
+}
+set spare_tie sky130_fd_sc_hd__conb_1
+set spare_inactive_high {RESET_B SET_B}   ;# flop inputs tied to the high side
+
 # CLOCK TREE
 set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
