@@ -222,7 +222,7 @@ view_rules_ss_100C_1v60 := $(RC_RULES_SLOW)
 view_rules_tt_025C_1v80 := $(RC_RULES_TYPICAL)
 view_rules_ff_n40C_1v95 := $(RC_RULES_FAST)
 VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode).%))
-VIEWS := $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.gds .lef .v .reserved_tracks.txt .scan_chains.txt \
+VIEWS := $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.gds .lef .v .reserved_tracks.txt .scan_chains.txt .spares.txt \
     $(VIEW_MODES:%=.%.sdc) $(VIEW_CORNERS:%=.%.spef) $(VIEW_MODELS:%=.%.lib))
 VIEW_MANIFEST := $(VIEW_DIR)/MANIFEST
 
@@ -244,7 +244,7 @@ $(VIEW_DIR)/$(DESIGN_TOP).%.sdc: $(FLOW_DIR)/final.odb flow/mode_sdc.tcl $(SDC_I
 	INPUT_DB=$< SDC_FILE=constraints/$*.sdc OUTPUT_SDC=$@ $(call run_layout,flow/mode_sdc.tcl) 2>&1 | \
 	    tee $(LOG_DIR)/sdc_$*.log
 
-$(VIEW_DIR)/$(DESIGN_TOP).scan_chains.txt: $(FLOW_DIR)/final.odb flow/scan_chains.tcl flow/settings.tcl \
+$(VIEW_DIR)/$(DESIGN_TOP).scan_chains.txt: $(FLOW_DIR)/final.odb flow/scan_chains.tcl flow/settings.tcl flow/spare_list.tcl \
     constraints/shift.sdc
 	@mkdir -p $(VIEW_DIR)
 	INPUT_DB=$< SHIFT_SDC=constraints/shift.sdc OUTPUT_CHAINS=$@ $(call run_layout,flow/scan_chains.tcl) 2>&1 | \
@@ -395,7 +395,8 @@ check-floorplan: $(FLOW_DIR)/placed.odb
 	    $(call run_layout,scripts/check_floorplan.tcl) 2>&1 | tee $(LOG_DIR)/check_floorplan.log
 
 # The check must fail on a copy of the placed design with one macro turned, one moved out of its
-# column and off the row grid, one pin moved and a supply pin along a whole strap.
+# column and off the row grid, one pin moved, a supply pin along a whole strap, a spare input left
+# open and another on a functional net, a spare flop put on a chain and a spare group deleted.
 check-floorplan-selftest: $(FLOW_DIR)/placed.odb
 	@mkdir -p $(CHECK_DIR)
 	INPUT_DB=$< OUTPUT_DB=$(CHECK_DIR)/faulty.odb \
@@ -408,6 +409,10 @@ check-floorplan-selftest: $(FLOW_DIR)/placed.odb
 	grep -q '^FAIL macro u_bank3_lo top edge .* off its row grid' $(CHECK_DIR)/check_floorplan.rpt
 	grep -q '^FAIL .*pin' $(CHECK_DIR)/check_floorplan.rpt
 	grep -q '^FAIL VDD supply pins: .* [1-9][0-9]* longer than a strap end' $(CHECK_DIR)/check_floorplan.rpt
+	grep -q '^FAIL spare inputs: .*spare_lane_c1_r05_u02/B open' $(CHECK_DIR)/check_floorplan.rpt
+	grep -q '^FAIL spare inputs: .*spare_east_c0_r06_u00/A on ' $(CHECK_DIR)/check_floorplan.rpt
+	grep -q '^FAIL spare flops off the scan chains: .*spare_lane_c1_r06_u13 SCE on .*SCD on' $(CHECK_DIR)/check_floorplan.rpt
+	grep -q '^FAIL spare groups: .* missing .*spare_lane_c2_r06' $(CHECK_DIR)/check_floorplan.rpt
 	@grep '^FAIL' $(CHECK_DIR)/check_floorplan.rpt
 	@echo "selftest: the check failed the faulty floorplan as it should"
 
@@ -420,3 +425,4 @@ include checks_stall.mk
 include checks_release.mk
 include checks_mutants.mk
 include checks_status.mk
+include checks_spares.mk

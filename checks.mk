@@ -48,7 +48,8 @@ check-routed-selftest: $(LISTS)
 	grep -q '^FAIL reserved tracks: .*(wires [1-9][0-9]*, vias [1-9][0-9]*, special wires [1-9][0-9]*, pins [1-9][0-9]*, fill [1-9][0-9]*)' \
 	    $(SELFTEST_DIR)/check_routed.rpt
 	grep -q '^FAIL clock trunks: [1-9]' $(SELFTEST_DIR)/check_routed.rpt
-	grep -q '^FAIL padding: [1-9]' $(SELFTEST_DIR)/check_routed.rpt
+	grep -q '^FAIL padding: [1-9][0-9]* of [0-9]* listed cells .*, [1-9][0-9]* of the [1-9][0-9]* listed spares' \
+	    $(SELFTEST_DIR)/check_routed.rpt
 	@grep '^FAIL' $(SELFTEST_DIR)/check_routed.rpt
 	@echo "selftest: the routed-database check failed the damaged database as it should"
 
@@ -61,13 +62,16 @@ check-clock-tree:
 	        tee $(CHECK_DIR)/clock_tree/$$corner.log || status=1; \
 	done; exit $$status
 
-# A database from before the tree must fail as having none, and a tree with one slow leaf on skew.
+# A database from before the tree must fail as having none, and a tree with one slow leaf on skew. A
+# register clocked from a spare group's tie net must fail as on no clock, while the spare flops pass.
+CLOCK_PLACED_DB ?= $(FLOW_DIR)/placed.odb
+
 check-clock-tree-selftest:
 	@mkdir -p $(SELFTEST_DIR)
-	if $(call clock_skew,$(FLOW_DIR)/placed.odb,$(SELFTEST_DIR)/clock_placed.rpt,ss_100C_1v60) \
+	if $(call clock_skew,$(CLOCK_PLACED_DB),$(SELFTEST_DIR)/clock_placed.rpt,ss_100C_1v60) \
 	    > $(SELFTEST_DIR)/clock_placed.log 2>&1; then \
 	    echo "selftest: the clock tree check passed a design without a tree"; exit 1; fi
-	grep -q '^FAIL no clock tree' $(SELFTEST_DIR)/clock_placed.rpt
+	grep -q '^FAIL no clock tree on ' $(SELFTEST_DIR)/clock_placed.rpt
 	INPUT_DB=$(CHECK_DB) OUTPUT_DB=$(SELFTEST_DIR)/clock_faults.odb timeout $(CHECK_TIMEOUT) \
 	    $(call run_layout,scripts/clock_tree_faults.tcl) 2>&1 | tee $(SELFTEST_DIR)/clock_faults.log
 	if $(call clock_skew,$(SELFTEST_DIR)/clock_faults.odb,$(SELFTEST_DIR)/clock_faults.rpt,ss_100C_1v60) \
@@ -75,6 +79,8 @@ check-clock-tree-selftest:
 	    echo "selftest: the clock tree check passed a tree with a slow leaf"; exit 1; fi
 	grep -q '^clock tree check at ss_100C_1v60: [0-9]* failures' $(SELFTEST_DIR)/clock_faults.rpt
 	grep -q '^FAIL core_clk skew' $(SELFTEST_DIR)/clock_faults.rpt
+	grep -q '^FAIL sinks on no clock: 1 of ' $(SELFTEST_DIR)/clock_faults.rpt
+	grep -q '^PASS spare flops left out: [1-9][0-9]*, 0 of them' $(SELFTEST_DIR)/clock_faults.rpt
 	@grep '^FAIL' $(SELFTEST_DIR)/clock_placed.rpt $(SELFTEST_DIR)/clock_faults.rpt
 	@echo "selftest: the clock tree check failed both damaged designs as it should"
 
@@ -86,17 +92,21 @@ SCAN_CHAINS_VIEW = $(VIEW_DIR)/$(DESIGN_TOP).scan_chains.txt
 scan-shift:
 	@mkdir -p $(CHECK_DIR)/scan_shift
 	$(call scan_netlist,$(CHECK_DB),$(CHECK_DIR)/scan_shift/netlist.v) > $(CHECK_DIR)/scan_shift/netlist.log 2>&1
-	$(call scan_files,$(SCAN_CHAINS_VIEW),$(CHECK_DIR)/scan_shift/netlist.v,$(CHECK_DIR)/scan_shift/scan_shift.f)
+	$(call scan_files,$(SCAN_CHAINS_VIEW),$(CHECK_DIR)/scan_shift/netlist.v,$(CHECK_DIR)/scan_shift/scan_shift.f) \
+	    | tee $(CHECK_DIR)/scan_shift/scan_shift.rpt
 	timeout $(CHECK_TIMEOUT) $(call run_scan_simulation,$(CHECK_DIR)/scan_shift/scan_shift.f,scan_shift_tb) \
 	    > $(CHECK_DIR)/scan_shift/scan_shift.log 2>&1 || { tail -n 20 $(CHECK_DIR)/scan_shift/scan_shift.log; exit 1; }
-	@grep -E '^(chain [0-9]|ERROR chain)' $(CHECK_DIR)/scan_shift/scan_shift.log
+	@grep -E '^(chain [0-9]|ERROR chain|SCAN SHIFT)' $(CHECK_DIR)/scan_shift/scan_shift.log | tee -a $(CHECK_DIR)/scan_shift/scan_shift.rpt
 	grep -qx 'SCAN SHIFT PASS' $(CHECK_DIR)/scan_shift/scan_shift.log
 
 # One scan input tied low must break its chain, and a chain listed one flop long must fail on length.
+# A flop taken off its chain in the database must stop the scan description, and a flop left out of
+# the description must stop the file list, while the spare flops off the chains pass both.
 scan-shift-selftest:
 	@mkdir -p $(SELFTEST_DIR)
 	$(call scan_netlist,$(CHECK_DB),$(SELFTEST_DIR)/netlist.v) > $(SELFTEST_DIR)/netlist.log 2>&1
-	python3 scripts/scan_shift.py tie-scan-input $(SELFTEST_DIR)/netlist.v $(SELFTEST_DIR)/netlist_tied.v
+	python3 scripts/scan_shift.py tie-scan-input --chains $(SCAN_CHAINS_VIEW) $(SELFTEST_DIR)/netlist.v \
+	    $(SELFTEST_DIR)/netlist_tied.v
 	python3 scripts/scan_shift.py lengthen-chain $(SCAN_CHAINS_VIEW) $(SELFTEST_DIR)/scan_chains_long.txt
 	$(call scan_files,$(SCAN_CHAINS_VIEW),$(SELFTEST_DIR)/netlist_tied.v,$(SELFTEST_DIR)/scan_tied.f)
 	$(call scan_files,$(SELFTEST_DIR)/scan_chains_long.txt,$(SELFTEST_DIR)/netlist.v,$(SELFTEST_DIR)/scan_long.f)
@@ -107,8 +117,21 @@ scan-shift-selftest:
 	    grep -qx 'SCAN SHIFT FAIL' $(SELFTEST_DIR)/scan_$$run.log; \
 	done
 	grep -q '^chain 7: .* [1-9][0-9]* wrong' $(SELFTEST_DIR)/scan_long.log
+	INPUT_DB=$(CHECK_DB) OFF_CHAIN_DB=$(SELFTEST_DIR)/off_chain.odb timeout $(CHECK_TIMEOUT) \
+	    $(call run_layout,scripts/scan_shift.tcl) > $(SELFTEST_DIR)/off_chain.log 2>&1
+	if INPUT_DB=$(SELFTEST_DIR)/off_chain.odb SHIFT_SDC=constraints/shift.sdc OUTPUT_CHAINS=$(SELFTEST_DIR)/off_chain.txt \
+	    timeout $(CHECK_TIMEOUT) $(call run_layout,flow/scan_chains.tcl) > $(SELFTEST_DIR)/off_chain_description.log 2>&1; then \
+	    echo "selftest: the scan description passed a flop on no chain"; exit 1; fi
+	grep -q ' 1 scan flops are on no chain, such as ' $(SELFTEST_DIR)/off_chain_description.log
+	rm -f $(SELFTEST_DIR)/off_chain.odb
+	python3 scripts/scan_shift.py drop-flop $(SCAN_CHAINS_VIEW) $(SELFTEST_DIR)/scan_chains_dropped.txt
+	if $(call scan_files,$(SELFTEST_DIR)/scan_chains_dropped.txt,$(SELFTEST_DIR)/netlist.v,$(SELFTEST_DIR)/scan_dropped.f) \
+	    > $(SELFTEST_DIR)/scan_dropped.log 2>&1; then \
+	    echo "selftest: the scan shift file list passed a flop left out of the description"; exit 1; fi
+	grep -q '^scan_shift: 1 scan flops of the netlist are on no chain and no spare' $(SELFTEST_DIR)/scan_dropped.log
 	@grep -h '^chain .* [1-9][0-9]* wrong' $(SELFTEST_DIR)/scan_tied.log $(SELFTEST_DIR)/scan_long.log
-	@echo "selftest: the scan shift simulation failed both damaged chains as it should"
+	@grep -h 'scan flops .* on no chain' $(SELFTEST_DIR)/off_chain_description.log $(SELFTEST_DIR)/scan_dropped.log
+	@echo "selftest: the scan shift simulation failed both damaged chains, and the description and file list each stopped on a flop off its chain, as they should"
 
 # RESET SIMULATION
 reset_files = { printf '%s\n' $(1) tb/models/*.v tb/reset_sim_tb.sv; } > $(2)
@@ -156,11 +179,15 @@ targets:
 	$(call targets_report,$(REPORT_DIR)/check_floorplan.rpt,$(CHECK_DIR)/routed/check_routed.rpt,$(BENCH_LOG)) \
 	    | tee $(CHECK_DIR)/targets.rpt
 
-# A floorplan report without its utilization line and a bench log with a low output rate must fail.
+# A floorplan report without its utilization line, a bench log with a low output rate and a
+# routed-database report that does not count the spare cells apart must fail.
 targets-selftest:
 	@mkdir -p $(SELFTEST_DIR)
 	grep -v '^[A-Z]* utilization' $(REPORT_DIR)/check_floorplan.rpt > $(SELFTEST_DIR)/check_floorplan.rpt
 	sed 's/^FIGURE output_rate_pct .*/FIGURE output_rate_pct 90.00/' $(BENCH_LOG) > $(SELFTEST_DIR)/workload.log
+	sed 's/^\(instances [0-9]*: .* macros\), besides [0-9]* spare cells and/\1,/' $(CHECK_DIR)/routed/check_routed.rpt \
+	    > $(SELFTEST_DIR)/check_routed_joined.rpt
+	! cmp -s $(CHECK_DIR)/routed/check_routed.rpt $(SELFTEST_DIR)/check_routed_joined.rpt
 	if $(call targets_report,$(SELFTEST_DIR)/check_floorplan.rpt,$(CHECK_DIR)/routed/check_routed.rpt,$(BENCH_LOG)) \
 	    > $(SELFTEST_DIR)/targets_missing.rpt 2>&1; then \
 	    echo "selftest: the targets report passed without a utilization figure"; exit 1; fi
@@ -169,7 +196,12 @@ targets-selftest:
 	    > $(SELFTEST_DIR)/targets_rate.rpt 2>&1; then \
 	    echo "selftest: the targets report passed an output rate of 90%"; exit 1; fi
 	grep -q '^output rate .* missed' $(SELFTEST_DIR)/targets_rate.rpt
-	@echo "selftest: the targets report failed both damaged inputs as it should"
+	if $(call targets_report,$(REPORT_DIR)/check_floorplan.rpt,$(SELFTEST_DIR)/check_routed_joined.rpt,$(BENCH_LOG)) \
+	    > $(SELFTEST_DIR)/targets_joined.rpt 2>&1; then \
+	    echo "selftest: the targets report passed a cell count without the spare cells apart"; exit 1; fi
+	grep -q '^instances as placed .* missing' $(SELFTEST_DIR)/targets_joined.rpt
+	grep -q '^spare cells .* missing' $(SELFTEST_DIR)/targets_joined.rpt
+	@echo "selftest: the targets report failed all three damaged inputs as it should"
 
 # LEF ABSTRACT
 ABSTRACT ?= $(VIEW_DIR)/$(DESIGN_TOP).lef
@@ -219,7 +251,7 @@ check-abstract-selftest:
 checks-selftest: check-routed-selftest check-clock-tree-selftest scan-shift-selftest reset-sim-selftest targets-selftest \
     equivalence-selftest check-abstract-selftest abstract-route-selftest macro-timing-selftest power-breakdown-selftest \
     release-equivalence-selftest bench-port-idle-selftest grid-current-selftest status-tests-selftest \
-    release13-equivalence-selftest
+    release13-equivalence-selftest spare-trace-selftest spare-eco-case-selftest
 
 # POWER BREAKDOWN
 # The instance table, activity and report are those of sign-off's power check. The netlist is the one
@@ -245,8 +277,9 @@ power-breakdown:
 	$(call power_breakdown,$(POWER_TABLE),$(POWER_REPORT),$(POWER_DIR)/power_breakdown.rst)
 
 # A power table cut short, one whose last row lost its total, a report whose total is 0.1 mW higher,
-# the table gate's own cell renamed as a copy of lane 0's gate in the netlist, table and activity, and
-# an SRAM Liberty with more energy on each clock edge than sign-off used must all fail.
+# the table gate's own cell renamed as a copy of lane 0's gate in the netlist, table and activity, an
+# SRAM Liberty with more energy on each clock edge than sign-off used, and an activity in which an input
+# of a spare cell toggles must all fail.
 POWER_RENAME = s/u_table_gate\.u_cell\([^_A-Za-z0-9]\)/u_lane_gate0.u_cell_region99\1/g
 
 power-breakdown-selftest:
@@ -259,6 +292,9 @@ power-breakdown-selftest:
 	sed '$(POWER_RENAME)' $(POWER_TABLE) > $(POWER_SELFTEST_DIR)/instances_renamed.tsv
 	sed '$(POWER_RENAME)' $(POWER_ACTIVITY) > $(POWER_SELFTEST_DIR)/activity_renamed.tcl
 	sed 's/1\.380840e+01/1.500000e+01/' $(SRAM_LIB) > $(POWER_SELFTEST_DIR)/sram_high.lib
+	sed '0,/^\(set "::so::activity(spare_[^)]*_u[0-9]*\.A)"\) {0 0}$$/s//\1 {2000000 0.5}/' $(POWER_ACTIVITY) \
+	    > $(POWER_SELFTEST_DIR)/activity_spare.tcl
+	! cmp -s $(POWER_ACTIVITY) $(POWER_SELFTEST_DIR)/activity_spare.tcl
 	$(call power_must_fail,a_short_table,$(POWER_SELFTEST_DIR)/instances_short.tsv,$(POWER_REPORT))
 	grep -q '^power breakdown: FAIL [0-9]* netlist instances have no row in the power table' \
 	    $(POWER_SELFTEST_DIR)/a_short_table.log
@@ -274,8 +310,10 @@ power-breakdown-selftest:
 	$(call power_must_fail,a_macro_energy,$(POWER_TABLE),$(POWER_REPORT),,,$(POWER_SELFTEST_DIR)/sram_high.lib)
 	grep -q '^power breakdown: FAIL the clock pins of macro .* mW of internal power in the power table' \
 	    $(POWER_SELFTEST_DIR)/a_macro_energy.log
+	$(call power_must_fail,a_toggling_spare,$(POWER_TABLE),$(POWER_REPORT),,$(POWER_SELFTEST_DIR)/activity_spare.tcl)
+	grep -q '^power breakdown: FAIL 1 pins of spare cells toggle in the activity' $(POWER_SELFTEST_DIR)/a_toggling_spare.log
 	@grep -h '^power breakdown: FAIL' $(addprefix $(POWER_SELFTEST_DIR)/,a_short_table.log a_cut_row.log \
-	    a_higher_total.log a_renamed_gate.log a_macro_energy.log)
+	    a_higher_total.log a_renamed_gate.log a_macro_energy.log a_toggling_spare.log)
 	@echo "selftest: the power breakdown failed every damaged input as it should"
 
 # GRID CURRENT

@@ -58,7 +58,7 @@ CI_FUNCTION := signoff-function bench-port-idle mutant-tests mutant-kills status
     status-reset-release13 status-tests-selftest
 CI_FLOW := final check-floorplan check-floorplan-selftest
 CI_ROUTED := signoff-early equivalence equivalence-selftest check-routed check-abstract abstract-route \
-    check-clock-tree signoff-layout
+    check-clock-tree spare-trace spare-trace-selftest spare-eco-case spare-eco-case-selftest signoff-layout
 
 ci:
 	scripts/ci_lanes.sh "$(CI_PRELUDE)" "$(CI_FUNCTION)" "$(CI_FLOW)" "$(CI_ROUTED)"
@@ -73,7 +73,8 @@ signoff-full: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_ALL_JOBS)
 
 SIGNOFF_FLOW := final view-timing signoff-full macro-timing power-breakdown grid-current
-SIGNOFF_LAYOUT := check-floorplan check-routed check-abstract abstract-route check-clock-tree scan-shift
+SIGNOFF_LAYOUT := check-floorplan check-routed check-abstract abstract-route check-clock-tree scan-shift spare-trace \
+    spare-eco-case
 SIGNOFF_FUNCTION := reset-sim reset-sim-netlist bench-port-idle mutant-tests mutant-kills status-reset-test-netlist \
     directed-tests-netlist
 SIGNOFF_EQUIVALENCE := release-equivalence release13-equivalence release13-equivalence-selftest

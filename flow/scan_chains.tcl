@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/spare_list.tcl
 set_thread_count $::env(NUM_THREADS)
 
 read_liberty $::env(LIB_SLOW)
@@ -173,19 +174,39 @@ foreach {clock chains} $scan_domains {
     }
 }
 
-# Every scan flop must be on a chain.
+# OFF-CHAIN FLOPS
+# A spare flop stays off every chain with its scan enable on its group's tie net. Any other scan
+# flop must be on a chain.
 set missing {}
+set spares {}
+set loose_spares {}
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL" && ![dict exists $chain_of $inst]} {
-        lappend missing [plain_name $inst]
+    if {[$inst findITerm SCD] eq "NULL" || [dict exists $chain_of $inst]} {
+        continue
     }
+    set group [spare_group $inst]
+    if {$group eq ""} {
+        lappend missing [plain_name $inst]
+        continue
+    }
+    set enable [[$inst findITerm SCE] getNet]
+    if {$enable eq "NULL" || [$enable getName] ne "${group}_low"} {
+        lappend loose_spares [plain_name $inst]
+        continue
+    }
+    lappend spares [list [plain_name $inst] [$enable getName]]
 }
 if {[llength $missing]} {
-    error "[llength $missing] scan flops are on no chain, such as [lrange $missing 0 4]"
+    error "[llength $missing] scan flops are on no chain, such as [join [lrange $missing 0 4]]"
+}
+if {[llength $loose_spares]} {
+    error "[llength $loose_spares] spare flops have a scan enable off their group's tie net, such as\
+        [join [lrange $loose_spares 0 4]]"
 }
 
 # DESCRIPTION
-set lines [list "# scan chains of [$block getName], each from scan_in to scan_out; names as in the netlist view" \
+set lines [list "# scan chains of [$block getName], each from scan_in to scan_out, then the spare flops on no chain;\
+    names as in the netlist view" \
     "design [$block getName]" "chains [llength $sections]"]
 foreach {port value} $settings {
     lappend lines "setting $port $value"
@@ -195,5 +216,13 @@ puts $channel [join $lines \n]
 foreach section $sections {
     puts $channel "\n$section"
 }
+
+# Spare flops, each with the tie net on its scan enable
+set lines [list "" "spares [llength $spares]"]
+foreach spare [lsort -index 0 $spares] {
+    lappend lines "spare [join $spare]"
+}
+lappend lines end
+puts $channel [join $lines \n]
 close $channel
-puts "scan chains: [dict size $chain_of] flops on [llength $sections] chains"
+puts "scan chains: [dict size $chain_of] flops on [llength $sections] chains, [llength $spares] spare flops off them"

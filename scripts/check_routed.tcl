@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/spare_list.tcl
 set_thread_count $::env(NUM_THREADS)
 
 foreach path [list $::env(INPUT_DB) $::env(LIST_DIR)/padded_masters.txt $::env(PLATFORM_DIR)/make_tracks.tcl \
@@ -55,19 +56,25 @@ proc is_filler {master} {
 line "database $::env(INPUT_DB)"
 
 # INSTANCES AND ROUTING
+# Spare cells and their tie cells serve later fixes and are counted apart from the design's own.
 set kind_of [dict create]
-set count [dict create cell 0 macro 0 filler 0]
+set count [dict create cell 0 macro 0 spare 0 filler 0]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![dict exists $kind_of $master]} {
         dict set kind_of $master [expr {[$master isBlock] ? "macro" : [is_filler $master] ? "filler" : "cell"}]
     }
-    dict incr count [dict get $kind_of $master]
+    set kind [dict get $kind_of $master]
+    if {$kind eq "cell" && [spare_group $inst] ne ""} {
+        set kind spare
+    }
+    dict incr count $kind
 }
-line [format "instances %d: %d standard cells, %d macros, %d fill, decap and tap cells" \
+line [format "instances %d: %d standard cells, %d macros, besides %d spare cells and %d fill, decap and tap cells" \
     [expr {[dict get $count cell] + [dict get $count macro]}] {*}[dict values $count]]
 
 set routable 0
+set spare_nets 0
 set unrouted {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -77,12 +84,16 @@ foreach net [$block getNets] {
         continue
     }
     incr routable
+    if {[regexp {^spare_.+_(low|high)$} [$net getName]]} {
+        incr spare_nets
+    }
     if {[$net getWire] eq "NULL"} {
         lappend unrouted [$net getName]
     }
 }
 verdict [expr {$routable > 0 && [llength $unrouted] == 0}] \
-    "routing: [expr {$routable - [llength $unrouted]}] of $routable nets carry wires [lrange $unrouted 0 3]"
+    "routing: [expr {$routable - [llength $unrouted]}] of $routable nets carry wires, $spare_nets of them spare tie nets\
+    [lrange $unrouted 0 3]"
 
 # RESERVED TRACKS FROM THE KIT
 # The track grid is read from the platform's own track script and every reserved_track_step-th met4
@@ -444,6 +455,7 @@ foreach inst [$block getInsts] {
     dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [dict exists $padded [$master getName]] $inst]
 }
 set padded_count 0
+set padded_spares 0
 set unpadded [dict create]
 dict for {y row} $rows {
     set previous {}
@@ -451,6 +463,9 @@ dict for {y row} $rows {
         lassign $cell left right is_padded inst
         if {$is_padded} {
             incr padded_count
+            if {[spare_group $inst] ne ""} {
+                incr padded_spares
+            }
         }
         if {[llength $previous]} {
             lassign $previous previous_left previous_right previous_padded previous_inst
@@ -466,8 +481,15 @@ dict for {y row} $rows {
         set previous $cell
     }
 }
+set unpadded_spares 0
+foreach inst [dict keys $unpadded] {
+    if {[spare_group $inst] ne ""} {
+        incr unpadded_spares
+    }
+}
 verdict [expr {$padded_count > 0 && [dict size $unpadded] == 0}] \
-    "padding: [dict size $unpadded] of $padded_count listed cells without a free site on each side"
+    "padding: [dict size $unpadded] of $padded_count listed cells without a free site on each side,\
+    $unpadded_spares of the $padded_spares listed spares"
 foreach inst [lrange [dict keys $unpadded] 0 9] {
     set box [$inst getBBox]
     line "  [[$inst getMaster] getName] [box_text [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$inst getName]"

@@ -1,3 +1,4 @@
+source flow/spare_list.tcl
 set_thread_count $::env(NUM_THREADS)
 set corner $::env(CORNER)
 set insertion_limit $::env(INSERTION_LIMIT)
@@ -158,6 +159,7 @@ proc latency {vertex min_max} {
 }
 
 set macro_clock_pins [get_pins -of_objects [get_cells -filter "is_memory==1"] -filter "is_clock==1"]
+set clocked [dict create]
 foreach clock $clocks {
     set name [get_name $clock]
     set sinks [dict create]
@@ -173,6 +175,7 @@ foreach clock $clocks {
     set early {}
     set untimed {}
     dict for {pin_name pin} $sinks {
+        dict set clocked $pin_name 1
         set vertex [lindex [$pin vertices] 0]
         set late_latency [latency $vertex max]
         set early_latency [latency $vertex min]
@@ -206,6 +209,39 @@ foreach clock $clocks {
         line [format "    %.3f ns %s" {*}$entry]
     }
 }
+
+# SINKS ON NO CLOCK
+# A spare flop has its clock pin on its group's tie net, so it is no sink and stays out of the figures
+# above. Any other register or macro clock pin that no clock reaches is a fault.
+set spare_flops 0
+set loose_spares {}
+set unclocked {}
+set sink_pins [dict create]
+foreach pin [concat [all_registers -clock_pins] $macro_clock_pins] {
+    dict set sink_pins [get_full_name $pin] $pin
+}
+set registers 0
+dict for {pin_name pin} $sink_pins {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set group [expr {$inst eq "NULL" ? "" : [spare_group $inst]}]
+    if {$group ne ""} {
+        incr spare_flops
+        set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+        if {$net eq "NULL" || [$net getName] ne "${group}_low" || [dict exists $clocked $pin_name]} {
+            lappend loose_spares $pin_name
+        }
+        continue
+    }
+    incr registers
+    if {![dict exists $clocked $pin_name]} {
+        lappend unclocked $pin_name
+    }
+}
+verdict [expr {[llength $unclocked] == 0}] \
+    "sinks on no clock: [llength $unclocked] of $registers register and macro clock pins [lrange $unclocked 0 3]"
+verdict [expr {[llength $loose_spares] == 0}] \
+    "spare flops left out: $spare_flops, [llength $loose_spares] of them with the clock pin off the group's tie net\
+    [lrange $loose_spares 0 3]"
 
 line [expr {$failures ? "clock tree check at $corner: $failures failures" : "clock tree check at $corner: passed"}]
 close $report

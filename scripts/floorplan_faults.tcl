@@ -53,4 +53,86 @@ set strap_end [lindex [$supply_pin getBoxes] 0]
 odb::dbBox_create $supply_pin [$strap_end getTechLayer] [$die xMin] [$strap_end yMin] [$die xMax] [$strap_end yMax]
 puts "fault: a VDD pin shape along a whole met5 strap"
 
+# SPARE FAULTS
+proc spare {name} {
+    global block
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "no spare $name"
+    }
+    return $inst
+}
+
+# The chained scan flop nearest to a spare, whose scan enable and output the faults borrow
+proc nearest_scan_flop {inst} {
+    global block
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_gap Inf
+    foreach other [$block getInsts] {
+        if {[$other findITerm SCE] eq "NULL" || [$other findITerm Q] eq "NULL" || [spare_group $other] ne ""} {
+            continue
+        }
+        if {[[$other findITerm SCE] getNet] eq "NULL" || [[$other findITerm Q] getNet] eq "NULL"} {
+            continue
+        }
+        lassign [$other getLocation] ox oy
+        set gap [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$gap < $best_gap} {
+            set best $other
+            set best_gap $gap
+        }
+    }
+    return $best
+}
+
+# dont_touch on the spare and its tie net is lifted while a pin is moved, and put back after.
+proc rewire {inst pin net} {
+    set touched [$inst isDoNotTouch]
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    $inst setDoNotTouch 0
+    $old setDoNotTouch 0
+    $iterm disconnect
+    if {$net ne ""} {
+        $iterm connect $net
+    }
+    $old setDoNotTouch 1
+    $inst setDoNotTouch $touched
+}
+
+# Loose inputs: one left open, one moved to a functional net
+rewire [spare spare_lane_c1_r05_u02] B ""
+puts "fault: spare_lane_c1_r05_u02/B disconnected"
+set moved [spare spare_east_c0_r06_u00]
+set functional [[[nearest_scan_flop $moved] findITerm Q] getNet]
+rewire $moved A $functional
+puts "fault: spare_east_c0_r06_u00/A moved to [$functional getName]"
+
+# Spare flop on a chain: scan enable from the nearest chained flop, scan input from its output
+set flop [spare spare_lane_c1_r06_u13]
+set neighbour [nearest_scan_flop $flop]
+foreach {pin source} {SCE SCE SCD Q} {
+    set net [[$neighbour findITerm $source] getNet]
+    rewire $flop $pin $net
+    puts "fault: spare_lane_c1_r06_u13/$pin moved to [$net getName], [$neighbour getName]/$source"
+}
+
+# Whole group deleted
+set group spare_lane_c2_r06
+set tie_nets [list [$block findNet ${group}_low] [$block findNet ${group}_high]]
+foreach net $tie_nets {
+    $net setDoNotTouch 0
+}
+foreach inst [spare_insts $block] {
+    if {[spare_group $inst] eq $group} {
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+    }
+}
+foreach net $tie_nets {
+    odb::dbNet_destroy $net
+}
+puts "fault: $group deleted"
+
 write_db $::env(OUTPUT_DB)

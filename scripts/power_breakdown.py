@@ -27,8 +27,13 @@ UNITS = [
 SHARED_CLOCK = "clock tree (shared)"
 TOP = "top level"
 
+# Spare cells and their tie cells are added in the layout for later fixes. They belong to no unit and
+# are counted apart from the design's own cells, leakage included.
+SPARE = "spare cells"
+SPARE_NAME = re.compile(r"^spare_.+_(u\d+|tie)$")
+
 GROUPS = ["macros (Liberty)", "macros (limits addition)", "clock network", "registers", "combinational logic",
-          "leakage"]
+          "leakage", SPARE]
 
 # Gate levels searched behind a register's D pin for its own output. Buffers and inverters are free.
 ENABLE_DEPTH = 3
@@ -317,7 +322,7 @@ def read_report(path):
         match = re.search(r"on the run (\S+), mode (\S+), corner (\S+)", item.get("text", ""))
         if match:
             run = match.groups()
-    design = report.get("inputs", {}).get("build/flow/final.def", "")
+    design = next((digest for path, digest in report.get("inputs", {}).items() if path.endswith("/final.def")), "")
     return values, run, design
 
 
@@ -629,7 +634,11 @@ def classify(instances, cells, network, physical):
     groups = {}
     for name, (cell, _) in instances.items():
         library = cells[cell]
-        if library["macro"]:
+        if SPARE_NAME.match(name):
+            if name in network:
+                fail(f"spare cell {name} sits on a clock net")
+            groups[name] = SPARE
+        elif library["macro"]:
             groups[name] = "macros (Liberty)"
         elif name in network:
             groups[name] = "clock network"
@@ -865,6 +874,20 @@ def main():
     except InputError as error:
         fail(str(error))
     group_of = classify(instances, cells, network, physical)
+    spares = [name for name in instances if group_of[name] == SPARE]
+    for name in spares:
+        units[name] = SPARE
+    clocked = sorted(name for net_sinks in clock_sinks.values() for name in net_sinks if name in spares)
+    if clocked:
+        fail(f"{len(clocked)} spare cells are clock sinks, such as {clocked[0]}")
+    toggling = sorted(key for key, (toggles, _) in activity.items()
+                      if toggles and SPARE_NAME.match(key.rsplit(".", 1)[0]))
+    if toggling:
+        fail(f"{len(toggling)} pins of spare cells toggle in the activity, such as {toggling[0]}")
+    spare_dynamic = sum(rows[name][1] + rows[name][2] for name in spares)
+    if spare_dynamic:
+        fail(f"the spare cells draw {spare_dynamic:g} mW of internal and switching power, so an input is not tied")
+    spare_leakage = sum(rows[name][3] for name in spares)
     macros = [name for name in instances if group_of[name] == "macros (Liberty)"]
     registers = [name for name in instances if group_of[name] == "registers"]
     for name in macros:
@@ -883,6 +906,13 @@ def main():
     for name, (cell, internal, switching, leakage) in rows.items():
         group = group_of[name]
         unit = units.get(name, TOP)
+        if group == SPARE:
+            kind = "registers" if cells[cell]["ff"] else "combinational logic"
+            groups[SPARE] += internal + switching + leakage
+            by_unit[SPARE][column[kind]] += internal + switching
+            by_unit[SPARE]["leakage"] += leakage
+            signoff_side[signoff_group[kind]] += internal + switching + leakage
+            continue
         groups[group] += internal + switching
         groups["leakage"] += leakage
         by_unit[unit][column[group]] += internal + switching
@@ -911,7 +941,7 @@ def main():
              f"{arguments.max_difference:g} mW")
     if abs(unit_total - total) > 1e-6:
         fail(f"the units sum to {unit_total:.4f} mW and the groups to {total:.4f} mW")
-    unit_names = [unit for unit, _ in UNITS] + [SHARED_CLOCK]
+    unit_names = [unit for unit, _ in UNITS] + [SHARED_CLOCK, SPARE]
     if set(by_unit) - set(unit_names):
         fail(f"power charged to unknown units {sorted(set(by_unit) - set(unit_names))}")
 
@@ -954,11 +984,14 @@ def main():
         f"{kinds['clock gate']} clock gates and {kinds['diode on a clock net']} antenna diodes that sit on clock "
         "nets, and no other cell sits on a clock net. Switching power is charged to the driving cell, so this row "
         "also holds the clock wires and the clock pin loads of the registers and macros.",
-        f"- Registers are the {len(registers):,} flip-flops. Their internal power, most of which comes from the "
-        "clock pin, is counted here together with the switching of their outputs.",
+        f"- Registers are the design's {len(registers):,} flip-flops. Their internal power, most of which comes "
+        "from the clock pin, is counted here together with the switching of their outputs.",
         "- Combinational logic is every other cell, with the data, hold and port buffers. The "
         f"{len(physical):,} fill and tap cells are counted here too, and draw no power in the table.",
-        "- Leakage of every cell and macro is in its own row and in no other row.",
+        "- Leakage of every cell and macro of the design is in its own row and in no other row.",
+        f"- Spare cells are the {len(spares):,} spare gates, flops and tie cells that the layout holds for later "
+        f"fixes. Their inputs are tied and none of their pins toggles, so their {spare_leakage * 1e3:.3f} uW are "
+        "leakage alone. They are in no other row and in no unit.",
         "",
         "Sign-off takes the same cells into its own groups, as the table below shows. Its figures include "
         "leakage, its clock figure takes the cells with a clock on an output, and its macro figure includes the "
@@ -1020,6 +1053,8 @@ def main():
         f"belongs to that unit. The trunk and the buffers that serve several units form the \"{SHARED_CLOCK}\" "
         "row.",
         "- The macro column includes the limits addition, and fill and tap cells are put under the top level.",
+        f"- The \"{SPARE}\" row holds the spare flops under registers and the spare gates and tie cells under "
+        "logic, apart from every unit.",
         "",
     ]
 

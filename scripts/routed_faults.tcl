@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/spare_list.tcl
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -77,7 +78,9 @@ $encoder addPoint $middle_x [expr {$middle_y + [dbu 50]}]
 $encoder end
 puts "fault: 50 um met2 segment on [$clock_net getName]"
 
-# PADDED CELL AGAINST ITS NEIGHBOUR
+# PADDED CELLS AGAINST THEIR NEIGHBOURS
+# A design cell and a spare, which is FIRM after detailed placement, are each moved against the next
+# cell of their row.
 set channel [open $::env(LIST_DIR)/padded_masters.txt]
 set padded [dict create]
 foreach name [regexp -all -inline {\S+} [read $channel]] {
@@ -94,26 +97,35 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
 }
-set moved ""
-dict for {row cells} $rows {
-    set cells [lsort -integer -index 0 $cells]
-    for {set index 0} {$index < [llength $cells] - 1} {incr index} {
-        lassign [lindex $cells $index] left right inst
-        lassign [lindex $cells [expr {$index + 1}]] next_left
-        if {[dict exists $padded [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+proc move_padded {spare} {
+    global rows padded
+    dict for {row cells} $rows {
+        set cells [lsort -integer -index 0 $cells]
+        for {set index 0} {$index < [llength $cells] - 1} {incr index} {
+            lassign [lindex $cells $index] left right inst
+            lassign [lindex $cells [expr {$index + 1}]] next_left
+            if {![dict exists $padded [[$inst getMaster] getName]] || ([spare_group $inst] ne "") != $spare} {
+                continue
+            }
+            if {!$spare && [$inst getPlacementStatus] ne "PLACED"} {
+                continue
+            }
+            # A spare is FIRM and a spare gate carries dont_touch, and either refuses a move.
+            set kept [$inst isDoNotTouch]
+            set status [$inst getPlacementStatus]
+            $inst setDoNotTouch 0
+            $inst setPlacementStatus PLACED
             lassign [$inst getLocation] location_x location_y
             $inst setLocation [expr {$location_x + $next_left - $right}] $location_y
-            set moved $inst
-            break
+            $inst setPlacementStatus $status
+            $inst setDoNotTouch $kept
+            puts "fault: [$inst getName] moved against its east neighbour"
+            return
         }
     }
-    if {$moved ne ""} {
-        break
-    }
+    error "no padded [expr {$spare ? "spare" : "design cell"}] to move"
 }
-if {$moved eq ""} {
-    error "no padded cell to move"
-}
-puts "fault: [$moved getName] moved against its east neighbour"
+move_padded 0
+move_padded 1
 
 write_db $::env(OUTPUT_DB)

@@ -41,9 +41,15 @@ def floorplan_rows(path):
     source = "floorplan check"
 
     def utilization():
-        match = find(read_lines(path), r"^\w+ utilization ([0-9.]+)% against ([0-9.]+)% \+- ([0-9.]+)", source)
+        lines = read_lines(path)
+        match = find(lines, r"^\w+ utilization ([0-9.]+)% against ([0-9.]+)% \+- ([0-9.]+)", source)
         value, target, tolerance = map(float, match.groups())
-        return f"{value:.1f}%", "met" if abs(value - target) <= tolerance else "missed", f"{target:g}% +- {tolerance:g}"
+        figure = f"{value:.1f}%"
+        # The spare cells stand in the rows, so they are part of the utilization, and their share is shown.
+        spares = re.search(r"spares take ([0-9.]+)% \(([0-9.]+)% without them\)", match.string)
+        if spares:
+            figure += f" ({spares.group(2)}% without the spare cells)"
+        return figure, "met" if abs(value - target) <= tolerance else "missed", f"{target:g}% +- {tolerance:g}"
 
     def aspect():
         match = find(read_lines(path), r"^\w+ core aspect ratio ([0-9.]+) against ([0-9.]+) \+- ([0-9.]+)%", source)
@@ -85,14 +91,23 @@ def routed_rows(path, planned_macros, planned_instances):
         find(text, r"^routed-database check: (passed|\d+ failures)$", source)
         return text
 
+    # The instance count is the design's own. Spare cells serve later fixes and are counted apart.
+    census = r"^instances (\d+): (\d+) standard cells, (\d+) macros, besides (\d+) spare cells and (\d+) fill"
+
     def instances():
-        match = find(lines(), r"^instances (\d+): (\d+) standard cells, (\d+) macros", source)
-        return f"{int(match.group(1)):,}", "estimate"
+        match = find(lines(), census, source)
+        return f"{int(match.group(1)):,} without {int(match.group(4)):,} spare cells", "estimate"
 
     def macros():
-        match = find(lines(), r"^instances (\d+): (\d+) standard cells, (\d+) macros", source)
+        match = find(lines(), census, source)
         count = int(match.group(3))
         return str(count), "met" if count == planned_macros else "missed"
+
+    def spares():
+        text = lines()
+        count = int(find(text, census, source).group(4))
+        listed = find(text, r"^\w+ padding: \d+ of \d+ listed cells .*, (\d+) of the (\d+) listed spares", source)
+        return f"{count:,}, {int(listed.group(2)):,} of them listed for padding", "reported"
 
     def count(pattern):
         def measure():
@@ -109,6 +124,7 @@ def routed_rows(path, planned_macros, planned_instances):
     row("routed nets", "all", routing, source)
     row("instances as placed", f"about {planned_instances:,}", instances, source)
     row("SRAM macros", str(planned_macros), macros, source)
+    row("spare cells", "apart from the size", spares, source)
     row("shapes on reserved tracks", "0", count(r"^\w+ reserved tracks: (\d+) block shapes"), source)
     row("clock trunk segments below met3", "0", count(r"^\w+ clock trunks: (\d+) segments"), source)
     row("cells without padding", "0", count(r"^\w+ padding: (\d+) of"), source)

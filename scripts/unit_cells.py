@@ -87,7 +87,9 @@ def main():
     arguments = parser.parse_args()
     modules, uses, total = read_report(arguments.report)
     flat_cells = find(arguments.flat, r"^cells (\d+)$")
-    placed_cells = find(arguments.routed, r"^instances \d+: (\d+) standard cells")
+    # Spare cells are added in the layout and belong to no unit, so they stand in a row of their own.
+    placed_cells = find(arguments.routed, r"^instances \d+: (\d+) standard cells, \d+ macros, besides \d+ spare cells")
+    spare_cells = find(arguments.routed, r"^instances \d+: \d+ standard cells, \d+ macros, besides (\d+) spare cells")
 
     counted = set()
     rows = []
@@ -114,7 +116,8 @@ def main():
     rows.append(("standard cells, units kept apart", standard))
     rows.append(("SRAM macros", macros))
     rows.append(("standard cells, flat synthesis of the flow", flat_cells - macros))
-    rows.append(("standard cells as placed, without fill and taps", placed_cells))
+    rows.append(("standard cells as placed, without spares, fill and taps", placed_cells))
+    rows.append(("spare cells as placed, apart from the units", spare_cells))
 
     width = max(len(label) for label, _ in rows)
     rule = "=" * width + "  " + "=" * 7
