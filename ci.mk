@@ -15,9 +15,13 @@ signoff-early: $(LAST_DEF)
 
 # The routed database, held to sign-off's layout and timing checks; DRC, LVS, power and the
 # register proofs are left to make signoff.
+# In CI this runs once the flow has ended, when the function lane is all but done, so it takes eight
+# jobs.
+SIGNOFF_LAYOUT_JOBS ?= 8
+
 signoff-layout:
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack,clocks,electrical,sdc,constrained,exceptions \
-	    -j $(SIGNOFF_JOBS) --out build/signoff/layout
+	    -j $(SIGNOFF_LAYOUT_JOBS) --out build/signoff/layout
 
 ROUTED_DB ?= $(FLOW_DIR)/final.odb
 
@@ -52,16 +56,17 @@ equivalence-selftest: $(EQUIVALENCE_DIR)/placed.v $(EQUIVALENCE_DIR)/routed.v
 
 # Lanes of CI, run side by side by scripts/ci_lanes.sh. The prelude makes the kit lists once, so that
 # no two lanes build them at the same time. The function lane runs beside the flow, and the checks of
-# the routed database follow the flow.
+# the routed database and sign-off's layout checks follow the flow side by side.
 CI_PRELUDE := lists
 CI_FUNCTION := signoff-function bench-port-idle mutant-tests mutant-kills status-reset-test directed-tests \
     status-reset-release13 status-tests-selftest
 CI_FLOW := final check-floorplan check-floorplan-selftest
 CI_ROUTED := signoff-early equivalence equivalence-selftest check-routed check-abstract abstract-route \
-    check-clock-tree spare-trace spare-trace-selftest spare-eco-case spare-eco-case-selftest signoff-layout
+    check-clock-tree spare-trace spare-trace-selftest spare-eco-case spare-eco-case-selftest
+CI_LAYOUT := signoff-layout
 
 ci:
-	scripts/ci_lanes.sh "$(CI_PRELUDE)" "$(CI_FUNCTION)" "$(CI_FLOW)" "$(CI_ROUTED)"
+	scripts/ci_lanes.sh "$(CI_PRELUDE)" "$(CI_FUNCTION)" "$(CI_FLOW)" "$(CI_ROUTED)" "$(CI_LAYOUT)"
 
 .PHONY: signoff-function signoff-early signoff-layout equivalence equivalence-selftest ci
 

@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
 # Runs the CI steps in lanes side by side, each lane in order through ci_steps.sh, and ends with the
 # count over all lanes.
-# Usage: scripts/ci_lanes.sh PRELUDE FUNCTION FLOW ROUTED (each a list of make targets)
-# The prelude runs first and alone. The function lane then runs beside the flow lane, and once the
-# flow lane has ended, the routed lane runs on its database beside what is left of the function lane.
+# Usage: scripts/ci_lanes.sh PRELUDE FUNCTION FLOW ROUTED LAYOUT (each a list of make targets)
+# The prelude runs first and alone. The function lane then runs beside the flow lane. Once the flow
+# lane has ended, the routed lane's checks and the layout lane's sign-off run side by side on its
+# database.
 set -uo pipefail
 mkdir -p build/ci
-names=(prelude function flow routed)
+names=(prelude function flow routed layout)
 
 run_lane() {
     scripts/ci_steps.sh $2 > "build/ci/lane_$1.txt" 2>&1
@@ -16,8 +17,10 @@ run_lane prelude "$1"
 run_lane function "$2" &
 function_lane=$!
 run_lane flow "$3"
-run_lane routed "$4"
-wait $function_lane
+run_lane routed "$4" &
+routed_lane=$!
+run_lane layout "$5"
+wait $function_lane $routed_lane
 
 # REPORT
 # A lane whose summary line is missing counts as a failed step.
