@@ -8,7 +8,9 @@ column covers it. A second round of cases on the fixed plan follows in the same 
 requirements, the plan with its gating section, the SRAM's Liberty, Verilog model and netlist and
 the cell Liberty at three corners (rows 14 to 17). The macro columns of release 1.3 had a review
 on the requirements, the plan with its column section, the floorplan, integration and run notes,
-the macro LEF and Liberty and the technology LEF (rows 18 to 20).
+the macro LEF and Liberty and the technology LEF (rows 18 to 20). The spare cells of release 1.5
+had a review on the requirements, the plan with its release 1.5 section, the layout of release 1.3
+and the cell Liberty at ss (rows 21 to 25).
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +200,57 @@ the macro LEF and Liberty and the technology LEF (rows 18 to 20).
        there.
      - Channel net count in doc/floorplan.rst; macro-input setup by ``make macro-timing`` on R6
        (R5 +3.877 ns).
+   * - 21
+     - The flow's own scan checks stop on spare flops. With 192 spare scan flops whose scan enable
+       is tied low, the clock tree stage counts every instance with a scan-enable pin and stops,
+       because the ``scan_en`` tree reaches none of them. Created before the stitch, they stop the
+       stitch first as scan flops without a scan clock.
+     - high
+     - Spares are created after the stitch and before detailed placement. The stitch's count and
+       the tree stage's scan-enable check count only chained flops and gates, and the tree stage
+       requires each spare flop's scan enable on its group's tie net. The scan description and the
+       scan shift name spare flops as off-chain.
+     - The whole flow with spares in CI; ``make check-floorplan-selftest`` with a spare flop put on a
+       chain; ``make scan-shift`` on the routed netlist.
+   * - 22
+     - Spares near the strip's edges contradict the grid and aim them at R6's overflow. Rows 198.6 um
+       apart leave about 100 um in x, so the 770 um lane strip needs four columns spread evenly.
+       Moved to the edges, a scheduler register is over 300 um from a group, and the east-edge
+       groups land in the merge queue's box and at column B's channel mouths, where R6's 274
+       overflowing edges were.
+     - medium
+     - The grid is kept. A grid point in the merge queue's box or within 20 um of a channel mouth
+       moves to the nearest free place. The queue's inner registers are then over 200 um from any
+       group, so four groups stand along the box's west edge between the grid rows.
+     - ``make check-floorplan`` (grid, keep-outs and reach); global-route overflow and congestion
+       map of the release run against R6's in its run record.
+   * - 23
+     - About 670 read-capture flops lie 210 to 500 um from any group. The capture flops at the
+       ``dout`` pins sit in the column channels, and ``u_bank1_hi`` ``dout1[15]`` at x about 1,426 um
+       is 400 um from the nearest group column, about 0.08 pF of met3, past the capacitance limit of
+       every ``_0`` and ``_1`` two-input gate at ss (``o21ai_0`` 0.027 pF).
+     - medium
+     - Every space of a tile column holds groups over the span of its ``dout`` pins, two or three by
+       its height. The front-end channels' capture flops are stated out of reach. Spare gates are of
+       drive 1 or more, the smallest drive with 0.075 pF of limit at ss.
+     - The reach test of ``make check-floorplan`` over every functional register; the spare list in
+       the physical notes.
+   * - 24
+     - One ``a22o`` a group cannot redo ECO 1, the change the mix is sized from. ECO 1's 16 ``a22o``
+       sit at the ``ring_status`` registers, and the 16 nearest spare ``a22o`` lie 62 to 576 um
+       away, 11 beyond 200 um and 4 past the gate's capacitance limit at ss.
+     - medium
+     - ECO 1's cone mapped onto the spares, every cell within 200 um and every new net within its
+       driver's limit, is the acceptance case. The ten groups beside the ring interface and the
+       crossing registers carry five more ``a22o`` and two ``and2``.
+     - ``make spare-eco-case`` on the release run, its table in the physical notes.
+   * - 25
+     - The planned metal-only goals let a base-layer change pass. The method of release 1.4 sweeps
+       dead gates (19 in ECO 1, listed under ``except``) and its repair may resize, so with goals of
+       only 0 cells added and 0 moved, removed and resized cells still pass while the base layers
+       change.
+     - medium
+     - Goals of 0 cells added, removed, resized and moved, with no ``except`` entry. Gates that a fix
+       leaves dead stay in place with their inputs tied, as new spares.
+     - The ``[frozen]`` table and goals of the first metal-only ECO (specification, section Spare
+       cells); ``make spare-trace`` shows that the base flow itself leaves every spare in place.

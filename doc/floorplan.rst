@@ -358,8 +358,16 @@ Floorplan and scan check
 - A flop that is not a scan flop, a scan flop on no chain or on two, a broken chain, a chain with a
   flop of the other domain, a chain that ends on a synchronizer's first stage, or core chains whose
   lengths differ by more than two.
+- Spare cells (from release 1.5) off their plan: a group missing or extra, a grid group away from
+  its grid point without a keep-out to move it, a group outside its strip or space or in the
+  front-end column, a tile-column space without its two or three groups over its ``dout`` span, a
+  functional register outside the front-end column more than 200 um (x plus y) from a group's
+  centre, a spare input off its group's tie net, a spare output connected, a spare flop on a chain,
+  a gate or tie cell without dont_touch, or a group whose cells differ from the settings' mix. The
+  front-end column's registers are listed as out of reach.
 
 ``make check-floorplan-selftest`` turns ``u_bank2_hi`` to N, moves ``u_bank3_lo`` 9.2 um east and
 1 um north, moves ``pix_valid`` to the east edge and makes a ``VDD`` pin shape as long as its strap,
-in a copy of the placed database under ``build/check``, and passes only if the check fails on each
-fault.
+in a copy of the placed database under ``build/check``. It also leaves one spare input open, moves
+another onto a functional net, puts a spare flop on a chain and deletes a spare group, and passes
+only if the check fails on each fault.

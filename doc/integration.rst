@@ -11,18 +11,28 @@ file and the commit it was built from:
 - SPEF at each corner
 - mode SDCs
 - the map of reserved met4 tracks
+- the spare list
 
 The files are described in ``doc/physical.rst`` (section Hand-off views). These notes list what the
 chip must provide around the block. Figures name the run that made them. Release 1.3 rests on run
-R6, and release 1.4 on run R7.
+R6, release 1.4 on run R7 and release 1.5 on run R8.
 
-Release 1.4 is ECO 1 on release 1.3's layout. STATUS now reads 0 during a core reset (the
-interface note, Register ring). No port, pin, pin shape, outline, budget, reserved track or supply
-changes, and every cell of release 1.3 keeps its place. The new gates stand beside the ring-domain registers,
-about 750 um north of the ring pins. The views are written again from the ECO's database and must replace
-release 1.3's as a set: the GDS, the netlist, the SPEF and the timing models differ from release
-1.3's, while the LEF abstract, the reserved-track map, the mode SDCs and the scan description are
-byte for byte the same as release 1.3's.
+Release 1.5 is a new base built from the RTL with ECO 1 in it, so STATUS reads 0 during a core
+reset as at release 1.4 (the interface note, Register ring). Ports, pins, pin shapes, the outline,
+budgets, reserved tracks and supplies stay those of release 1.3. The layout is new and carries 1,900
+spare cells for later metal-only fixes, which the spare list names with their places. The views
+must replace release 1.4's as a set:
+
+- The GDS, the netlist, the SPEF and the timing models are new. The netlist holds the spares, with
+  their inputs tied and outputs open, and the spare flops are unclocked.
+- The LEF abstract has the same pins, shapes and obstructions as release 1.3's and 1.4's. Only the
+  pins' antenna figures change with the new routing.
+- The mode SDCs are the same but for the register named as the reference pin of the port budgets,
+  which is the one at the new mean clock arrival.
+- The reserved-track map is byte for byte the same.
+- The scan description has the same 8 chains and lengths in a new order, and a new section that
+  lists the 244 spare flops as off-chain, each with the tie net of its scan enable.
+- The spare list (``channel_pyramid.spares.txt``) is new.
 
 Pins
 ----
@@ -250,3 +260,5 @@ Chain    Ports               Clock           Flops (R6)
   block's ports by up to 9 ns.
 - In functional mode ``scan_en`` and ``scan_mode`` must be held at 0.
 - Each chain ends on a flop with a reset, so ``scan_out`` is known after reset in functional mode.
+- The 244 spare flops are on no chain. Their clock, scan enable and data are tied low and their
+  reset inactive inside the block, and the scan description lists them apart as off-chain.

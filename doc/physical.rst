@@ -283,15 +283,74 @@ check reported as 14 misplaced cells. The block pins are written on the pin data
 copied to the drawing datatype of the same metal, so that the decks count them as metal and the
 chip's wires can land on them.
 
+Spare cells
+-----------
+
+The spare-cell stage (``flow/spare_cells.tcl``, database ``5_1_spare_cells.odb``) runs between the
+scan stitch and detailed placement, so the stitch never sees a spare flop and detailed placement
+legalizes the spares with the rest. It finds the strips and columns by the properties that the
+floorplan stores, the tile columns' spaces by the macros in each column, the ``dout`` pins by
+query, and the merge queue's box as the bounding box of the registers behind the queue's gates.
+The grid, count and mix are derived in the specification (section Spare cells) and set under
+``SPARE CELLS`` in ``flow/settings.tcl``.
+
+- Each group is placed in rows of about 26 um centred on its point. A grid point in the queue's box
+  or within 20 um of a channel mouth moves, in steps of a row height, to the nearest point where
+  the group clears the box, the mouths, every macro halo and the edges of its strip; where rows of
+  26 um do not fit, the group stands as a column one cell wide.
+- The tie cell's low output takes every input but the flops' ``RESET_B``, which takes the high
+  output. Gates, tie cells and both tie nets get dont_touch. Supplies are connected by the grid's
+  global connections, and the stage stops if a spare is left without them.
+- After legalization the detailed placement stage fixes every spare in place. Each stage from the
+  spares' creation on writes ``build/flow/reports/spares_STAGE.txt``, and ``make spare-trace`` holds
+  every list against the last: the same names and cells at every stage, and the same places from
+  detailed placement on.
+- The clock tree stage's check of the ``scan_en`` tree counts chained flops and clock gates only,
+  and stops unless every spare flop's scan enable is on its group's low tie net.
+
+Figures of the release build (run R8):
+
+======================================  =====================================================
+figure                                  value
+======================================  =====================================================
+groups                                  122: 96 on the grid, 4 beside the queue's box, 22 in
+                                        the tile columns' spaces
+grid points moved                       3, out of the queue's box (78 to 82 um east)
+cells                                   1,900 (inv_1 244, nand2_1 366, nor2_2 122, a21oi_2 122,
+                                        o21ai_2 122, a22o_1 172, and2_2 20, mux2_1 122, xor2_2
+                                        122, buf_2 122, sdfrtp_1 244, conb_1 122)
+area                                    0.24% of the core (placed utilization 57.3% with them,
+                                        57.1% without)
+listed for padding                      416 (244 flops, 172 ``a22o``), none unpadded
+legalization                            1,026 spares moved, at most 10.12 um (x plus y)
+after detailed placement                0 removed, added, resized or moved
+reach                                   13,916 functional registers outside the front-end
+                                        column, the farthest 197.5 um from a group
+out of reach                            394 registers in the front-end column, 160 of them
+                                        capture flops of macro read data, 106 to 489 um away
+======================================  =====================================================
+
+ECO 1's cone maps onto the spares as the specification requires (``make spare-eco-case``). Its
+16 ``a22o`` take spares of the ring groups ``lane_c2_r03``, ``lane_c3_r03`` and ``lane_c3_r02``, at
+most 188 um from their registers. The ``nand2`` and the ``and2`` take spares within 124 um, and the
+``and3`` is made of two ``and2`` spares. Each new net is estimated on a rectilinear spanning tree
+between cell centres at 0.215 fF/um of met3 (the platform's RC table, which is higher than the
+technology LEF's 0.086 fF/um), with the ss Liberty's pin capacitances. The two control nets that
+reach all 16 ``a22o`` are the largest, 466 and 460 um and 0.138 and 0.136 pF, within the 0.190 pF of
+``and2_2`` at ss. That load is why the ring groups carry ``and2_2``: an ``and2_1`` (0.099 pF)
+failed the case on the first build with spares. Every other new net is below 0.05 pF.
+
 ECO 1
 -----
 
-Release 1.4 changes the next state of the 16 ``ring_status`` registers (the specification's change
-record). Release 1.3 has no spare cells, so ECO 1 is an all-layer change: new cells are placed on
-the sites of fill cells, and every cell of release 1.3 keeps its place. Its RTL and scripts stay as
-they are, and make rebuilds its routed database byte for byte (final DEF 5a7aaf6e...) before the
-ECO stage starts on it. ``make eco1-stage`` runs the stage into ``build/eco1/flow/``, one database
-per step, in about 2.5 minutes on 8 threads:
+Release 1.4 changed the next state of the 16 ``ring_status`` registers (the specification's change
+record) on the routed database of release 1.3. Release 1.3 has no spare cells, so ECO 1 was an
+all-layer change: new cells were placed on the sites of fill cells, and every cell of release 1.3
+kept its place. The stage and its scripts stay in commit 5fda226 (release 1.4), where ``make
+eco1-stage`` rebuilds release 1.3's routed database byte for byte (final DEF 5a7aaf6e...) and runs
+the stage into ``build/eco1/flow/``, one database per step, in about 2.5 minutes on 8 threads. From
+release 1.5 the change is in the RTL, and this section records the method that a metal-only fix on
+1.5 will follow with spares in place of new cells:
 
 #. ``scripts/eco1_cone.py`` takes the fan-in cone of the registers in ``ECO_REGISTERS`` from the
    patched copy's synthesized netlist, cut at registers, ports and macro pins. The list comes from
@@ -1034,32 +1093,34 @@ that start at registers. A model has no inner path that they would bound.
 Results
 -------
 
-The figures below are from run R6, the release build of release 1.3. Slack is at the slow corner
-for setup and the fast corner for hold. Timing through the SRAMs rests on their typical view and
-the derate above, and is an estimate.
+The figures below are from run R8, the release build of release 1.5, with R6 (release 1.3) for
+comparison where they differ. Slack is at the slow corner for setup and the fast corner for hold.
+Timing through the SRAMs rests on their typical view and the derate above, and is an estimate.
 
 ====================  ========  =======  =========  ===============  =========  ============
 Stage                 WNS (ns)  TNS      Hold (ns)  Overflow         Router     Wire (m)
                                 (ns)                (gcell edges)    DRC
 ====================  ========  =======  =========  ===============  =========  ============
-Placed                +0.169    0
-Clock tree            +0.094    0        +0.100
-Global route          +0.172    0        +0.104     274
-Detailed route, est.  +0.159    0        +0.104
-Detailed route, ext.  +0.120    0        +0.080                      0
-ECO                   +0.347    0        +0.093                      0          4.75
+Placed                -0.596    -0.799
+Clock tree            +0.251    0        +0.100
+Global route          -0.334    -0.529   +0.102     415 (R6 274)
+Detailed route, est.  -0.387    -0.619   +0.101
+Detailed route, ext.  -0.038    -0.038   +0.077                      0
+ECO                   +0.084    0        +0.086                      0          4.85 (4.75)
 ====================  ========  =======  =========  ===============  =========  ============
 
-Global routing leaves 274 edges over capacity by one or two tracks, most of them at the merge
-queue's box and the mouths of column B's channels, and detailed routing clears them with no
-violation. The ECO stage routes 22 nets again that were over their slew limit after detailed
-routing, and one round clears them. The figures of sign-off are in the run record of R6.
+Placement ends on one path of -0.596 ns into ``u_vertical_aggregate.write_data[47]``, which the
+clock tree stage's repair mends. After global routing the worst setup path is the output
+``ch_data[16]`` (-0.334 ns on route estimates), with slew misses on the merge queue's nets, and the
+ECO stage's two rounds clear both: 31 nets over their slew limit are routed again in the first and
+1 in the second. Global routing leaves 415 edges over capacity by one or two tracks, all of them at
+the merge queue's box and the mouths of column B's upper channels as in R6 (274), and detailed
+routing clears them with no violation. The miss against R6 and the runs that show its spread are in
+the run record of R8. The figures of sign-off are in the run record of R8.
 
-The clock tree leaves 83 cells of the 30 smaller gates, 129 of the 5 raised gates, 411 local
-drivers, 259 regions and 1,415 padding buffers, and the gates' test enables take repeater chains
-from the ``scan_en`` port. Global routing adds 1,325 hold buffers at 148 endpoints. None of those
-endpoints missed hold: after the clock tree they were all held to 0.1 ns of margin on placement
-parasitics, and on the global routes 148 fell to between +0.024 and +0.1 ns at ff (41 in the front
-end, most at the input slice behind ``pix_*``, 68 in the lanes, 16 in the gain table and 13 in the
-scheduler). The repair restores the margin. DRC (236 rules of the kit's deck) and LVS pass on the
-GDS.
+On R8 the clock tree leaves 175 gate copies, 5 raised gates in 133 regions, 409 local drivers and
+1,292 padding buffers (R6 1,415), and the gates' test enables take repeater chains from the
+``scan_en`` port. Global routing adds 1,531 hold buffers at 199 endpoints (R6 1,325 at 148), all
+of which held 0.1 ns of margin after the clock tree on placement parasitics and fell below it on
+the global routes; the repair restores the margin. DRC (236 rules of the kit's deck) and LVS pass
+on the GDS.

@@ -312,6 +312,107 @@ columns then runs from the south to the north edge, 344 in all, for the chip's b
 - Scan flops and cells with four or more inputs get one site of padding on each side, from a list
   built from the kit's Liberty at build time.
 
+Spare cells
+-----------
+
+From release 1.5 the layout carries groups of spare cells, so that a fix found after the base is
+frozen can be made in the metal layers alone. They serve later fixes, not the function, and are
+counted apart from the design's own cells in every size, power and unit figure.
+
+Grid and places
+~~~~~~~~~~~~~~~
+
+- The groups stand on a grid of about 200 um over the four strips. The core is 2,382.72 um high, so
+  12 rows of groups stand 198.56 um apart at the middle of each twelfth. A row leaves about 100 um of
+  reach in y, so the columns may stand about 200 um apart in x: one in the west strip (121.84 um
+  wide), two in the front-end strip (240 um), four spread evenly across the lane strip (770 um,
+  192.5 um apart) and one in the east strip (94.42 um). That gives 96 grid groups.
+- A grid point that falls in the merge queue's box, or within 20 um of a channel mouth (the edge of
+  a macro column between two macros), moves to the nearest place outside it where the whole group
+  fits. Three points of the lane strip's east column fall in the box and move to its east side,
+  where a group stands one cell wide in the 15 um between the box and column B's halo.
+- The queue's registers stand up to about 110 um inside the box, which is 214 um wide. Four more
+  groups therefore stand along the box's west edge, one at each height halfway between two grid
+  rows within the box.
+- The tile columns' end strips and channels hold the read-capture flops at the ``dout`` pins. The
+  lane strip's nearest groups stand more than 100 um away from the columns, so each space of a tile
+  column holds its own groups, spread over the x span of the ``dout`` pins of the macros that border
+  it. A space up to 150 um high takes two, at a quarter and at nine tenths of the span counted from
+  the end away from the lane strip. The wide channel between a bank's ``hi`` and ``lo`` pair of
+  macros is 204.5 um high with capture flops along both of its faces, so it takes three, at a tenth,
+  half and nine tenths of the span. That gives 22 channel groups.
+- The front-end channels carry more nets at their worst cut than they have met3 tracks
+  (``doc/floorplan.rst``), so they take no spares. Their capture flops, about 160, are out of reach
+  of a metal-only fix.
+- With these places, every functional register outside the front-end column lies within 200 um (x
+  plus y) of a group. This is checked on every build by ``make check-floorplan``.
+
+Count and mix
+~~~~~~~~~~~~~
+
+Each of the 122 groups holds the cells that small fixes use, in proportion to the synthesized
+netlist, in which ``nand2`` is about four times as common as ``nor2``, ``inv``, ``o21ai``, ``a22o``
+or ``xor2``:
+
+==============================  =====  ==========================================
+cell                            per    reason
+                                group
+==============================  =====  ==========================================
+``inv_1``                         2
+``nand2_1``                       3
+``nor2_2``                        1
+``a21oi_2``                       1
+``o21ai_2``                       1
+``a22o_1``                        1    6 in the groups beside the ring interface
+``mux2_1``                        1
+``xor2_2``                        1
+``and2_2``                        0    2 in the groups beside the ring interface
+``buf_2``                         1
+``sdfrtp_1``                      2    scan flop with reset, as the design uses
+``conb_1``                        1    tie cell of the group
+==============================  =====  ==========================================
+
+A new net of a metal-only fix may be about 200 um of met3, about 0.04 pF, plus a few input pins. Each
+gate is therefore the smallest drive of its kind whose capacitance limit at ss_100C_1v60 is at least
+0.075 pF (``nor2_1`` has 0.050 pF, ``nor2_2`` 0.086 pF), and never a ``_0`` cell. The ten groups
+within 200 um of a ring-interface or crossing register carry five more ``a22o_1`` and two
+``and2_2``, which sets the count by one acceptance case: ECO 1's cone (16 ``a22o``, an ``and2``, an
+``and3`` and a ``nand2`` at the ``ring_status`` registers) must map onto spares of the layout with
+every cell within 200 um of its registers and every new net within its driver's capacitance limit
+at ss. The two control nets of that cone each reach all 16 ``a22o``, spread over three groups, about
+0.14 pF, so the ``and2`` there is of drive 2 (0.19 pF at ss). The physical notes compute the case
+from the spare list. In all the layout holds 1,900 spare
+cells, 2.7% of the design's own 71,535 placed cells (run R8).
+
+Tie-off and creation
+~~~~~~~~~~~~~~~~~~~~
+
+- Every spare input is tied to the low side of its group's tie cell, except a flop's ``RESET_B``,
+  which is tied to the high side. Outputs are left open. A spare flop's clock and scan enable are
+  low and its reset inactive, so it is no clock sink and no scan flop, and it is on no chain.
+- Spares are created after the scan chains are stitched and before detailed placement, and are
+  legalized with the rest. They are then fixed in place, so later legalization moves other cells
+  around them. Gates and tie cells carry dont_touch, so that repair and buffering leave them. Flops
+  do not, because a dont_touch flop stops the tree builder. Each stage from their creation on writes
+  the spare list, and ``make spare-trace`` shows that no stage removes, resizes or moves a spare
+  after legalization.
+- Padding applies as to any cell: a spare scan flop and a spare ``a22o`` are listed cells with one
+  free site on each side.
+- Spare instances are named ``spare_GROUP_uNN``, the tie cell ``spare_GROUP_tie`` and its nets
+  ``spare_GROUP_low`` and ``spare_GROUP_high``. The hand-off views include the spare list
+  (``channel_pyramid.spares.txt``: instance, cell, place).
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A fix after this base is frozen will be made by the method of ECO 1 (``doc/physical.rst``), with
+spares in place of new cells. The fixed function is synthesized, and its cone is mapped onto spares
+of the same function near its registers. The spares' inputs are moved from their tie nets to the
+cone's nets, and the changed nets are routed again on the existing placement. Its sign-off
+configuration keeps pins, pin order, outline, placement and clock tree in its ``[frozen]`` table
+with no ``except`` entry, and its goals are 0 cells added, removed, resized and moved. Gates that the
+fix leaves dead stay in place with their inputs tied, as new spares.
+
 Size
 ----
 
@@ -344,7 +445,9 @@ standard cells as placed, without fill and taps   71,556
 ===============================================  =======
 
 Layout adds 11,061 cells (18%) to the flat netlist: port buffers, the clock tree with its gate
-copies and padding buffers, timing and hold repair, and antenna repeaters.
+copies and padding buffers, timing and hold repair, and antenna repeaters. From release 1.5 the layout also
+holds 1,900 spare cells (section Spare cells). They are counted apart, ``make unit-cells`` gives
+them a row of their own, and they are no part of the size against the estimate.
 
 The estimate gives no breakdown by unit, so we can compare only the lanes against the rest. Its two
 figures allow about 31,000 cells as placed for the second lane and about 31,000 for everything
@@ -394,6 +497,12 @@ Verification
   accesses, and random ``ch_ready`` stops the lanes right after their tile-store reads.
 - The gated RTL is proved equal to release 1.1's RTL with each gate read as a load enable
   (``make release-equivalence``, section Clock gating in ``doc/verification.rst``).
+- Two unit benches hold the cases of ECO 1 from the ports alone: STATUS, ID and DROPPED read through
+  core and ring resets (``tb/status_reset_tb.sv``, ``make status-reset-test``), and the directed
+  cases of gain copy, long ``ch_valid`` stalls and crossing writes at the reset windows' edges
+  (``tb/directed_tb.sv``, ``make directed-tests``). Both run on the RTL in CI and on the routed
+  netlist in ``make signoff``. The RTL is proved equal to release 1.3's outside the next state of
+  the 16 ``ring_status`` registers (``make release13-equivalence``).
 - The project's own scripts cover the floorplan and scan targets, the routed-database check, clock
   skew and insertion delay, the scan shift through every chain and the four-state reset simulation.
   With one level, flat timing across a hierarchy is not needed.
@@ -410,12 +519,16 @@ die 3,375.70 x 2,424.49 um (8.18 mm2), computed from the measured macro, cell an
 utilization and set as the flow's ``CORE_OUTLINE``. From here on an RTL change needs a reason from a
 report, a review or a failing test.
 
+Release 1.5 changes ``config_crossing.sv`` by ECO 1 alone (section Change record). Ports, pipeline,
+latency, every other register's function and the outline stay as at release 1.3.
+
 Change record
 -------------
 
-Changes after release 1.3 go in as ECOs on the routed database of the release before. The RTL of
-the released design stays as it is, and the change is a patch in ``eco/`` that make applies to a
-copy (``doc/physical.rst``, ECO 1).
+Release 1.4 took ECO 1 into the routed database of release 1.3 as an all-layer change, since that
+database has no spare cells. Its patch and stage stay in the commit of release 1.4. Release 1.5 is
+the next base: ECO 1 is in the RTL, the layout is built again from it with spare cells (section
+Spare cells), and a later fix goes in on the routed database of 1.5 in the metal layers alone.
 
 .. list-table::
    :header-rows: 1
@@ -433,6 +546,11 @@ copy (``doc/physical.rst``, ECO 1).
        and the copy is cleared only by the ring reset. The interface note's 16-cycle bound and the
        core reset's zero status are missed.
      - The copy is cleared while the synchronized core-ready flag is 0, which is already a
-       ring-domain signal, so no flop and no crossing are added. Patch
-       ``eco/status_reset_rtl.patch``.
+       ring-domain signal, so no flop and no crossing are added. At 1.4 a patch on 1.3's database.
      - 1.4
+   * - ECO 1 in the RTL
+     - The patch of 1.4 applies only to a copy of 1.3's sources, and 1.3's layout has no spares
+       for a later metal-only fix.
+     - ``config_crossing.sv`` carries ECO 1's change exactly, and nothing else in the RTL changes.
+       The whole layout is built again from it, with spare cells.
+     - 1.5

@@ -52,14 +52,17 @@ another one is given. A missing database fails the check. Reports are written un
 make target                 checks                                                  damaged copy in the self-test
 =========================== ======================================================= ====================================
 ``check-routed``            reserved tracks, clock trunk layers and cell padding    met4 wire, via, pin, strap and fill
-                            on the routed database                                  on a reserved track, a met2 segment
+                            on the routed database, spares counted apart            on a reserved track, a met2 segment
                                                                                     on the clock port net, a padded cell
-                                                                                    moved against its neighbour
-``check-clock-tree``        insertion delay and skew of every clock at three        a database without a tree, and a
-                            corners                                                 tree whose busiest leaf buffer is a
-                                                                                    delay cell
-``scan-shift``              every scan chain shifts a pattern back out after        one scan input tied low, and chain 7
-                            exactly its length                                      listed one flop longer
+                                                                                    and a padded spare moved against
+                                                                                    their neighbours
+``check-clock-tree``        insertion delay and skew of every clock at three        a database without a tree, a tree
+                            corners; spare flops left out, every other register     whose busiest leaf buffer is a
+                            clocked                                                 delay cell, and a register clocked
+                                                                                    from a spare tie net
+``scan-shift``              every scan chain shifts a pattern back out after        one scan input tied low, chain 7
+                            exactly its length; spare flops listed off-chain        listed one flop longer, a flop taken
+                                                                                    off its chain
 ``reset-sim``               control outputs are known after each reset and stay     RTL whose ring output register has
                             known while idle                                        lost its reset
 ``targets``                 every target that sign-off does not measure, as a       a floorplan report without its
@@ -96,6 +99,13 @@ make target                 checks                                              
 ``grid-current``            every supply segment and via of sign-off's IR currents  one segment raised to 2 A, a current
                             within the technology LEF's average limits, widths and  table cut short, a missing table, a
                             cuts taken from the layout                              DEF without one met4 strap
+``spare-trace``             every stage from the spares' creation on holds the      a spare removed after global
+                            same spares and cells, and from detailed placement on   routing, one resized at the clock
+                            the same places, with dont_touch on every gate          tree, one moved after detailed
+                                                                                    routing, a stage's list missing
+``spare-eco-case``          ECO 1's cone maps onto spares within 200 um of its      the spare list without the ring
+                            registers, every new net within its driver's limit at   groups' extra ``a22o``
+                            ss
 =========================== ======================================================= ====================================
 
 Each check has a target of the same name with ``-selftest`` appended, and ``checks-selftest`` runs
@@ -386,12 +396,14 @@ in a core reset. In release 1.3 the ring side's copy of the status is cleared on
 reset, and it is loaded only by a handshake, which cannot start while the core is in reset. After
 one beat outside a frame and a commit, STATUS reads 0x0021, and it still reads 0x0021 200
 ``ring_clk`` cycles into a held core reset. No locked run reads STATUS during a core reset, so the
-locked testbench passes on release 1.3. The fix and its place in the flow are in the
-specification's change record and in ``doc/physical.rst`` (ECO 1).
+locked testbench passes on release 1.3. Release 1.4 fixed it by an ECO on 1.3's database, and from
+release 1.5 the fix is in the RTL (the specification's change record).
 
-The tests of ECO 1 are testbenches in patches (``eco/*_test.patch``). ``make eco1-sources`` applies
-them to two copies under ``build/eco1/``: release 1.3's RTL, and the RTL with the fix. Both
-testbenches drive the ports only, and their expected values come from the interface note.
+The tests of ECO 1 are ordinary unit benches in ``tb/``. Both drive the ports only, and their
+expected values come from the interface note. ``make status-reset-test`` and ``make
+directed-tests`` run them on the RTL in CI, and ``make status-reset-test-netlist`` and ``make
+directed-tests-netlist`` on the routed netlist in ``make signoff``. On the netlist the directed
+tests find the copy cycle by the flat names of the same registers.
 
 Fault test
 ~~~~~~~~~~
@@ -408,19 +420,24 @@ and locations keep flowing, and ID, DROPPED and STATUS are read at the third edg
 release. Throughout, ``pix_ready`` and ``ch_valid`` are 0 in a core reset and the ring forwards
 every byte two cycles late.
 
-=============================== ================================ =======================
-target                          design                           result
-=============================== ================================ =======================
-``eco1-test-release``           release 1.3 RTL                  fails, as it must
-``eco1-test``                   patched RTL                      passes
-``eco1-test-netlist-release``   release 1.3 routed netlist       fails, as it must
-``eco1-test-netlist``           the ECO's routed netlist         passes
-=============================== ================================ =======================
+===================================== ================================ =======================
+target                                design                           result
+===================================== ================================ =======================
+``status-reset-release13``            release 1.3 RTL (commit bd14b08) fails, as it must
+``status-reset-test``                 RTL                              passes
+``status-reset-test-netlist``         routed netlist                   passes
+===================================== ================================ =======================
 
-On release 1.3 the RTL and the routed netlist print the same lines::
+``make status-reset-release13`` takes release 1.3's RTL from its commit into a scratch folder, runs
+the fault test there and passes only if the test fails with its STATUS line. On the 1.5 checkout it
+prints::
+
+    ERROR ring cycle 80 (3213.7 ns), core reset 1: STATUS read 8 ring cycles after core_rst_n fell (held low) gives 0021, expected 0000
+
+At release 1.4 the same test printed the line below on 1.3's RTL and routed netlist, with an
+earlier copy of the bench whose first read came later::
 
     ERROR ring cycle 92 (3693.7 ns), core reset 1: STATUS read 20 ring cycles after core_rst_n fell (held low) gives 0021, expected 0000
-    core reset 1: 62 STATUS reads from 8 to 256 ring cycles after core_rst_n fell fail, the last gives 0021
 
 ID and DROPPED behave as the note says in both releases and in both resets alone. The fault
 reaches STATUS only.
@@ -428,8 +445,8 @@ reaches STATUS only.
 Directed tests
 ~~~~~~~~~~~~~~
 
-``tb/directed_tb.sv`` covers three corners that no earlier run reached. ``make eco1-directed`` runs
-each on both copies.
+``tb/directed_tb.sv`` covers three corners that no earlier run reached. ``make directed-tests`` runs
+the four on the RTL, and ``make directed-tests-netlist`` on the routed netlist.
 
 ============== ===============================================================================
 run            covers
@@ -472,34 +489,28 @@ Not covered: a write 7.5 cycles before the assertion was never seen applied a se
 Self-tests
 ~~~~~~~~~~
 
-``make eco1-tests-selftest`` runs the testbenches on copies of the patched RTL with one fault each:
+``make status-tests-selftest`` runs the testbenches on copies of the RTL with one fault each:
 ID changed, DROPPED not cleared by the ring reset, drops in a core reset not counted (in both
 testbenches), the copy blocked by a gain write, the copy blocked by a commit, the output FIFO
 popping while stalled, the input slice always ready and its ready halved. Each copy must fail with
 its own error. The fault test's STATUS check is shown failing by release 1.3 itself.
-``make eco1-stage-selftest`` gives the ECO stage a patched netlist whose cone names a register that
-the database lacks, and one whose changed register is renamed, and the stage must stop on each.
 
-Equivalence
-~~~~~~~~~~~
+Equivalence with release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make eco1-equivalence`` proves the ECO's routed netlist equal to the patched RTL in two steps, as
-the base flow does through its placed netlist: the patched synthesized netlist against the patched
-RTL, then the ECO's netlist against that netlist with registers paired by name, clock gate copies
-allowed, ``scan_en`` and ``scan_mode`` held at 0 and ``scan_out`` taken off. The second step is one
-to one, so every start state of the ECO's netlist behaves as one of the synthesized netlist, which
-the first step ties to the RTL after reset.
+``make release13-equivalence`` proves the RTL equal to release 1.3's RTL (commit bd14b08) outside
+the next state of the 16 ``ring_status`` registers. Both RTLs are synthesized by the flow's script,
+since the equivalence tool takes no word-level cells on the candidate side. In copies of both
+netlists the D pin of each ``ring_status`` register is cut and driven by the same new input, so
+only their next state is left out; their outputs, clock and reset pins are still compared. The
+script checks that exactly 16 such registers exist on each side and that none has an enable pin.
+The proof pairs 14,371 registers with none left over on either side and compares 32,617 points
+(106 outputs and 767 macro pins among them) in about 5 s.
 
-``make eco1-equivalence-release`` proves the ECO's netlist equal to release 1.3's routed netlist
-outside the changed registers' cones. Registers and clock gate copies are paired by name and the
-scan chains are compared. In copies of both netlists the D pin of each of the 16 ``ring_status``
-registers is cut and driven by the same new input, so only their next state is left out; their
-outputs, scan, clock and reset pins are still compared. The script checks that exactly 16 such
-registers exist on each side.
-
-Each proof has a self-test. The first must fail when one gate of the new cone is changed (it ends
-without an answer and names ``ring_status[3]``); the second must fail without its cut (at exactly
-the 16 registers) and with a changed gate outside the cone. Not proved: clock and reset glitches
-and the crossings (``control_rule`` is off, as in the base proof), and scan against the RTL, which
-only the proof against release 1.3 covers.
-
+``make release13-equivalence-selftest`` runs the proof without the cut, which must fail at exactly
+the 16 registers, and with one gate changed in the cone of ``u_gain_table.commit_armed`` (an
+``a31o`` turned into an ``o31a``), which must fail at that register. Both targets need release
+1.3's commit in the checkout's history and fail without it. Not proved: scan (``scan_en`` and
+``scan_mode`` are free on both sides, and neither netlist has chains yet), clock and reset glitches
+and the crossings. The routed netlist is tied to the RTL by the base flow's proofs (section
+Equivalence above).
