@@ -110,6 +110,48 @@ open(sys.argv[2], 'w').write(text)
 print('release equivalence: %d macro ports behind clock gates' % len(wires))
 PYTHON
 
+# NEXT STATE CUT FREE
+# Release 1.5 carries ECO 1, which changes the next state of the ring_status registers against every
+# earlier release. With CUT_REGISTERS set to their name prefix and CUT_COUNT to their number, each D
+# pin of those registers takes one bit of a new input free_next_state in both netlists, so that
+# only their cones are left out; their outputs, clock and reset pins are still compared.
+cut_registers=${CUT_REGISTERS:-}
+cut_count=${CUT_COUNT:-0}
+free_next_state() {
+    python3 - "$1" "$cut_registers" "$cut_count" <<'PYTHON'
+import re, sys
+path, prefix, count = sys.argv[1], sys.argv[2], int(sys.argv[3])
+text = open(path).read()
+instance = re.compile(r'^\s*\\\$_\w+\s+\\?(\S+)\s*\((.*?)\);', re.M | re.S)
+found = sorted((match.group(1), match.start(2), match.end(2)) for match in instance.finditer(text)
+               if match.group(1).startswith(prefix))
+if len(found) != count:
+    sys.exit('release equivalence: %d registers named %s* in %s, not %d' % (len(found), prefix, path, count))
+edits = []
+for bit, (name, start, end) in enumerate(found):
+    if re.search(r'\.E\(', text[start:end]):
+        sys.exit('release equivalence: register %s has an enable pin' % name)
+    pins, cuts = re.subn(r'\.D\(\s*(\\\S+\s|[^()]*?)\s*\)', '.D(free_next_state[%d])' % bit, text[start:end])
+    if cuts != 1:
+        sys.exit('release equivalence: register %s has %d D pins' % (name, cuts))
+    edits.append((start, end, pins))
+for start, end, pins in reversed(sorted(edits)):
+    text = text[:start] + pins + text[end:]
+header = re.search(r'module\s+channel_pyramid\s*\((.*?)\);', text, re.S)
+if header is None:
+    sys.exit('release equivalence: no module channel_pyramid in ' + path)
+text = text[:header.end(1)] + ', free_next_state' + text[header.end(1):header.end()] + \
+    '\n  input [%d:0] free_next_state;' % (count - 1) + text[header.end():]
+open(path, 'w').write(text)
+PYTHON
+}
+
+if [ "$cut_count" -gt 0 ]; then
+    free_next_state "$work/golden/golden.gates.v"
+    free_next_state "$work/candidate/ports.gates.v"
+    echo "release equivalence: next state of $cut_count registers $cut_registers* cut free, their outputs compared"
+fi
+
 # JOB
 cat > "$work/job.yaml" <<JOB
 input_paths: ['golden/golden.gates.v', 'candidate/ports.gates.v']
