@@ -1,7 +1,10 @@
 # RELEASE EQUIVALENCE
 # The gated RTL against release 1.1, whose registers have load enables where the gated RTL has
-# clock gates.
+# clock gates. ECO 1 changes the next state of the 16 ring_status registers against release 1.1,
+# so that next state is cut free on both sides, as in the proof against release 1.3.
 RELEASE_COMMIT ?= 3ab89ae
+release-equivalence release-equivalence-selftest: export CUT_REGISTERS := u_config_crossing.ring_status[
+release-equivalence release-equivalence-selftest: export CUT_COUNT := 16
 RELEASE_DIR := build/release_equivalence
 RELEASE_SELFTEST_DIR := $(RELEASE_DIR)/selftest
 RELEASE_MUTANTS := window port

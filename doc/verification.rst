@@ -135,6 +135,12 @@ registers, and each macro port behind a gate is read as deselected while its gat
 proof runs from reset with registers matched freely, ``scan_en`` and ``scan_mode`` held at 0 and
 both clocks, and only a proof counts: no answer fails. It takes about 15 s.
 
+From release 1.5 the RTL carries ECO 1, which changes the next state of the 16 ``ring_status``
+registers against release 1.1. The proof therefore cuts that next state free on both sides, as the
+proof against release 1.3 does, and still compares those registers' outputs, clock and reset pins.
+Without the cut it ended without an answer after its 600 s budget in R8, naming the
+``ring_status`` registers among the differing points.
+
 - Covered: every register pin (34,476 compare points on run R5), all outputs and all 767 pins of the 13
   macros in every cycle, and that each port gate is open in every cycle in which its port is
   selected.
@@ -285,6 +291,9 @@ Mutants
 -------
 
 The mutation check of sign-off draws 30 mutants over all modules and 20 more in control logic.
+On release 1.5 (run R8) the bench runs catch 27 of the first 30 and 18 of the second, with
+survivors 4, 20, 26, 98 and 106 as below; mutant 4 is not set aside there, and ``make
+mutant-kills`` catches it.
 On the gated RTL of release 1.2 (run R5) the bench runs of ``design.json`` catch 28 of the first
 30 and 18 of the second. Sign-off sets mutant 4 aside by its rule for a RAM's idle pins and draws
 another in its place; on commit 58b06f2, before the merge FIFO became one packed array, the same
