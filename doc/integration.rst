@@ -99,26 +99,26 @@ Clocks
 - ``ring_clk`` is asynchronous to ``core_clk``. Its ports are budgeted at 16 ns against the mean
   arrival of ``ring_clk`` at the block's ring registers.
 
-The mean arrivals from the clock pin on the views of run R6 (``make view-timing``) are:
+The mean arrivals from the clock pin on the views of run R8 (``make view-timing``) are:
 
 =============  ============  ============  ============
 Clock          ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =============  ============  ============  ============
-``core_clk``   3.949 ns      2.194 ns      1.462 ns
-``ring_clk``   1.127 ns      0.631 ns      0.427 ns
+``core_clk``   3.886 ns      2.158 ns      1.441 ns
+``ring_clk``   1.028 ns      0.577 ns      0.394 ns
 =============  ============  ============  ============
 
-With the clock root at the lane strip's west edge, the ``core_clk`` arrival is 0.13, 0.07 and
-0.04 ns earlier than release 1.2's (4.078, 2.264 and 1.502 ns). The ring domain's registers stand
-further from the ``ring_clk`` pin than before, and its arrival is 0.49, 0.27 and 0.17 ns later. The
-DMA's, the detector's and the ring's clocks must be balanced to the new figures. The ports, their
-budgets and the models' arcs are otherwise as before.
+The new layout of release 1.5 moves them against release 1.3's (run R6: 3.949, 2.194 and 1.462 ns
+for ``core_clk``, 1.127, 0.631 and 0.427 ns for ``ring_clk``): ``core_clk`` arrives 0.06, 0.04 and
+0.02 ns earlier and ``ring_clk`` 0.10, 0.05 and 0.03 ns earlier. The DMA's, the detector's and the
+ring's clocks must be balanced to the new figures. The ports, their budgets and the models' arcs are
+otherwise as before.
 
 Timing models
 -------------
 
 - Each model is written with only its own corner loaded and matches the flat timing of the routed
-  block within 7 ps at the ports of its mode (``doc/physical.rst``, section Models against the
+  block within 6 ps at the ports of its mode on run R8 (``doc/physical.rst``, section Models against the
   routed block).
 - The ``func`` models serve functional timing and the ``shift`` models scan shift. In shift they
   carry setup and hold at ``scan_in`` and clock-to-output at ``scan_out``, against ``core_clk`` for

@@ -1056,33 +1056,33 @@ Times are in ns from the clock edge at the clock port, worst over the bits of ea
 hold are what data at the input port must meet around that edge, and clock-to-output is the late and
 early delay to the output port. The report is written to ``build/check/view_timing/``.
 
-The table is from the views of run R6. Each cell gives the
+The table is from the views of run R8, as ``make view-timing`` writes it. Each cell gives the
 model's figure, then the flat one. The last rows give the mean arrival of each clock at the block's
 registers. The port budgets count from it, so the DMA's and the detector's clocks must be balanced
 to the ``core_clk`` arrival at each corner. No model differs from the flat timing by more than
-9 ps, and each corner's figures are its own.
+6 ps (9 ps on R6), and each corner's figures are its own.
 
 =====  ========================  ======================  =================  =================  =================
 Mode   Port                      Figure                  ss_100C_1v60 (ns)  tt_025C_1v80 (ns)  ff_n40C_1v95 (ns)
 =====  ========================  ======================  =================  =================  =================
-func   ``ch_data`` (core_clk)    clock to output, late   7.472 / 7.463      3.954 / 3.950      2.563 / 2.562
-func   ``ch_data`` (core_clk)    clock to output, early  5.544 / 5.545      2.982 / 2.983      1.950 / 1.951
-func   ``ch_ready`` (core_clk)   setup                   -0.886 / -0.886    -0.616 / -0.616    -0.477 / -0.477
-func   ``ch_ready`` (core_clk)   hold                    2.973 / 2.973      1.736 / 1.736      1.112 / 1.112
-func   ``pix_data`` (core_clk)   setup                   -0.451 / -0.451    -0.506 / -0.506    -0.429 / -0.429
-func   ``pix_data`` (core_clk)   hold                    2.609 / 2.609      1.597 / 1.597      1.111 / 1.111
-func   ``pix_ready`` (core_clk)  clock to output, late   5.295 / 5.293      2.921 / 2.921      1.930 / 1.929
-func   ``pix_ready`` (core_clk)  clock to output, early  4.771 / 4.775      2.614 / 2.616      1.727 / 1.728
-shift  ``scan_in`` (core_clk)    setup                   -1.967 / -1.967    -1.048 / -1.048    -0.718 / -0.718
-shift  ``scan_in`` (core_clk)    hold                    3.145 / 3.145      1.781 / 1.781      1.189 / 1.189
-shift  ``scan_in`` (ring_clk)    setup                   0.714 / 0.714      0.307 / 0.307      0.151 / 0.151
-shift  ``scan_in`` (ring_clk)    hold                    -0.200 / -0.200    -0.052 / -0.052    -0.003 / -0.003
-shift  ``scan_out`` (core_clk)   clock to output, late   7.000 / 6.994      3.804 / 3.800      2.484 / 2.484
-shift  ``scan_out`` (core_clk)   clock to output, early  5.085 / 5.090      2.779 / 2.781      1.849 / 1.849
-shift  ``scan_out`` (ring_clk)   clock to output, late   3.780 / 3.780      1.990 / 1.990      1.286 / 1.286
-shift  ``scan_out`` (ring_clk)   clock to output, early  3.207 / 3.208      1.678 / 1.679      1.098 / 1.098
-       ``core_clk``              mean arrival            3.949              2.194              1.462
-       ``ring_clk``              mean arrival            1.127              0.631              0.427
+func   ``ch_data`` (core_clk)    clock to output, late   7.748 / 7.743      4.137 / 4.134      2.667 / 2.667
+func   ``ch_data`` (core_clk)    clock to output, early  5.631 / 5.631      3.026 / 3.028      1.979 / 1.980
+func   ``ch_ready`` (core_clk)   setup                   -0.684 / -0.684    -0.329 / -0.329    -0.377 / -0.377
+func   ``ch_ready`` (core_clk)   hold                    3.201 / 3.201      1.791 / 1.791      1.203 / 1.203
+func   ``pix_data`` (core_clk)   setup                   -1.022 / -1.022    -0.821 / -0.821    -0.616 / -0.616
+func   ``pix_data`` (core_clk)   hold                    2.751 / 2.751      1.669 / 1.669      1.161 / 1.161
+func   ``pix_ready`` (core_clk)  clock to output, late   5.319 / 5.317      2.911 / 2.911      1.920 / 1.919
+func   ``pix_ready`` (core_clk)  clock to output, early  4.789 / 4.794      2.606 / 2.608      1.720 / 1.720
+shift  ``scan_in`` (core_clk)    setup                   -1.857 / -1.857    -1.067 / -1.067    -0.752 / -0.752
+shift  ``scan_in`` (core_clk)    hold                    3.233 / 3.233      1.820 / 1.820      1.239 / 1.240
+shift  ``scan_in`` (ring_clk)    setup                   0.907 / 0.907      0.408 / 0.408      0.212 / 0.212
+shift  ``scan_in`` (ring_clk)    hold                    -0.393 / -0.393    -0.155 / -0.155    -0.071 / -0.071
+shift  ``scan_out`` (core_clk)   clock to output, late   7.040 / 7.034      3.850 / 3.847      2.500 / 2.499
+shift  ``scan_out`` (core_clk)   clock to output, early  5.229 / 5.229      2.886 / 2.888      1.927 / 1.927
+shift  ``scan_out`` (ring_clk)   clock to output, late   4.144 / 4.144      2.175 / 2.175      1.398 / 1.397
+shift  ``scan_out`` (ring_clk)   clock to output, early  3.396 / 3.397      1.768 / 1.768      1.159 / 1.159
+       ``core_clk``              mean arrival            3.886              2.158              1.441
+       ``ring_clk``              mean arrival            1.028              0.577              0.394
 =====  ========================  ======================  =================  =================  =================
 
 In ``shift`` the core-to-ring bound starts at the block's ``core_clk`` registers, so that it leaves

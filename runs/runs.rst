@@ -119,3 +119,15 @@ database.
      - 0 router, 0 deck
      - 878,877 cells, 3,699,000 macros
      - ``r7_eco1.rst``
+   * - R8
+     - 02ec429
+     - release 1.5: ECO 1 in the RTL, new layout with 1,900 spare cells, views and whole sign-off
+       from a clean checkout beside the locked files; the proof against release 1.1 failed and
+       passed at ecdc709
+     - +0.122 (sign-off)
+     - 0.0
+     - +0.094 (ff)
+     - 415 edges at global route
+     - 0 router, 0 deck
+     - 891,344 cells with the spares, 3,699,000 macros
+     - ``r8_release15.rst``

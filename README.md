@@ -8,38 +8,40 @@ It is one flat block in sky130hd at 106 MHz with 13 SRAM macros.
 
 ![Layout](doc/layout.png)
 
-The picture shows the layout of release 1.4 (run R7, the ECO's database) without its filler cells,
-drawn by `make picture`; it looks the same as release 1.3's, since ECO 1 adds 19 gates in the ring
-domain. It shows the line and partial-sum macros in the column at the west, the tile-store banks in
-two columns, the lanes in the strip between them and the front end in the strip west of the first
-tile column. Every reserved met4 track between and beside the columns runs the full height for the
-chip's buses.
+The picture shows the layout of release 1.5 (run R8) without its filler cells, drawn by
+`make picture`. It shows the line and partial-sum macros in the column at the west, the tile-store
+banks in two columns, the lanes in the strip between them and the front end in the strip west of
+the first tile column. Every reserved met4 track between and beside the columns runs the full
+height for the chip's buses. The small marks spread over the strips and the tile columns' channels
+are the groups of spare cells.
 
 ## Targets and results
 
-Figures are sign-off's on run R7 (`make signoff` from a clean checkout of commit 5fda226) with the
-ECO configuration on the ECO's database, unless the row names the project's own check, which ran on
-the same database. Run records are in [runs/](runs/runs.rst).
+Figures are sign-off's on run R8 (`make signoff` from a clean checkout of commit 02ec429, beside
+the locked files; release 1.5 is commit ecdc709, which changes one proof and documents) unless the row names the project's own check, which ran on the same database. Run
+records are in [runs/](runs/runs.rst).
 
 | target | limit | measured | check |
 |---|---|---|---|
-| core clock | 106 MHz (9.433 ns) at ss_100C_1v60, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.161 ns (func), +5.401 ns (shift); macro read data +1.720 ns with the macro derated 2.70 late; clock gate enables +0.631 ns | sign-off `slack`, own `make macro-timing` |
-| hold | ff_n40C_1v95, 50 ps uncertainty | +0.095 ns; macro inputs +0.124 ns with the macro derated 0.65 early | sign-off `slack` |
-| power | at most 250 mW on the workload, 8 mW per macro included | 220.95 mW (222.45 on R5); the SRAM share is an estimate | sign-off `power`, `goals`, own `make power-breakdown` |
-| clock network and registers | at most 85 mW on the workload | 74.29 mW (43.98 clock network, 30.31 registers; 76.39 on R5) | sign-off `goals` |
+| core clock | 106 MHz (9.433 ns) at ss_100C_1v60, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.122 ns (func), +6.122 ns (shift); macro read data +1.584 ns with the macro derated 2.70 late; clock gate enables +0.121 (+0.631 on R6, the port gate of a partial-sum macro behind the reset synchronizer) ns | sign-off `slack`, own `make macro-timing` |
+| hold | ff_n40C_1v95, 50 ps uncertainty | +0.094 ns; macro inputs +0.110 ns with the macro derated 0.65 early | sign-off `slack` |
+| power | at most 250 mW on the workload, 8 mW per macro included | 220.19 mW (220.95 on R6); the SRAM share is an estimate; spare cells 0.008 uW of leakage | sign-off `power`, `goals`, own `make power-breakdown` |
+| clock network and registers | at most 85 mW on the workload | 73.67 (43.42 clock network, 30.26 registers) mW (74.29 on R6) | sign-off `goals` |
 | ring clock | 25 MHz, asynchronous | met; crossings bounded by 9.433 ns | sign-off `slack`, `crossings`, `constrained` |
-| port budgets | pix 3.4 ns, ch 5.1 ns, ring 16 ns, scan 4.7 / 16 ns, `scan_en` 16 ns in shift | met; port register skew 0.265 ns; `scan_en` in shift +9.036 ns setup at ss (+15.565 ns into the clock gates) and +0.994 ns hold at ff | sign-off `sdc`, `clocks`, `slack`, own `make macro-timing` |
+| port budgets | pix 3.4 ns, ch 5.1 ns, ring 16 ns, scan 4.7 / 16 ns, `scan_en` 16 ns in shift | met; port register skew 0.212 ns; `scan_en` in shift +7.080 ns setup at ss (+15.818 ns into the clock gates) and +0.990 ns hold at ff | sign-off `sdc`, `clocks`, `slack`, own `make macro-timing` |
 | modes and corners | func and shift, ss / tt / ff | 42 of 42 slack items pass | sign-off `slack`, `corners` |
-| clock insertion delay | 4.5 ns | 4.42 ns at ss, 2.44 at tt, 1.62 at ff | own `make check-clock-tree` |
-| clock skew | 0.6 ns over registers and macro clock pins, gates in the tree | 0.499 ns at ss, 0.244 at tt, 0.160 at ff | own `make check-clock-tree` |
-| outline | 1.4:1 at 58%, die at most 8,184,400 um2 (frozen) | core 3,335.46 x 2,382.72 um, die 3,375.70 x 2,424.49 um (8,184,351 um2), 58.4% | sign-off `placement`, `goals`, own `make check-floorplan` |
-| size | about 93,000 instances, 13 macros (estimate) | 72,388 cells as placed, 58,690 in the patched copy's synthesis (58,863 in release 1.3's), 13 macros (by unit in doc/specification.rst, Size) | sign-off `size`, `placement`, `make unit-cells` |
+| clock insertion delay | 4.5 ns | 4.18 ns at ss, 2.31 at tt, 1.53 at ff (4.42 at ss on R6) | own `make check-clock-tree` |
+| clock skew | 0.6 ns over registers and macro clock pins, gates in the tree | 0.474 ns at ss, 0.232 at tt, 0.140 at ff | own `make check-clock-tree` |
+| outline | 1.4:1 at 58%, die at most 8,184,400 um2 (frozen) | core 3,335.46 x 2,382.72 um, die 3,375.70 x 2,424.49 um (8,184,351 um2); placed utilization 57.3%, of which spares 0.24% | sign-off `placement`, `goals`, own `make check-floorplan` |
+| size | about 93,000 instances, 13 macros (estimate) | 71,535 standard cells as placed (72,388 on R6) without the 1,900 spare cells, 58,690 in synthesis, 13 macros (by unit in doc/specification.rst, Size) | sign-off `size`, `placement`, `make unit-cells` |
+| spare cells | groups on a grid of about 200 um over the strips, two or three in each tile-column space, none in the front-end channels; every functional register outside them within 200 um; ECO 1's cone mappable | 122 groups, 1,900 cells, every input tied and output open, none on a chain, dont_touch on every gate; farthest register 197.5 um; 160 front-end capture flops out of reach; ECO 1's cone at most 188 um, its nets within their limits; no spare removed, resized or moved after legalization | own `make check-floorplan`, `make spare-trace`, `make spare-eco-case` |
 | layers | signals met1 to met4, met5 for power | met5 signal wire 0 um | sign-off `routing` |
 | reserved met4 tracks | no block shape on every fourth track; at least 300 running the full height | 0 shapes on 3,405 stretches, 344 of them full height in four corridors; abstract open in a 0.9 um slot on each; a 256-net chip bus routed across the abstract in R0, MX, MY and R180 with 0 violations | own `make check-routed`, `make check-abstract`, `make abstract-route` |
-| clock trunks | met3 and met4 only, also below the clock gates | 0 segments below met3 on 2,867 trunk nets | own `make check-routed` |
-| padding | one site beside scan flops and cells of 4+ inputs | 0 of 20,609 listed cells without it | own `make check-routed` |
-| static IR drop | 3% per rail, 8 mW per macro | 0.33% (5.97 mV) on VDD, 0.32% (5.77 mV) on VSS at 221.0 mW, fed from the strap ends on the west and east edges; estimates, since the SRAM view is typical only | sign-off `power`, `ir` |
-| grid current density | the technology LEF's average limits at 90 C | worst via4 1.31 mA a cut on VDD (+47% margin) and 1.52 mA on VSS (+39%), against 2.49 mA; every other layer at least 64% below its limit | own `make grid-current` |
+| clock trunks | met3 and met4 only, also below the clock gates | 0 segments below met3 on 2,471 trunk nets | own `make check-routed` |
+| padding | one site beside scan flops and cells of 4+ inputs | 0 of 21,027 listed cells without it, 416 spares among them | own `make check-routed` |
+| global-route overflow | no worse than R6 (274 edges) | **missed**: 415 edges over their adjusted capacity by one or two tracks after the first route, all at the merge queue's box as in R6; detailed routing clears them | flow log, congestion map in runs/r8_release15.rst |
+| static IR drop | 3% per rail, 8 mW per macro | 0.34% (6.05 mV) on VDD, 0.32% (5.85 mV) on VSS at 220.2 mW, fed from the strap ends on the west and east edges; estimates, since the SRAM view is typical only | sign-off `power`, `ir` |
+| grid current density | the technology LEF's average limits at 90 C | worst via4 1.32 mA a cut on VDD (+47% margin) and 1.49 mA on VSS (+40%), against 2.49 mA; every other layer at least 63% below its limit | own `make grid-current` |
 | routing | no DRC marker, no open or short | 0 router violations, 0 opens, 0 shorts | sign-off `routing` |
 | antennas | kit rules | 0 nets | sign-off `antenna` |
 | DRC | kit deck, no marker | 0 markers | sign-off `drc` |
@@ -47,41 +49,53 @@ the same database. Run records are in [runs/](runs/runs.rst).
 | latency | 13 cycles issue to `ch_valid` | assertion held in every bench run | RTL assertion in `output_merge` |
 | output rate | 98% from first to last output of a frame | 100% | bench workload, sign-off `goals` |
 | input rate | 99% over the first 8 lines | 100% | bench workload, sign-off `goals` |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26/30 and 14/20 | 10 runs pass on the patched RTL; 99.8% / 98.8%; 27/30 and 18/20 on both RTLs (28/30 on R6, where mutant 4 was set aside); case `port_idle` passes with three seeds; four unit benches kill survivors 4, 98 and 106 | sign-off `bench`, `coverage`, `mutants`, own `make bench-port-idle`, `make mutant-kills` |
-| equivalence | netlists equal to the RTL | ECO netlist = patched synthesis (sign-off `equiv`, own) and patched synthesis = patched RTL (own, in CI); ECO netlist = release 1.3's routed netlist outside the 16 changed registers' next state (own, in CI); release 1.3: placed = RTL and routed = placed; gated RTL = release 1.1's RTL with gates read as load enables | sign-off `equiv`, `make eco1-equivalence`, `make eco1-equivalence-release`, `make equivalence`, `make release-equivalence` |
-| ECO 1 | the frozen layout kept; STATUS 0 in a core reset | pins, pin order, outline, placement and clock tree unchanged; 19 cells added and 19 removed (the old cone, listed), 0 resized, 0 moved, 73 nets rerouted, against bounds set from the patch; the fault test fails on release 1.3's RTL and routed netlist and passes on the patched RTL and the ECO's netlist; 4 directed tests pass on both copies | sign-off `frozen`, `goals`, own `make eco1-test*`, `make eco1-directed` |
-| scan | full scan, 8 chains split by clock domain, every gate with `scan_en` as test enable | 14,310 flops on 8 chains; every chain shifts its length | own `make check-floorplan`, `make scan-shift` |
-| reset | no control output unknown after reset | patched RTL and the ECO's scan netlist pass | own `make reset-sim`, `make reset-sim-netlist` (`eco1-` on the ECO) |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, reserved-track map | all built by `make eco1-views` from the ECO's database; models of both modes within 9 ps of the routed block | `make eco1-views`, `make eco1-view-timing` |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26/30 and 14/20 | 10 runs pass; 99.8% / 98.8%; 27/30 and 18/20; case `port_idle` passes with three seeds; four unit benches kill survivors 4, 98 and 106 | sign-off `bench`, `coverage`, `mutants`, own `make bench-port-idle`, `make mutant-kills` |
+| STATUS in a core reset | 0 (ECO 1) | the fault test fails on release 1.3's RTL and passes on the RTL and the routed netlist; 4 directed tests pass on both | own `make status-reset-test`, `make status-reset-test-netlist`, `make status-reset-release13`, `make directed-tests` |
+| equivalence | netlists equal to the RTL | routed = synthesized (sign-off `equiv`, own routed = placed); placed = RTL (own); RTL = release 1.3's RTL outside the 16 `ring_status` registers' next state; gated RTL = release 1.1's RTL with gates read as load enables | sign-off `equiv`, `rtl`, `make equivalence`, `make release13-equivalence`, `make release-equivalence` |
+| scan | full scan, 8 chains split by clock domain, every gate with `scan_en` as test enable | 14,310 flops on 8 chains, 244 spare flops off-chain; every chain shifts its length | own `make check-floorplan`, `make scan-shift` |
+| reset | no control output unknown after reset | RTL and the scan netlist pass | own `make reset-sim`, `make reset-sim-netlist` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, reserved-track map, spare list | all built by `make views`; models of both modes within 6 ps of the routed block | `make views`, `make view-timing` |
 
 ## Status
 
-Release 1.4 rests on commit 5fda226. It is ECO 1 on release 1.3's routed database: release 1.3
-returns a stale STATUS word for as long as the core is held in reset, against the interface note's
-16-cycle bound and zero status in a core reset (doc/specification.rst, Change record). The RTL and
-the flow scripts of release 1.3 are unchanged, so make rebuilds its database byte for byte (final
-DEF 5a7aaf6e...), and the fix is a patch in `eco/` that a scripted ECO stage takes into that
-database (doc/physical.rst, ECO 1).
+Release 1.5 rests on commit ecdc709 and run R8. It is the next base after release 1.4: ECO 1 is in
+the RTL (`config_crossing.sv`, exactly the change of release 1.4, which release 1.3 lacks: STATUS
+kept a stale word while the core was held in reset), and the layout is built again from it with
+1,900 spare cells, so that a fix found after this base can be made in the metal layers alone
+(doc/specification.rst, Spare cells). Function, ports, pins, outline, floorplan, constraints,
+limits and clock plan are those of release 1.3.
 
-Run R7, one `make signoff` from a clean checkout of commit 5fda226 into an empty build folder,
-ended in SIGNOFF PASS under both configurations, with all 44 steps of that run passed in 2 h 35 min
-([runs/r7_eco1.rst](runs/r7_eco1.rst)):
+Run R8, one `make signoff` from a clean checkout of commit 02ec429 into an empty build folder,
+beside the locked files, ended in SIGNOFF PASS with 30 checks passed, `lock` and `record` among
+them (runs/signoff.csv was renewed by a whole sign-off with `--record` on the same database first).
+24 of its 25 steps passed in 81 min ([runs/r8_release15.rst](runs/r8_release15.rst)). The proof
+against release 1.1's RTL (`make release-equivalence`) failed: ECO 1 changes the next state of the
+16 `ring_status` registers against release 1.1, and the proof ended without an answer after its
+600 s budget. Commit ecdc709 cuts that next state free, as the proof against release 1.3 does; from
+a clean checkout of ecdc709 the proof then passed in 44 s and its self-test failed both changed
+gates as it should. ecdc709 changes that check and documents only, so the layout, the views and the
+sign-off of R8 stand for it, but no single `make signoff` of ecdc709 has yet run every step. The
+commits after ecdc709 change the README, the run records and the layout picture only.
+Nothing is listed in signoff/pending.
 
-| configuration | database | result |
-|---|---|---|
-| `signoff/channel_pyramid.toml` | release 1.3's, rebuilt by `make final` (`build/flow/final.def`) | SIGNOFF PASS, 29 checks passed, the figures of R6 |
-| `signoff/channel_pyramid_eco1.toml` | the ECO's (`build/eco1/flow/final.def`), with a `[frozen]` table against release 1.3's | SIGNOFF PASS, 30 checks passed (`frozen` among them) |
+Open:
 
-Every own check of the project also ran on the ECO's database and passed. The clean checkout had no
-locked files beside it, so sign-off's `lock` was not applicable in R7; run beside them on a
-checkout of the same files, it passes for both configurations, and rtl/ and the locked testbench
-are unchanged. Nothing is listed in signoff/pending. The commits after 5fda226 change documents, the
-lanes of CI and the name of the stamps' temporary file only.
+- **One run of every step.** R8's proof against release 1.1 failed and passed only after the fix
+  of ecdc709, run on its own; a whole `make signoff` of ecdc709 is still to be run.
+- **Global-route overflow.** The first global route leaves 415 gcell edges over their adjusted
+  capacity, against the 274 of R6's record (222 for release 1.3's database rebuilt by the present
+  router). All of them lie at the merge queue's box, as in R6, and detailed routing clears them
+  with no violation. The same RTL without spares gives 386, and layouts that differ by a few spare
+  cells gave 311 to 420, so the miss comes with the new netlist's placement, not with the spares;
+  a fix needs less routing demand at the queue's box (runs/r8_release15.rst).
 
-The directed tests of ECO 1 found the interface note's window after a core reset's assertion one `ring_clk` cycle too long on both releases (a write 1.5 cycles after the
-assertion is dropped and counted, where the note allowed up to 2 cycles); the design drops and
-counts such a write correctly, and the note now gives 1 cycle (doc/verification.rst, ECO 1).
-Releases 1.0 to 1.3 stay reproducible from their own commits.
+Spares go beyond the plan in two places, for reach: four groups stand along the west edge of the
+merge queue's box, whose inner registers the moved grid points no longer reach, and the wide
+channel between each bank's macros takes three groups. The front-end channels' 160 capture flops
+are out of reach of a metal-only fix, as planned.
+
+Every release stays reproducible from its own commit: check it out and run `make signoff` (release
+1.4 applies ECO 1 to release 1.3's rebuilt database and signs off both).
 
 | version | commit | sign-off run | what changed |
 |---|---|---|---|
@@ -90,46 +104,32 @@ Releases 1.0 to 1.3 stay reproducible from their own commits.
 | 1.2 | a1a5c32 | R5, SIGNOFF PASS | clock gating for power: 61 gates (26 SRAM ports, register groups of the gain table, merge FIFO, tile store, scheduler and front end), lanes and gain table raised to the region level of the tree; 222.45 mW from 295.34; proof against release 1.1's RTL; new case `port_idle` and four unit benches; `scan_en` into the gates listed as a miss |
 | 1.3 | bd14b08 | R6, SIGNOFF PASS | macros in three columns, so that 344 reserved met4 tracks run the full height (44 on R5) and a 256-net chip bus crosses the abstract; merge queue entries placed in bands, each gate without copies; met5 straps of 3.2 um and a grid current density check; `scan_en` timed in shift; pins at release 1.2's places but `core_clk`; same RTL |
 | 1.4 | 5fda226 | R7, SIGNOFF PASS under both configurations | ECO 1: STATUS reads 0 while the core is held in reset; 19 gates replace the 19 cells of the old cone of the 16 `ring_status` registers, on release 1.3's routed database with every other cell in place; same pins, outline, placement and clock tree; views rebuilt from the ECO's database |
+| 1.5 | ecdc709 | R8 (at 02ec429), SIGNOFF PASS; proof against 1.1 rerun at ecdc709 | ECO 1 in the RTL; a new layout with 122 groups of spare cells (1,900 cells) for metal-only fixes; the ECO's patches, stage and second configuration removed; one sign-off configuration; same pins, outline, floorplan and constraints |
 
 Estimates and limits of what was checked:
 
 - Timing, power and IR drop through the SRAMs rest on the macro's typical-only Liberty and are
   estimates. The SDC derates the macro by the kit's own spread between corners
-  (doc/physical.rst, Macro derate), and its hold checks keep their typical value. Of the 72.9 mW
-  that release 1.2 saves, 46.7 mW are the SRAM ports' clock edges in that view, which charges
-  every edge the same whatever the port's state.
+  (doc/physical.rst, Macro derate), and its hold checks keep their typical value.
 - The routed netlist is proved equal to the placed one, and the placed one to the RTL. A direct
   proof of the routed netlist against the RTL ends without an answer (doc/verification.rst). The
-  proof of the gated RTL against release 1.1 leaves out the extra edge after a deselect and the
-  macro clock pins as waveforms, which the assertions and the unit bench of the SRAM wrapper cover.
+  proof against release 1.3's RTL compares two synthesized netlists without scan, and leaves out
+  clock and reset glitches and the crossings.
 - Survivors 20 and 26 cannot change an output; survivors 98 and 106 and mutant 4 are caught only by
-  unit benches outside the locked testbench (doc/verification.rst). Run `lane_refusal` catches
-  release 1.1's `frac_x` mutant at the present alignment of fill and issue.
-- The tree's 1,415 padding buffers are about a third of the clock network's 4,025 buffers, and the
-  latest trees, below the lanes' raised gates, leave 0.08 ns of insertion delay in hand at ss.
-- The design holds 72,388 cells as placed against an estimate of 93,000 with `LANES` at its
-  maximum of 2 (doc/specification.rst, Size).
+  unit benches outside the locked testbench (doc/verification.rst).
+- ECO 1's acceptance case estimates the new nets on spanning trees between cell centres with the
+  platform's wire capacitance. No metal-only ECO has yet been routed on this base, and the first
+  one's `[frozen]` table and goals are planned, not run.
 - The reserved stretches inside the macro columns end at macro halos and serve no chip net; only
   the 344 full-height ones do (doc/integration.rst, Reserved met4 tracks). The trial route needs the
   global router without capacity limits to keep the bus in the slots.
 - `make grid-current` holds sign-off's IR currents against the average limits only, not the RMS
   ones, and the currents through the macro rings rest on sign-off's model of the macros.
-- The ECO's netlist is proved equal to the patched RTL through the patched synthesized netlist,
-  with `scan_en` and `scan_mode` at 0; its scan logic is proved only against release 1.3's routed
-  netlist. Clock and reset glitches and the crossings are left out of both proofs, as in the base
-  proof.
-- In R7 sign-off's mutant check left mutant 4 a survivor on both RTLs (27 of 30), where R6 had set
-  it aside by its rule for a RAM's idle pins (28 of 30). It lies in `sram_512x32.sv`, which the
-  patch does not touch, and `make mutant-kills` catches it.
-- The ECO stage needed neither antenna nor timing repair. Its antenna repair was tried only on a
-  made-up pin list, and its timing repair, forced once on a scratch copy with a tighter slew margin,
-  ended over the margin, so the stage stopped with an error as it should.
 - The gain-copy tests judge the outputs against a unity-gain run of the same frame, not against the
   reference model, and no write before a core reset was seen applied twice, so the note's "possibly
   more than once" case was not reached.
-
-CI (`make ci`) runs the flow at full size to the GDS and the views on every landing, then the ECO
-stage on the routed database; its figures are the ones above, since the flow repeats exactly.
+- The design holds 71,535 cells as placed against an estimate of 93,000 with `LANES` at its
+  maximum of 2 (doc/specification.rst, Size).
 
 ## Building and testing
 
@@ -137,52 +137,50 @@ The test command, which CI runs from a clean checkout through `.ci/run`, is
 
     make ci
 
-It runs in lanes side by side. Beside the flow at full size through the GDS, one lane runs the
-function checks of sign-off (design, bench, coverage and mutants) on release 1.3's RTL and the
-bench on the patched RTL, the case `port_idle`,
-the unit benches with their mutants, the fault test of ECO 1 on both copies of the RTL and the
-directed tests. After the flow, one lane runs the floorplan and scan check with its self-test, the
-early sign-off on the placed design, the equivalence proofs from the RTL to release 1.3's routed
-netlist with their self-test, and the routed-database, abstract and clock-tree checks and the trial
-route of a chip bus. Beside it the ECO lane applies ECO 1, runs sign-off's layout, timing and frozen
-checks and the routed-database check on the ECO's database, and proves the ECO's netlist against
-the patched RTL and against release 1.3's. It ends with a count of passed and failed steps over all
-lanes. From a clean checkout of commit d584533 it passed 25 of 25 steps in 24.7 minutes.
+It runs in lanes side by side. Beside the flow at full size through the GDS and the views, one
+lane runs the function checks of sign-off (design, bench, coverage and mutants), the case
+`port_idle`, the unit benches with their mutants, the fault test of ECO 1 on the RTL and on release
+1.3's RTL, the directed tests and their self-tests. After the flow, the floorplan and scan check
+runs with its self-test; then one lane runs the early sign-off on the placed design, the
+equivalence proofs with their self-test, the routed-database, abstract and clock-tree checks, the
+trial route of a chip bus, the spare trace and ECO 1's case on the spares with their self-tests,
+and beside it another runs sign-off's layout and timing checks on the routed database. It ends with
+a count of passed and failed steps over all lanes. From a clean checkout of commit 02ec429 it passed 24 of 24 steps in 27.4 minutes, with
+a whole sign-off running beside it on the same machine.
 
 `make signoff` rebuilds the block from the RTL to the GDS and the hand-off views, tables the
 models against the routed block, runs the whole sign-off, then the slack by path class
 (`make macro-timing`), the power breakdown (`make power-breakdown`) and the grid current density
-(`make grid-current`) on sign-off's own outputs, and the project's own checks, the proof against
-release 1.1's RTL among them. It then applies ECO 1 (`make eco1-stage`), writes the views from the
-ECO's database, runs the whole sign-off with `signoff/channel_pyramid_eco1.toml`, and repeats the
-project's own checks on the ECO's database, with the fault and directed tests and the ECO's proofs.
-It runs outside CI and took 2 h 35 min in R7.
+(`make grid-current`) on sign-off's own outputs, and the project's own checks: the floorplan,
+routed-database, abstract and clock-tree checks, the scan shift, the spare trace and ECO 1's case,
+the reset simulations, the ECO 1 benches on the routed netlist, the bench case `port_idle`, the
+unit benches, the proofs against release 1.1's and release 1.3's RTL, and the targets table. It runs
+outside CI and took 81 minutes in R8.
 
 Other targets: `make place`, `make route`, `make final` (GDS and views), `make views`,
 `make view-timing`, `make unit-cells`, `make check-floorplan`, `make check-routed`,
 `make check-abstract`, `make abstract-route`, `make macro-timing`, `make power-breakdown`,
-`make grid-current`,
-`make check-clock-tree`, `make scan-shift`, `make reset-sim`,
-`make reset-sim-netlist`, `make equivalence`, `make release-equivalence`, `make bench-port-idle`,
-`make mutant-tests`, `make mutant-kills`, `make targets` and `make checks-selftest`. The ECO has
-`make eco1-sources` (both patched copies), `make eco1-synth`, `make eco1-stage`, `make eco1-views`,
-`make eco1-test`, `make eco1-test-release`, `make eco1-test-netlist`, `make eco1-test-netlist-release`,
-`make eco1-directed`, `make eco1-equivalence`, `make eco1-equivalence-release`, and `eco1-` before
-each own check to run it on the ECO's database. `build/`
-may be a link to a cache folder; every stage reruns when the content of its inputs changes.
+`make grid-current`, `make check-clock-tree`, `make scan-shift`, `make reset-sim`,
+`make reset-sim-netlist`, `make spare-list`, `make spare-trace`, `make spare-eco-case`,
+`make status-reset-test`, `make status-reset-test-netlist`, `make status-reset-release13`,
+`make directed-tests`, `make directed-tests-netlist`, `make equivalence`,
+`make release-equivalence`, `make release13-equivalence`, `make bench-port-idle`,
+`make mutant-tests`, `make mutant-kills`, `make targets` and `make checks-selftest`. `build/` may be
+a link to a cache folder; every stage reruns when the content of its inputs changes.
 
 ## Hand-off
 
-The hand-off of release 1.4 is the ECO's: `make eco1-views` writes the files that chip integration
-takes into `build/eco1/views/`, from the ECO's database, as `make views` writes release 1.3's into
-`build/views/`. They are described in doc/physical.rst (Hand-off views) and doc/integration.rst:
+`make views` writes the files that chip integration takes into `build/views/`. They are described
+in doc/physical.rst (Hand-off views) and doc/integration.rst, which also says what changed from
+release 1.4:
 
 | file | contents |
 |---|---|
 | `channel_pyramid.gds` | layout |
 | `channel_pyramid.lef` | abstract, met4 open in a slot along each reserved stretch |
-| `channel_pyramid.v` | scan-inserted netlist without fill and tap cells |
-| `channel_pyramid.scan_chains.txt` | scan chains and the port settings for shift |
+| `channel_pyramid.v` | scan-inserted netlist without fill and tap cells, spares included |
+| `channel_pyramid.scan_chains.txt` | scan chains, the port settings for shift and the off-chain spare flops |
+| `channel_pyramid.spares.txt` | spare cells: instance, cell, place and group |
 | `channel_pyramid.func.sdc`, `channel_pyramid.shift.sdc` | mode constraints |
 | `channel_pyramid.MODE.CORNER.lib` | timing models of `func` and `shift` at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 |
 | `channel_pyramid.CORNER.spef` | parasitics at each corner |
@@ -198,8 +196,8 @@ OpenROAD flow's sky130hd platform (`$FLOW_HOME`).
 
 ## Documents
 
-- [doc/specification.rst](doc/specification.rst): function, architecture, clocks, floorplan summary
-  and budgets.
+- [doc/specification.rst](doc/specification.rst): function, architecture, clocks, floorplan summary,
+  spare cells and budgets.
 - [doc/interface.rst](doc/interface.rst): ports, registers, transfers, conflicts and resets.
 - [doc/floorplan.rst](doc/floorplan.rst): floorplan, grid, reserved tracks and clock tree.
 - [doc/integration.rst](doc/integration.rst): what the chip must provide.
