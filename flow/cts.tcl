@@ -298,10 +298,40 @@ proc local_drivers {name sinks} {
     return $inputs
 }
 
-# The registers of a small gate that stand within one group's span count as one unit when the
-# sinks are cut into areas, weighted by their number, so that no area boundary runs through them.
+# The registers of a small gate count as one unit when the sinks are cut into areas, weighted by
+# their number, so that no area boundary runs through them. A gate whose registers span more than
+# one group's span or count, such as a merge queue entry's column, is cut along the longer side of
+# its box into the fewest pieces of equal count that each fit, and each piece is a unit.
+proc gate_pieces {members} {
+    global clock_group_sinks clock_group_span
+    set xs [lsort -real [lmap sink $members { lindex $sink 0 }]]
+    set ys [lsort -real [lmap sink $members { lindex $sink 1 }]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set sorted [lsort -real -index $axis $members]
+    set count [llength $sorted]
+    for {set parts 1} {$parts <= 4} {incr parts} {
+        set pieces {}
+        set fits 1
+        for {set part 0} {$part < $parts} {incr part} {
+            set piece [lrange $sorted [expr {$count * $part / $parts}] [expr {$count * ($part + 1) / $parts - 1}]]
+            set xs [lsort -real [lmap sink $piece { lindex $sink 0 }]]
+            set ys [lsort -real [lmap sink $piece { lindex $sink 1 }]]
+            set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+            if {[llength $piece] > $clock_group_sinks || $span > $clock_group_span} {
+                set fits 0
+                break
+            }
+            lappend pieces $piece
+        }
+        if {$fits} {
+            return $pieces
+        }
+    }
+    lmap sink $members { list $sink }
+}
+
 proc unit_sinks {sinks} {
-    global raised_gates clock_group_sinks clock_group_span
+    global raised_gates
     set by_gate [dict create]
     set units {}
     foreach sink $sinks {
@@ -313,15 +343,8 @@ proc unit_sinks {sinks} {
         }
     }
     dict for {gate members} $by_gate {
-        set xs [lsort -real [lmap sink $members { lindex $sink 0 }]]
-        set ys [lsort -real [lmap sink $members { lindex $sink 1 }]]
-        set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
-        if {[llength $members] <= $clock_group_sinks && $span <= $clock_group_span} {
-            lappend units [list {*}[centroid $members] $members]
-        } else {
-            foreach sink $members {
-                lappend units [list {*}[lrange $sink 0 1] [list $sink]]
-            }
+        foreach piece [gate_pieces $members] {
+            lappend units [list {*}[centroid $piece] $piece]
         }
     }
     return $units
@@ -354,11 +377,24 @@ proc split_units {units parts} {
         [split_units [lrange $sorted $cut end] [expr {$parts - $low_parts}]]
 }
 
-# A small gate whose registers fell into several groups of a band has them all moved to the group
-# that holds most of them, so that it gets one copy there. The merge queue's entries stand in
-# compact bands, and each entry's registers would otherwise be cut among the groups that cover it.
+# A small gate whose registers fell into several groups of a band has them moved to the group that
+# holds most of them, so that it gets one copy there. The merge queue's entries stand in compact
+# columns, and each entry's registers would otherwise be cut among the groups that cover it. A
+# register moves only while the group's box stays within a group's span (or its own, if wider),
+# nearest first, so that one far register never drags a local tree across a strip or channel; one
+# left behind gets a copy of its gate in its own group.
+proc span_of {box} {
+    lassign $box x0 y0 x1 y1
+    expr {$x1 - $x0 + $y1 - $y0}
+}
+
+proc grow_box {box x y} {
+    lassign $box x0 y0 x1 y1
+    list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]
+}
+
 proc gather_gates {groups} {
-    global raised_gates
+    global raised_gates clock_group_span
     set counts [dict create]
     set index 0
     foreach group $groups {
@@ -377,13 +413,50 @@ proc gather_gates {groups} {
             dict set home $gate [list $index $count]
         }
     }
-    set gathered [lrepeat [llength $groups] {}]
+    set boxes {}
+    set centres {}
+    foreach group $groups {
+        lassign [lindex $group 0] x y
+        set box [list $x $y $x $y]
+        foreach sink $group {
+            set box [grow_box $box {*}[lrange $sink 0 1]]
+        }
+        lappend boxes $box
+        lappend centres [centroid $group]
+    }
+    set gathered $groups
+    set moves {}
     set index 0
     foreach group $groups {
+        set position 0
         foreach sink $group {
             set gate [lindex $sink 3]
-            set target [expr {[dict exists $home $gate] ? [lindex [dict get $home $gate] 0] : $index}]
+            if {[dict exists $home $gate] && [lindex [dict get $home $gate] 0] != $index} {
+                set target [lindex [dict get $home $gate] 0]
+                lassign [lindex $centres $target] cx cy
+                lappend moves [list [expr {abs([lindex $sink 0] - $cx) + abs([lindex $sink 1] - $cy)}] $index \
+                    $position $target]
+            }
+            incr position
+        }
+        incr index
+    }
+    set left [lrepeat [llength $groups] {}]
+    foreach move [lsort -real -index 0 $moves] {
+        lassign $move distance from position target
+        set sink [lindex $groups $from $position]
+        set box [lindex $boxes $target]
+        set grown [grow_box $box {*}[lrange $sink 0 1]]
+        if {[span_of $grown] <= max([span_of $box], $clock_group_span)} {
+            lset boxes $target $grown
             lset gathered $target [linsert [lindex $gathered $target] end $sink]
+            lset left $from [linsert [lindex $left $from] end $position]
+        }
+    }
+    set index 0
+    foreach positions $left {
+        foreach position [lsort -integer -decreasing $positions] {
+            lset gathered $index [lreplace [lindex $gathered $index] $position $position]
         }
         incr index
     }

@@ -22,14 +22,15 @@ proc move_to {inst x y} {
 
 # REGISTERS OF A GATE TOGETHER
 # The registers behind the listed gates (the merge queue's entries) go into a box at the east side
-# of their strip, centred on the height of the east pins, with one band for each gate, stacked
-# north to south in gate order.
-# A band is filled row by row in the order of the register names, every other row, so that each
-# bit of every entry lands in the same column of its band. Each gate then drives one compact
-# group, which the clock tree reaches with one or two copies of the gate, and each bit's read mux
-# gathers along one column, with the free rows between for its cells. The registers are held
-# while the rest of the design is placed around them. Left to the placer, the entries lay bit by
-# bit across the queue, and each gate was copied into 10 to 14 groups.
+# of their strip, centred on the height of the east pins, with one column for each gate, west to
+# east in gate order. A column holds its registers in the order of their names, one in every other
+# row, so that bit k of every entry stands in the same row: each bit's write data comes in from
+# the lanes on the west and its read mux gathers along that row towards the east pins, with the
+# free rows between for the mux cells. The entry selects and the clock run down the columns. The
+# registers are held while the rest of the design is placed around them.
+# Left to the placer, the entries lay bit by bit across the queue, and each gate was copied into
+# 10 to 14 clock groups. Stacked one band an entry, as in release 1.3, every bit's write data and
+# read mux ran the box's height and entered it across its west edge, where global routing crowded.
 proc by_name {insts} {
     lmap pair [lsort -dictionary -index 0 [lmap inst $insts { list [$inst getName] $inst }]] { lindex $pair 1 }
 }
@@ -68,44 +69,39 @@ if {[llength $gates]} {
     set pin_low [tcl::mathfunc::min {*}$pin_ys]
     set pin_high [tcl::mathfunc::max {*}$pin_ys]
     set right [expr {$strip_right - $grouped_inset}]
-    set left [expr {max($strip_left + $grouped_inset, $right - $grouped_width)}]
     set core [$block getCoreArea]
     set core_bottom [expr {[$core yMin] / double($dbu)}]
-    set band_rows 0
+    set pitch 0.0
+    set rows 0
     foreach gate $gates {
-        set x $left
-        set rows 1
         foreach inst [dict get $members $gate] {
-            set step [expr {([[$inst getMaster] getWidth] / double($dbu) + 2 * $padding_sites * $site_width) / $grouped_row_fill}]
-            if {$x + $step > $right} {
-                set x $left
-                incr rows
-            }
-            set x [expr {$x + $step}]
+            set width [expr {[[$inst getMaster] getWidth] / double($dbu) + 2 * $padding_sites * $site_width}]
+            set pitch [expr {max($pitch, $width / $grouped_row_fill)}]
         }
-        set band_rows [expr {max($band_rows, $rows)}]
+        set rows [expr {max($rows, [llength [dict get $members $gate]])}]
     }
-    set band_height [expr {2 * $band_rows * $row_height}]
+    set pitch [expr {ceil($pitch / $site_width) * $site_width}]
+    set left [expr {$right - [llength $gates] * $pitch}]
+    if {$left < $strip_left + $grouped_inset} {
+        error [format "grouped gates: %d columns of %.2f um do not fit in the %s strip" [llength $gates] $pitch \
+            $grouped_strip]
+    }
+    set height [expr {2 * $rows * $row_height}]
     set middle [expr {($pin_low + $pin_high) / 2}]
-    set top [expr {$core_bottom + round(($middle + [llength $gates] * $band_height / 2 - $core_bottom) / $row_height) * $row_height}]
+    set top [expr {$core_bottom + round(($middle + $height / 2 - $core_bottom) / $row_height) * $row_height}]
+    set x $left
     foreach gate $gates {
-        set x $left
         set y [expr {$top - $row_height}]
         foreach inst [dict get $members $gate] {
-            set step [expr {([[$inst getMaster] getWidth] / double($dbu) + 2 * $padding_sites * $site_width) / $grouped_row_fill}]
-            if {$x + $step > $right} {
-                set x $left
-                set y [expr {$y - 2 * $row_height}]
-            }
             move_to $inst [expr {$x + $padding_sites * $site_width}] $y
             $inst setPlacementStatus FIRM
             lappend held $inst
-            set x [expr {$x + $step}]
+            set y [expr {$y - 2 * $row_height}]
         }
-        set top [expr {$top - $band_height}]
+        set x [expr {$x + $pitch}]
     }
-    puts [format "grouped gates: %d gates, %d registers in bands of %d rows, x %.0f to %.0f, y %.0f to %.0f um" \
-        [llength $gates] [llength $held] [expr {2 * $band_rows}] $left $right $top [expr {$top + [llength $gates] * $band_height}]]
+    puts [format "grouped gates: %d gates, %d registers in columns of %.2f um and %d rows, x %.0f to %.0f, y %.0f to %.0f um" \
+        [llength $gates] [llength $held] $pitch [expr {2 * $rows}] $left $right [expr {$top - $height}] $top]
 }
 
 # The rest of the design is placed around the held registers.

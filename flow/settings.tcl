@@ -74,8 +74,7 @@ set place_density 0.60
 set lane_strip_registers {u_tile_store.port0_address* u_tile_store.port1_address*}   ;# a bank's two macros fork there
 set grouped_gates {u_output_merge.g_entry*.u_entry_gate.u_cell}   ;# each gate's registers stand together
 set grouped_strip lane                    ;# at its east side, level with the ch_* pins
-set grouped_width 214.0
-set grouped_row_fill 0.6                 ;# share of a register row taken, with every other row left free
+set grouped_row_fill 0.6                 ;# share of a column's width taken, with every other row left free
 set grouped_inset 15.0                    ;# um from the strip's edges
 
 # SCAN

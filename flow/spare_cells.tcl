@@ -85,8 +85,8 @@ proc column_spaces {name} {
 }
 
 # KEEP-OUT AREAS
-# A grid point moves out of the merge queue's box, where the queue's registers stand in bands, and
-# away from the mouths of the macro columns' channels, where global routing crowds.
+# A grid point moves out of the merge queue's box, where the queue's registers stand in columns,
+# and away from the mouths of the macro columns' channels, where global routing crowds.
 set keepouts {}
 set queue_box {}
 foreach inst [$block getInsts] {
@@ -272,7 +272,7 @@ foreach {strip count} $spare_strip_columns {
     }
 }
 
-# The merge queue's registers stand up to about 110 um inside its box, and grid points in it move
+# The merge queue's registers stand up to about 145 um inside its box, and grid points in it move
 # out, so the box's west edge takes a group at each height halfway between two grid rows.
 lassign $queue_box queue_left queue_bottom queue_right queue_top
 lassign [span strip lane] left right
