@@ -221,7 +221,9 @@ and the cell Liberty at ss (rows 21 to 25).
      - medium
      - The grid is kept. A grid point in the merge queue's box or within 20 um of a channel mouth
        moves to the nearest free place. The queue's inner registers are then over 200 um from any
-       group, so four groups stand along the box's west edge between the grid rows.
+       group, so groups stand along the box's west edge between the grid rows: four with the entries
+       in bands (R8), two with the entries in columns (R10), whose first global route leaves 243
+       edges against R6's 274.
      - ``make check-floorplan`` (grid, keep-outs and reach); global-route overflow and congestion
        map of the release run against R6's in its run record.
    * - 23
@@ -241,8 +243,8 @@ and the cell Liberty at ss (rows 21 to 25).
        away, 11 beyond 200 um and 4 past the gate's capacitance limit at ss.
      - medium
      - ECO 1's cone mapped onto the spares, every cell within 200 um and every new net within its
-       driver's limit, is the acceptance case. The ten groups beside the ring interface and the
-       crossing registers carry five more ``a22o`` and two ``and2``.
+       driver's limit, is the acceptance case. The groups beside the ring interface and the
+       crossing registers (ten on R8, eleven on R10) carry five more ``a22o`` and two ``and2``.
      - ``make spare-eco-case`` on the release run, its table in the physical notes.
    * - 25
      - The planned metal-only goals let a base-layer change pass. The method of release 1.4 sweeps

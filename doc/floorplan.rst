@@ -203,9 +203,18 @@ Placement guides
 - The 16 entries of the output merge's queue each have a clock gate of their own. Left to the
   placer, the entries lay bit by bit across the queue, so every gate had registers in 10 to 14 local
   clock groups. Before global placement the queue's registers are placed in a box at the east side
-  of the lane strip, level with the ``ch_*`` pins, one band for each entry, with every bit in the
-  same column of its band and every other row free for the read mux. They are held while the rest is
-  placed around them.
+  of the lane strip, level with the ``ch_*`` pins, one column for each entry, west to east in entry
+  order, with a register in every other row and the rows between free for the muxes. Bit k of every
+  entry stands in the same row, so each bit's write data comes in from the lanes on the west and its
+  read mux gathers along the row towards the east pins, while the entry selects and the clock run
+  down the columns. With one 87-register column of 17.94 um an entry the box is 287 um wide and
+  474 um high. They are held while the rest is placed around them.
+- Release 1.3 stacked the entries in bands, one above the other, with every bit in the same column
+  of its band. Every bit's write data and read mux then ran the box's height and entered it across
+  its west edge, where global routing crowded: the first route left 274 edges over their capacity
+  on R6 and 305 to 415 on release 1.5's netlist, and the placer's own estimate put its top 5% of
+  vertical demand at 1.23 to 1.29 of the target. On the same netlist the columns took that estimate
+  to 0.92 to 0.97 in three placements; the first route's counts are in the run record R10.
 
 Pins
 ----

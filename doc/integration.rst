@@ -15,11 +15,11 @@ file and the commit it was built from:
 
 The files are described in ``doc/physical.rst`` (section Hand-off views). These notes list what the
 chip must provide around the block. Figures name the run that made them. Release 1.3 rests on run
-R6, release 1.4 on run R7 and release 1.5 on run R8.
+R6, release 1.4 on run R7 and release 1.5 on run R10.
 
 Release 1.5 is a new base built from the RTL with ECO 1 in it, so STATUS reads 0 during a core
 reset as at release 1.4 (the interface note, Register ring). Ports, pins, pin shapes, the outline,
-budgets, reserved tracks and supplies stay those of release 1.3. The layout is new and carries 1,900
+budgets, reserved tracks and supplies stay those of release 1.3. The layout is new and carries 1,877
 spare cells for later metal-only fixes, which the spare list names with their places. The views
 must replace release 1.4's as a set:
 
@@ -31,7 +31,7 @@ must replace release 1.4's as a set:
   which is the one at the new mean clock arrival.
 - The reserved-track map is byte for byte the same.
 - The scan description has the same 8 chains and lengths in a new order, and a new section that
-  lists the 244 spare flops as off-chain, each with the tie net of its scan enable.
+  lists the 240 spare flops as off-chain, each with the tie net of its scan enable.
 - The spare list (``channel_pyramid.spares.txt``) is new.
 
 Pins
@@ -99,18 +99,18 @@ Clocks
 - ``ring_clk`` is asynchronous to ``core_clk``. Its ports are budgeted at 16 ns against the mean
   arrival of ``ring_clk`` at the block's ring registers.
 
-The mean arrivals from the clock pin on the views of run R8 (``make view-timing``) are:
+The mean arrivals from the clock pin on the views of run R10 (``make view-timing``) are:
 
 =============  ============  ============  ============
 Clock          ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =============  ============  ============  ============
-``core_clk``   3.886 ns      2.158 ns      1.441 ns
-``ring_clk``   1.028 ns      0.577 ns      0.394 ns
+``core_clk``   3.909 ns      2.170 ns      1.452 ns
+``ring_clk``   1.014 ns      0.570 ns      0.390 ns
 =============  ============  ============  ============
 
 The new layout of release 1.5 moves them against release 1.3's (run R6: 3.949, 2.194 and 1.462 ns
-for ``core_clk``, 1.127, 0.631 and 0.427 ns for ``ring_clk``): ``core_clk`` arrives 0.06, 0.04 and
-0.02 ns earlier and ``ring_clk`` 0.10, 0.05 and 0.03 ns earlier. The DMA's, the detector's and the
+for ``core_clk``, 1.127, 0.631 and 0.427 ns for ``ring_clk``): ``core_clk`` arrives 0.04, 0.02 and
+0.01 ns earlier and ``ring_clk`` 0.11, 0.06 and 0.04 ns earlier. The DMA's, the detector's and the
 ring's clocks must be balanced to the new figures. The ports, their budgets and the models' arcs are
 otherwise as before.
 
@@ -118,7 +118,7 @@ Timing models
 -------------
 
 - Each model is written with only its own corner loaded and matches the flat timing of the routed
-  block within 6 ps at the ports of its mode on run R8 (``doc/physical.rst``, section Models against the
+  block within 8 ps at the ports of its mode on run R10 (``doc/physical.rst``, section Models against the
   routed block).
 - The ``func`` models serve functional timing and the ``shift`` models scan shift. In shift they
   carry setup and hold at ``scan_in`` and clock-to-output at ``scan_out``, against ``core_clk`` for
@@ -260,5 +260,5 @@ Chain    Ports               Clock           Flops (R6)
   block's ports by up to 9 ns.
 - In functional mode ``scan_en`` and ``scan_mode`` must be held at 0.
 - Each chain ends on a flop with a reset, so ``scan_out`` is known after reset in functional mode.
-- The 244 spare flops are on no chain. Their clock, scan enable and data are tied low and their
+- The 240 spare flops are on no chain. Their clock, scan enable and data are tied low and their
   reset inactive inside the block, and the scan description lists them apart as off-chain.

@@ -129,11 +129,18 @@ small local trees.
   a macro column. A buffer whose place would fall in a macro or its halo moves to the nearest free
   place outside.
 - **Local drivers.** The sinks are split into 48 areas of equal count. The registers of a small
-  gate that lie within one group's span count as one unit there, so no area boundary runs through
-  them. In each area, registers are cut into bands wherever their rows leave a gap of over 40 um,
-  and each band into groups of at most 150 registers and 300 um width. A small gate whose registers
-  still fall into several groups of a band has them moved to the group that holds most of them. Each
+  gate count as one unit there, so no area boundary runs through them; a gate whose registers span
+  more than one group's span (300 um, x plus y) or count is first cut along the longer side of its
+  box into the fewest pieces of equal count that fit, and each piece is a unit. A merge queue
+  entry's column (about 490 um) gives two. In each area, registers are cut into bands wherever their
+  rows leave a gap of over 40 um, and each band into groups of at most 150 registers and 300 um
+  width. A small gate whose registers still fall into several groups of a band has them moved to
+  the group that holds most of them, nearest first, while that group's box stays within 300 um (or
+  its own span, if wider); a register farther off keeps its group and a copy of the gate there. Each
   group has one buffer for its free registers and one copy of each clock gate for its gated ones.
+  Without that bound, one front-end register that the placer had left 600 um along a channel was
+  moved into its gate's group, its tree ended 0.4 ns after all others, and the latency matching
+  padded the whole tree to it: 4.85 ns of insertion and 0.70 ns of skew at ss (run record R10).
 - **Local trees.** The tree builder builds a tree under each local driver, bounded to 0.2 ns of
   skew, usually two or three levels.
 - **Macro clock pins.** Each SRAM clock pin has a gate of its own (section Clock gating of the
@@ -151,8 +158,10 @@ other registers to match. So a gate never heads a tree of its own:
   of its registers, so a gated register sits as deep in the tree as a free one. The copies share
   the enable and test enable of their gate. On R5 the 30 smaller gates had 260 cells, and each
   merge queue entry, spread over 10 to 14 local groups, as many copies. With the entries placed in
-  bands (``doc/floorplan.rst``, section Placement guides) and the small gates kept together here,
-  each entry's gate drives its 87 registers alone, and the 30 gates have 83 cells.
+  bands (release 1.3) and the small gates kept together here, each entry's gate drove its 87
+  registers alone, and the 30 gates had 83 cells. With the entries in columns (``doc/floorplan.rst``,
+  section Placement guides) and far registers left out of gathering, each entry's gate has three to
+  four cells.
 - **Raised gates.** A gate above 500 registers is raised to the region level. Its registers get
   plain local drivers, grouped into regions of their own of at most 2, and a copy of the gate
   (``sdlclkp_4``) stands where the region driver would, beside the fanout buffer, driving one
@@ -308,37 +317,40 @@ The grid, count and mix are derived in the specification (section Spare cells) a
 - The clock tree stage's check of the ``scan_en`` tree counts chained flops and clock gates only,
   and stops unless every spare flop's scan enable is on its group's low tie net.
 
-Figures of the release build (run R8):
+Figures of the release build (run R10):
 
 ======================================  =====================================================
 figure                                  value
 ======================================  =====================================================
-groups                                  122: 96 on the grid, 4 beside the queue's box, 22 in
+groups                                  120: 96 on the grid, 2 beside the queue's box, 22 in
                                         the tile columns' spaces
-grid points moved                       3, out of the queue's box (78 to 82 um east)
-cells                                   1,900 (inv_1 244, nand2_1 366, nor2_2 122, a21oi_2 122,
-                                        o21ai_2 122, a22o_1 172, and2_2 20, mux2_1 122, xor2_2
-                                        122, buf_2 122, sdfrtp_1 244, conb_1 122)
-area                                    0.24% of the core (placed utilization 57.3% with them,
+grid points moved                       6 out of the queue's box, 2 of them by more than a
+                                        group's size (68 and 83 um), one to the 15 um gap
+                                        east of the box as a column one cell wide
+cells                                   1,877 (inv_1 240, nand2_1 360, nor2_2 120, a21oi_2 120,
+                                        o21ai_2 120, a22o_1 175, and2_2 22, mux2_1 120, xor2_2
+                                        120, buf_2 120, sdfrtp_1 240, conb_1 120)
+area                                    0.23% of the core (placed utilization 57.3% with them,
                                         57.1% without)
-listed for padding                      416 (244 flops, 172 ``a22o``), none unpadded
-legalization                            1,026 spares moved, at most 10.12 um (x plus y)
+listed for padding                      415 (240 flops, 175 ``a22o``), none unpadded
+legalization                            1,031 spares moved, at most 9.66 um (x plus y)
 after detailed placement                0 removed, added, resized or moved
-reach                                   13,916 functional registers outside the front-end
-                                        column, the farthest 197.5 um from a group
-out of reach                            394 registers in the front-end column, 160 of them
-                                        capture flops of macro read data, 106 to 489 um away
+reach                                   13,911 functional registers outside the front-end
+                                        column, the farthest 199.0 um from a group
+out of reach                            399 registers in the front-end column, 160 of them
+                                        capture flops of macro read data, 87 to 486 um away
 ======================================  =====================================================
 
 ECO 1's cone maps onto the spares as the specification requires (``make spare-eco-case``). Its
-16 ``a22o`` take spares of the ring groups ``lane_c2_r03``, ``lane_c3_r03`` and ``lane_c3_r02``, at
-most 188 um from their registers. The ``nand2`` and the ``and2`` take spares within 124 um, and the
-``and3`` is made of two ``and2`` spares. Each new net is estimated on a rectilinear spanning tree
-between cell centres at 0.215 fF/um of met3 (the platform's RC table, which is higher than the
-technology LEF's 0.086 fF/um), with the ss Liberty's pin capacitances. The two control nets that
-reach all 16 ``a22o`` are the largest, 466 and 460 um and 0.138 and 0.136 pF, within the 0.190 pF of
-``and2_2`` at ss. That load is why the ring groups carry ``and2_2``: an ``and2_1`` (0.099 pF)
-failed the case on the first build with spares. Every other new net is below 0.05 pF.
+16 ``a22o`` take spares of the ring groups ``lane_c2_r03``, ``lane_c3_r03``, ``lane_c2_r02`` and
+``lane_c3_r02``, at most 191.8 um from their registers. The ``nand2`` and the ``and2`` take spares
+within 132 um, and the ``and3`` is made of two ``and2`` spares. Each new net is estimated on a
+rectilinear spanning tree between cell centres at 0.215 fF/um of met3 (the platform's RC table,
+which is higher than the technology LEF's 0.086 fF/um), with the ss Liberty's pin capacitances. The
+two control nets that reach all 16 ``a22o`` are the largest, 629 and 620 um and 0.173 and 0.171 pF,
+within the 0.190 pF of ``and2_2`` at ss (R8, with three groups: 0.138 and 0.136 pF). That load is
+why the ring groups carry ``and2_2``: an ``and2_1`` (0.099 pF) failed the case on the first build
+with spares. Every other new net is below 0.05 pF.
 
 ECO 1
 -----
@@ -1056,33 +1068,33 @@ Times are in ns from the clock edge at the clock port, worst over the bits of ea
 hold are what data at the input port must meet around that edge, and clock-to-output is the late and
 early delay to the output port. The report is written to ``build/check/view_timing/``.
 
-The table is from the views of run R8, as ``make view-timing`` writes it. Each cell gives the
+The table is from the views of run R10, as ``make view-timing`` writes it. Each cell gives the
 model's figure, then the flat one. The last rows give the mean arrival of each clock at the block's
 registers. The port budgets count from it, so the DMA's and the detector's clocks must be balanced
 to the ``core_clk`` arrival at each corner. No model differs from the flat timing by more than
-6 ps (9 ps on R6), and each corner's figures are its own.
+8 ps (6 ps on R8, 9 ps on R6), and each corner's figures are its own.
 
 =====  ========================  ======================  =================  =================  =================
 Mode   Port                      Figure                  ss_100C_1v60 (ns)  tt_025C_1v80 (ns)  ff_n40C_1v95 (ns)
 =====  ========================  ======================  =================  =================  =================
-func   ``ch_data`` (core_clk)    clock to output, late   7.748 / 7.743      4.137 / 4.134      2.667 / 2.667
-func   ``ch_data`` (core_clk)    clock to output, early  5.631 / 5.631      3.026 / 3.028      1.979 / 1.980
-func   ``ch_ready`` (core_clk)   setup                   -0.684 / -0.684    -0.329 / -0.329    -0.377 / -0.377
-func   ``ch_ready`` (core_clk)   hold                    3.201 / 3.201      1.791 / 1.791      1.203 / 1.203
-func   ``pix_data`` (core_clk)   setup                   -1.022 / -1.022    -0.821 / -0.821    -0.616 / -0.616
-func   ``pix_data`` (core_clk)   hold                    2.751 / 2.751      1.669 / 1.669      1.161 / 1.161
-func   ``pix_ready`` (core_clk)  clock to output, late   5.319 / 5.317      2.911 / 2.911      1.920 / 1.919
-func   ``pix_ready`` (core_clk)  clock to output, early  4.789 / 4.794      2.606 / 2.608      1.720 / 1.720
-shift  ``scan_in`` (core_clk)    setup                   -1.857 / -1.857    -1.067 / -1.067    -0.752 / -0.752
-shift  ``scan_in`` (core_clk)    hold                    3.233 / 3.233      1.820 / 1.820      1.239 / 1.240
-shift  ``scan_in`` (ring_clk)    setup                   0.907 / 0.907      0.408 / 0.408      0.212 / 0.212
-shift  ``scan_in`` (ring_clk)    hold                    -0.393 / -0.393    -0.155 / -0.155    -0.071 / -0.071
-shift  ``scan_out`` (core_clk)   clock to output, late   7.040 / 7.034      3.850 / 3.847      2.500 / 2.499
-shift  ``scan_out`` (core_clk)   clock to output, early  5.229 / 5.229      2.886 / 2.888      1.927 / 1.927
-shift  ``scan_out`` (ring_clk)   clock to output, late   4.144 / 4.144      2.175 / 2.175      1.398 / 1.397
-shift  ``scan_out`` (ring_clk)   clock to output, early  3.396 / 3.397      1.768 / 1.768      1.159 / 1.159
-       ``core_clk``              mean arrival            3.886              2.158              1.441
-       ``ring_clk``              mean arrival            1.028              0.577              0.394
+func   ``ch_data`` (core_clk)    clock to output, late   7.840 / 7.832      4.105 / 4.100      2.639 / 2.637
+func   ``ch_data`` (core_clk)    clock to output, early  5.347 / 5.350      2.913 / 2.915      1.917 / 1.918
+func   ``ch_ready`` (core_clk)   setup                   -0.515 / -0.515    -0.207 / -0.207    -0.326 / -0.326
+func   ``ch_ready`` (core_clk)   hold                    3.086 / 3.086      1.742 / 1.742      1.177 / 1.177
+func   ``pix_data`` (core_clk)   setup                   -0.610 / -0.610    -0.596 / -0.596    -0.498 / -0.498
+func   ``pix_data`` (core_clk)   hold                    2.809 / 2.809      1.663 / 1.663      1.151 / 1.151
+func   ``pix_ready`` (core_clk)  clock to output, late   5.886 / 5.880      3.212 / 3.212      2.116 / 2.116
+func   ``pix_ready`` (core_clk)  clock to output, early  5.186 / 5.191      2.816 / 2.818      1.866 / 1.866
+shift  ``scan_in`` (core_clk)    setup                   -1.435 / -1.435    -0.869 / -0.869    -0.635 / -0.635
+shift  ``scan_in`` (core_clk)    hold                    3.195 / 3.195      1.801 / 1.801      1.226 / 1.226
+shift  ``scan_in`` (ring_clk)    setup                   0.836 / 0.836      0.372 / 0.372      0.189 / 0.189
+shift  ``scan_in`` (ring_clk)    hold                    -0.326 / -0.326    -0.123 / -0.123    -0.070 / -0.070
+shift  ``scan_out`` (core_clk)   clock to output, late   6.950 / 6.944      3.730 / 3.726      2.431 / 2.431
+shift  ``scan_out`` (core_clk)   clock to output, early  5.555 / 5.560      3.028 / 3.030      2.004 / 2.005
+shift  ``scan_out`` (ring_clk)   clock to output, late   4.129 / 4.128      2.175 / 2.175      1.399 / 1.399
+shift  ``scan_out`` (ring_clk)   clock to output, early  3.390 / 3.392      1.770 / 1.771      1.162 / 1.162
+       ``core_clk``              mean arrival            3.909              2.170              1.452
+       ``ring_clk``              mean arrival            1.014              0.570              0.390
 =====  ========================  ======================  =================  =================  =================
 
 In ``shift`` the core-to-ring bound starts at the block's ``core_clk`` registers, so that it leaves
@@ -1093,34 +1105,36 @@ that start at registers. A model has no inner path that they would bound.
 Results
 -------
 
-The figures below are from run R8, the release build of release 1.5, with R6 (release 1.3) for
-comparison where they differ. Slack is at the slow corner for setup and the fast corner for hold.
-Timing through the SRAMs rests on their typical view and the derate above, and is an estimate.
+The figures below are from run R10, the release build of release 1.5, with R8 (release 1.5's
+first layout, the merge queue in bands) and R6 (release 1.3) for comparison where they differ.
+Slack is at the slow corner for setup and the fast corner for hold. Timing through the SRAMs rests
+on their typical view and the derate above, and is an estimate.
 
 ====================  ========  =======  =========  ===============  =========  ============
 Stage                 WNS (ns)  TNS      Hold (ns)  Overflow         Router     Wire (m)
                                 (ns)                (gcell edges)    DRC
 ====================  ========  =======  =========  ===============  =========  ============
-Placed                -0.596    -0.799
-Clock tree            +0.251    0        +0.100
-Global route          -0.334    -0.529   +0.102     415 (R6 274)
-Detailed route, est.  -0.387    -0.619   +0.101
-Detailed route, ext.  -0.038    -0.038   +0.077                      0
-ECO                   +0.084    0        +0.086                      0          4.85 (4.75)
+Placed                -0.865    -4.025
+Clock tree            +0.187    0        +0.100
+Global route          -0.282    -0.282   +0.102     243 (R8 415,
+                                                    R6 274)
+Detailed route, est.  -0.298    -0.298   +0.102
+Detailed route, ext.  -0.054    -0.054   +0.060                      0
+ECO                   +0.008    0        +0.086                      0          4.47 (R8 4.85)
 ====================  ========  =======  =========  ===============  =========  ============
 
-Placement ends on one path of -0.596 ns into ``u_vertical_aggregate.write_data[47]``, which the
-clock tree stage's repair mends. After global routing the worst setup path is the output
-``ch_data[16]`` (-0.334 ns on route estimates), with slew misses on the merge queue's nets, and the
-ECO stage's two rounds clear both: 31 nets over their slew limit are routed again in the first and
-1 in the second. Global routing leaves 415 edges over capacity by one or two tracks, all of them at
-the merge queue's box and the mouths of column B's upper channels as in R6 (274), and detailed
-routing clears them with no violation. The miss against R6 and the runs that show its spread are in
-the run record of R8. The figures of sign-off are in the run record of R8.
+Placement ends on the enable of ``u_line0``'s port 0 clock gate behind the core reset synchronizer
+(-0.865 ns), which the clock tree stage's repair mends. After global routing the worst setup path
+is the output ``ch_data[49]`` (-0.282 ns on route estimates, -0.054 ns extracted at ``ch_data[56]``),
+and the ECO stage's first round clears it, with no net over its slew limit. Global routing leaves
+243 edges over capacity by one or two tracks, most of them between the merge queue's box and the
+mouth of column B's upper channel, where the ``ch_*`` outputs leave, and detailed routing clears
+them with no violation. With the queue in bands (R8) it left 415, at the box's west edge. The maps
+and the runs behind the change are in the run record of R10, as are the figures of sign-off.
 
-On R8 the clock tree leaves 175 gate copies, 5 raised gates in 133 regions, 409 local drivers and
-1,292 padding buffers (R6 1,415), and the gates' test enables take repeater chains from the
-``scan_en`` port. Global routing adds 1,531 hold buffers at 199 endpoints (R6 1,325 at 148), all
-of which held 0.1 ns of margin after the clock tree on placement parasitics and fell below it on
-the global routes; the repair restores the margin. DRC (236 rules of the kit's deck) and LVS pass
-on the GDS.
+On R10 the clock tree leaves 228 gate copies (R8 175), 5 raised gates in 137 regions, 458 local
+drivers and 1,672 padding buffers (R8 1,292, R6 1,415), and the gates' test enables take repeater
+chains from the ``scan_en`` port. Global routing adds 1,232 hold buffers at 88 endpoints (R8 1,531
+at 199), all of which held 0.1 ns of margin after the clock tree on placement parasitics and fell
+below it on the global routes; the repair restores the margin. DRC (236 rules of the kit's deck)
+and LVS pass on the GDS.

@@ -329,9 +329,11 @@ Grid and places
   192.5 um apart) and one in the east strip (94.42 um). That gives 96 grid groups.
 - A grid point that falls in the merge queue's box, or within 20 um of a channel mouth (the edge of
   a macro column between two macros), moves to the nearest place outside it where the whole group
-  fits. Three points of the lane strip's east column fall in the box and move to its east side,
-  where a group stands one cell wide in the 15 um between the box and column B's halo.
-- The queue's registers stand up to about 110 um inside the box, which is 214 um wide. Four more
+  fits. Three points of each of the lane strip's two eastern columns fall in or beside the box; the
+  one in the middle of the box moves to its east side, where a group stands one cell wide in the
+  15 um between the box and column B's halo.
+- The queue's registers stand up to about 145 um inside the box, which is 287 um wide and 474 um
+  high with one column for each entry (``doc/floorplan.rst``, section Placement guides). Two more
   groups therefore stand along the box's west edge, one at each height halfway between two grid
   rows within the box.
 - The tile columns' end strips and channels hold the read-capture flops at the ``dout`` pins. The
@@ -350,7 +352,7 @@ Grid and places
 Count and mix
 ~~~~~~~~~~~~~
 
-Each of the 122 groups holds the cells that small fixes use, in proportion to the synthesized
+Each of the 120 groups holds the cells that small fixes use, in proportion to the synthesized
 netlist, in which ``nand2`` is about four times as common as ``nor2``, ``inv``, ``o21ai``, ``a22o``
 or ``xor2``:
 
@@ -374,15 +376,15 @@ cell                            per    reason
 
 A new net of a metal-only fix may be about 200 um of met3, about 0.04 pF, plus a few input pins. Each
 gate is therefore the smallest drive of its kind whose capacitance limit at ss_100C_1v60 is at least
-0.075 pF (``nor2_1`` has 0.050 pF, ``nor2_2`` 0.086 pF), and never a ``_0`` cell. The ten groups
+0.075 pF (``nor2_1`` has 0.050 pF, ``nor2_2`` 0.086 pF), and never a ``_0`` cell. The eleven groups
 within 200 um of a ring-interface or crossing register carry five more ``a22o_1`` and two
 ``and2_2``, which sets the count by one acceptance case: ECO 1's cone (16 ``a22o``, an ``and2``, an
 ``and3`` and a ``nand2`` at the ``ring_status`` registers) must map onto spares of the layout with
 every cell within 200 um of its registers and every new net within its driver's capacitance limit
-at ss. The two control nets of that cone each reach all 16 ``a22o``, spread over three groups, about
-0.14 pF, so the ``and2`` there is of drive 2 (0.19 pF at ss). The physical notes compute the case
-from the spare list. In all the layout holds 1,900 spare
-cells, 2.7% of the design's own 71,535 placed cells (run R8).
+at ss. The two control nets of that cone each reach all 16 ``a22o``, spread over four groups, about
+0.14 to 0.17 pF, so the ``and2`` there is of drive 2 (0.19 pF at ss). The physical notes compute the
+case from the spare list. In all the layout holds 1,877 spare cells, 2.6% of the design's own
+placed cells (run R10).
 
 Tie-off and creation
 ~~~~~~~~~~~~~~~~~~~~
@@ -446,7 +448,7 @@ standard cells as placed, without fill and taps   71,556
 
 Layout adds 11,061 cells (18%) to the flat netlist: port buffers, the clock tree with its gate
 copies and padding buffers, timing and hold repair, and antenna repeaters. From release 1.5 the layout also
-holds 1,900 spare cells (section Spare cells). They are counted apart, ``make unit-cells`` gives
+holds 1,877 spare cells (section Spare cells). They are counted apart, ``make unit-cells`` gives
 them a row of their own, and they are no part of the size against the estimate.
 
 The estimate gives no breakdown by unit, so we can compare only the lanes against the rest. Its two

@@ -291,7 +291,7 @@ Mutants
 -------
 
 The mutation check of sign-off draws 30 mutants over all modules and 20 more in control logic.
-On release 1.5 (run R8) the bench runs catch 27 of the first 30 and 18 of the second, with
+On release 1.5 (runs R8 and R10) the bench runs catch 27 of the first 30 and 18 of the second, with
 survivors 4, 20, 26, 98 and 106 as below; mutant 4 is not set aside there, and ``make
 mutant-kills`` catches it.
 On the gated RTL of release 1.2 (run R5) the bench runs of ``design.json`` catch 28 of the first

@@ -141,7 +141,7 @@ R8 (``and2_2``, places 0.95)                        415
 The layout without spares on the same RTL leaves 386 edges, so the spares are not what raised the
 figure above release 1.3's. Runs that differ by a few spare cells spread over 311 to 420 edges, so
 the count cannot judge a small change, and no setting was chosen by its count. A lasting fix needs
-less routing demand at the queue's box, which the plan of release 1.5 leaves as it is.
+less routing demand at the queue's box; R10 gets it from the queue's arrangement.
 
 Not checked
 -----------
@@ -155,3 +155,15 @@ Not checked
   not looked into.
 - runs/signoff.csv still holds the rows of release 1.4's ECO configuration, which no configuration
   of this checkout reads.
+
+R9: the same layout, every step of make signoff
+-----------------------------------------------
+
+R9 is one ``make signoff`` at commit e385f6c (ecdc709 with the README and this record), run as R8
+was: a fresh clone beside the locked files, an empty build folder, an empty environment apart from
+``PATH``, the kit paths and ``PYTHON_EXE``. It built the same layout (final DEF 23a404b4..., GDS
+dfc7cd6e..., both as in R8) and gave SIGNOFF PASS with 30 checks passed, ``lock`` and ``record``
+among them. All 25 steps passed in 64 minutes, the whole sign-off in 54 of them, and
+``release-equivalence`` in 60 s. So the layout with the queue in bands meets every check of make
+signoff but the global-route overflow bound above. Release 1.5 moved on to the queue in columns
+(run record R10) for that bound.

@@ -131,3 +131,26 @@ database.
      - 0 router, 0 deck
      - 891,344 cells with the spares, 3,699,000 macros
      - ``r8_release15.rst``
+   * - R9
+     - e385f6c
+     - R8's layout again: the whole ``make signoff`` from a clean checkout beside the locked files,
+       every step passed
+     - +0.122 (sign-off)
+     - 0.0
+     - +0.094 (ff)
+     - 415 edges at global route
+     - 0 router, 0 deck
+     - 891,344 cells with the spares, 3,699,000 macros
+     - ``r8_release15.rst``
+   * - R10
+     - 22a2c0c
+     - release 1.5: the merge queue in columns and a clock tree that cuts and gathers gates within a
+       group's span; views and whole ``make signoff`` from a clean checkout beside the locked
+       files, every step passed
+     - +0.282 (sign-off)
+     - 0.0
+     - +0.085 (ff)
+     - 243 edges at global route
+     - 0 router, 0 deck
+     - 893,107 cells with the spares, 3,699,000 macros
+     - ``r10_release15.rst``
