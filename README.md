@@ -155,8 +155,8 @@ runs with its self-test; then one lane runs the early sign-off on the placed des
 equivalence proofs with their self-test, the routed-database, abstract and clock-tree checks, the
 trial route of a chip bus, the spare trace and ECO 1's case on the spares with their self-tests,
 and beside it another runs sign-off's layout and timing checks on the routed database. It ends with
-a count of passed and failed steps over all lanes. From a clean checkout of commit f6d8654 it passed 24 of 24 steps in 25.7 minutes (27.4
-minutes at 02ec429, with a whole sign-off running beside it on the same machine).
+a count of passed and failed steps over all lanes. From a clean checkout of commit 6002eab with an empty HOME it passed 24 of 24 steps in
+27.8 minutes, with the same final DEF as R10 (6bf93bb7...).
 
 `make signoff` rebuilds the block from the RTL to the GDS and the hand-off views, tables the
 models against the routed block, runs the whole sign-off, then the slack by path class
