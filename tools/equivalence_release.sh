@@ -110,30 +110,61 @@ open(sys.argv[2], 'w').write(text)
 print('release equivalence: %d macro ports behind clock gates' % len(wires))
 PYTHON
 
+# REGISTERS OF THE RELEASE ONLY
+# A register that the present RTL no longer has is taken out of the release's netlist, and its output
+# net held at 0. With GOLDEN_ONLY_REGISTERS set to name prefixes and GOLDEN_ONLY_COUNT to their
+# number, each one named must feed only the next state of registers cut free below, so that its value
+# reaches no compare point.
+golden_only=${GOLDEN_ONLY_REGISTERS:-}
+golden_only_count=${GOLDEN_ONLY_COUNT:-0}
+drop_registers() {
+    python3 - "$1" "$golden_only" "$golden_only_count" <<'PYTHON'
+import re, sys
+path, prefixes, count = sys.argv[1], tuple(sys.argv[2].split()), int(sys.argv[3])
+text = open(path).read()
+instance = re.compile(r'^\s*\\\$_\w+\s+\\?(\S+)\s*\((.*?)\);', re.M | re.S)
+found = [match for match in instance.finditer(text) if match.group(1).startswith(prefixes)]
+if len(found) != count:
+    sys.exit('release equivalence: %d registers named %s* in %s, not %d' % (len(found), ' '.join(prefixes), path, count))
+for match in reversed(found):
+    output = re.search(r'\.Q\(\s*(\\\S+\s|[^()]*?)\s*\)', match.group(2))
+    if output is None:
+        sys.exit('release equivalence: register %s has no Q output' % match.group(1))
+    text = text[:match.start()] + '\n  assign %s = 1\'b0;' % output.group(1).strip() + text[match.end():]
+open(path, 'w').write(text)
+PYTHON
+}
+
+if [ "$golden_only_count" -gt 0 ]; then
+    drop_registers "$work/golden/golden.gates.v"
+    echo "release equivalence: $golden_only_count registers $golden_only* of the release only taken out"
+fi
+
 # NEXT STATE CUT FREE
-# Release 1.5 carries ECO 1, which changes the next state of the ring_status registers against every
-# earlier release. With CUT_REGISTERS set to their name prefix and CUT_COUNT to their number, each D
-# pin of those registers takes one bit of a new input free_next_state in both netlists, so that
-# only their cones are left out; their outputs, clock and reset pins are still compared.
+# The present RTL changes the next state of some registers against every earlier release. With
+# CUT_REGISTERS set to their name prefixes and CUT_COUNT to their number, each D pin of those
+# registers takes one bit of a new input free_next_state in both netlists, and an enable pin is held
+# at 1, so that only their cones are left out; their outputs, clock and reset pins are still compared.
 cut_registers=${CUT_REGISTERS:-}
 cut_count=${CUT_COUNT:-0}
 free_next_state() {
     python3 - "$1" "$cut_registers" "$cut_count" <<'PYTHON'
 import re, sys
-path, prefix, count = sys.argv[1], sys.argv[2], int(sys.argv[3])
+path, prefixes, count = sys.argv[1], tuple(sys.argv[2].split()), int(sys.argv[3])
 text = open(path).read()
 instance = re.compile(r'^\s*\\\$_\w+\s+\\?(\S+)\s*\((.*?)\);', re.M | re.S)
 found = sorted((match.group(1), match.start(2), match.end(2)) for match in instance.finditer(text)
-               if match.group(1).startswith(prefix))
+               if match.group(1).startswith(prefixes))
 if len(found) != count:
-    sys.exit('release equivalence: %d registers named %s* in %s, not %d' % (len(found), prefix, path, count))
+    sys.exit('release equivalence: %d registers named %s* in %s, not %d' % (len(found), ' '.join(prefixes), path, count))
 edits = []
 for bit, (name, start, end) in enumerate(found):
-    if re.search(r'\.E\(', text[start:end]):
-        sys.exit('release equivalence: register %s has an enable pin' % name)
     pins, cuts = re.subn(r'\.D\(\s*(\\\S+\s|[^()]*?)\s*\)', '.D(free_next_state[%d])' % bit, text[start:end])
     if cuts != 1:
         sys.exit('release equivalence: register %s has %d D pins' % (name, cuts))
+    pins, enables = re.subn(r'\.E\(\s*(\\\S+\s|[^()]*?)\s*\)', ".E(1'b1)", pins)
+    if enables > 1:
+        sys.exit('release equivalence: register %s has %d enable pins' % (name, enables))
     edits.append((start, end, pins))
 for start, end, pins in reversed(sorted(edits)):
     text = text[:start] + pins + text[end:]

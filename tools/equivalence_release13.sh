@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
-# Usage: tools/equivalence_release13.sh GOLDEN.v CANDIDATE.v WORK_DIR [REGISTERS COUNT]
+# Usage: tools/equivalence_release13.sh GOLDEN.v CANDIDATE.v WORK_DIR [REGISTERS COUNT [GOLDEN_ONLY COUNT]]
 set -euo pipefail
 golden=$1
 candidate=$2
 work=$3
 registers=${4:-}
 count=${5:-0}
+golden_only=${6:-}
+golden_only_count=${7:-0}
 
 # eqcheck refuses paths through symbolic links and inputs in its own folder
 mkdir -p "$work"
@@ -26,7 +28,8 @@ cp "$candidate" "$work/in/candidate.v"
 free_next_state() {
     python3 - "$1" "$registers" "$count" <<'PYTHON'
 import re, sys
-path, prefix, count = sys.argv[1], sys.argv[2], int(sys.argv[3])
+path, prefixes, count = sys.argv[1], sys.argv[2], int(sys.argv[3])
+prefix = tuple(prefixes.split())
 text = open(path).read()
 instance = re.compile(r'^\s*sky130_fd_sc_hd__\w+\s+\\?(\S+)\s*\((.*?)\);', re.M | re.S)
 found = sorted((match.group(1), match.start(2), match.end(2)) for match in instance.finditer(text)
@@ -52,6 +55,33 @@ open(path, 'w').write(text)
 open(path + '.registers', 'w').write(''.join(name + '\n' for name, _, _ in found))
 PYTHON
 }
+
+# REGISTERS OF THE RELEASE ONLY
+# A register that the present RTL no longer has is taken out of the release's netlist, and its output
+# net held at 0. Each one named here feeds only the next state of registers cut free below, so its
+# value reaches no compare point.
+drop_registers() {
+    python3 - "$1" "$golden_only" "$golden_only_count" <<'PYTHON'
+import re, sys
+path, prefixes, count = sys.argv[1], tuple(sys.argv[2].split()), int(sys.argv[3])
+text = open(path).read()
+instance = re.compile(r'^\s*sky130_fd_sc_hd__\w+\s+\\?(\S+)\s*\((.*?)\);', re.M | re.S)
+found = [match for match in instance.finditer(text) if match.group(1).startswith(prefixes)]
+if len(found) != count:
+    sys.exit('release13 equivalence: %d registers named %s* in %s, not %d' % (len(found), ' '.join(prefixes), path, count))
+for match in reversed(found):
+    output = re.search(r'\.Q\(\s*(\\\S+\s|[^()]*?)\s*\)', match.group(2))
+    if output is None or re.search(r'\.Q_N\(\s*[^()\s]', match.group(2)):
+        sys.exit('release13 equivalence: register %s has no single Q output' % match.group(1))
+    text = text[:match.start()] + '\n  assign %s = 1\'b0;' % output.group(1).strip() + text[match.end():]
+open(path, 'w').write(text)
+PYTHON
+}
+
+if [ "$golden_only_count" -gt 0 ]; then
+    drop_registers "$work/in/golden.v"
+    echo "release13 equivalence: $golden_only_count registers $golden_only* of the release only taken out"
+fi
 
 if [ "$count" -gt 0 ]; then
     free_next_state "$work/in/golden.v"

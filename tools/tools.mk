@@ -45,6 +45,7 @@ run_layout_equivalence = tools/equivalence_layout.sh $(1) $(2) $(3)
 # The gated RTL against the RTL of a release commit, with each clock gate read as a load enable.
 run_release_equivalence = tools/equivalence_release.sh $(1) $(2) $(3)
 
-# Two synthesized netlists, registers paired by name, with the next state of the registers named in
-# the fourth argument (a name prefix and a count) cut free on both sides.
+# Two synthesized netlists, registers paired by name. The fourth argument names registers whose next
+# state is cut free on both sides (name prefixes and their count), then registers of the golden side
+# only, which are taken out (name prefixes and their count).
 run_release13_equivalence = tools/equivalence_release13.sh $(1) $(2) $(3) $(4)
