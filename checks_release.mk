@@ -1,10 +1,13 @@
 # RELEASE EQUIVALENCE
 # The gated RTL against release 1.1, whose registers have load enables where the gated RTL has
-# clock gates. ECO 1 changes the next state of the 16 ring_status registers against release 1.1,
-# so that next state is cut free on both sides, as in the proof against release 1.3.
+# clock gates. The next state of the 16 ring_status registers and of write_pending, which the present
+# RTL clears while the core is seen in reset, is cut free on both sides, and write_waiting, which the
+# present RTL no longer has, is taken out of the release, as in the proof against release 1.3.
 RELEASE_COMMIT ?= 3ab89ae
-release-equivalence release-equivalence-selftest: export CUT_REGISTERS := u_config_crossing.ring_status[
-release-equivalence release-equivalence-selftest: export CUT_COUNT := 16
+release-equivalence release-equivalence-selftest: export CUT_REGISTERS = $(RELEASE13_CHANGED_REGISTERS)
+release-equivalence release-equivalence-selftest: export CUT_COUNT = $(RELEASE13_CHANGED_COUNT)
+release-equivalence release-equivalence-selftest: export GOLDEN_ONLY_REGISTERS = $(RELEASE13_ONLY_REGISTERS)
+release-equivalence release-equivalence-selftest: export GOLDEN_ONLY_COUNT = $(RELEASE13_ONLY_COUNT)
 RELEASE_DIR := build/release_equivalence
 RELEASE_SELFTEST_DIR := $(RELEASE_DIR)/selftest
 RELEASE_MUTANTS := window port

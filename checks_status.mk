@@ -5,7 +5,7 @@
 STATUS_TEST_DIR := build/status_tests
 STATUS_TEST_TIMEOUT ?= 300
 STATUS_NETLIST_TIMEOUT ?= 1800
-DIRECTED_TESTS := gain_copy commit_copy long_stall reset_windows
+DIRECTED_TESTS := gain_copy commit_copy long_stall reset_windows reset_in_flight
 RELEASE13_COMMIT ?= bd14b08
 RELEASE13_DIR := build/release13
 
@@ -39,7 +39,7 @@ directed_runs = status=0; for test in $(DIRECTED_TESTS); do \
     done; exit $$status
 
 .PHONY: status-reset-test directed-tests status-reset-test-netlist directed-tests-netlist status-reset-release13 \
-    status-tests-selftest
+    status-tests-selftest directed-release15
 
 # RTL
 status-reset-test:
@@ -95,6 +95,35 @@ status-reset-release13:
 	grep -qx 'STATUS RESET FAIL' $(RELEASE13_DIR)/fault/status_reset.log
 	@grep -m 1 -E '$(STATUS_HELD_LINE)' $(RELEASE13_DIR)/fault/status_reset.log
 	@echo "$@: status_reset_tb fails on release 1.3's RTL as it should"
+
+# RELEASE 1.5
+# Release 1.5 sends a crossing write that a core reset caught in its handshake again after the
+# release, and drops the next write while that handshake runs. reset_in_flight must fail on its RTL
+# with the error of such a dropped write. A missing commit fails the target.
+RELEASE15_COMMIT ?= 22a2c0c
+RELEASE15_DIR := $(STATUS_TEST_DIR)/release15
+IN_FLIGHT_DROPPED_LINE := ^ERROR .*trial [0-9]+ .*: the write with its last byte [0-9.]+ ns after the release gives DROPPED 0001 and gain\[0\]\[[0-7]\] 400, expected 0000 and 000$$
+
+define release15_extract
+rm -rf $(1) && mkdir -p $(1)
+git cat-file -e '$(RELEASE15_COMMIT)^{commit}' 2>/dev/null || \
+    { echo "$@: commit $(RELEASE15_COMMIT) of release 1.5 is not in this checkout (fetch it, or deepen a shallow clone)"; exit 1; }
+git show $(RELEASE15_COMMIT):design.json | python3 -c 'import json, sys; design = json.load(sys.stdin); \
+    design["files"] = [sys.argv[1] + "/" + name for name in design["files"]]; print(json.dumps(design, indent=2))' \
+    $(1) > $(1)/design.json
+git archive $(RELEASE15_COMMIT) -- $$(git show $(RELEASE15_COMMIT):design.json | \
+    python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))') | tar -x -C $(1)
+endef
+
+directed-release15:
+	$(call release15_extract,$(RELEASE15_DIR))
+	$(call status_rtl_list,$(call release13_files,$(RELEASE15_DIR)),directed,$(RELEASE15_DIR)/directed.f)
+	if $(call status_run,run_simulation,$(STATUS_TEST_TIMEOUT),$(RELEASE15_DIR)/directed.f,directed_tb +test=reset_in_flight,\
+	    $(RELEASE15_DIR)/reset_in_flight.log); then \
+	    echo "$@: reset_in_flight passed release 1.5's RTL"; exit 1; fi
+	grep -qx 'DIRECTED FAIL' $(RELEASE15_DIR)/reset_in_flight.log
+	@grep -m 2 -E '$(IN_FLIGHT_DROPPED_LINE)' $(RELEASE15_DIR)/reset_in_flight.log
+	@echo "$@: reset_in_flight fails on release 1.5's RTL as it should"
 
 # SELF-TESTS
 # Each check that release 1.3 does not already fail is shown failing on a damaged copy of rtl/: the
@@ -179,14 +208,19 @@ status-tests-selftest-%:
 # Release 1.3's RTL and the present RTL are synthesized by the same script and settings, each in its
 # own folder, and proved equal register by register, with registers paired by name. Only the next
 # state of the 16 ring_status registers, which the present RTL clears while the core is seen in
-# reset, is cut free on both sides. Their outputs, every other register, the outputs and the macro
-# pins are compared.
+# reset, and of write_pending, which it clears there too, is cut free on both sides. Their outputs,
+# every other register, the outputs and the macro pins are compared. write_waiting, which kept a
+# write for its resend after a core reset, exists in the release only and feeds only write_pending's
+# next state, so it is taken out of the release's netlist.
 RELEASE13_EQUIVALENCE_DIR := $(RELEASE13_DIR)/equivalence
-RELEASE13_CHANGED_REGISTERS := u_config_crossing.ring_status[
-RELEASE13_CHANGED_COUNT := 16
+RELEASE13_CHANGED_REGISTERS := u_config_crossing.ring_status[ u_config_crossing.write_pending
+RELEASE13_CHANGED_COUNT := 17
+RELEASE13_ONLY_REGISTERS := u_config_crossing.write_waiting
+RELEASE13_ONLY_COUNT := 1
 RELEASE13_NETLIST := $(RELEASE13_EQUIVALENCE_DIR)/release/1_synth.v
 PRESENT_NETLIST := $(RELEASE13_EQUIVALENCE_DIR)/present/1_synth.v
-RELEASE13_CUT := '$(RELEASE13_CHANGED_REGISTERS)' $(RELEASE13_CHANGED_COUNT)
+RELEASE13_DROP := '$(RELEASE13_ONLY_REGISTERS)' $(RELEASE13_ONLY_COUNT)
+RELEASE13_CUT := '$(RELEASE13_CHANGED_REGISTERS)' $(RELEASE13_CHANGED_COUNT) $(RELEASE13_DROP)
 
 release13_synthesis = mkdir -p $(RELEASE13_EQUIVALENCE_DIR)/$(1)/reports && DESIGN_JSON=$(2) \
     NETLIST=$(RELEASE13_EQUIVALENCE_DIR)/$(1)/1_synth.v REPORT_DIR=$(RELEASE13_EQUIVALENCE_DIR)/$(1)/reports \
@@ -260,23 +294,33 @@ sys.exit('mutant: no gate to change in the cone of ' + register)
 endef
 export cone_mutant
 
-# Without the cut the proof must fail at the 16 ring_status registers and nowhere else. With it, the
-# present netlist with one gate changed in the cone of the gain table's commit_armed register must
-# fail and name that register.
+# Without the cut the proof must fail, and every difference it lists (it lists at most 16) must lie at
+# a changed register. With the cut of the ring_status registers alone it must fail at write_pending
+# and nowhere else. With the whole cut, the present netlist with one gate changed in the cone of the
+# gain table's commit_armed register must fail and name that register.
 RELEASE13_MUTANT_REGISTER := u_gain_table.commit_armed
 RELEASE13_SELFTEST_DIR := $(RELEASE13_EQUIVALENCE_DIR)/selftest
 
 release13-equivalence-selftest: $(RELEASE13_NETLIST) $(PRESENT_NETLIST)
 	rm -rf $(RELEASE13_SELFTEST_DIR)
 	@mkdir -p $(RELEASE13_SELFTEST_DIR)
-	if $(call run_release13_equivalence,$(RELEASE13_NETLIST),$(PRESENT_NETLIST),$(RELEASE13_SELFTEST_DIR)/whole) \
+	if $(call run_release13_equivalence,$(RELEASE13_NETLIST),$(PRESENT_NETLIST),$(RELEASE13_SELFTEST_DIR)/whole,\
+	    '' 0 $(RELEASE13_DROP)) \
 	    > $(RELEASE13_SELFTEST_DIR)/whole.log 2>&1; then \
 	    echo "selftest: the release 1.3 proof passed with every next state compared"; exit 1; fi
 	grep -qx 'release13 equivalence: FAIL (exit 1)' $(RELEASE13_SELFTEST_DIR)/whole.log
 	grep '^release13 equivalence: difference at ' $(RELEASE13_SELFTEST_DIR)/whole.log > $(RELEASE13_SELFTEST_DIR)/whole.points
-	test "$$(grep -cF 'at $(RELEASE13_CHANGED_REGISTERS)' $(RELEASE13_SELFTEST_DIR)/whole.points)" \
-	    -eq $(RELEASE13_CHANGED_COUNT)
-	test "$$(wc -l < $(RELEASE13_SELFTEST_DIR)/whole.points)" -eq $(RELEASE13_CHANGED_COUNT)
+	test -s $(RELEASE13_SELFTEST_DIR)/whole.points
+	! grep -vF $(foreach register,$(RELEASE13_CHANGED_REGISTERS),-e 'at $(register)') $(RELEASE13_SELFTEST_DIR)/whole.points
+	if $(call run_release13_equivalence,$(RELEASE13_NETLIST),$(PRESENT_NETLIST),$(RELEASE13_SELFTEST_DIR)/status_only,\
+	    '$(firstword $(RELEASE13_CHANGED_REGISTERS))' 16 $(RELEASE13_DROP)) \
+	    > $(RELEASE13_SELFTEST_DIR)/status_only.log 2>&1; then \
+	    echo "selftest: the release 1.3 proof passed with write_pending's next state compared"; exit 1; fi
+	grep -qx 'release13 equivalence: FAIL (exit 1)' $(RELEASE13_SELFTEST_DIR)/status_only.log
+	grep '^release13 equivalence: difference at ' $(RELEASE13_SELFTEST_DIR)/status_only.log \
+	    > $(RELEASE13_SELFTEST_DIR)/status_only.points
+	test "$$(wc -l < $(RELEASE13_SELFTEST_DIR)/status_only.points)" -eq 1
+	grep -F 'at $(lastword $(RELEASE13_CHANGED_REGISTERS))$$_' $(RELEASE13_SELFTEST_DIR)/status_only.points
 	python3 -c "$$cone_mutant" $(PRESENT_NETLIST) $(RELEASE13_SELFTEST_DIR)/cone.v \
 	    '\$(RELEASE13_MUTANT_REGISTER)' $(LIB_SLOW)
 	if $(call run_release13_equivalence,$(RELEASE13_NETLIST),$(RELEASE13_SELFTEST_DIR)/cone.v,$(RELEASE13_SELFTEST_DIR)/cone,\
@@ -286,4 +330,4 @@ release13-equivalence-selftest: $(RELEASE13_NETLIST) $(PRESENT_NETLIST)
 	grep -qx 'release13 equivalence: FAIL (exit 1)' $(RELEASE13_SELFTEST_DIR)/cone.log
 	grep -F 'release13 equivalence: difference at $(RELEASE13_MUTANT_REGISTER)$$_' $(RELEASE13_SELFTEST_DIR)/cone.log
 	@head -n 3 $(RELEASE13_SELFTEST_DIR)/whole.points
-	@echo "selftest: the release 1.3 proof failed at the ring_status registers without the cut and at the changed gate with it, as it should"
+	@echo "selftest: the release 1.3 proof failed at the changed registers without the cut and at the changed gate with it, as it should"

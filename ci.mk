@@ -59,7 +59,7 @@ equivalence-selftest: $(EQUIVALENCE_DIR)/placed.v $(EQUIVALENCE_DIR)/routed.v
 # the routed database and sign-off's layout checks follow the flow side by side.
 CI_PRELUDE := lists
 CI_FUNCTION := signoff-function bench-port-idle mutant-tests mutant-kills status-reset-test directed-tests \
-    status-reset-release13 status-tests-selftest
+    status-reset-release13 directed-release15 status-tests-selftest
 CI_FLOW := final check-floorplan check-floorplan-selftest
 CI_ROUTED := signoff-early equivalence equivalence-selftest check-routed check-abstract abstract-route \
     check-clock-tree spare-trace spare-trace-selftest spare-eco-case spare-eco-case-selftest

@@ -20,13 +20,11 @@ module config_crossing (
   logic        core_ready;
   logic        core_ready_synced;
   logic        write_pending;
-  logic        write_waiting;
   logic        write_acknowledge;
   logic        write_acknowledge_synced;
   logic        write_request_synced;
   logic        write_idle;
   logic        write_accept;
-  logic        write_resend;
   logic        write_arrival;
   logic [6:0]  held_address;
   logic [11:0] held_data;
@@ -80,21 +78,19 @@ module config_crossing (
   assign write_accept = write_request && write_idle;
   assign write_dropped = write_request && !write_idle;
 
-  // A core reset that lands between the acknowledge and its fall may have wiped the write, so
-  // the request is raised again with the same held value.
-  assign write_resend = write_waiting && !core_ready_synced;
-
+  // A core reset ends the handshake in progress and its write is lost, so that the ring side is
+  // idle as soon as it sees the core ready again.
   always_ff @(posedge ring_clock or negedge ring_reset_n) begin
     if (!ring_reset_n) begin
       write_pending <= 1'b0;
-      write_waiting <= 1'b0;
     end else begin
-      if (write_accept || write_resend) begin
+      if (!core_ready_synced) begin
+        write_pending <= 1'b0;
+      end else if (write_accept) begin
         write_pending <= 1'b1;
-      end else if (write_acknowledge_synced && core_ready_synced) begin
+      end else if (write_acknowledge_synced) begin
         write_pending <= 1'b0;
       end
-      write_waiting <= (write_pending || write_waiting) && write_acknowledge_synced && core_ready_synced;
     end
   end
 

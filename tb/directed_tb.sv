@@ -803,6 +803,230 @@ module directed_tb;
     window_trial("outside the window after release", 1'b1, -(AFTER_RELEASE + 0.25), APPLIED);
   endtask
 
+  // CROSSING WRITES IN FLIGHT AT A CORE RESET
+  // Each trial writes gain[0][c] = 0 and asserts core_rst_n while that write is still in its
+  // handshake. A second write of gain 0 to another scale 0 channel lands a few ring cycles after the
+  // release. A commit and a frame then show at the ports which of the two was applied.
+  localparam int IN_FLIGHT_TRIALS = 160;
+  localparam int FIRST_LAST_BYTE = 5;       // ring queue index of the first write's last byte
+  localparam int HOLD_READ = 11;            // ring queue index of the DROPPED read in the reset
+  localparam real HOLD_STEP = 38.6;         // ns, keeps every hold within 12 to 30 ring cycles
+
+  realtime core_rise = 0.0;
+  realtime core_period_seen = CORE_PERIOD;
+  int gain_channels [$];
+  int assertion_bins [16];
+  int release_bins [16];
+  real plan_low [3] = '{1.0e9, 1.0e9, 1.0e9};      // hold, assertion delay, distance
+  real plan_high [3] = '{0.0, 0.0, 0.0};
+
+  always @(posedge core_clk) begin
+    core_period_seen = $realtime - core_rise;
+    core_rise = $realtime;
+  end
+
+  function automatic real wrap(input real value, input real period);
+    longint turns;
+    turns = longint'(value / period);
+    if (real'(turns) * period > value)
+      turns--;
+    return value - real'(turns) * period;
+  endfunction
+
+  function automatic real core_phase(input realtime moment);
+    return wrap(moment - core_rise, core_period_seen);
+  endfunction
+
+  // A channel reads 400 when it matches the reference frame and 000 when it is 0 everywhere.
+  function automatic string scale0_gain(input int channel);
+    bit unity = 1'b1;
+    bit zero = 1'b1;
+    for (int index = 0; index < captured && index < reference_count; index++)
+      if (reference_place[index][20:18] == 3'd0) begin
+        if (captured_data[index][channel*8 +: 8] !== reference_data[index][channel*8 +: 8])
+          unity = 1'b0;
+        if (captured_data[index][channel*8 +: 8] !== 8'd0)
+          zero = 1'b0;
+      end
+    if (unity)
+      return "400";
+    if (zero)
+      return "000";
+    return "neither 400 nor 000";
+  endfunction
+
+  task automatic wait_replies(input int target);
+    int waited = 0;
+    while (replies < target && waited < WAIT_LIMIT) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    if (replies < target)
+      fail("no reply to a DROPPED read");
+  endtask
+
+  task automatic in_flight_trial(input int trial);
+    real period;
+    int first_channel;
+    int second_channel;
+    realtime start;
+    realtime first_byte;
+    realtime second_byte;
+    realtime assertion;
+    realtime release_time;
+    real assertion_delay;
+    real distance;
+    real hold;
+    real assertion_phase;
+    real release_phase;
+    int second_last;
+    int reads;
+    int differ = 0;
+    logic [15:0] hold_dropped;
+    logic [15:0] dropped;
+    logic [15:0] status;
+    string first_gain;
+    string second_gain;
+    string name;
+
+    period = core_period_seen;
+    first_channel = gain_channels[trial % gain_channels.size()];
+    second_channel = gain_channels[(trial + 1) % gain_channels.size()];
+    ring_write(DROPPED, 16'h0000);
+    wait_sent();
+    wait_ring(4);
+
+    // Reset edges
+    // The assertion comes 0 to 4 ring cycles after the first write's last byte and the release 4 to
+    // 7 ring cycles before the second write's last byte. Each edge is then moved by less than a core
+    // period to a core phase that steps through the period from trial to trial.
+    ring_slot();
+    start = $realtime;
+    first_byte = start - RING_PERIOD / 4.0 + (FIRST_LAST_BYTE + 1) * RING_PERIOD;
+    assertion_delay = (trial % 5) * (4.0 * RING_PERIOD - period) / 4.0;
+    assertion_delay += wrap(0.3 + trial * 0.618034 * period - core_phase(first_byte + assertion_delay), period);
+    assertion = first_byte + assertion_delay;
+    distance = 4.0 * RING_PERIOD + ((trial / 5) % 4) * (3.0 * RING_PERIOD - period) / 3.0;
+    hold = 12.75 * RING_PERIOD + ((trial * 7) % 18) * HOLD_STEP;
+    second_last = FIRST_LAST_BYTE + int'((hold + distance + assertion_delay) / RING_PERIOD);
+    second_byte = start - RING_PERIOD / 4.0 + (second_last + 1) * RING_PERIOD;
+    distance += wrap(core_phase(second_byte - distance) - (0.7 + trial * 0.414214 * period), period);
+    release_time = second_byte - distance;
+    hold = release_time - assertion;
+    name = $sformatf("trial %0d (hold %.1f ns, core_rst_n fell %.1f ns after the first write's last byte)", trial,
+                     hold, assertion_delay);
+    foreach (plan_low[index]) begin
+      real value;
+      value = index == 0 ? hold : index == 1 ? assertion_delay : distance;
+      plan_low[index] = value < plan_low[index] ? value : plan_low[index];
+      plan_high[index] = value > plan_high[index] ? value : plan_high[index];
+    end
+    if (hold < 12 * RING_PERIOD || hold > 30 * RING_PERIOD || assertion_delay > 4 * RING_PERIOD
+        || distance < 4 * RING_PERIOD || distance > 7 * RING_PERIOD)
+      fail($sformatf("%s: the second write's last byte %.1f ns after the release is outside the plan", name,
+                     distance));
+
+    // Ring traffic
+    ring_idle(FIRST_LAST_BYTE - 3);
+    ring_packet(1'b1, GAIN + 8'(first_channel), 16'h0000);
+    ring_idle(HOLD_READ - FIRST_LAST_BYTE - 1);
+    ring_packet(1'b0, DROPPED, 16'h0000);
+    ring_idle(second_last - HOLD_READ - 7);
+    ring_packet(1'b1, GAIN + 8'(second_channel), 16'h0000);
+    ring_idle(16);
+    ring_packet(1'b0, DROPPED, 16'h0000);
+    reads = replies;
+    fork
+      begin
+        #(assertion - $realtime);
+        core_rst_n = 1'b0;
+        assertion_phase = core_phase($realtime);
+        #(release_time - $realtime);
+        core_rst_n = 1'b1;
+        release_phase = core_phase($realtime);
+      end
+      begin
+        wait_replies(reads + 1);
+        hold_dropped = reply_value;
+        wait_replies(reads + 2);
+        dropped = reply_value;
+      end
+    join
+    assertion_bins[int'($floor(assertion_phase))]++;
+    release_bins[int'($floor(release_phase))]++;
+
+    // Commit and one frame
+    ring_write(COMMAND, 16'h0001);
+    wait_sent();
+    captured = 0;
+    frames_out = 0;
+    send_frame(core_cycle);
+    wait_input_done();
+    wait_frames(1);
+    expect_status_value(status);
+
+    // Outcome at the ports
+    first_gain = scale0_gain(first_channel);
+    second_gain = scale0_gain(second_channel);
+    if (hold_dropped !== 16'h0000 || first_gain != "400")
+      fail($sformatf("%s: the write in flight at the assertion gives DROPPED %04h in the reset and gain[0][%0d] %s, expected 0000 and 400",
+                     name, hold_dropped, first_channel, first_gain));
+    if (dropped !== 16'h0000 || second_gain != "000")
+      fail($sformatf("%s: the write with its last byte %.1f ns after the release gives DROPPED %04h and gain[0][%0d] %s, expected 0000 and 000",
+                     name, distance, dropped, second_channel, second_gain));
+    if (status !== 16'h0140)
+      fail($sformatf("%s: STATUS after the frame reads %04h, expected 0140", name, status));
+    for (int index = 0; index < captured && index < reference_count; index++)
+      for (int channel = 0; channel < 8; channel++)
+        if (captured_place[index] !== reference_place[index]
+            || (captured_data[index][channel*8 +: 8] !== reference_data[index][channel*8 +: 8]
+                && (reference_place[index][20:18] != 3'd0 || (channel != first_channel && channel != second_channel))))
+          differ++;
+    if (captured != reference_count || differ > 0)
+      fail($sformatf("%s: %0d locations with %0d channel values that differ from the reference frame outside the two written gains",
+                     name, captured, differ));
+  endtask
+
+  task automatic reset_in_flight();
+    int bin_count;
+    int fewest = IN_FLIGHT_TRIALS;
+    int nonzero;
+    string listed = "";
+    reference_frame();
+    for (int channel = 0; channel < 8; channel++) begin
+      nonzero = 0;
+      for (int index = 0; index < reference_count; index++)
+        if (reference_place[index][20:18] == 3'd0 && reference_data[index][channel*8 +: 8] != 8'd0)
+          nonzero++;
+      if (nonzero > 0) begin
+        gain_channels.push_back(channel);
+        listed = $sformatf("%s %0d", listed, channel);
+      end
+    end
+    $display("scale 0 channels with nonzero data in the reference frame:%s", listed);
+    if (gain_channels.size() < 2) begin
+      fail("fewer than two scale 0 channels have nonzero data, so the two writes cannot be told apart");
+      return;
+    end
+
+    for (int trial = 0; trial < IN_FLIGHT_TRIALS; trial++)
+      in_flight_trial(trial);
+
+    // Core phases at the two reset edges, in 1 ns bins
+    bin_count = int'($ceil(core_period_seen));
+    for (int bin = 0; bin < bin_count; bin++) begin
+      if (assertion_bins[bin] == 0 || release_bins[bin] == 0)
+        fail($sformatf("no trial asserted or released core_rst_n %0d to %0d ns after a core_clk rising edge", bin,
+                       bin + 1));
+      fewest = assertion_bins[bin] < fewest ? assertion_bins[bin] : fewest;
+      fewest = release_bins[bin] < fewest ? release_bins[bin] : fewest;
+    end
+    $display("%0d trials: holds %.1f to %.1f ns, assertion %.1f to %.1f ns after the first write, second write %.1f to %.1f ns after the release",
+             IN_FLIGHT_TRIALS, plan_low[0], plan_high[0], plan_low[1], plan_high[1], plan_low[2], plan_high[2]);
+    $display("core phase of both reset edges in %0d bins of 1 ns, at least %0d trials in each, %.1f us simulated",
+             bin_count, fewest, $realtime / 1000.0);
+  endtask
+
   // WATCHDOG
   initial begin
     #(TIME_LIMIT);
@@ -842,6 +1066,7 @@ module directed_tb;
       "commit_copy": copy_meeting(1'b1);
       "long_stall": long_stall();
       "reset_windows": reset_windows();
+      "reset_in_flight": reset_in_flight();
       default: fail({"unknown test ", test});
     endcase
     finish_bench();
