@@ -6,6 +6,7 @@ SHELL := /bin/bash
 NUM_THREADS ?= 8
 DESIGN_JSON ?= design.json
 SDC_FILE ?= constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
 SDC_DIR ?= /opt/signoff
 # Frozen at RTL freeze from the measured area at 58% and 1.4:1 (core 3,335.46 x 2,382.72 um)
 CORE_OUTLINE ?= 3335.46x2382.72
@@ -54,7 +55,7 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 SDC_INPUTS = $(SDC_FILE) $(wildcard constraints/*) $(wildcard $(SDC_DIR)/sdc.tcl)
 
 export PLATFORM_DIR TECH_LEF CELL_LEF LIB_SLOW LIB_FAST SRAM_LIB SRAM_LEF LIST_DIR FLOW_DIR REPORT_DIR SYNTH_STAGES
-export NETLIST DESIGN_JSON SDC_FILE SDC_DIR NUM_THREADS CORE_OUTLINE ENFORCE_UTILIZATION DONT_USE_CELLS
+export NETLIST DESIGN_JSON SDC_FILE SHIFT_SDC SDC_DIR NUM_THREADS CORE_OUTLINE ENFORCE_UTILIZATION DONT_USE_CELLS
 export RC_RULES_SLOW RC_RULES_FAST RC_RULES_TYPICAL
 export LIB_FILES := $(LIB_SLOW) $(SRAM_LIB)
 export LEF_FILES := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
@@ -74,7 +75,7 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/timing.tcl flow/spare_list.t
     $(LIB_SLOW) $(SRAM_LIB) $(LISTS) tools/tools.mk
 
 .PHONY: FORCE lists synth floorplan scan_swap global_place scan_stitch spare_cells detail_place place \
-    cts global_route detail_route antenna eco fill route final views check-floorplan \
+    cts shift_hold global_route detail_route antenna eco fill route final views check-floorplan \
     check-floorplan-selftest clean
 FORCE:
 
@@ -157,7 +158,8 @@ CORNER_COMMON := flow/load_corners.tcl flow/report_timing.tcl flow/clock_nets.tc
 ROUTE_COMMON := $(CORNER_COMMON) flow/extract.tcl $(RC_RULES_SLOW) $(RC_RULES_FAST)
 
 $(eval $(call layout_stage,cts,7_cts,6_detail_place,detail_place,flow/padding.tcl $(CORNER_COMMON)))
-$(eval $(call layout_stage,global_route,8_global_route,7_cts,cts,flow/padding.tcl $(CORNER_COMMON)))
+$(eval $(call layout_stage,shift_hold,7_1_shift_hold,7_cts,cts,flow/padding.tcl $(CORNER_COMMON) $(SHIFT_SDC)))
+$(eval $(call layout_stage,global_route,8_global_route,7_1_shift_hold,shift_hold,flow/padding.tcl $(CORNER_COMMON)))
 $(eval $(call layout_stage,detail_route,9_detail_route,8_global_route,global_route,$(ROUTE_COMMON)))
 
 # ANTENNA CHECK

@@ -1,7 +1,7 @@
 # SPARE CELLS
 SPARE_CHECK_DIR = $(CHECK_DIR)/spares
 SPARE_SELFTEST_DIR = $(SPARE_CHECK_DIR)/selftest
-SPARE_STAGES := 5_1_spare_cells 6_detail_place 7_cts 8_global_route 9_detail_route 10_antenna 11_eco 12_fill
+SPARE_STAGES := 5_1_spare_cells 6_detail_place 7_cts 7_1_shift_hold 8_global_route 9_detail_route 10_antenna 11_eco 12_fill
 SPARE_LIST = $(VIEW_DIR)/$(DESIGN_TOP).spares.txt
 
 .PHONY: spare-list spare-trace spare-trace-selftest spare-eco-case spare-eco-case-selftest

@@ -75,7 +75,5 @@ set_max_delay 9.433 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_c
 # starts at the core registers, not at core_clk, so that it leaves out scan_en. Its paths into
 # chain 7 are no crossing, and 9.433 ns would replace their 16 ns budget.
 set_max_delay 9.433 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks ring_clk]
-# Hold is ordered by the handshake, not by the unrelated clock edges
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# Same for the return direction, where scan_en keeps its hold check into chain 7
-set_false_path -hold -from [all_registers -clock core_clk] -to [get_clocks ring_clk]
+# Hold keeps its check in both directions. In a capture cycle the two clocks share one edge and the
+# ring registers hold scanned values, so each crossing is a plain capture on that edge.
