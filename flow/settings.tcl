@@ -104,10 +104,12 @@ set spare_strip_columns {west 1 front_end 2 lane 4 east 1}
 set spare_rows 12
 set spare_channel_columns {tile_a tile_b}
 # Places of a space's groups along the span of its dout pins, from the end away from the lane strip.
-# A space up to spare_wide_space high takes two, nearer the lane side, where the lane strip's groups
-# stand over 100 um off. The wide channels between a bank's macros hold two rows of capture flops
-# about 200 um apart and take three.
-set spare_space_places {0.25 0.95}
+# A space up to spare_wide_space high takes two. The first stands 22% of the span in, close enough
+# to the far end for the registers that the placer puts there, beyond the front-end strip's reach,
+# and the two meet in the middle of the span at the channel's faces. The second stands near the lane
+# side, where the lane strip's groups stand over 100 um off. The wide channels between a bank's
+# macros hold two rows of capture flops about 200 um apart and take three.
+set spare_space_places {0.22 0.95}
 set spare_wide_space 150.0                ;# um
 set spare_wide_space_places {0.1 0.5 0.9}
 set spare_mouth_clearance 20.0            ;# um from a channel mouth that a grid point keeps
@@ -124,12 +126,13 @@ set spare_cells {
     sky130_fd_sc_hd__buf_2 1
     sky130_fd_sc_hd__sdfrtp_1 2
 }
-# Groups within this distance (x plus y) of a crossing or ring register also carry these. The and2
-# is of drive 2, since a control net of a fix there may reach 16 a22o in three groups, about 0.14 pF.
+# Groups within this distance (x plus y) of a crossing or ring register also carry these. A fix at the
+# 16 ring_status registers takes 16 a22o from the two groups on the registers' side of the grid row.
+# The and2 is of drive 2, since its control net may reach all of them, about 0.14 pF.
 set spare_ring_registers {u_config_crossing.* u_ring_interface.*}
 set spare_ring_reach 200.0
 set spare_ring_cells {
-    sky130_fd_sc_hd__a22o_1 5
+    sky130_fd_sc_hd__a22o_1 7
     sky130_fd_sc_hd__and2_2 2
 }
 set spare_tie sky130_fd_sc_hd__conb_1
