@@ -160,7 +160,7 @@ ROUTE_COMMON := $(CORNER_COMMON) flow/extract.tcl $(RC_RULES_SLOW) $(RC_RULES_FA
 $(eval $(call layout_stage,cts,7_cts,6_detail_place,detail_place,flow/padding.tcl $(CORNER_COMMON)))
 $(eval $(call layout_stage,shift_hold,7_1_shift_hold,7_cts,cts,flow/padding.tcl $(CORNER_COMMON) $(SHIFT_SDC)))
 $(eval $(call layout_stage,global_route,8_global_route,7_1_shift_hold,shift_hold,flow/padding.tcl $(CORNER_COMMON)))
-$(eval $(call layout_stage,detail_route,9_detail_route,8_global_route,global_route,$(ROUTE_COMMON)))
+$(eval $(call layout_stage,detail_route,9_detail_route,8_global_route,global_route,flow/padding.tcl $(ROUTE_COMMON)))
 
 # ANTENNA CHECK
 # The layout tool's own antenna check can pass a net that sign-off's check fails, so sign-off's

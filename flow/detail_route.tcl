@@ -2,6 +2,8 @@ set ::clock_tree_built 1
 source flow/load_corners.tcl
 source flow/clock_nets.tcl
 hold_trunk_layers
+# The router places repeaters for antennas of its own, which must keep the padding too.
+source flow/padding.tcl
 
 # DETAILED ROUTE
 detailed_route -output_drc $::env(REPORT_DIR)/detail_route_drc.rpt \
