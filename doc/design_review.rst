@@ -244,7 +244,8 @@ and the cell Liberty at ss (rows 21 to 25).
      - medium
      - ECO 1's cone mapped onto the spares, every cell within 200 um and every new net within its
        driver's limit, is the acceptance case. The groups beside the ring interface and the
-       crossing registers (ten on R8, eleven on R10) carry five more ``a22o`` and two ``and2``.
+       crossing registers (ten on R11) carry seven more ``a22o`` and two ``and2``, so that the two
+       groups on the ``ring_status`` registers' side of a grid row hold all 16 ``a22o``.
      - ``make spare-eco-case`` on the release run, its table in the physical notes.
    * - 25
      - The planned metal-only goals let a base-layer change pass. The method of release 1.4 sweeps

@@ -164,7 +164,7 @@ Register ring
 
 - The block answers to ring id 3. Packets to other ids pass through two cycles late.
 - Software must leave at least 12 ``ring_clk`` cycles between the starts of two writes to this
-  block's COMMAND or GAIN registers, or the later write is dropped and counted in DROPPED.
+  block's COMMAND or GAIN registers, or the later write may be dropped and counted in DROPPED.
 - To change gains, write all 64 entries, then COMMAND bit 0, and do not write gains again until
   STATUS bit 0 has fallen. A gain write after the commit cancels it.
 - Software that polls STATUS during a core reset reads 0 from release 1.4 on. Release 1.3 returns
@@ -250,7 +250,9 @@ Chain    Ports               Clock           Flops (R6)
 
 - In test mode ``scan_mode``, ``core_rst_n`` and ``ring_rst_n`` must be held at 1, and both clocks
   driven at 25 MHz in phase. ``scan_en`` is 1 while the chains shift and 0 for each capture cycle,
-  which runs at the same rate.
+  which runs at the same rate. Both domains may capture in the same cycle: the paths from ring
+  registers into core registers, and back, meet setup and hold with the clocks in phase at the
+  block's ports.
 - ``scan_en`` may change only while the clocks run at 25 MHz. It must change no earlier than a
   rising edge of ``core_clk`` and settle within 16 ns of it, both counted from the mean clock
   arrival at the core registers, as for the ports of chains 0 to 6. The block's ``shift``

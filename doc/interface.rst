@@ -49,7 +49,8 @@ Transfers
 
 A beat or a location is transferred at a ``core_clk`` edge where valid and ready are both 1. Once
 ``ch_valid`` is 1 it stays 1 with stable ``ch_*`` until the location is taken. ``pix_ready`` may be 1
-while ``pix_valid`` is 0. While a domain is in reset, no port of that domain accepts a transfer:
+while ``pix_valid`` is 0. ``pix_valid`` may fall, and ``pix_*`` may change, before a beat is taken.
+While a domain is in reset, no port of that domain accepts a transfer:
 ``pix_ready``, ``ch_valid`` and ``ring_out_valid`` are 0.
 
 The input takes a beat every cycle except in these cases, where ``pix_ready`` is 0:
@@ -69,7 +70,9 @@ whose first beat is offered after the previous frame's ``ch_eof`` transfer is th
 beat per cycle through its first eight lines. The DMA must leave that gap between frames where it
 needs the full input rate, and may send frames back to back otherwise.
 
-The output gives one location per cycle within a frame while ``ch_ready`` is 1. A location appears
+The output gives one location per cycle within a frame while ``ch_ready`` is 1. With ``LANES`` = 1, a
+frame's output takes ``Ha - 2`` cycles more than its locations, where ``Ha`` is the frame's height in
+map rows, a quarter of its line count padded to a multiple of 4. A location appears
 on ``ch_valid`` 11 cycles after its issue when nothing stalls, and never more than 13 cycles after it
 when ``ch_ready`` has stayed 1.
 
@@ -95,7 +98,8 @@ pix_sof inside a frame         ignored, ``sof_in_frame``
 pix_eof                        ends the line and the frame, also on a dropped beat
 2,048 lines without pix_eof    frame ends after line 2,047 as though ``pix_eof`` were set,
                                ``missing_eof``; beats without ``pix_sof`` after it are dropped
-                               as outside a frame (with ``long_line`` too if line 2,047 was cut)
+                               as outside a frame (with ``long_line`` too if line 2,047
+                               reached ``Wb`` beats without ``pix_eol``)
 height not a multiple of 4     padded by repeating the last line
 ============================== ====================================================================
 
@@ -131,11 +135,13 @@ address   name       access contents
 0x00      ID         read   0x5059
 0x01      COMMAND    write  bit 0 arms a gain commit, bit 1 clears the sticky status bits
 0x02      STATUS     read   snapshot of the core status (below)
-0x03      DROPPED    read   dropped writes, saturating at 255; any write clears it
+0x03      DROPPED    read   dropped writes, saturating at 255; any write clears it; a read
+                            counts every write whose last byte came before its header
 0x40-0x7F GAIN       write  ``gain[s][c]`` at ``0x40 + 8*s + c``, data[11:0], Q2.10
 ========= ========== ====== =============================================================
 
-Write-only registers and other addresses read 0, and writes to other addresses are ignored.
+Write-only registers and other addresses read 0. Writes to ID, STATUS and other addresses are
+ignored and never counted in DROPPED.
 
 ==== =================================================================
 bit  STATUS
@@ -157,7 +163,8 @@ DROPPED when its last byte arrives while the previous crossing write is still in
 while the ring side sees the core in reset. A crossing write must start at least 12 ``ring_clk``
 cycles after the previous one, and is then never dropped for being early. Writes to DROPPED are
 handled in the ring domain and are never dropped. STATUS crosses the other way under its own
-handshake, repeated continuously, so a read returns a value at most 16 ``ring_clk`` cycles old.
+handshake, repeated continuously, so a read returns a value at most 16 ``ring_clk`` cycles old at the
+edge that samples its byte 3.
 While the ring side sees the core in reset, its copy of STATUS is held at 0.
 
 Release 1.3 misses this rule during a core reset. Its copy of STATUS keeps the last word taken
@@ -175,7 +182,8 @@ The gain table has 64 entries of 12 bits, ``gain[s][c]`` for scale ``s`` and cha
   is made at the scheduler's next frame start, which is the start of a frame's first batch. Every
   location of that frame and of later frames uses the copied gains until the next copy.
 - Any gain write after the commit and before the copy cancels the commit, and only a later commit
-  arms it again. A table written partly across a frame start is therefore never used.
+  arms it again. A COMMAND write with bit 0 at 0 leaves an armed commit armed. A table written partly
+  across a frame start is therefore never used.
 - Locations of the previous frame that are still in the lanes keep the old gains, because a
   table-select bit travels with each footprint to the gain stage.
 - After a core reset every staged and active gain is 0x400 (1.0) and no commit is armed.
@@ -218,28 +226,34 @@ Core reset (``core_rst_n``) alone:
   cycles after that. A beat offered in the first cycle after the release waits for it and is taken
   once. The input is then idle, so the DMA must restart
   with a ``pix_sof`` beat.
-- The ring keeps forwarding packets. Crossing writes that complete while the ring side sees the core
-  in reset are dropped and counted. A crossing write whose last byte arrived up to 8 ``ring_clk``
-  cycles before the assertion, or up to 1 after it, may be applied once the core leaves reset (to
-  the reset tables), possibly more than once, which has the same effect as once. Such a write is
-  not counted in DROPPED. A write whose last byte arrives later than 1 ``ring_clk`` cycle after the
-  assertion is dropped and counted, because the ring side's core-ready synchronizer has fallen by
-  the edge that decides it. Releases up to 1.3 gave this bound as 2 cycles. Near the release edge, a write whose last byte arrives within three
-  ``ring_clk`` plus three ``core_clk`` cycles may be applied or dropped, and DROPPED shows which.
+- The ring keeps forwarding packets. A crossing write whose last byte arrives later than 1
+  ``ring_clk`` cycle after the assertion is dropped and counted in DROPPED, because the ring side's
+  core-ready synchronizer has fallen by the edge that decides it. So is every crossing write that
+  completes while the ring side sees the core in reset.
+- A crossing write still in its handshake at the assertion (last byte up to 8 ``ring_clk`` cycles
+  before it, or up to 1 after it) is not counted in DROPPED. It may land before the reset takes
+  hold, and the reset then loads the gain tables over it. The ring side ends the handshake as soon as
+  it sees the core in reset, so the write is never applied after the release when ``core_rst_n``
+  stays low for at least 4 ``ring_clk`` cycles. A shorter reset may apply it once after the release.
+- A crossing write whose last byte arrives within three ``ring_clk`` plus three ``core_clk`` cycles
+  after ``core_rst_n`` rises may be applied or dropped, and DROPPED shows which. Every later crossing
+  write that keeps the 12-cycle spacing is applied, whether or not a write was in flight at the
+  assertion.
 - A STATUS read returns 0 from at most 4 ``ring_clk`` cycles after the assertion, because the ring
   side's copy is cleared as soon as its synchronized core-ready flag falls. After the release it
-  returns the core's status from the first status handshake on, about 6 ``ring_clk`` cycles after
+  returns the core's status from the first status handshake on, at most 6 ``ring_clk`` cycles after
   the ring side sees the core ready. ID and DROPPED are ring-domain registers and read as before.
 
 Ring reset (``ring_rst_n``) alone:
 
-- The ring-domain registers reset: the byte count, the forward path (packets in flight are lost and
-  ``ring_out_valid`` is 0), DROPPED and the status copy.
+- The ring-domain registers reset: the byte count, the forward path (packets in flight are lost, and
+  ``ring_out_valid`` and ``ring_out_data`` are 0 until the first forwarded byte), DROPPED and the
+  status copy.
 - The ring domain leaves reset at the second ``ring_clk`` rising edge after ``ring_rst_n`` rises.
   The first byte that is forwarded and decoded is the one sampled at the third edge, so the ring
   must send nothing to this block before that edge.
-- A STATUS read returns 0 until the first status handshake after the release, about 6 ``ring_clk``
-  cycles later.
+- A STATUS read returns 0 until the first status handshake after the release, at most 8 ``ring_clk``
+  cycles after the ring domain leaves reset.
 - The core keeps processing frames with no effect on the ``pix_*`` and ``ch_*`` ports.
 - A crossing write in flight is applied whole or not at all, because the held address and data flops
   have no reset. After the release the ring side waits for any handshake in progress to finish before

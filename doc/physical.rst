@@ -13,6 +13,7 @@ Make target         Database                What it adds
 ==================  ======================  =================================================
 ``cts``             ``7_cts.odb``           port buffers, core clock tree, ring clock tree,
                                             timing repair at both corners
+``shift_hold``      ``7_1_shift_hold.odb``  hold repair under the ``shift`` constraints
 ``global_route``    ``8_global_route.odb``  global routes, antenna repair, repair on routes
 ``detail_route``    ``9_detail_route.odb``  detailed routes, extracted timing
 ``antenna``         ``10_antenna.odb``      repeaters at the gate pins that the sign-off kind
@@ -224,6 +225,18 @@ with strong drivers:
 into every scan flop and every gate's test enable (``doc/integration.rst``, section Scan chains).
 Release 1.2 also held it to half a core period into the test enables in ``func``, which no mode
 asks for. That budget was missed by 3.44 ns, and the repair stage that chased it is gone.
+
+In a capture cycle of ``shift`` both clocks share one edge, and the 23 core registers that take
+data from ring registers in ``config_crossing`` (``gain_address``, ``gain_value``, ``gain_write``,
+``commit``, ``clear_status`` and the first stages of the write and status request synchronizers)
+see it about 2.9 ns after their ring registers at ss and 1.1 ns after at ff. The shift constraints
+therefore keep hold on these paths, which the functional constraints cut because the clocks are
+asynchronous there. Every other stage repairs under ``func`` only, so the ``shift_hold`` stage
+repairs hold once more under ``shift``, with the functional repair's margin of 0.10 ns. On run R11
+it found these 23 paths, the worst at -1.98 ns at ss on placement parasitics, and four others a
+picosecond under the margin, and inserted 89 buffers. After routing, with extracted parasitics,
+the worst of the 23 holds by +1.10 ns at ss and +0.23 ns at ff, and the paths from core registers
+into ring registers by +3.24 and +1.11 ns.
 
 Routing
 -------

@@ -77,8 +77,8 @@ Output order
 
 Output follows the completion of map rows. When row ``r`` of a frame is complete (``r >= 1``), its
 batch issues, for scale 0 to 7, the output row of that scale whose upper source row ``y0`` is
-``r-1``, left to right. A scale has at most one such row, and a scale with none is skipped. The
-batch of the frame's last row then also issues, for scale 0 to 7, each output row with
+``r-1``, left to right. A scale has at most one such row, and a scale with none is skipped. After its
+own rows, the batch of the frame's last row issues, for scale 0 to 7, each output row with
 ``y0 = Ha-1``, so a frame never waits for the next one. Frames follow in input order. The order does
 not depend on stalls, so the testbench compares in order.
 
@@ -195,7 +195,8 @@ clock        source               func                  shift
   through.
 - Every ring-to-core signal passes a two-flop ``bit_synchronizer``. Multi-bit values cross held
   stable under a four-phase request/acknowledge handshake and are bounded by a maximum delay of one
-  core period, with clock latency ignored and hold cut, never cut outright. The references followed
+  core period, with clock latency ignored, never cut outright. Their hold is cut in ``func``, where
+  the clocks are asynchronous, and checked in ``shift``, where they run in phase. The references followed
   are the forum threads "min/max delays & false paths on clock domains crossing logic" (its answer
   on point-to-point min/max exceptions) and "max delay and max skew on a synchronized bus".
 - Full scan uses muxed scan flops and clock gates with a test enable (``scan_en``). Eight chains are
@@ -339,8 +340,9 @@ Grid and places
 - The tile columns' end strips and channels hold the read-capture flops at the ``dout`` pins. The
   lane strip's nearest groups stand more than 100 um away from the columns, so each space of a tile
   column holds its own groups, spread over the x span of the ``dout`` pins of the macros that border
-  it. A space up to 150 um high takes two, at a quarter and at nine tenths of the span counted from
-  the end away from the lane strip. The wide channel between a bank's ``hi`` and ``lo`` pair of
+  it. A space up to 150 um high takes two, at 22% and at 95% of the span counted from
+  the end away from the lane strip. The first stays within 200 um of the registers that the placer
+  puts at the space's far end, beyond the front-end strip's reach. The wide channel between a bank's ``hi`` and ``lo`` pair of
   macros is 204.5 um high with capture flops along both of its faces, so it takes three, at a tenth,
   half and nine tenths of the span. That gives 22 channel groups.
 - The front-end channels carry more nets at their worst cut than they have met3 tracks
@@ -365,7 +367,7 @@ cell                            per    reason
 ``nor2_2``                        1
 ``a21oi_2``                       1
 ``o21ai_2``                       1
-``a22o_1``                        1    6 in the groups beside the ring interface
+``a22o_1``                        1    8 in the groups beside the ring interface
 ``mux2_1``                        1
 ``xor2_2``                        1
 ``and2_2``                        0    2 in the groups beside the ring interface
@@ -376,13 +378,15 @@ cell                            per    reason
 
 A new net of a metal-only fix may be about 200 um of met3, about 0.04 pF, plus a few input pins. Each
 gate is therefore the smallest drive of its kind whose capacitance limit at ss_100C_1v60 is at least
-0.075 pF (``nor2_1`` has 0.050 pF, ``nor2_2`` 0.086 pF), and never a ``_0`` cell. The eleven groups
-within 200 um of a ring-interface or crossing register carry five more ``a22o_1`` and two
+0.075 pF (``nor2_1`` has 0.050 pF, ``nor2_2`` 0.086 pF), and never a ``_0`` cell. The ten groups
+within 200 um of a ring-interface or crossing register carry seven more ``a22o_1`` and two
 ``and2_2``, which sets the count by one acceptance case: ECO 1's cone (16 ``a22o``, an ``and2``, an
 ``and3`` and a ``nand2`` at the ``ring_status`` registers) must map onto spares of the layout with
 every cell within 200 um of its registers and every new net within its driver's capacitance limit
-at ss. The two control nets of that cone each reach all 16 ``a22o``, spread over four groups, about
-0.14 to 0.17 pF, so the ``and2`` there is of drive 2 (0.19 pF at ss). The physical notes compute the
+at ss. The 16 ``ring_status`` registers stand between two grid rows, and only the two groups on
+their side of the row lie within 200 um of them, so those two must hold all 16 ``a22o``. The two
+control nets of the cone each reach all 16, about 0.09 pF in two groups and up to 0.17 pF when
+they spread over four, so the ``and2`` there is of drive 2 (0.19 pF at ss). The physical notes compute the
 case from the spare list. In all the layout holds 1,877 spare cells, 2.6% of the design's own
 placed cells (run R10).
 
@@ -522,7 +526,8 @@ utilization and set as the flow's ``CORE_OUTLINE``. From here on an RTL change n
 report, a review or a failing test.
 
 Release 1.5 changes ``config_crossing.sv`` by ECO 1 alone (section Change record). Ports, pipeline,
-latency, every other register's function and the outline stay as at release 1.3.
+latency, every other register's function and the outline stay as at release 1.3. Release 1.6
+changes the same file once more, in the write handshake's ring side only.
 
 Change record
 -------------
@@ -530,7 +535,9 @@ Change record
 Release 1.4 took ECO 1 into the routed database of release 1.3 as an all-layer change, since that
 database has no spare cells. Its patch and stage stay in the commit of release 1.4. Release 1.5 is
 the next base: ECO 1 is in the RTL, the layout is built again from it with spare cells (section
-Spare cells), and a later fix goes in on the routed database of 1.5 in the metal layers alone.
+Spare cells), and a later fix can go in on the routed database in the metal layers alone. Release
+1.6 is built again as a whole instead, because its hold repair in ``shift`` needs about 75 delay
+buffers, and the spare groups hold one buffer each and no delay cell.
 
 .. list-table::
    :header-rows: 1
@@ -556,3 +563,22 @@ Spare cells), and a later fix goes in on the routed database of 1.5 in the metal
      - ``config_crossing.sv`` carries ECO 1's change exactly, and nothing else in the RTL changes.
        The whole layout is built again from it, with spare cells.
      - 1.5
+   * - Write after a core reset
+     - A crossing write still in its handshake when a core reset is asserted stays pending on the
+       ring side through the reset (``write_pending``, and ``write_waiting`` with its resend), and is
+       sent again after the release. That handshake keeps the ring side busy up to about 8
+       ``core_clk`` plus 5 ``ring_clk`` cycles after ``core_rst_n`` rises, so a write that keeps the
+       12-cycle spacing and lands after the note's window of three ``ring_clk`` plus three
+       ``core_clk`` cycles is dropped and counted.
+     - The ring side clears ``write_pending`` while it sees the core in reset, and the resend and
+       ``write_waiting`` are gone, so the ring side is idle as soon as it sees the core ready again.
+       A write in flight at the assertion is not applied after the release, which the note allows.
+       The layout is built again from the RTL.
+     - 1.6
+   * - Hold of the crossings in ``shift``
+     - The shift constraints cut hold from ``ring_clk`` to ``core_clk``, and back, as the functional
+       ones do. In a capture cycle the two clocks share one edge, and the core registers fed by ring
+       registers see it about 2.9 ns later at ss, so a short path captures the new value.
+     - The cut is gone from the shift constraints, and a flow stage repairs hold under them after
+       the clock tree (``doc/physical.rst``, section Ports and scan controls).
+     - 1.6

@@ -135,11 +135,12 @@ registers, and each macro port behind a gate is read as deselected while its gat
 proof runs from reset with registers matched freely, ``scan_en`` and ``scan_mode`` held at 0 and
 both clocks, and only a proof counts: no answer fails. It takes about 15 s.
 
-From release 1.5 the RTL carries ECO 1, which changes the next state of the 16 ``ring_status``
-registers against release 1.1. The proof therefore cuts that next state free on both sides, as the
-proof against release 1.3 does, and still compares those registers' outputs, clock and reset pins.
-Without the cut it ended without an answer after its 600 s budget in R8, naming the
-``ring_status`` registers among the differing points.
+The RTL changes the next state of the 16 ``ring_status`` registers (ECO 1) and of
+``write_pending`` against release 1.1, and no longer has ``write_waiting``. The proof therefore
+cuts the next state of those 17 registers free on both sides and takes ``write_waiting`` out of
+release 1.1's netlist, as the proof against release 1.3 does, and still compares the 17 registers'
+outputs, clock and reset pins. Without the cut it ended without an answer after its 600 s budget in
+R8, naming the ``ring_status`` registers among the differing points.
 
 - Covered: every register pin (34,476 compare points on run R5), all outputs and all 767 pins of the 13
   macros in every cycle, and that each port gate is open in every cycle in which its port is
@@ -454,21 +455,25 @@ reaches STATUS only.
 Directed tests
 ~~~~~~~~~~~~~~
 
-``tb/directed_tb.sv`` covers three corners that no earlier run reached. ``make directed-tests`` runs
-the four on the RTL, and ``make directed-tests-netlist`` on the routed netlist.
+``tb/directed_tb.sv`` covers corners that no earlier run reached. ``make directed-tests`` runs the
+five on the RTL, and ``make directed-tests-netlist`` on the routed netlist.
 
-============== ===============================================================================
-run            covers
-============== ===============================================================================
-gain_copy      a GAIN write landing in the core cycle of the frame-start copy: the copy takes the
-               table as before the write, the write lands, the commit stays armed
-commit_copy    a COMMAND commit landing in the cycle of the copy: the copy is made and the new
-               commit arms the next one
-long_stall     ``ch_ready`` low for 3,000 cycles, twice (mid-frame and on a frame's last
-               location), with the input offered; the largest frame has 1,143 locations
-reset_windows  a crossing write whose last byte lands on either side of each window edge that the
-               note gives for a core reset, with DROPPED read after each
-============== ===============================================================================
+=============== ===============================================================================
+run             covers
+=============== ===============================================================================
+gain_copy       a GAIN write landing in the core cycle of the frame-start copy: the copy takes the
+                table as before the write, the write lands, the commit stays armed
+commit_copy     a COMMAND commit landing in the cycle of the copy: the copy is made and the new
+                commit arms the next one
+long_stall      ``ch_ready`` low for 3,000 cycles, twice (mid-frame and on a frame's last
+                location), with the input offered; the largest frame has 1,143 locations
+reset_windows   a crossing write whose last byte lands on either side of each window edge that the
+                note gives for a core reset, with DROPPED read after each
+reset_in_flight 160 core resets, each asserted 0 to 160 ns after a crossing write's last byte and
+                held 494 to 1,170 ns, then a GAIN write whose last byte lands 160 to 280 ns after
+                the release; DROPPED must read 0 in the reset and after the write, the second
+                write must be applied and the first must not be applied after the release
+=============== ===============================================================================
 
 The copy cycle cannot be set from the ports, so ``gain_copy`` and ``commit_copy`` move the frame
 start until the write or the commit lands in the copy cycle, and use references into the design
@@ -492,8 +497,23 @@ The note now gives 1 cycle, and the test tries each edge a quarter cycle to eith
 0.75 cycles after the assertion the write is applied and not counted, at 1.25 it is dropped and
 counted. Every other window edge behaved as the note says.
 
-Not covered: a write 7.5 cycles before the assertion was never seen applied a second time, so the
-"possibly more than once" case of the note was not reached.
+``reset_in_flight`` moves both reset edges through the core clock's phase, and fails unless every
+1 ns bin of the core period holds at least 8 trials at each edge. The gain is judged at the ports
+by a commit and one 64 x 8 frame against a unity-gain run of the same frame: the second write sets
+its channel to 0 and must read 000, the first write's channel must still read 400. Only gains of
+0 and 1.0 can be told apart this way. Release 1.5 kept a write caught in its handshake through the
+core reset and sent it again after the release, and dropped the next write while that handshake
+ran, so ``make directed-release15`` takes release 1.5's RTL from its commit (22a2c0c) and passes
+only if ``reset_in_flight`` fails there with a dropped write::
+
+    ERROR core cycle 1070 (10093.7 ns): trial 0 (hold 519.3 ns, core_rst_n fell 0.0 ns after the first write's last byte): the write with its last byte 160.7 ns after the release gives DROPPED 0001 and gain[0][1] 400, expected 0000 and 000
+
+The test holds each reset for 12 ring cycles or more. A measurement outside the committed test,
+with the same sequence over 600 trials on the present RTL, found writes dropped up to 64.3 ns after
+the release with long holds, within the note's window of 148 ns. With holds of 1 to 4 ring cycles
+no write was dropped, but the write in flight was applied after the release in 103 of 600 trials,
+all with holds of 98.8 ns or less, because the ring side did not see the core in reset. The note
+allows this below 4 ring cycles.
 
 Self-tests
 ~~~~~~~~~~
@@ -508,17 +528,22 @@ Equivalence with release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make release13-equivalence`` proves the RTL equal to release 1.3's RTL (commit bd14b08) outside
-the next state of the 16 ``ring_status`` registers. Both RTLs are synthesized by the flow's script,
-since the equivalence tool takes no word-level cells on the candidate side. In copies of both
-netlists the D pin of each ``ring_status`` register is cut and driven by the same new input, so
-only their next state is left out; their outputs, clock and reset pins are still compared. The
-script checks that exactly 16 such registers exist on each side and that none has an enable pin.
-The proof pairs 14,371 registers with none left over on either side and compares 32,617 points
-(106 outputs and 767 macro pins among them) in about 5 s.
+the next state of the 16 ``ring_status`` registers and of ``write_pending``. Both RTLs are
+synthesized by the flow's script, since the equivalence tool takes no word-level cells on the
+candidate side. ``write_waiting``, which release 1.3 has and the present RTL does not, is taken out
+of release 1.3's netlist with its output held at 0; in release 1.3's RTL it feeds only
+``write_pending``'s next state. In copies of both netlists the D pin of each of the 17 registers is
+cut and driven by the same new input, so only their next state is left out; their outputs, clock
+and reset pins are still compared. The script checks the number of registers of each kind on each
+side and that none of the 17 has an enable pin. The proof pairs 14,370 registers with none left
+over on either side and compares 32,614 points (106 outputs and 767 macro pins among them) in
+about 3 s.
 
-``make release13-equivalence-selftest`` runs the proof without the cut, which must fail at exactly
-the 16 registers, and with one gate changed in the cone of ``u_gain_table.commit_armed`` (an
-``a31o`` turned into an ``o31a``), which must fail at that register. Both targets need release
+``make release13-equivalence-selftest`` runs the proof without the cut, which must fail with every
+listed difference at one of the 17 registers (the tool lists at most 16, all at ``ring_status``),
+with the cut of the 16 ``ring_status`` registers alone, which must fail at ``write_pending`` and
+nowhere else, and with one gate changed in the cone of ``u_gain_table.commit_armed`` (an ``a31o``
+turned into an ``o31a``), which must fail at that register. Both targets need release
 1.3's commit in the checkout's history and fail without it. Not proved: scan (``scan_en`` and
 ``scan_mode`` are free on both sides, and neither netlist has chains yet), clock and reset glitches
 and the crossings. The routed netlist is tied to the RTL by the base flow's proofs (section
