@@ -222,8 +222,8 @@ and the cell Liberty at ss (rows 21 to 25).
      - The grid is kept. A grid point in the merge queue's box or within 20 um of a channel mouth
        moves to the nearest free place. The queue's inner registers are then over 200 um from any
        group, so groups stand along the box's west edge between the grid rows: four with the entries
-       in bands (R8), two with the entries in columns (R10), whose first global route leaves 243
-       edges against R6's 274.
+       in bands (R8), two with the entries in columns (R10 and R11), whose first global route leaves
+       243 edges on R10 and 41 on R11 against R6's 274.
      - ``make check-floorplan`` (grid, keep-outs and reach); global-route overflow and congestion
        map of the release run against R6's in its run record.
    * - 23

@@ -15,23 +15,27 @@ file and the commit it was built from:
 
 The files are described in ``doc/physical.rst`` (section Hand-off views). These notes list what the
 chip must provide around the block. Figures name the run that made them. Release 1.3 rests on run
-R6, release 1.4 on run R7 and release 1.5 on run R10.
+R6, release 1.4 on run R7, release 1.5 on run R10 and release 1.6 on run R11.
 
-Release 1.5 is a new base built from the RTL with ECO 1 in it, so STATUS reads 0 during a core
-reset as at release 1.4 (the interface note, Register ring). Ports, pins, pin shapes, the outline,
-budgets, reserved tracks and supplies stay those of release 1.3. The layout is new and carries 1,877
-spare cells for later metal-only fixes, which the spare list names with their places. The views
-must replace release 1.4's as a set:
+Release 1.6 is built again from the RTL, in which the ring side ends a crossing write's handshake
+while it sees the core in reset, so that a gain write after a core reset that keeps the interface
+note's spacing and window is applied (the interface note, Resets). STATUS reads 0 during a core reset
+as from release 1.4. Ports, pins, pin shapes, the outline, budgets, reserved tracks and supplies
+stay those of release 1.3. The layout is new and carries 1,890 spare cells for later metal-only
+fixes, which the spare list names with their places. The views must replace release 1.5's as a set:
 
 - The GDS, the netlist, the SPEF and the timing models are new. The netlist holds the spares, with
   their inputs tied and outputs open, and the spare flops are unclocked.
+- The ``shift`` SDC no longer cuts hold between ``ring_clk`` and ``core_clk``, so a capture cycle may
+  clock both domains together (section Scan chains).
 - The LEF abstract has the same pins, shapes and obstructions as release 1.3's and 1.4's. Only the
   pins' antenna figures change with the new routing.
 - The mode SDCs are the same but for the register named as the reference pin of the port budgets,
-  which is the one at the new mean clock arrival.
+  which is the one at the new mean clock arrival, and the two hold cuts gone from ``shift``.
 - The reserved-track map is byte for byte the same.
-- The scan description has the same 8 chains and lengths in a new order, and a new section that
-  lists the 240 spare flops as off-chain, each with the tie net of its scan enable.
+- The scan description has the same 8 chains in a new order. Chain 7 is one flop shorter (95), since
+  the ring side of the write handshake lost a register. It lists the 240 spare flops as off-chain,
+  each with the tie net of its scan enable.
 - The spare list (``channel_pyramid.spares.txt``) is new.
 
 Pins
@@ -99,18 +103,18 @@ Clocks
 - ``ring_clk`` is asynchronous to ``core_clk``. Its ports are budgeted at 16 ns against the mean
   arrival of ``ring_clk`` at the block's ring registers.
 
-The mean arrivals from the clock pin on the views of run R10 (``make view-timing``) are:
+The mean arrivals from the clock pin on the views of run R11 (``make view-timing``) are:
 
 =============  ============  ============  ============
 Clock          ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =============  ============  ============  ============
-``core_clk``   3.909 ns      2.170 ns      1.452 ns
-``ring_clk``   1.014 ns      0.570 ns      0.390 ns
+``core_clk``   3.816 ns      2.117 ns      1.419 ns
+``ring_clk``   1.039 ns      0.585 ns      0.399 ns
 =============  ============  ============  ============
 
-The new layout of release 1.5 moves them against release 1.3's (run R6: 3.949, 2.194 and 1.462 ns
-for ``core_clk``, 1.127, 0.631 and 0.427 ns for ``ring_clk``): ``core_clk`` arrives 0.04, 0.02 and
-0.01 ns earlier and ``ring_clk`` 0.11, 0.06 and 0.04 ns earlier. The DMA's, the detector's and the
+The new layout of release 1.6 moves them against release 1.5's (run R10: 3.909, 2.170 and 1.452 ns
+for ``core_clk``, 1.014, 0.570 and 0.390 ns for ``ring_clk``): ``core_clk`` arrives 0.09, 0.05 and
+0.03 ns earlier and ``ring_clk`` 0.03, 0.02 and 0.01 ns later. The DMA's, the detector's and the
 ring's clocks must be balanced to the new figures. The ports, their budgets and the models' arcs are
 otherwise as before.
 
@@ -118,7 +122,7 @@ Timing models
 -------------
 
 - Each model is written with only its own corner loaded and matches the flat timing of the routed
-  block within 8 ps at the ports of its mode on run R10 (``doc/physical.rst``, section Models against the
+  block within 8 ps at the ports of its mode on run R11 (``doc/physical.rst``, section Models against the
   routed block).
 - The ``func`` models serve functional timing and the ``shift`` models scan shift. In shift they
   carry setup and hold at ``scan_in`` and clock-to-output at ``scan_out``, against ``core_clk`` for
@@ -240,11 +244,11 @@ ports, clock, length and flops in shift order from ``scan_in``. ``make scan-shif
 scan netlist from this file, so the description is the one checked.
 
 =======  ==================  ==============  ===========
-Chain    Ports               Clock           Flops (R6)
+Chain    Ports               Clock           Flops (R11)
 =======  ==================  ==============  ===========
 0 to 6   ``scan_in[0:6]``,   ``core_clk``    2,030 or
          ``scan_out[0:6]``                   2,031 each
-7        ``scan_in[7]``,     ``ring_clk``    96
+7        ``scan_in[7]``,     ``ring_clk``    95
          ``scan_out[7]``
 =======  ==================  ==============  ===========
 

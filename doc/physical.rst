@@ -330,7 +330,7 @@ The grid, count and mix are derived in the specification (section Spare cells) a
 - The clock tree stage's check of the ``scan_en`` tree counts chained flops and clock gates only,
   and stops unless every spare flop's scan enable is on its group's low tie net.
 
-Figures of the release build (run R10):
+Figures of the release build (run R11):
 
 ======================================  =====================================================
 figure                                  value
@@ -340,30 +340,31 @@ groups                                  120: 96 on the grid, 2 beside the queue'
 grid points moved                       6 out of the queue's box, 2 of them by more than a
                                         group's size (68 and 83 um), one to the 15 um gap
                                         east of the box as a column one cell wide
-cells                                   1,877 (inv_1 240, nand2_1 360, nor2_2 120, a21oi_2 120,
-                                        o21ai_2 120, a22o_1 175, and2_2 22, mux2_1 120, xor2_2
+cells                                   1,890 (inv_1 240, nand2_1 360, nor2_2 120, a21oi_2 120,
+                                        o21ai_2 120, a22o_1 190, and2_2 20, mux2_1 120, xor2_2
                                         120, buf_2 120, sdfrtp_1 240, conb_1 120)
-area                                    0.23% of the core (placed utilization 57.3% with them,
+area                                    0.24% of the core (placed utilization 57.3% with them,
                                         57.1% without)
-listed for padding                      415 (240 flops, 175 ``a22o``), none unpadded
-legalization                            1,031 spares moved, at most 9.66 um (x plus y)
+listed for padding                      430 (240 flops, 190 ``a22o``), none unpadded
+legalization                            1,039 spares moved, at most 11.0 um (x plus y)
 after detailed placement                0 removed, added, resized or moved
-reach                                   13,911 functional registers outside the front-end
-                                        column, the farthest 199.0 um from a group
-out of reach                            399 registers in the front-end column, 160 of them
-                                        capture flops of macro read data, 87 to 486 um away
+reach                                   13,896 functional registers outside the front-end
+                                        column, the farthest 197.5 um from a group
+out of reach                            413 registers in the front-end column, 160 of them
+                                        capture flops of macro read data, 108 to 481 um away
 ======================================  =====================================================
 
 ECO 1's cone maps onto the spares as the specification requires (``make spare-eco-case``). Its
-16 ``a22o`` take spares of the ring groups ``lane_c2_r03``, ``lane_c3_r03``, ``lane_c2_r02`` and
-``lane_c3_r02``, at most 191.8 um from their registers. The ``nand2`` and the ``and2`` take spares
-within 132 um, and the ``and3`` is made of two ``and2`` spares. Each new net is estimated on a
+16 ``a22o`` take spares of the ring groups ``lane_c2_r03`` and ``lane_c3_r03``, at most 152.1 um
+from their registers. The ``nand2`` and the ``and2`` take spares within 125 um, and the ``and3`` is
+made of two ``and2`` spares. Each new net is estimated on a
 rectilinear spanning tree between cell centres at 0.215 fF/um of met3 (the platform's RC table,
 which is higher than the technology LEF's 0.086 fF/um), with the ss Liberty's pin capacitances. The
-two control nets that reach all 16 ``a22o`` are the largest, 629 and 620 um and 0.173 and 0.171 pF,
-within the 0.190 pF of ``and2_2`` at ss (R8, with three groups: 0.138 and 0.136 pF). That load is
+two control nets that reach all 16 ``a22o`` are the largest, 261 and 262 um and 0.094 pF each,
+within the 0.190 pF of ``and2_2`` at ss (R10, over four groups: 0.173 and 0.171 pF). That load is
 why the ring groups carry ``and2_2``: an ``and2_1`` (0.099 pF) failed the case on the first build
-with spares. Every other new net is below 0.05 pF.
+with spares. Of the register outputs that the cone's new loads extend, ``ring_status[5]`` takes the
+most, 0.085 pF of its flop's 0.115 pF, and the cone's other new nets are below 0.05 pF.
 
 ECO 1
 -----
@@ -375,7 +376,7 @@ kept its place. The stage and its scripts stay in commit 5fda226 (release 1.4), 
 eco1-stage`` rebuilds release 1.3's routed database byte for byte (final DEF 5a7aaf6e...) and runs
 the stage into ``build/eco1/flow/``, one database per step, in about 2.5 minutes on 8 threads. From
 release 1.5 the change is in the RTL, and this section records the method that a metal-only fix on
-1.5 will follow with spares in place of new cells:
+a base with spares will follow with spares in place of new cells:
 
 #. ``scripts/eco1_cone.py`` takes the fan-in cone of the registers in ``ECO_REGISTERS`` from the
    patched copy's synthesized netlist, cut at registers, ports and macro pins. The list comes from
@@ -1081,33 +1082,33 @@ Times are in ns from the clock edge at the clock port, worst over the bits of ea
 hold are what data at the input port must meet around that edge, and clock-to-output is the late and
 early delay to the output port. The report is written to ``build/check/view_timing/``.
 
-The table is from the views of run R10, as ``make view-timing`` writes it. Each cell gives the
+The table is from the views of run R11, as ``make view-timing`` writes it. Each cell gives the
 model's figure, then the flat one. The last rows give the mean arrival of each clock at the block's
 registers. The port budgets count from it, so the DMA's and the detector's clocks must be balanced
 to the ``core_clk`` arrival at each corner. No model differs from the flat timing by more than
-8 ps (6 ps on R8, 9 ps on R6), and each corner's figures are its own.
+8 ps (8 ps on R10, 6 ps on R8, 9 ps on R6), and each corner's figures are its own.
 
 =====  ========================  ======================  =================  =================  =================
 Mode   Port                      Figure                  ss_100C_1v60 (ns)  tt_025C_1v80 (ns)  ff_n40C_1v95 (ns)
 =====  ========================  ======================  =================  =================  =================
-func   ``ch_data`` (core_clk)    clock to output, late   7.840 / 7.832      4.105 / 4.100      2.639 / 2.637
-func   ``ch_data`` (core_clk)    clock to output, early  5.347 / 5.350      2.913 / 2.915      1.917 / 1.918
-func   ``ch_ready`` (core_clk)   setup                   -0.515 / -0.515    -0.207 / -0.207    -0.326 / -0.326
-func   ``ch_ready`` (core_clk)   hold                    3.086 / 3.086      1.742 / 1.742      1.177 / 1.177
-func   ``pix_data`` (core_clk)   setup                   -0.610 / -0.610    -0.596 / -0.596    -0.498 / -0.498
-func   ``pix_data`` (core_clk)   hold                    2.809 / 2.809      1.663 / 1.663      1.151 / 1.151
-func   ``pix_ready`` (core_clk)  clock to output, late   5.886 / 5.880      3.212 / 3.212      2.116 / 2.116
-func   ``pix_ready`` (core_clk)  clock to output, early  5.186 / 5.191      2.816 / 2.818      1.866 / 1.866
-shift  ``scan_in`` (core_clk)    setup                   -1.435 / -1.435    -0.869 / -0.869    -0.635 / -0.635
-shift  ``scan_in`` (core_clk)    hold                    3.195 / 3.195      1.801 / 1.801      1.226 / 1.226
-shift  ``scan_in`` (ring_clk)    setup                   0.836 / 0.836      0.372 / 0.372      0.189 / 0.189
-shift  ``scan_in`` (ring_clk)    hold                    -0.326 / -0.326    -0.123 / -0.123    -0.070 / -0.070
-shift  ``scan_out`` (core_clk)   clock to output, late   6.950 / 6.944      3.730 / 3.726      2.431 / 2.431
-shift  ``scan_out`` (core_clk)   clock to output, early  5.555 / 5.560      3.028 / 3.030      2.004 / 2.005
-shift  ``scan_out`` (ring_clk)   clock to output, late   4.129 / 4.128      2.175 / 2.175      1.399 / 1.399
-shift  ``scan_out`` (ring_clk)   clock to output, early  3.390 / 3.392      1.770 / 1.771      1.162 / 1.162
-       ``core_clk``              mean arrival            3.909              2.170              1.452
-       ``ring_clk``              mean arrival            1.014              0.570              0.390
+func   ``ch_data`` (core_clk)    clock to output, late   6.886 / 6.878      3.696 / 3.696      2.412 / 2.411
+func   ``ch_data`` (core_clk)    clock to output, early  5.502 / 5.506      2.986 / 2.987      1.966 / 1.967
+func   ``ch_ready`` (core_clk)   setup                   -0.745 / -0.745    -0.502 / -0.502    -0.420 / -0.420
+func   ``ch_ready`` (core_clk)   hold                    3.033 / 3.033      1.702 / 1.702      1.167 / 1.167
+func   ``pix_data`` (core_clk)   setup                   -0.439 / -0.439    -0.503 / -0.503    -0.439 / -0.439
+func   ``pix_data`` (core_clk)   hold                    2.377 / 2.377      1.466 / 1.466      1.058 / 1.058
+func   ``pix_ready`` (core_clk)  clock to output, late   6.356 / 6.351      3.426 / 3.426      2.244 / 2.244
+func   ``pix_ready`` (core_clk)  clock to output, early  5.509 / 5.514      2.961 / 2.964      1.958 / 1.960
+shift  ``scan_in`` (core_clk)    setup                   -0.949 / -0.949    -0.601 / -0.601    -0.460 / -0.460
+shift  ``scan_in`` (core_clk)    hold                    2.981 / 2.981      1.671 / 1.671      1.143 / 1.143
+shift  ``scan_in`` (ring_clk)    setup                   0.901 / 0.901      0.403 / 0.403      0.205 / 0.205
+shift  ``scan_in`` (ring_clk)    hold                    -0.386 / -0.386    -0.149 / -0.149    -0.065 / -0.065
+shift  ``scan_out`` (core_clk)   clock to output, late   7.022 / 7.016      3.825 / 3.822      2.509 / 2.509
+shift  ``scan_out`` (core_clk)   clock to output, early  5.185 / 5.189      2.833 / 2.836      1.889 / 1.890
+shift  ``scan_out`` (ring_clk)   clock to output, late   4.223 / 4.220      2.197 / 2.196      1.424 / 1.422
+shift  ``scan_out`` (ring_clk)   clock to output, early  3.527 / 3.530      1.855 / 1.857      1.202 / 1.202
+       ``core_clk``              mean arrival            3.816              2.117              1.419
+       ``ring_clk``              mean arrival            1.039              0.585              0.399
 =====  ========================  ======================  =================  =================  =================
 
 In ``shift`` the core-to-ring bound starts at the block's ``core_clk`` registers, so that it leaves
@@ -1118,36 +1119,35 @@ that start at registers. A model has no inner path that they would bound.
 Results
 -------
 
-The figures below are from run R10, the release build of release 1.5, with R8 (release 1.5's
-first layout, the merge queue in bands) and R6 (release 1.3) for comparison where they differ.
-Slack is at the slow corner for setup and the fast corner for hold. Timing through the SRAMs rests
-on their typical view and the derate above, and is an estimate.
+The figures below are from run R11, the release build of release 1.6, with R10 (release 1.5) for
+comparison where they differ. Slack is at the slow corner for setup and the fast corner for hold,
+under ``func`` but for the ``shift_hold`` row. Timing through the SRAMs rests on their typical view
+and the derate above, and is an estimate.
 
 ====================  ========  =======  =========  ===============  =========  ============
 Stage                 WNS (ns)  TNS      Hold (ns)  Overflow         Router     Wire (m)
                                 (ns)                (gcell edges)    DRC
 ====================  ========  =======  =========  ===============  =========  ============
-Placed                -0.865    -4.025
-Clock tree            +0.187    0        +0.100
-Global route          -0.282    -0.282   +0.102     243 (R8 415,
-                                                    R6 274)
-Detailed route, est.  -0.298    -0.298   +0.102
-Detailed route, ext.  -0.054    -0.054   +0.060                      0
-ECO                   +0.008    0        +0.086                      0          4.47 (R8 4.85)
+Placed                -0.291    -0.713
+Clock tree            +0.232    0        +0.100
+Shift hold (shift)    +3.463    0        +0.100
+Global route          +0.476    0        +0.103     41 (R10 243)
+Detailed route, est.  +0.473    0        +0.105
+Detailed route, ext.  +0.485    0        +0.058                      0
+ECO                   +0.485    0        +0.058                      0          4.41 (R10 4.47)
 ====================  ========  =======  =========  ===============  =========  ============
 
-Placement ends on the enable of ``u_line0``'s port 0 clock gate behind the core reset synchronizer
-(-0.865 ns), which the clock tree stage's repair mends. After global routing the worst setup path
-is the output ``ch_data[49]`` (-0.282 ns on route estimates, -0.054 ns extracted at ``ch_data[56]``),
-and the ECO stage's first round clears it, with no net over its slew limit. Global routing leaves
-243 edges over capacity by one or two tracks, most of them between the merge queue's box and the
-mouth of column B's upper channel, where the ``ch_*`` outputs leave, and detailed routing clears
-them with no violation. With the queue in bands (R8) it left 415, at the box's west edge. The maps
-and the runs behind the change are in the run record of R10, as are the figures of sign-off.
+The clock tree stage's repair mends the setup misses of placement, and no later stage misses
+setup, so the ECO stage finds nothing to repair (R10 needed one round for an output path). Under
+``shift`` the worst setup is the ring-to-core bound of 9.433 ns on a crossing that now runs through
+its hold buffers. Global routing leaves 41 edges over capacity by one or two tracks, between the
+merge queue's box and the mouth of column B's upper channel as in R10, and detailed routing clears
+them with no violation. The maps are in the run records of R10 and R11, as are the figures of
+sign-off.
 
-On R10 the clock tree leaves 228 gate copies (R8 175), 5 raised gates in 137 regions, 458 local
-drivers and 1,672 padding buffers (R8 1,292, R6 1,415), and the gates' test enables take repeater
-chains from the ``scan_en`` port. Global routing adds 1,232 hold buffers at 88 endpoints (R8 1,531
-at 199), all of which held 0.1 ns of margin after the clock tree on placement parasitics and fell
-below it on the global routes; the repair restores the margin. DRC (236 rules of the kit's deck)
-and LVS pass on the GDS.
+On R11 the clock tree leaves 211 gate copies (R10 228), 5 raised gates in 121 regions, 441 local
+drivers and 1,448 padding buffers (R10 1,672), and the gates' test enables take repeater chains
+from the ``scan_en`` port. Global routing adds 1,023 hold buffers at 96 endpoints (R10 1,232 at
+88), all of which held 0.1 ns of margin after the clock tree on placement parasitics and fell below
+it on the global routes; the repair restores the margin. DRC (236 rules of the kit's deck) and LVS
+pass on the GDS.

@@ -387,8 +387,8 @@ at ss. The 16 ``ring_status`` registers stand between two grid rows, and only th
 their side of the row lie within 200 um of them, so those two must hold all 16 ``a22o``. The two
 control nets of the cone each reach all 16, about 0.09 pF in two groups and up to 0.17 pF when
 they spread over four, so the ``and2`` there is of drive 2 (0.19 pF at ss). The physical notes compute the
-case from the spare list. In all the layout holds 1,877 spare cells, 2.6% of the design's own
-placed cells (run R10).
+case from the spare list. In all the layout holds 1,890 spare cells, 2.7% of the design's own
+placed cells (run R11).
 
 Tie-off and creation
 ~~~~~~~~~~~~~~~~~~~~
@@ -452,7 +452,7 @@ standard cells as placed, without fill and taps   71,556
 
 Layout adds 11,061 cells (18%) to the flat netlist: port buffers, the clock tree with its gate
 copies and padding buffers, timing and hold repair, and antenna repeaters. From release 1.5 the layout also
-holds 1,877 spare cells (section Spare cells). They are counted apart, ``make unit-cells`` gives
+holds spare cells (1,890 on run R11, section Spare cells). They are counted apart, ``make unit-cells`` gives
 them a row of their own, and they are no part of the size against the estimate.
 
 The estimate gives no breakdown by unit, so we can compare only the lanes against the rest. Its two

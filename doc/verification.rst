@@ -294,7 +294,8 @@ Mutants
 The mutation check of sign-off draws 30 mutants over all modules and 20 more in control logic.
 On release 1.5 (runs R8 and R10) the bench runs catch 27 of the first 30 and 18 of the second, with
 survivors 4, 20, 26, 98 and 106 as below; mutant 4 is not set aside there, and ``make
-mutant-kills`` catches it.
+mutant-kills`` catches it. On release 1.6 (run R11) sign-off proves mutant 26 equivalent and
+sets it aside, and the runs catch 28 of 30 and 18 of 20, with survivors 4, 20, 98 and 106.
 On the gated RTL of release 1.2 (run R5) the bench runs of ``design.json`` catch 28 of the first
 30 and 18 of the second. Sign-off sets mutant 4 aside by its rule for a RAM's idle pins and draws
 another in its place; on commit 58b06f2, before the merge FIFO became one packed array, the same

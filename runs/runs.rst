@@ -154,3 +154,15 @@ database.
      - 0 router, 0 deck
      - 893,107 cells with the spares, 3,699,000 macros
      - ``r10_release15.rst``
+   * - R11
+     - 4760d71
+     - release 1.6: the write handshake ends at a core reset, hold between the clocks kept in
+       ``shift`` and repaired by its own stage; views and whole ``make signoff`` from a clean
+       checkout beside the locked files, every step passed
+     - +0.559 (sign-off)
+     - 0.0
+     - +0.074 (ff)
+     - 41 edges at global route
+     - 0 router, 0 deck
+     - 898,260 cells with the spares, 3,699,000 macros
+     - ``r11_release16.rst``
